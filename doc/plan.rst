@@ -1,0 +1,459 @@
+mud: design plan and specification
+==================================
+
+The block ``mud`` is one slice of the uplink multi-user detector. For each
+subcarrier it receives an 8-layer MMSE system (the Gram matrix A with the noise
+variance on its diagonal, and the matched-filter vector b) and the decoder's
+priors (mean and variance per layer). It returns an estimate and a
+post-equalization variance for each layer. The detector is soft interference
+cancellation with Gauss-Seidel sweeps. The block runs at 1.125 GHz (889 ps) at
+the slow corner on ASAP7 and sustains one subcarrier every 24 cycles.
+
+Ports, packets and registers are specified in the interface document
+(*mud: interface*). This document gives the arithmetic, the schedule, the
+memories, flow control, clocking, reset and the floorplan.
+
+Throughput
+----------
+
+Sixteen slices give 16 x 1.125 GHz / 24 = 750 M subcarriers per second. Four
+100 MHz carriers of 3,276 subcarriers and 28 symbols per millisecond at two
+outer iterations need 734 M per second, so one subcarrier every 24 cycles is
+the sustained target.
+
+Algorithm
+---------
+
+For one subcarrier, with layers k = 0 to 7:
+
+1. The estimates start at the prior means, x[k] = m[k].
+2. The residual is formed as r = b - A x, by cancelling each prior mean in
+   turn (steps 0 to 7).
+3. Two Gauss-Seidel sweeps follow (steps 8 to 15 and 16 to 23). The step for
+   layer k scales r[k] by the reciprocal of the real part of A[k][k], adds the
+   result to x[k] with saturation, and broadcasts the change that was actually
+   applied. Every residual r[j] then loses A[j][k] times that change, so the
+   residuals stay consistent with the saturated estimates.
+4. The output unit forms each layer's estimate as x[k] times the output gain,
+   and its variance as the noise variance times the prior variance times
+   1 / A[k][k], which is the first Neumann term of the error covariance.
+
+Number formats
+--------------
+
+All signed values are two's complement. Complex values have their I and Q
+parts in the same format and are processed part by part unless a formula
+says otherwise. "Scale" is the weight of the least significant bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - symbol
+     - bits
+     - kind
+     - scale
+     - range of the real value
+   * - Gram entry, I and Q
+     - a
+     - 12
+     - signed
+     - 2^-11
+     - [-1, 1)
+   * - matched filter, I and Q
+     - b
+     - 16
+     - signed
+     - 2^-15
+     - [-1, 1)
+   * - prior mean, I and Q
+     - m
+     - 10
+     - signed
+     - 2^-9
+     - [-1, 1)
+   * - prior variance
+     - vp
+     - 8
+     - unsigned
+     - 2^-8
+     - [0, 1)
+   * - estimate, I and Q
+     - x
+     - 12
+     - signed
+     - 2^-11
+     - [-1, 1)
+   * - broadcast word, I and Q
+     - v
+     - 13
+     - signed
+     - 2^-11
+     - [-2, 2)
+   * - residual, I and Q
+     - r
+     - 18
+     - signed
+     - 2^-15
+     - [-4, 4)
+   * - reciprocal of a diagonal
+     - q
+     - 16
+     - unsigned
+     - 2^-14
+     - [0, 4)
+   * - noise variance
+     - nv
+     - 16
+     - unsigned
+     - 2^-12
+     - [0, 16)
+   * - output gain
+     - g
+     - 8
+     - unsigned
+     - 2^-6
+     - [0, 4)
+   * - result estimate, I and Q
+     - e
+     - 12
+     - signed
+     - 2^-11
+     - [-1, 1)
+   * - result variance
+     - vo
+     - 8
+     - unsigned
+     - 2^-8
+     - [0, 1)
+
+The integer of a quantity is written in capitals below where it matters.
+sat_n(z) clips z to the n-bit signed range, and usat_n(z) to [0, 2^n - 1].
+Shifts of signed values (>>>) are arithmetic, so they round toward minus
+infinity. rnd_s(z) rounds z / 2^s to nearest with ties away from zero:
+
+* rnd_s(z) = (z + 2^(s-1)) >>> s for z >= 0,
+* rnd_s(z) = (z + 2^(s-1) - 1) >>> s for z < 0.
+
+Prior mean
+  The prior mean enters the estimate format as M << 2.
+
+Reciprocal
+  The reciprocal is taken of the real part D of the diagonal A[k][k]. For
+  D <= 0 it is Q = 0 and the layer's diagonal flag is set. Otherwise
+  Q = min(65535, (floor(2^26 / D) + 1) >> 1), which is 2^25 / D rounded half
+  up. Diagonals of 0.25 (D = 512) and below saturate at 65535.
+
+Product
+  At a step that broadcasts v for layer k, lane j forms the complex product
+  P = A[j][k] x v exactly (26 bits) and truncates it to the residual scale:
+  P_I = (A_I V_I - A_Q V_Q) >>> 7 and P_Q = (A_I V_Q + A_Q V_I) >>> 7. Both
+  always fit in 18 bits.
+
+Residual
+  R_new = sat_18(R_old - P + B'), where R_old is 0 at step 0, and B' is b[j]
+  sign-extended at step 7 + j and 0 at every other step. The sum is formed at
+  full width and saturated once.
+
+Scaled update
+  At step t >= 8 for layer k = t mod 8, the update unit reads R = r[k] as it
+  stands after step t - 1, and forms, for I and Q alike,
+  d = rnd_18(R x Q) (a 34-bit product; Q is never negative, so the sign of R
+  is the sign of the product), x_new = sat_12(x_old + d) and the applied
+  change V = x_new - x_old, which always fits 13 bits and is the broadcast
+  word of step t.
+
+Broadcast
+  Step t < 8 broadcasts V = M[t] << 2. Step t >= 8 broadcasts the applied
+  change of layer t mod 8.
+
+Output estimate
+  E = sat_12(rnd_6(X x G)), with X the final estimate and G the applied gain
+  taken as unsigned.
+
+Output variance
+  VO = 255 for a layer whose diagonal flag is set. Otherwise
+  VO = usat_8((NV x VP x Q + 2^25) >> 26), from the applied noise variance,
+  the prior variance and the layer's reciprocal. The product is 40 bits and
+  never negative.
+
+A layer whose diagonal flag is set keeps its prior mean, because its updates
+are always zero, and the other layers cancel it as usual.
+
+Schedule
+--------
+
+Each subcarrier takes 24 steps. Step t broadcasts a word for layer
+k = t mod 8, and every lane subtracts its product with that word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - broadcast word
+     - lanes
+     - update unit
+   * - 0 to 7
+     - prior mean of layer t
+     - r[j] -= A[j][t] v; all start from 0 at step 0; lane 0 adds b[0] at step 7
+     - x[t] = prior mean
+   * - 8 to 15
+     - applied change of layer t - 8
+     - r[j] -= A[j][k] v; lane k + 1 adds b[k + 1] at step 8 + k
+     - sweep 1 update of layer t - 8
+   * - 16 to 23
+     - applied change of layer t - 16
+     - r[j] -= A[j][k] v
+     - sweep 2 update of layer t - 16; output of that layer
+
+Lane k adds b[k] at step 7 + k, the last step before the update unit first
+reads r[k]. One read of matched-filter word k then serves b[k] and the
+reciprocal that the update needs in the same turn.
+
+Slots and turns
+  The sequencer interleaves nine subcarriers in nine slots. Its slot counter
+  advances by one every cycle, so each slot has a turn every ninth cycle, and
+  the step of a slot advances by one at each of its turns. A subcarrier holds
+  its slot for 24 turns (216 cycles). With all slots busy the block finishes
+  nine subcarriers every 216 cycles, one every 24.
+
+Recurrence
+  The broadcast of step t of a slot must be formed from the residual that
+  step t - 1 left, so the loop from the broadcast register through the lanes
+  and the update unit back to the broadcast register has exactly nine
+  register stages:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - stage
+       - from
+       - to
+       - work
+     * - 1
+       - broadcast register
+       - lane copy
+       - distribution to the eight lanes
+     * - 2
+       - lane copy
+       - product stage 1
+       - complex multiply, partial products
+     * - 3
+       - product stage 1
+       - product stage 2
+       - final add, truncation to 18 bits
+     * - 4
+       - product stage 2
+       - residual file and lane output
+       - subtract, add b, saturate, write
+     * - 5
+       - lane output
+       - update input
+       - select lane k, carry to the update unit
+     * - 6
+       - update input
+       - scale stage 1
+       - 18 x 16 multiply, partial products
+     * - 7
+       - scale stage 1
+       - scale stage 2
+       - final add with the rounding constant
+     * - 8
+       - scale stage 2
+       - update result
+       - saturate, add to the estimate, limits of the change
+     * - 9
+       - update result
+       - broadcast register
+       - clip to the applied change, choose prior mean or change
+
+  Rounding and saturation together are about 28 gate levels, about 785 ps at
+  the slow corner, against about 737 ps that remain of the period after
+  uncertainty, clock-to-output, setup and derate. The rounding constant
+  therefore joins the final add of stage 7 (2^17 for a positive residual,
+  2^17 - 1 for a negative one), and the applied change is chosen in stage 9.
+
+SRAM read turns
+  Reads depend only on the schedule, so they are issued ahead and pipelined as
+  far as the floorplan needs. Turn -1 of a subcarrier is turn 23 of the
+  previous subcarrier in the same slot.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - SRAM
+       - turns
+       - word
+       - used for
+     * - Gram 0 to 3
+       - -1 to 22
+       - column t mod 8 for step t, in turn t - 1
+       - lane products
+     * - matched filter
+       - 7 to 14
+       - word k in turn 7 + k
+       - b[k] for lane k at step 7 + k, reciprocal for the update at step 8 + k
+     * - matched filter
+       - 15 to 22
+       - word k in turn 15 + k
+       - reciprocal for the update at step 16 + k and for the output variance
+     * - priors
+       - -1 to 6
+       - word k / 2 in turn k - 1
+       - mean of layer k for step k
+     * - priors
+       - 15 to 22
+       - word k / 2 in turn 15 + k
+       - variance of layer k for the output unit
+
+  Each SRAM therefore has at most one read per cycle. The sequencer chooses a
+  slot's next buffers and result entry in its turn 22, so the step-0 reads can
+  go in turn 23.
+
+Lane count
+  ``LANES`` is 8 or 4. With 4 lanes, lane j serves layers j and j + 4, each
+  step takes two turns of its slot (layers 0 to 3 in the first, 4 to 7 in the
+  second, with the same broadcast word), and a subcarrier takes 48 cycles.
+  Results are bit-identical for both values. Eight lanes are the plan, because
+  the chip's carriers need 24 cycles per subcarrier.
+
+Memories
+--------
+
+All seven memories are the platform's two-port register files
+(``fakeregfile_128x64`` and ``fakeregfile_64x64``), each with one read port on
+``rclk`` and one write port on ``wclk`` with a bit mask. Reads are
+synchronous: data follow the read clock edge that samples the address and
+hold until the next read. Every SRAM is 16 subcarriers deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - macro
+     - address
+     - word
+     - written by
+     - read by
+   * - Gram g (g = 0 to 3)
+     - 128x64
+     - 8 x buffer + k
+     - A[2g][k] in 23:0, A[2g+1][k] in 47:24 (I in the low 12 bits)
+     - stager
+     - lanes 2g and 2g + 1
+   * - matched filter
+     - 128x64
+     - 8 x buffer + k
+     - b[k] I in 15:0, Q in 31:16, reciprocal in 47:32, diagonal flag in 48
+     - stager
+     - lane k, update and output units
+   * - priors
+     - 64x64
+     - 4 x buffer + w
+     - priors packet beat w as received
+     - priors port
+     - update unit (means), output unit (variances)
+   * - results
+     - 64x64
+     - 4 x entry + w
+     - results packet beat w, written by half-word mask
+     - output unit
+     - results port
+
+Buffers are used in arrival order and freed in the same order. A buffer is
+written only while no slot holds it, and a subcarrier starts only after all of
+its words are written, so a read and a write never meet on one address. A
+result entry is read by the results port only after all eight of its
+half-words are written, and is written again only after its last beat has
+left.
+
+Flow control and stall
+----------------------
+
+In its turn 22 a busy slot takes its next subcarrier, and an empty slot may
+take one in any of its turns, when all of these hold:
+
+* the oldest complete Gram buffer and the oldest complete priors buffer are
+  waiting,
+* a result entry is free,
+* no configuration change is pending,
+* a configuration has been applied since the last compute reset.
+
+The result entry is taken at the start, so a full results SRAM stops new
+starts and never stops work in flight. Subcarriers start in the order of
+their packets, and their results leave in that order.
+
+When every slot is empty and the pipeline has drained, the sequencer registers
+the stall. The stall register drives, in the next cycle, the root clock gates
+of the lanes, the update unit and the output unit, the read clocks of the Gram,
+matched-filter and priors SRAMs, and the enables of the pipeline registers that
+are not gated. The stager, the ports, the sequencer, the ring handshake and the
+read port of the results SRAM run on the ungated clock, each behind its own
+fine-grained gates, so inputs are taken and finished results leave while the
+pipeline sleeps. The stall is released in the cycle in which a start is
+decided, ten cycles before the first read of that subcarrier reaches a gated
+register.
+
+Configuration
+-------------
+
+The ring domain offers its configuration (noise variance and output gain) to
+the compute domain continuously, through a two-phase request and acknowledge
+handshake with two-stage synchronizers at both ends. The offered value is held
+stable from request to acknowledge. The compute domain keeps a staged copy. A
+change is pending only when the staged value differs from the applied one, or
+when nothing has been applied since the compute reset. A pending change holds
+new starts until the pipeline drains, and is then applied, so each subcarrier
+sees one configuration.
+
+Reset
+-----
+
+Each clock domain has its own reset (``rst_n`` for ``clk``, ``ring_rst_n``
+for ``ring_clk``), asserted asynchronously and released through a two-stage
+synchronizer. The synchronized reset drives synchronous resets, and it also
+forces the stream handshake outputs low, so no port takes a transfer while its
+logic is in reset.
+
+* A compute reset alone empties every buffer, slot and result entry, drops the
+  subcarriers in flight and clears the staged and applied configuration. No
+  subcarrier starts until the first offer from the ring has been applied,
+  within a few ring clock cycles.
+* A ring reset alone returns the ring register and the configuration to their
+  defaults, which then reach the compute domain like any change.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 889 ps
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes. The two clocks
+are timed apart, and each crossing is bounded at 889 ps by a maximum delay
+with the hold check cut. The only crossings are the reset synchronizers, the
+handshake synchronizers and the offered configuration, which is held stable
+while the compute domain samples it.
+
+Test
+----
+
+Every flip-flop but the reset synchronizers is a scan flip-flop, in nine
+chains: eight balanced chains on ``clk`` and one on ``ring_clk``. No chain ends
+on a synchronizer's first stage. Each clock gate's test enable is ``scan_en``.
+The scan ports stand in the RTL, with the outputs driven low until the chains
+are stitched in the layout.
+
+Cells are LVT, with SLVT kept to 35% of the cells at most.
