@@ -211,7 +211,8 @@ Gram packet
 
   Each 24-bit Gram entry has I in its low 12 bits and Q in its high 12 bits.
   The diagonal A[k][k] therefore arrives in beats 0, 2, 4, 6, 9, 11, 13 and
-  15. Only the real part of a diagonal is used. ``gram_tuser`` of the first
+  15. The reciprocal is formed from the real part of a diagonal alone.
+  ``gram_tuser`` of the first
   beat is the packet's tag.
 
 Priors packet
@@ -254,10 +255,11 @@ Framing
 
 Pairing
   The n-th Gram packet after a compute reset pairs with the n-th priors
-  packet, whatever their tags, and results leave in that order. A lost packet
-  on one stream therefore shifts the pairing, and every later result has bit
-  11 set (if the tags differ) until both sources restart after a compute
-  reset.
+  packet, whatever their tags, and results leave in that order. A packet
+  whose partner has not arrived waits for it. A lost packet on one stream
+  therefore shifts the pairing, and bit 11 is set on every later result whose
+  tags differ, until a loss on the other stream realigns the pairs or both
+  sources restart after a compute reset.
 
 Ready
   ``gram_tready`` is low while the compute domain is in reset, and while all

@@ -139,7 +139,9 @@ Prior mean
   The prior mean enters the estimate format as M << 2.
 
 Reciprocal
-  The reciprocal is taken of the real part D of the diagonal A[k][k]. For
+  The reciprocal is taken of the real part D of the diagonal A[k][k]. The
+  imaginary part of a diagonal takes part in the lane products like any other
+  entry, and is not used otherwise. For
   D <= 0 it is Q = 0 and the layer's diagonal flag is set. Otherwise
   Q = min(65535, (floor(2^26 / D) + 1) >> 1), which is 2^25 / D rounded half
   up. Diagonals of 0.25 (D = 512) and below saturate at 65535.
@@ -199,7 +201,7 @@ k = t mod 8, and every lane subtracts its product with that word.
      - x[t] = prior mean
    * - 8 to 15
      - applied change of layer t - 8
-     - r[j] -= A[j][k] v; lane k + 1 adds b[k + 1] at step 8 + k
+     - r[j] -= A[j][k] v; lane j adds b[j] at step 7 + j for j = 1 to 7
      - sweep 1 update of layer t - 8
    * - 16 to 23
      - applied change of layer t - 16

@@ -1,0 +1,150 @@
+mud: design review
+==================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and received only the requirements and the plan. Each finding below came with
+a failing case, and the plan already carries its fix. The last column names
+the bench run or flow run that covers the finding. Bench runs are named by
+their plusargs (``test=NAME``) and are described in the testbench section of
+the README. The status of each run is in ``tb/pending`` and ``signoff/pending``
+while it is open.
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The stall gated the read clock of the results SRAM. A burst ends with
+       ``res_tready`` low, the last entry is written a cycle before the stall,
+       and the results port can no longer read it, so the last result never
+       leaves.
+     - The results SRAM's read port and the results port run on the ungated
+       clock behind their own gate. The stall covers only the pipeline and the
+       read clocks of the Gram, matched-filter and priors SRAMs.
+     - ``test=backpressure``: the burst ends with ``res_tready`` low for
+       several cycles and the inputs empty, and every result leaves.
+   * - R2
+     - high
+     - A compute reset alone lands while the ring handshake rests. A Gram
+       packet sent in the first cycle after reset starts before the ring's
+       next offer and runs with the reset configuration.
+     - After a compute reset no subcarrier starts until the first offer from
+       the ring has been applied.
+     - ``test=reset_compute``: non-default configuration, both streams
+       driven in the first cycle after reset, results match the model with
+       the ring's configuration.
+   * - R3
+     - high
+     - Pairing by count never recovers. A 17-beat Gram packet makes its last
+       beat a packet of its own, and every later pair is wrong, unflagged.
+     - Tags in TUSER, a tag-mismatch flag, discarding after an overlong
+       packet's last beat up to its TLAST, and a shared compute reset.
+     - ``test=framing``: overlong, early TLAST, missing TLAST and a dropped
+       priors packet, with flags and data as specified.
+   * - R4
+     - high
+     - The matched-filter SRAM was read for b[7] and for the reciprocal of
+       A[0][0] in the same turn, so either a read was lost or a step took 25
+       cycles.
+     - Lane k adds b[k] at step 7 + k, so one read of word k in turn 7 + k
+       serves both values.
+     - ``test=workload`` matches the model bit for bit with all nine slots
+       busy. An assertion in the sequencer fires on two read requests to one
+       SRAM in a cycle.
+   * - R5
+     - high
+     - A slot that chose its next buffer only in its own turn could not read
+       the step-0 words in time, so each subcarrier took 25 cycles.
+     - The next buffers and result entry are chosen in turn 22, and the step-0
+       reads go in turn 23.
+     - ``test=workload`` prints ``FIGURE cycles_per_subcarrier`` and fails
+       above 24.
+   * - R6
+     - high
+     - Stage 8 (round, saturate, add, saturate, applied change) is about 28
+       gate levels, some 785 ps at the slow corner, against about 737 ps.
+     - The rounding constant joins stage 7's final add, and the applied change
+       is chosen in stage 9.
+     - Placed timing at the slow corner with scan and derates, recorded in
+       ``runs/``.
+   * - R7
+     - medium
+     - The rule to keep the lane count nearer 50,000 placed cells picks 4
+       lanes once 8 place above about 56,000 cells, and 4 lanes give 48
+       cycles against the specification's 24.
+     - The limit follows the choice: 24 cycles with 8 lanes, 48 with 4. Eight
+       are planned.
+     - The first synthesis records the cell counts of both values and the
+       choice in ``runs/``.
+   * - R8
+     - medium
+     - The ring offers its configuration continuously. If every offer counted
+       as a change, starts would stop every 40 cycles to drain.
+     - A change is pending only when the staged value differs from the
+       applied one.
+     - ``test=workload`` runs with the ring offering continuously and still
+       gives 24 cycles. ``test=config`` changes the configuration in
+       mid-traffic and the results switch at one subcarrier boundary.
+   * - R9
+     - medium
+     - Diagonals arrive in beats 0, 2, 4, 6, 9, 11, 13 and 15, so back-to-back
+       packets bring two diagonals in consecutive cycles. A reciprocal unit
+       that takes one every two cycles loses one.
+     - The reciprocal unit takes one diagonal every cycle.
+     - ``test=workload`` sends Gram packets back to back at full rate with
+       random diagonals and matches the model.
+   * - R10
+     - medium
+     - The specification's ceiling of 100,000 cells lets a 120,000-cell
+       netlist pass the size check although it cannot fit the outline.
+     - None. The ceiling guards against runaway synthesis. The planned size,
+       the outline fixed at RTL freeze and the project's utilization check
+       bound the real size.
+     - Each synthesis and layout run records placed cells and utilization.
+   * - R11
+     - low
+     - A results SRAM flush with the east edge leaves channels of 9.4 um, under
+       the 14 um that rows need for taps.
+     - The results SRAM stands at least 14 um inside the east edge.
+     - The floorplan check in CI (channels, keep-outs, pin sides, orientation).
+
+Findings of the implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R12
+     - medium
+     - A reset of one clock domain alone can leave the two-phase handshake
+       with request and acknowledge equal on one side and different on the
+       other. If the compute side then waited for a new request while the ring
+       waited for an acknowledge, the configuration would never apply and no
+       subcarrier would start.
+     - Both sides compare toggles rather than levels, and the ring side offers
+       again whenever its synchronized acknowledge equals its request, so
+       either reset leaves a state from which the next offer completes.
+     - ``test=reset_compute`` and ``test=reset_ring``.
+   * - R13
+     - low
+     - Diagonals of 0.25 and below (D <= 512) saturate the reciprocal at
+       65535, so such a layer's updates are too small by up to the ratio of
+       the true reciprocal to 4.
+     - None in the block. The Gram matrix is scaled upstream so that its
+       diagonals lie above 0.25. The saturation is bit-exact and specified.
+     - ``test=limits`` with diagonals 1, 2, 511, 512 and 513.

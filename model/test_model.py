@@ -1,0 +1,368 @@
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gen_cases
+import mud_model as model
+
+LAYERS = model.LAYERS
+
+
+def diagonal_system(diagonal=1024):
+    gram = [[(0, 0)] * LAYERS for _ in range(LAYERS)]
+    for k in range(LAYERS):
+        gram[k][k] = (diagonal, 0)
+    return gram
+
+
+def gram_packet(gram, b, tag, length=16, last_at=15, junk_user=0x5A):
+    words = model.pack_gram(gram, b)
+    beats = []
+    for i in range(length):
+        data = words[i] if i < 16 else 0
+        beats.append((data, tag if i == 0 else junk_user, i == last_at))
+    return beats
+
+
+def prior_packet(mean, variance, tag, length=4, last_at=3):
+    words = model.pack_priors(mean, variance)
+    return [(words[i] if i < 4 else 0, tag, i == last_at) for i in range(length)]
+
+
+class Rounding(unittest.TestCase):
+
+    def test_rnd_ties_and_neighbours(self):
+        cases = [(2, 1), (-2, -1), (6, 2), (-6, -2), (1, 0), (-1, 0), (3, 1), (-3, -1), (5, 1), (-5, -1)]
+        for z, expected in cases:
+            self.assertEqual(model.rnd(z, 2), expected, z)
+
+    def test_rnd_18(self):
+        cases = [(1 << 17, 1), (-(1 << 17), -1), ((1 << 17) - 1, 0), (1 - (1 << 17), 0),
+                 (3 << 17, 2), (-(3 << 17), -2)]
+        for z, expected in cases:
+            self.assertEqual(model.rnd(z, 18), expected, z)
+
+    def test_sat_both_ends(self):
+        self.assertEqual(model.sat(2047, 12), 2047)
+        self.assertEqual(model.sat(2048, 12), 2047)
+        self.assertEqual(model.sat(-2048, 12), -2048)
+        self.assertEqual(model.sat(-2049, 12), -2048)
+        self.assertEqual(model.sat(131072, 18), 131071)
+        self.assertEqual(model.sat(-131073, 18), -131072)
+
+    def test_usat_both_ends(self):
+        self.assertEqual(model.usat(255, 8), 255)
+        self.assertEqual(model.usat(256, 8), 255)
+        self.assertEqual(model.usat(0, 8), 0)
+        self.assertEqual(model.usat(-1, 8), 0)
+
+
+class Reciprocal(unittest.TestCase):
+
+    def test_saturating_diagonals(self):
+        for diagonal in (1, 2, 511, 512):
+            self.assertEqual(model.reciprocal(diagonal), (65535, False), diagonal)
+
+    def test_in_range_diagonals(self):
+        self.assertEqual(model.reciprocal(513), (65408, False))
+        self.assertEqual(model.reciprocal(1024), (32768, False))
+        self.assertEqual(model.reciprocal(1539), (21803, False))
+        self.assertEqual(model.reciprocal(2047), (16392, False))
+
+    def test_non_positive_diagonals(self):
+        for diagonal in (0, -1, -2048):
+            self.assertEqual(model.reciprocal(diagonal), (0, True), diagonal)
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_product_extremes(self):
+        self.assertEqual(model.product((-2048, -2048), (-4095, 4095)), (131040, 0))
+        self.assertEqual(model.product((2047, -2048), (-4095, -4095)), (-131009, 31))
+
+    def test_product_truncates_toward_minus_infinity(self):
+        self.assertEqual(model.product((1, 0), (127, 0)), (0, 0))
+        self.assertEqual(model.product((1, 0), (128, 0)), (1, 0))
+        self.assertEqual(model.product((1, 0), (-1, 0)), (-1, 0))
+        self.assertEqual(model.product((1, 0), (-128, 0)), (-1, 0))
+        self.assertEqual(model.product((1, 0), (-129, 0)), (-2, 0))
+        self.assertEqual(model.product((0, 1), (0, 1)), (-1, 0))
+
+    def test_residual_saturates_once(self):
+        self.assertEqual(model.residual_step(131071, -1, 0), 131071)
+        self.assertEqual(model.residual_step(-131072, 1, 0), -131072)
+        self.assertEqual(model.residual_step(131000, -100, 32767), 131071)
+        self.assertEqual(model.residual_step(-131000, 100, -32768), -131072)
+        self.assertEqual(model.residual_step(131071, -10, -20), 131061)
+
+    def test_scaled_update_ties(self):
+        self.assertEqual(model.scaled_update(4, 32768, 0), (1, 1))
+        self.assertEqual(model.scaled_update(-4, 32768, 0), (-1, -1))
+        self.assertEqual(model.scaled_update(-3, 32768, 0), (0, 0))
+        self.assertEqual(model.scaled_update(12, 32768, 0), (2, 2))
+        self.assertEqual(model.scaled_update(-12, 32768, 0), (-2, -2))
+        self.assertEqual(model.scaled_update(-5, 0, 100), (100, 0))
+
+    def test_scaled_update_saturation(self):
+        self.assertEqual(model.scaled_update(131071, 65535, 2047), (2047, 0))
+        self.assertEqual(model.scaled_update(-131072, 65535, 2047), (-2048, -4095))
+        self.assertEqual(model.scaled_update(131071, 65535, -2048), (2047, 4095))
+
+    def test_output_estimate(self):
+        cases = [((2047, 255), 2047), ((-2048, 255), -2048), ((1, 32), 1), ((-1, 32), -1),
+                 ((1, 31), 0), ((-1, 31), 0), ((3, 32), 2), ((-3, 32), -2), ((-5, 64), -5),
+                 ((2047, 0), 0), ((32, 255), 128), ((-32, 255), -128), ((2047, 65), 2047)]
+        for (estimate, gain), expected in cases:
+            self.assertEqual(model.output_estimate(estimate, gain), expected, (estimate, gain))
+
+    def test_output_variance(self):
+        self.assertEqual(model.output_variance(4096, 64, 32768, False), 128)
+        self.assertEqual(model.output_variance(512, 128, 512, False), 1)
+        self.assertEqual(model.output_variance(511, 128, 512, False), 0)
+        self.assertEqual(model.output_variance(4096, 255, 16384, False), 255)
+        self.assertEqual(model.output_variance(8192, 255, 16384, False), 255)
+        self.assertEqual(model.output_variance(0xFFFF, 255, 65535, False), 255)
+        self.assertEqual(model.output_variance(1, 255, 65535, False), 0)
+
+    def test_output_variance_flag(self):
+        self.assertEqual(model.output_variance(0, 0, 0, True), 255)
+        self.assertEqual(model.output_variance(4096, 64, 32768, True), 255)
+
+
+class Subcarrier(unittest.TestCase):
+
+    def test_diagonal_system(self):
+        gram = diagonal_system()
+        b = [(8192, -8192)] * LAYERS
+        estimate, variance, nonpos = model.subcarrier(gram, b, [(0, 0)] * LAYERS, [64] * LAYERS, 4096, 64)
+        self.assertEqual(estimate, [(1024, -1024)] * LAYERS)
+        self.assertEqual(variance, [128] * LAYERS)
+        self.assertFalse(nonpos)
+
+    def test_forward_cancellation(self):
+        gram = diagonal_system()
+        gram[1][0] = (512, 0)
+        b = [(0, 0)] * LAYERS
+        b[0] = (4096, 0)
+        mean = [(0, 0)] * LAYERS
+        mean[0] = (256, 0)
+        estimate, _, _ = model.subcarrier(gram, b, mean, [0] * LAYERS, 4096, 64)
+        self.assertEqual(estimate[0], (512, 0))
+        self.assertEqual(estimate[1], (-256, 0))
+        self.assertEqual(estimate[2:], [(0, 0)] * (LAYERS - 2))
+
+    def test_saturated_update_broadcasts_applied_change(self):
+        gram = diagonal_system()
+        gram[0][0] = (1, 0)
+        gram[1][0] = (1024, 0)
+        b = [(0, 0)] * LAYERS
+        b[0] = (32767, 0)
+        mean = [(0, 0)] * LAYERS
+        mean[0] = (511, 0)
+        variance = [0] * LAYERS
+        variance[0] = 255
+        counts = {}
+        estimate, result_variance, nonpos = model.subcarrier(gram, b, mean, variance, 0xFFFF, 64, counts)
+        self.assertEqual(estimate[0], (2047, 0))
+        self.assertEqual(estimate[1], (-2047, 0))
+        self.assertEqual(result_variance[0], 255)
+        self.assertEqual(result_variance[1], 0)
+        self.assertFalse(nonpos)
+        self.assertEqual(counts.get("update"), 2)
+        self.assertEqual(counts.get("output_variance"), 1)
+
+    def test_non_positive_diagonal_keeps_prior_mean(self):
+        gram = diagonal_system()
+        gram[2][2] = (-5, 0)
+        gram[3][2] = (256, 0)
+        mean = [(0, 0)] * LAYERS
+        mean[2] = (100, -50)
+        estimate, variance, nonpos = model.subcarrier(gram, [(0, 0)] * LAYERS, mean, [128] * LAYERS, 0, 64)
+        self.assertEqual(estimate[2], (400, -200))
+        self.assertEqual(estimate[3], (-100, 50))
+        self.assertEqual(variance[2], 255)
+        self.assertEqual(variance[3], 0)
+        self.assertTrue(nonpos)
+
+    def test_residual_saturation_counted(self):
+        gram = [[(-2048, -2048)] * LAYERS for _ in range(LAYERS)]
+        mean = [(-512, -512)] * LAYERS
+        counts = {}
+        model.subcarrier(gram, [(0, 0)] * LAYERS, mean, [0] * LAYERS, 0, 64, counts)
+        self.assertGreater(counts.get("residual", 0), 0)
+
+
+class Packing(unittest.TestCase):
+
+    def test_gram_bit_positions(self):
+        gram = [[(0, 0)] * LAYERS for _ in range(LAYERS)]
+        gram[0][0] = (1, -1)
+        gram[3][0] = (-2048, 2047)
+        gram[4][0] = (5, 6)
+        b = [(0, 0)] * LAYERS
+        b[0] = (0x1234, -1)
+        words = model.pack_gram(gram, b, ignored=[0xDEADBEEF] * LAYERS)
+        self.assertEqual(words[0], (0xFFFF1234 << 96) | (0x7FF800 << 72) | 0xFFF001)
+        self.assertEqual(words[1], (0xDEADBEEF << 96) | 0x006005)
+        self.assertEqual(model.unpack_gram(words), (gram, b))
+
+    def test_priors_bit_positions(self):
+        mean = [(0, 0)] * LAYERS
+        mean[0] = (-512, 511)
+        mean[1] = (1, -1)
+        variance = [0] * LAYERS
+        variance[0] = 255
+        words = model.pack_priors(mean, variance, ignored=[0xF] * LAYERS)
+        self.assertEqual(words[0], (0xF00FFC01 << 32) | 0xFFF7FE00)
+        self.assertEqual(model.unpack_priors(words), (mean, variance))
+
+    def test_result_bit_positions(self):
+        estimate = [(0, 0)] * LAYERS
+        estimate[0] = (-2048, 2047)
+        estimate[1] = (1, -1)
+        variance = [0] * LAYERS
+        variance[0] = 255
+        variance[1] = 1
+        words = model.pack_result(estimate, variance)
+        self.assertEqual(words[0], 0x01FFF001FF7FF800)
+        self.assertEqual(words[1:], [0, 0, 0])
+        self.assertEqual(model.unpack_result(words), (estimate, variance))
+
+    def test_result_user(self):
+        self.assertEqual(model.result_user(0xAB, True, False, True, False), 0x5AB)
+        self.assertEqual(model.result_user(0x01, False, True, False, True), 0xA01)
+
+
+class Framing(unittest.TestCase):
+
+    def setUp(self):
+        self.gram = diagonal_system()
+        self.b = [(8192, -8192)] * LAYERS
+        self.mean = [(0, 0)] * LAYERS
+        self.variance = [64] * LAYERS
+        expected = model.subcarrier(self.gram, self.b, self.mean, self.variance, 4096, 64)
+        self.beats = model.pack_result(expected[0], expected[1])
+
+    def gram_beats(self, tag, **kind):
+        return gram_packet(self.gram, self.b, tag, **kind)
+
+    def prior_beats(self, tag, **kind):
+        return prior_packet(self.mean, self.variance, tag, **kind)
+
+    def run_pairs(self, grams, priors):
+        return model.run_stream(grams, priors, 4096, 64)
+
+    def assert_clean(self, result, tag):
+        self.assertEqual(result.user, tag)
+        self.assertTrue(result.specified)
+        self.assertEqual(result.beats, self.beats)
+
+    def test_well_formed(self):
+        results = self.run_pairs(self.gram_beats(1) + self.gram_beats(2),
+                                 self.prior_beats(1) + self.prior_beats(2))
+        self.assertEqual(len(results), 2)
+        self.assert_clean(results[0], 1)
+        self.assert_clean(results[1], 2)
+
+    def test_gram_early_tlast(self):
+        grams = self.gram_beats(1, length=10, last_at=9) + self.gram_beats(2)
+        results = self.run_pairs(grams, self.prior_beats(1) + self.prior_beats(2))
+        self.assertEqual(len(results), 2)
+        self.assertEqual(results[0].user, 0x101)
+        self.assertFalse(results[0].specified)
+        self.assert_clean(results[1], 2)
+
+    def test_gram_single_beat(self):
+        results = self.run_pairs(self.gram_beats(7, length=1, last_at=0), self.prior_beats(7))
+        self.assertEqual([(r.user, r.specified) for r in results], [(0x107, False)])
+
+    def test_gram_tlast_missing_discards_next_packet(self):
+        grams = self.gram_beats(1, last_at=-1) + self.gram_beats(2) + self.gram_beats(3)
+        results = self.run_pairs(grams, self.prior_beats(1) + self.prior_beats(2))
+        self.assertEqual(len(results), 2)
+        self.assertEqual(results[0].user, 0x101)
+        self.assertFalse(results[0].specified)
+        self.assertEqual(results[1].user, 0x803)
+        self.assertTrue(results[1].specified)
+
+    def test_gram_overlong(self):
+        grams = self.gram_beats(1, length=17, last_at=16) + self.gram_beats(2)
+        results = self.run_pairs(grams, self.prior_beats(1) + self.prior_beats(2))
+        self.assertEqual(len(results), 2)
+        self.assertEqual(results[0].user, 0x101)
+        self.assertFalse(results[0].specified)
+        self.assert_clean(results[1], 2)
+
+    def test_discard_ends_at_next_tlast(self):
+        junk = [(0, 0x77, False), (0, 0x77, False), (0, 0x77, True)]
+        grams = self.gram_beats(1, last_at=-1) + junk + self.gram_beats(2)
+        results = self.run_pairs(grams, self.prior_beats(1) + self.prior_beats(2))
+        self.assertEqual([r.user for r in results], [0x101, 2])
+
+    def test_priors_early_tlast(self):
+        priors = self.prior_beats(1, length=2, last_at=1) + self.prior_beats(2)
+        results = self.run_pairs(self.gram_beats(1) + self.gram_beats(2), priors)
+        self.assertEqual(results[0].user, 0x201)
+        self.assertFalse(results[0].specified)
+        self.assert_clean(results[1], 2)
+
+    def test_priors_overlong(self):
+        priors = self.prior_beats(1, length=5, last_at=4) + self.prior_beats(2)
+        results = self.run_pairs(self.gram_beats(1) + self.gram_beats(2), priors)
+        self.assertEqual(results[0].user, 0x201)
+        self.assertFalse(results[0].specified)
+        self.assert_clean(results[1], 2)
+
+    def test_dropped_priors_shifts_pairing(self):
+        other_mean = [(100, 0)] * LAYERS
+        grams = self.gram_beats(1) + self.gram_beats(2) + self.gram_beats(3)
+        priors = self.prior_beats(1) + prior_packet(other_mean, self.variance, 3)
+        results = self.run_pairs(grams, priors)
+        self.assertEqual(len(results), 2)
+        self.assert_clean(results[0], 1)
+        self.assertEqual(results[1].user, 0x802)
+        self.assertTrue(results[1].specified)
+        expected = model.subcarrier(self.gram, self.b, other_mean, self.variance, 4096, 64)
+        self.assertEqual(results[1].beats, model.pack_result(expected[0], expected[1]))
+
+    def test_differing_tags(self):
+        results = self.run_pairs(self.gram_beats(5), self.prior_beats(6))
+        self.assertEqual(results[0].user, 0x805)
+        self.assertTrue(results[0].specified)
+        self.assertEqual(results[0].beats, self.beats)
+
+    def test_tag_from_first_beat(self):
+        results = self.run_pairs(self.gram_beats(9, junk_user=0x10), self.prior_beats(9))
+        self.assert_clean(results[0], 9)
+
+    def test_incomplete_packet_gives_no_result(self):
+        grams = self.gram_beats(1) + self.gram_beats(2, length=5, last_at=-1)
+        results = self.run_pairs(grams, self.prior_beats(1) + self.prior_beats(2))
+        self.assertEqual(len(results), 1)
+
+    def test_non_positive_diagonal_flag(self):
+        self.gram[6][6] = (0, 0)
+        results = self.run_pairs(self.gram_beats(4), self.prior_beats(4))
+        self.assertEqual(results[0].user, 0x404)
+        self.assertTrue(results[0].specified)
+
+
+class StoredFramingCase(unittest.TestCase):
+
+    def test_every_flag_appears(self):
+        grams, priors = gen_cases.framing_streams(3001)
+        results = model.run_stream(grams, priors, 0x0C00, 0x50)
+        self.assertEqual(len(results), 39)
+        flags = [(r.user >> 8, r.specified) for r in results]
+        self.assertIn((0b0001, False), flags)
+        self.assertIn((0b0010, False), flags)
+        self.assertIn((0b1011, False), flags)
+        self.assertIn((0b0100, True), flags)
+        self.assertIn((0b1000, True), flags)
+        self.assertIn((0b1001, False), flags)
+        self.assertEqual(results[-1].user >> 11, 1)
+
+
+if __name__ == "__main__":
+    unittest.main()
