@@ -262,10 +262,12 @@ Pairing
   sources restart after a compute reset.
 
 Ready
-  ``gram_tready`` is low while the compute domain is in reset, and while all
-  16 Gram buffers hold packets that are being written, waiting or in flight.
-  The same holds for ``prior_tready`` and the 16 priors buffers. Discarded
-  beats are taken while ready is high. ``res_tvalid`` is low in reset.
+  A buffer is held from the first beat of its packet until the subcarrier
+  that reads it finishes. ``gram_tready`` is low while the compute domain is
+  in reset, and while all 16 Gram buffers are held, so the sixteenth packet
+  can stop partway until a buffer is freed. The same holds for
+  ``prior_tready`` and the 16 priors buffers. Discarded beats take no buffer
+  and are taken while ready is high. ``res_tvalid`` is low in reset.
 
 Throughput and order
   With packets available and ``res_tready`` high, one result leaves every 24
