@@ -308,7 +308,9 @@ SRAM read turns
        - word k / 2 in turn 15 + k
        - variance of layer k for the output unit
 
-  Each SRAM therefore has at most one read per cycle. The sequencer chooses a
+  Each read reaches its SRAM a fixed number of cycles after the turn that the
+  table gives, the same number for every read of that SRAM, so each SRAM
+  still has at most one read per cycle. The sequencer chooses a
   slot's next buffers and result entry in its turn 22, so the step-0 reads can
   go in turn 23.
 
@@ -393,8 +395,8 @@ are not gated. The stager, the ports, the sequencer, the ring handshake and the
 read port of the results SRAM run on the ungated clock, each behind its own
 fine-grained gates, so inputs are taken and finished results leave while the
 pipeline sleeps. The stall is released in the cycle in which a start is
-decided, ten cycles before the first read of that subcarrier reaches a gated
-register.
+decided, more than ten cycles before the first read of that subcarrier
+reaches a gated register.
 
 Configuration
 -------------
@@ -459,3 +461,118 @@ The scan ports stand in the RTL, with the outputs driven low until the chains
 are stitched in the layout.
 
 Cells are LVT, with SLVT kept to 35% of the cells at most.
+
+Floorplan
+---------
+
+The block is laid out flat. Its outline is a rectangle of about 1.2:1 at 52%
+starting utilization, and is fixed at RTL freeze from the measured netlist.
+Pins: the Gram port on the west edge, the priors port on the north edge, the
+results port on the east edge, and the ring, clocks, resets and scan ports on
+the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - reason
+   * - Gram 0 (lanes 0 and 1)
+     - north-west corner, flush with the west edge
+     - written by the stager, read by its two lanes in that quadrant
+   * - Gram 1 (lanes 2 and 3)
+     - south-west corner, flush with the west edge
+     - as Gram 0
+   * - Gram 2 (lanes 4 and 5)
+     - north-east corner, flush with the east edge
+     - written through one pipeline register in the centre
+   * - Gram 3 (lanes 6 and 7)
+     - south-east corner, flush with the east edge
+     - as Gram 2
+   * - matched filter
+     - just east of the stager in the middle of the west edge
+     - written by the reciprocal unit, read by the lanes and the update unit
+   * - priors
+     - flush with the north edge at the centre
+     - by the priors pins and above the update unit
+   * - results
+     - middle of the east edge, at least 14 um inside it
+     - written by the output unit, read by the results port beside it
+
+Macros stand in R0 or MY, so that their pins on M4, which lie along one edge
+of each macro, face the logic that uses them. Every channel beside a macro is
+either zero or at least 14 um wide, so that its rows get taps. The update
+unit, the broadcast register and the sequencer form a column in the centre,
+with the stall register and the root clock gates at its south end by the clock
+pin. The lanes fill the four quadrants between their Gram SRAM and the centre.
+
+Signals route on M2 to M7. M8 and M9 carry only power. The grid has M1 and M2
+followpins, sparse M5 and M6 straps over the standard cells and a dense M8 and
+M9 mesh, joined by via stacks through M7. The block's VDD and VSS pins are its
+M9 straps, where the chip grid joins the slice.
+
+Clocking
+--------
+
+``clk`` enters on the south edge. Its tree has two kinds of branch: the
+ungated branch to the ports, the stager, the sequencer, the ring handshake and
+the read port of the results SRAM, and four root clock gates (lanes, update
+unit, output unit, and the read clocks of the Gram, matched-filter and priors
+SRAMs) at the south end of the centre column. The gated branches are balanced
+against the ungated ones, and the SRAM clock pins hang on the register tree,
+so that skew within the compute domain stays within 80 ps. Port registers sit
+by their pins near the mean clock arrival. ``ring_clk`` clocks the ring
+register and its side of the handshake, about 150 flip-flops by the south
+edge.
+
+Derived sizes and margins
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - slots
+     - 9
+     - one per register stage of the recurrence
+   * - cycles per subcarrier
+     - 24
+     - 24 steps x 9 cycles / 9 slots
+   * - residual file per lane
+     - 9 x 36 bits
+     - one complex residual per slot (18 entries with 4 lanes)
+   * - estimate file
+     - 72 x 24 bits
+     - 9 slots x 8 layers, complex
+   * - Gram and matched-filter depth
+     - 128 words
+     - 16 buffers x 8 columns
+   * - priors and results depth
+     - 64 words
+     - 16 buffers or entries x 4 beats
+   * - input buffers
+     - 16
+     - 9 in flight plus 7 filling or waiting, so a packet pair arrives
+       during the 24 cycles that each start needs
+   * - result entries
+     - 16
+     - 9 in flight plus 7 waiting for the results port
+   * - broadcast word
+     - 13 bits
+     - the change between two saturated 12-bit estimates
+   * - truncated product
+     - 18 bits
+     - |A V| is at most 2048 x 4095 x 2 over 2^7, which is 131,040
+   * - scaled update
+     - 34-bit product
+     - 18-bit residual x 16-bit reciprocal
+   * - logic per stage
+     - about 737 ps
+     - 889 ps less 27 ps uncertainty, about 45 ps clock-to-output and setup
+       and 5% derate
+   * - input rate
+     - 16 cycles per Gram packet
+     - below the 24 cycles of compute, so the Gram port never limits the
+       sustained rate

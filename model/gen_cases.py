@@ -199,11 +199,53 @@ def limit_subcarriers(seed):
         subcarriers.append(limit_subcarrier(rng, [diagonal] * model.LAYERS))
 
     # mixed diagonals
-    while len(subcarriers) < 64:
+    while len(subcarriers) < 60:
         diagonals = [pick(rng, DIAGONALS) for _ in range(model.LAYERS)]
         off_diagonal = (0, 0) if rng.random() < 0.2 else None
         subcarriers.append(limit_subcarrier(rng, diagonals, off_diagonal))
+
+    # exact ties of the scaled update that reach the results
+    subcarriers.extend(tie_subcarriers(rng, 4))
     return subcarriers
+
+
+def rounding_mismatch(subcarrier, part):
+    gram, b, mean, variance = subcarrier
+    wanted = model.subcarrier(gram, b, mean, variance, 0xFFFF, 0xFF)
+    plain = model.scaled_update
+
+    # the same update with the positive rounding constant on one part
+    def biased(residual, recip, old, calls=[0]):
+        calls[0] += 1
+        if calls[0] % 2 != part:
+            return plain(residual, recip, old)
+        change = (residual * recip + (1 << 17)) >> 18
+        new = model.sat(old + change, model.ESTIMATE_BITS)
+        return new, new - old
+
+    model.scaled_update = biased
+    try:
+        other = model.subcarrier(gram, b, mean, variance, 0xFFFF, 0xFF)
+    finally:
+        model.scaled_update = plain
+    return other != wanted
+
+
+def tie_subcarriers(rng, count):
+    # Diagonals of 1024 give a reciprocal of 2^15, so a residual of 4 mod 8 is an exact tie.
+    found = []
+    while len(found) < count:
+        gram = [[(rng.randrange(-1500, 1500), rng.randrange(-1500, 1500)) for _ in range(model.LAYERS)]
+                for _ in range(model.LAYERS)]
+        for k in range(model.LAYERS):
+            gram[k][k] = (1024, 0)
+        b = [(8 * rng.randrange(-40, 40) - 4, 8 * rng.randrange(-40, 40) - 4) for _ in range(model.LAYERS)]
+        mean = [(0, 0)] * model.LAYERS
+        variance = [rng.randrange(256) for _ in range(model.LAYERS)]
+        subcarrier = (gram, b, mean, variance)
+        if rounding_mismatch(subcarrier, 1) and rounding_mismatch(subcarrier, 0):
+            found.append(subcarrier)
+    return found
 
 
 # beats

@@ -973,7 +973,9 @@ module mud_tb;
     start_whole_case(old_case);
     wait_results(old_case.result_base + 8, 10000);
 
-    // shift and update during the ring reset must do nothing
+    // shift and update during the ring reset must do nothing, and a probe shows the register cleared
+    probe = 24'h5a3c96;
+    ring_load(probe, 1'b0, 1'b0);
     @(negedge ring_clk);
     #1.3;
     ring_rst_n = 1'b0;
@@ -981,7 +983,11 @@ module mud_tb;
     ring_shift = 1'b1;
     ring_update = 1'b1;
     ring_sdi = 1'b1;
-    ring_cycles(4);
+    for (int i = 0; i < 4; i++) begin
+      @(negedge ring_clk);
+      if (ring_sdo !== RING_DEFAULT[0])
+        fail($sformatf("ring_sdo is %b %0d ring cycles into the ring reset", ring_sdo, i + 1));
+    end
     ring_shift = 1'b0;
     ring_update = 1'b0;
     ring_sdi = 1'b0;
@@ -1001,7 +1007,6 @@ module mud_tb;
 
     // the ring register itself came back with its default
     ring_cycles(4);
-    probe = 24'h5a3c96;
     ring_load(probe, 1'b0, 1'b0);
     ring_load(RING_DEFAULT, 1'b0, 1'b0);
     finish_case(300);
