@@ -303,6 +303,18 @@ compute domain within eight ring clock cycles, and is applied at the next
 point at which no subcarrier is in flight. Subcarriers that start after that
 point use it. Each subcarrier sees one configuration.
 
+Reset timing
+------------
+
+Both resets are asserted asynchronously and released through two-stage
+synchronizers. The compute logic leaves reset at the third rising edge of
+``clk`` after ``rst_n`` rises, and the stream handshake outputs follow two
+cycles later, so ``gram_tready`` and ``prior_tready`` are first high at the
+fifth edge. The ring logic acts from the third rising edge of ``ring_clk``
+after ``ring_rst_n`` rises. ``ring_shift`` and ``ring_update`` at the first
+two edges are ignored, and ``ring_sdo`` is low from the first rising edge
+of ``ring_clk`` in a ring reset.
+
 Where requests meet
 -------------------
 

@@ -996,6 +996,16 @@ module mud_tb;
     ring_rst_n = 1'b1;
     released_ns = $realtime;
     ring_register = RING_DEFAULT;
+
+    // shifts and updates at the first two edges after the release are ignored
+    ring_shift = 1'b1;
+    ring_update = 1'b1;
+    ring_sdi = 1'b1;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_sdi = 1'b0;
     switch_deadline_ns = released_ns + 24.0 * RING_HALF_NS;
     switch_mode = 1'b1;
     switched = 1'b0;
