@@ -1,0 +1,113 @@
+include tools/tools.mk
+
+FLOW := build/flow
+NETLIST := build/synth/mud.v
+FUNC_SDC := constraints/mud_func.sdc
+PYTHON ?= python3
+
+# The router takes OpenROAD's command line.
+PNR = $(PNR_TOOL) -exit -no_splash
+
+# stage inputs
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+floorplan_inputs := $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl
+power_grid_inputs := $(FLOW)/floorplan.odb $(FLOW_COMMON) flow/power_grid.tcl
+scan_swap_inputs := $(FLOW)/power_grid.odb $(FLOW_COMMON) flow/scan_swap.tcl
+global_place_inputs := $(FLOW)/scan_swap.odb $(FUNC_SDC) $(FLOW_COMMON) flow/global_place.tcl flow/scan_chains.tcl
+place_inputs := $(FLOW)/global_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/place.tcl
+
+STAGES := floorplan power_grid scan_swap global_place place
+
+# Each stage has a stamp that holds the checksums of its inputs and is rewritten only when
+# they change, so a stage runs again only when the content of an input has changed.
+define stage_rules
+$(FLOW)/$(1).sum: $$($(1)_inputs) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_inputs) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).sum
+	@test -n "$$(PNR_TOOL)" || { echo "tools/tools.mk sets no PNR_TOOL"; exit 1; }
+	@mkdir -p $(FLOW)/logs
+	FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) $$(PNR) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
+	    || { rm -f $$@; tail -n 30 $(FLOW)/logs/$(1).log; exit 1; }
+
+redo-$(1):
+	rm -f $(FLOW)/$(1).sum
+	$$(MAKE) $(FLOW)/$(1).odb
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+.PHONY: FORCE floorplan power-grid place check-floorplan check-floorplan-case picture ci-flow ci \
+    $(addprefix redo-,$(STAGES))
+FORCE:
+
+floorplan: $(FLOW)/floorplan.odb
+power-grid: $(FLOW)/power_grid.odb
+place: $(FLOW)/place.odb
+
+# floorplan and scan targets
+PLACED_DEF ?= $(FLOW)/place.def
+FLOORPLAN_DEF ?= $(FLOW)/floorplan.def
+
+check-floorplan: $(FLOW)/floorplan.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+
+# The case breaks several of the plan's rules, so the check must fail on it.
+FLOORPLAN_CASE := tests/cases/floorplan_bad
+
+check-floorplan-case:
+	@if $(PYTHON) scripts/check_floorplan.py --settings $(FLOORPLAN_CASE)/settings.tcl \
+	    --floorplan $(FLOORPLAN_CASE)/floorplan.def --placed $(FLOORPLAN_CASE)/placed.def \
+	    > $(FLOW)/check_floorplan_case.txt 2>&1; then \
+	    echo "the floorplan check passed a bad case"; exit 1; \
+	else \
+	    cat $(FLOW)/check_floorplan_case.txt; echo "the floorplan check fails on the bad case, as it must"; \
+	fi
+
+# picture of the placed design
+picture: doc/floorplan.png
+
+# The picture is drawn wide enough to show the cells and then cut to sixteen colours.
+doc/floorplan.png: $(FLOW)/place.odb scripts/picture.tcl
+	rm -f $(FLOW)/place.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/place.def PICTURE_PNG=$(FLOW)/place.png PICTURE_WIDTH=640 \
+	    openroad -gui -exit -no_splash scripts/picture.tcl > $(FLOW)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW)/logs/picture.log; exit 1; }
+	test -s $(FLOW)/place.png
+	convert $(FLOW)/place.png -colors 16 $@
+
+# continuous integration: synthesis through global placement with the scan chains stitched
+ci-flow: $(FLOW)/global_place.odb
+	@mkdir -p $(FLOW)/logs
+	FLOW_DIR=$(FLOW) $(PNR) flow/ci_checks.tcl > $(FLOW)/logs/ci_checks.log 2>&1 \
+	    || { grep -i "^error" $(FLOW)/logs/ci_checks.log | head -n 40; tail -n 5 $(FLOW)/logs/ci_checks.log; exit 1; }
+	$(MAKE) check-floorplan PLACED_DEF=$(FLOW)/global_place.def
+	$(MAKE) check-floorplan-case
+
+# the steps of continuous integration, in order
+SIGNOFF_OUT := build/signoff
+CI_STEPS := ci-model ci-cases ci-function sim-four-state synth ci-flow eqcheck-layout ci-early
+
+.PHONY: ci-steps ci-model ci-cases ci-function ci-early sim-four-state
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci: $(CI_STEPS)
+
+ci-model:
+	$(PYTHON) -m unittest -v model.test_model
+
+ci-cases:
+	$(PYTHON) model/gen_cases.py --check
+
+ci-function:
+	signoff run signoff/mud.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+
+sim-four-state:
+	$(MAKE) -f tools/sim.mk sim-four-state
+
+ci-early: $(FLOW)/global_place.odb
+	signoff run signoff/mud.toml --early $(FLOW)/global_place.def --out $(SIGNOFF_OUT)/ci-early

@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $flow_dir/global_place.odb
+
+# An object query in the constraints that finds nothing leaves a constraint without effect.
+set unmatched 0
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command ${command}_as_read
+    proc $command {args} [string map [list @COMMAND@ $command] {
+        set found [@COMMAND@_as_read {*}$args]
+        if {![llength $found] && "-quiet" ni $args} {
+            puts "Error: @COMMAND@ $args matches nothing"
+            incr ::unmatched
+        }
+        return $found
+    }]
+}
+read_sdc $func_sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set failed 0
+if {$unmatched} {
+    set failed 1
+}
+
+# constraints
+file mkdir $report_dir
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+    > $report_dir/ci_check_setup.txt
+if {[file size $report_dir/ci_check_setup.txt] > 0} {
+    puts "Error: the constraints leave gaps, listed in $report_dir/ci_check_setup.txt"
+    set failed 1
+}
+
+# The cells are legalized here, in this session only, so that the placement and supply checks see
+# every cell on its rails.
+set_thread_count $placement_threads
+detailed_placement
+set_thread_count $flow_threads
+if {[catch {check_placement -verbose} message]} {
+    puts "Error: $message"
+    set failed 1
+}
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "Error: supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+            set failed 1
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        puts "Error: $message"
+        set failed 1
+    }
+}
+
+exit $failed
