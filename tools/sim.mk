@@ -1,0 +1,52 @@
+SIM_TOOL ?= poppy
+SIM_DIR ?= build/sim
+SIM_JOBS ?= 4
+SIM_PERIOD_NS ?= 0.889
+
+sim_design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+SIM_FILES := $(call sim_design,"\n".join(d["files"] + d["bench"]["files"]))
+SIM_TOP := $(call sim_design,d["bench"]["top"])
+
+# The sign-off brings its own models of kit cells, so the clock gate's model joins only these runs.
+SIM_FILES += tb/ICGx2_ASAP7_75t_L.sv
+
+# One run per line of the bench's plusargs, each judged by its last line as the sign-off does.
+# Verilator's closing report lines start with "- " and are skipped.
+define sim_runs
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
+    failed=0; \
+    while read -r plusargs; do \
+        name=$$(echo "$$plusargs" | tr -d "+" | tr " " ","); \
+        start=$$(date +%s%N); \
+        $(1) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $(2)/$$name.log 2>&1; \
+        milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+        last=$$(grep -v "^- " $(2)/$$name.log | grep -v "^\s*$$" | tail -n 1); \
+        if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2)/$$name.log; then \
+            printf "pass  %-32s %6d ms\n" "$$name" "$$milliseconds"; \
+        else \
+            printf "FAIL  %-32s %6d ms  %s\n" "$$name" "$$milliseconds" "$(2)/$$name.log"; \
+            grep -m 3 "BENCH FAIL" $(2)/$$name.log | cut -c 1-300; \
+            failed=$$((failed + 1)); \
+        fi; \
+    done; \
+    test $$failed -eq 0; }
+endef
+
+.PHONY: sim sim-build sim-four-state
+
+sim-build: $(SIM_DIR)/verilator/mud_tb
+
+$(SIM_DIR)/verilator/mud_tb: $(SIM_FILES) design.json tools/sim.mk
+	mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(SIM_TOP) -j $(SIM_JOBS) -Mdir $(SIM_DIR)/verilator -o mud_tb \
+	    $(SIM_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 || { tail -n 30 $(SIM_DIR)/verilator/build.log; exit 1; }
+
+sim: $(SIM_DIR)/verilator/mud_tb
+	mkdir -p $(SIM_DIR)/logs
+	$(call sim_runs,$(SIM_DIR)/verilator/mud_tb,$(SIM_DIR)/logs)
+
+# the same runs in four states, compiled at each run
+sim-four-state: $(SIM_FILES)
+	mkdir -p $(SIM_DIR)/four-state
+	$(call sim_runs,$(SIM_TOOL) sim --timescale 1ns/1ps --top $(SIM_TOP) $(SIM_FILES),$(SIM_DIR)/four-state)
