@@ -1,0 +1,89 @@
+# clocks
+create_clock -name clk -period 889 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have only a typical timing view, so they get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Scan shift is off in the functional mode, which also holds every clock gate's test enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# clk: reset
+# The compute reset is asserted asynchronously and reaches only the clear pins of its synchronizer.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# Hold is cut on the compute reset because its release is resampled by the synchronizer.
+set_false_path -hold -from [get_ports rst_n]
+
+set clk_outside [at_mean_arrival clk]
+
+# clk: gram stream
+set_input_delay {*}$clk_outside -max 400 [get_ports -filter "direction == input" gram_*]
+set_input_delay {*}$clk_outside -min 0 [get_ports -filter "direction == input" gram_*]
+set_output_delay {*}$clk_outside -max 400 [get_ports -filter "direction == output" gram_*]
+set_output_delay {*}$clk_outside -min 0 [get_ports -filter "direction == output" gram_*]
+
+# clk: priors stream
+set_input_delay {*}$clk_outside -max 485 [get_ports -filter "direction == input" prior_*]
+set_input_delay {*}$clk_outside -min 0 [get_ports -filter "direction == input" prior_*]
+set_output_delay {*}$clk_outside -max 485 [get_ports -filter "direction == output" prior_*]
+set_output_delay {*}$clk_outside -min 0 [get_ports -filter "direction == output" prior_*]
+
+# clk: results stream
+set_input_delay {*}$clk_outside -max 355 [get_ports -filter "direction == input" res_*]
+set_input_delay {*}$clk_outside -min 0 [get_ports -filter "direction == input" res_*]
+set_output_delay {*}$clk_outside -max 355 [get_ports -filter "direction == output" res_*]
+set_output_delay {*}$clk_outside -min 0 [get_ports -filter "direction == output" res_*]
+
+# clk: scan chains 0 to 7
+set clk_scan_ports [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$clk_outside -max 355.6 $clk_scan_ports
+set_input_delay {*}$clk_outside -min 0 $clk_scan_ports
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$clk_outside -max 355.6 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+
+# ring_clk: reset
+# The ring reset is asserted asynchronously and reaches only the clear pins of its synchronizer.
+set_max_delay 889 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Hold is cut on the ring reset because its release is resampled by the synchronizer.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+set ring_outside [at_mean_arrival ring_clk]
+
+# ring_clk: register ring
+set ring_inputs [get_ports {ring_sdi ring_shift ring_update}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 [get_ports ring_sdo]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_sdo]
+
+# ring_clk: scan chain 8
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
+
+# crossings
+# The clocks are asynchronous. The acknowledge of the configuration handshake enters a two-stage synchronizer, so only its delay is bounded.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The request enters a two-stage synchronizer and the offered configuration is held stable while it is sampled, so only the delay is bounded.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Hold is cut between the asynchronous clocks because the synchronizers and the stable offer take care of it.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Hold is cut between the asynchronous clocks because the synchronizers and the stable offer take care of it.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
