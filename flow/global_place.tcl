@@ -40,3 +40,4 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 
 write_db $flow_dir/global_place.odb
 write_def $flow_dir/global_place.def
+write_verilog $flow_dir/global_place.v

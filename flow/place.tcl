@@ -26,3 +26,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 
 write_db $flow_dir/place.odb
 write_def $flow_dir/place.def
+write_verilog $flow_dir/place.v
