@@ -151,8 +151,8 @@ module mud_lane #(
       final_first <= product_first;
       final_i <= difference_i[24:7];
       final_q <= difference_q[24:7];
-      old_i <= residual_file[product_index][17:0];
-      old_q <= residual_file[product_index][35:18];
+      old_i <= residual_file[product_index < INDEX_BITS'(ENTRIES) ? product_index : '0][17:0];
+      old_q <= residual_file[product_index < INDEX_BITS'(ENTRIES) ? product_index : '0][35:18];
     end
   end
 

@@ -21,78 +21,139 @@ module mud_output (
   output logic        res_commit
 );
 
+  // local configuration
+  // The applied configuration changes only while no subcarrier is in flight, so a copy one cycle
+  // late is always equal to it when a result passes.
+  logic [15:0] applied_noise_var;
+  logic [7:0]  applied_gain;
+
+  always_ff @(posedge clk) begin
+    applied_noise_var <= noise_var;
+    applied_gain <= gain;
+  end
+
+  // input registers
+  // The estimate is written a cycle after the control, so it joins the product stage directly.
+  logic        take_valid;
+  logic [2:0]  take_layer;
+  logic [3:0]  take_entry;
+  logic        take_flag;
+  logic [15:0] take_recip;
+  logic [7:0]  take_prior_var;
+
   // variance product, first factor
   logic        first_valid;
   logic [2:0]  first_layer;
   logic [3:0]  first_entry;
   logic        first_flag;
   logic [23:0] first_product;
+  logic signed [20:0] first_i;
+  logic signed [20:0] first_q;
 
-  // second factor, estimate product
-  logic        second_valid;
-  logic [2:0]  second_layer;
-  logic [3:0]  second_entry;
-  logic        second_flag;
-  logic [31:0] second_low;
-  logic [31:0] second_high;
-  logic signed [20:0] second_i;
-  logic signed [20:0] second_q;
+  // noise variance in four digits, estimate rounding
+  logic        digit_valid;
+  logic [2:0]  digit_layer;
+  logic [3:0]  digit_entry;
+  logic        digit_flag;
+  logic [27:0] digit_product [4];
+  logic [11:0] digit_i;
+  logic [11:0] digit_q;
 
-  logic [39:0] variance_total;
-  logic [7:0]  variance;
+  // halves of the variance product
+  logic        half_valid;
+  logic [2:0]  half_layer;
+  logic [3:0]  half_entry;
+  logic        half_flag;
+  logic [32:0] half_low;
+  logic [31:0] half_high;
+  logic [11:0] half_i;
+  logic [11:0] half_q;
+
   logic signed [20:0] rounded_i;
   logic signed [20:0] rounded_q;
   logic signed [14:0] scaled_i;
   logic signed [14:0] scaled_q;
   logic [11:0] result_i;
   logic [11:0] result_q;
+  logic [39:0] variance_total;
+  logic [7:0]  variance;
   logic [31:0] half_word;
   logic [31:0] write_word;
   logic        write_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      take_valid <= 1'b0;
       first_valid <= 1'b0;
-      second_valid <= 1'b0;
+      digit_valid <= 1'b0;
+      half_valid <= 1'b0;
     end else begin
-      first_valid <= control_valid;
-      second_valid <= first_valid;
+      take_valid <= control_valid;
+      first_valid <= take_valid;
+      digit_valid <= first_valid;
+      half_valid <= digit_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (control_valid) begin
-      first_layer <= control_layer;
-      first_entry <= control_entry;
-      first_flag <= flag;
-      first_product <= prior_var * recip;
+      take_layer <= control_layer;
+      take_entry <= control_entry;
+      take_flag <= flag;
+      take_recip <= recip;
+      take_prior_var <= prior_var;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_valid) begin
-      second_layer <= first_layer;
-      second_entry <= first_entry;
-      second_flag <= first_flag;
-      second_low <= first_product * noise_var[7:0];
-      second_high <= first_product * noise_var[15:8];
-      second_i <= $signed(estimate_i) * $signed({1'b0, gain});
-      second_q <= $signed(estimate_q) * $signed({1'b0, gain});
+    if (take_valid) begin
+      first_layer <= take_layer;
+      first_entry <= take_entry;
+      first_flag <= take_flag;
+      first_product <= take_prior_var * take_recip;
+      first_i <= $signed(estimate_i) * $signed({1'b0, applied_gain});
+      first_q <= $signed(estimate_q) * $signed({1'b0, applied_gain});
     end
   end
 
-  // variance rounding and limit
-  assign variance_total = {second_high, 8'h00} + 40'(second_low) + 40'h0002000000;
-  assign variance = second_flag ? 8'hFF : (|variance_total[39:34]) ? 8'hFF : variance_total[33:26];
-
   // estimate rounding and saturation
-  assign rounded_i = second_i + (second_i[20] ? 21'sd31 : 21'sd32);
-  assign rounded_q = second_q + (second_q[20] ? 21'sd31 : 21'sd32);
+  assign rounded_i = first_i + (first_i[20] ? 21'sd31 : 21'sd32);
+  assign rounded_q = first_q + (first_q[20] ? 21'sd31 : 21'sd32);
   assign scaled_i = rounded_i[20:6];
   assign scaled_q = rounded_q[20:6];
   assign result_i = (scaled_i > 15'sd2047) ? 12'h7FF : (scaled_i < -15'sd2048) ? 12'h800 : scaled_i[11:0];
   assign result_q = (scaled_q > 15'sd2047) ? 12'h7FF : (scaled_q < -15'sd2048) ? 12'h800 : scaled_q[11:0];
-  assign half_word = {variance, result_q, result_i};
+
+  always_ff @(posedge clk) begin
+    if (first_valid) begin
+      digit_layer <= first_layer;
+      digit_entry <= first_entry;
+      digit_flag <= first_flag;
+      for (int digit = 0; digit < 4; digit++) begin
+        digit_product[digit] <= first_product * applied_noise_var[4 * digit +: 4];
+      end
+      digit_i <= result_i;
+      digit_q <= result_q;
+    end
+  end
+
+  // The rounding constant 2^25 joins the low half.
+  always_ff @(posedge clk) begin
+    if (digit_valid) begin
+      half_layer <= digit_layer;
+      half_entry <= digit_entry;
+      half_flag <= digit_flag;
+      half_low <= 33'(digit_product[0]) + {1'b0, digit_product[1], 4'h0} + 33'h002000000;
+      half_high <= 32'(digit_product[2]) + {digit_product[3], 4'h0};
+      half_i <= digit_i;
+      half_q <= digit_q;
+    end
+  end
+
+  // variance limit
+  assign variance_total = {half_high, 8'h00} + 40'(half_low);
+  assign variance = half_flag ? 8'hFF : (|variance_total[39:34]) ? 8'hFF : variance_total[33:26];
+  assign half_word = {variance, half_q, half_i};
 
   // half-word results write
   always_ff @(posedge clk) begin
@@ -100,16 +161,16 @@ module mud_output (
       res_wen <= 1'b0;
       res_commit <= 1'b0;
     end else begin
-      res_wen <= second_valid;
+      res_wen <= half_valid;
       res_commit <= res_wen && res_waddr[1:0] == 2'd3 && write_odd;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (second_valid) begin
-      res_waddr <= {second_entry, second_layer[2:1]};
+    if (half_valid) begin
+      res_waddr <= {half_entry, half_layer[2:1]};
       write_word <= half_word;
-      write_odd <= second_layer[0];
+      write_odd <= half_layer[0];
     end
   end
 

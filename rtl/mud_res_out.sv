@@ -38,10 +38,10 @@ module mud_res_out (
   end
 
   // beats in the read pipeline
-  // The macro output holds a beat until the next read, so it serves as the first stage.
-  // A read is issued while one of the three stages is free, or while the port takes a beat,
-  // which keeps one beat per cycle after a stall at the cost of a path from res_tready to the
-  // read enable.
+  // The macro output holds a beat until the next read, so it serves as the first stage. The read
+  // data register hands its beat on to the port registers, or to the skid register while the port
+  // holds a beat that is not taken. Only the port registers, the skid's valid and the release see
+  // res_tready, so the earlier stages move on registered state alone.
   logic        macro_valid;
   logic [11:0] macro_user;
   logic        macro_last;
@@ -49,14 +49,20 @@ module mud_res_out (
   logic [63:0] fetch_data;
   logic [11:0] fetch_user;
   logic        fetch_last;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic [11:0] skid_user;
+  logic        skid_last;
   logic        out_valid;
   logic        out_load;
+  logic        hand_on;
   logic        fetch_load;
   logic        transfer;
 
   assign transfer = out_valid && res_tready;
   assign out_load = !out_valid || res_tready;
-  assign fetch_load = !fetch_valid || out_load;
+  assign hand_on = fetch_valid && !skid_valid;
+  assign fetch_load = !fetch_valid || !skid_valid;
 
   // reads of committed entries
   // Both pointers carry a wrap bit, so sixteen committed entries differ from none.
@@ -65,7 +71,7 @@ module mud_res_out (
   logic [1:0] read_word;
   logic       issue;
 
-  assign issue = commit_pointer != read_pointer && (!(macro_valid && fetch_valid && out_valid) || res_tready);
+  assign issue = commit_pointer != read_pointer && (!macro_valid || fetch_load);
   assign res_ren = issue;
   assign res_raddr = {read_pointer[3:0], read_word};
 
@@ -122,20 +128,43 @@ module mud_res_out (
     end
   end
 
+  // skid register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= !out_load && (skid_valid || hand_on);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_on) begin
+      skid_data <= fetch_data;
+      skid_user <= fetch_user;
+      skid_last <= fetch_last;
+    end
+  end
+
   // port registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (out_load) begin
-      out_valid <= fetch_valid;
+      out_valid <= skid_valid || fetch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load && fetch_valid) begin
-      res_tdata <= fetch_data;
-      res_tuser <= fetch_user;
-      res_tlast <= fetch_last;
+    if (out_load) begin
+      if (skid_valid) begin
+        res_tdata <= skid_data;
+        res_tuser <= skid_user;
+        res_tlast <= skid_last;
+      end else if (fetch_valid) begin
+        res_tdata <= fetch_data;
+        res_tuser <= fetch_user;
+        res_tlast <= fetch_last;
+      end
     end
   end
 

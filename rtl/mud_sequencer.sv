@@ -80,6 +80,7 @@ module mud_sequencer #(
 
   // slots
   logic [3:0]  slot;
+  logic [3:0]  upcoming;
   logic [8:0]  busy;
   logic [8:0]  taken;
   logic [PASS_BITS-1:0] pass [9];
@@ -130,9 +131,6 @@ module mud_sequencer #(
   logic [6:0]  gram_address;
 
   // turn of the current slot
-  assign turn_busy = busy[slot];
-  assign turn_taken = taken[slot];
-  assign turn_pass = pass[slot];
   assign turn_step = 5'(turn_pass >> (HALVES - 1));
   assign turn_half = (HALVES == 2) && turn_pass[0];
   assign turn_layer = turn_step[2:0] + 3'd1;
@@ -158,13 +156,29 @@ module mud_sequencer #(
   assign active = |busy || |taken;
 
   // slot counter
+  assign upcoming = (slot == 4'd8) ? 4'd0 : slot + 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot <= 4'd0;
-    end else if (slot == 4'd8) begin
-      slot <= 4'd0;
     end else begin
-      slot <= slot + 4'd1;
+      slot <= upcoming;
+    end
+  end
+
+  // turn registers
+  // Slot state is written only at the current slot, so the state of the next slot is read a cycle
+  // ahead, which keeps the nine-way choice out of the start decision. Every read by a slot number
+  // is guarded against the unused numbers 9 to 15.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_busy <= 1'b0;
+      turn_taken <= 1'b0;
+      turn_pass <= PASS_BITS'(LAST_PASS);
+    end else begin
+      turn_busy <= busy[upcoming < 4'd9 ? upcoming : 4'd0];
+      turn_taken <= taken[upcoming < 4'd9 ? upcoming : 4'd0];
+      turn_pass <= pass[upcoming < 4'd9 ? upcoming : 4'd0];
     end
   end
 
@@ -199,9 +213,9 @@ module mud_sequencer #(
       next_entry[slot] <= entry_pointer;
     end
     if (turn_taken) begin
-      current_gram[slot] <= next_gram[slot];
-      current_prior[slot] <= next_prior[slot];
-      current_entry[slot] <= next_entry[slot];
+      current_gram[slot] <= next_gram[slot < 4'd9 ? slot : 4'd0];
+      current_prior[slot] <= next_prior[slot < 4'd9 ? slot : 4'd0];
+      current_entry[slot] <= next_entry[slot < 4'd9 ? slot : 4'd0];
     end
   end
 
@@ -271,7 +285,7 @@ module mud_sequencer #(
   end
 
   // Gram address
-  assign gram_address = {current_gram[slot], turn_step[2:0]};
+  assign gram_address = {current_gram[slot < 4'd9 ? slot : 4'd0], turn_step[2:0]};
 
   always_ff @(posedge clk) begin
     if (!stall && turn_busy) begin
@@ -316,12 +330,12 @@ module mud_sequencer #(
     if (!stall) begin
       line_first[1] <= turn_step == 5'd0;
       line_add_layer[1] <= turn_add_layer;
-      line_add_address[1] <= {current_gram[slot], turn_add_layer};
-      line_mf_address[1] <= {current_gram[slot], turn_layer};
+      line_add_address[1] <= {current_gram[slot < 4'd9 ? slot : 4'd0], turn_add_layer};
+      line_mf_address[1] <= {current_gram[slot < 4'd9 ? slot : 4'd0], turn_layer};
       line_index[1] <= turn_index;
-      line_prior_address[1] <= {turn_taken ? next_prior[slot] : current_prior[slot], turn_layer[2:1]};
+      line_prior_address[1] <= {turn_taken ? next_prior[slot < 4'd9 ? slot : 4'd0] : current_prior[slot < 4'd9 ? slot : 4'd0], turn_layer[2:1]};
       line_layer[1] <= turn_layer;
-      line_entry[1] <= current_entry[slot];
+      line_entry[1] <= current_entry[slot < 4'd9 ? slot : 4'd0];
       line_first[2] <= line_first[1];
       line_add_layer[2] <= line_add_layer[1];
       line_add_address[2] <= line_add_address[1];

@@ -225,8 +225,8 @@ module mud_update #(
     if (scale_update) begin
       round_change_i <= total_i[33:18];
       round_change_q <= total_q[33:18];
-      round_old_i <= estimate_file[estimate_read_index][11:0];
-      round_old_q <= estimate_file[estimate_read_index][23:12];
+      round_old_i <= estimate_file[estimate_read_index < 7'd72 ? estimate_read_index : 7'd0][11:0];
+      round_old_q <= estimate_file[estimate_read_index < 7'd72 ? estimate_read_index : 7'd0][23:12];
     end
   end
 
@@ -327,8 +327,8 @@ module mud_update #(
         broadcast_i <= fresh_i;
         broadcast_q <= fresh_q;
       end else begin
-        broadcast_i <= held[result_slot][12:0];
-        broadcast_q <= held[result_slot][25:13];
+        broadcast_i <= held[result_slot < 4'd9 ? result_slot : 4'd0][12:0];
+        broadcast_q <= held[result_slot < 4'd9 ? result_slot : 4'd0][25:13];
       end
     end
   end

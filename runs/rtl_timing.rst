@@ -2,7 +2,7 @@ RTL timing fixes and array reads in range
 =========================================
 
 The first synthesized netlist of the 8-lane RTL had long register paths in
-five modules, and the RTL read past the end of its 9- and 72-entry arrays.
+six modules, and the RTL read past the end of its 9- and 72-entry arrays.
 This record gives the paths before and after the RTL changes, what changed in
 each module, and the restructurings that were tried and dropped.
 
@@ -17,7 +17,8 @@ How the figures were made
 Every synthesis used the command of ``make synth`` (the make include and the
 synthesis script as committed), with the output in its own folder under
 ``build/rtl_timing/``. The "before" figures come from the netlist of the RTL
-as committed, the "after" figures from the RTL as changed here.
+as committed, the "after" figures from the RTL as changed here, and
+``make synth`` on the changed RTL gave the same netlist.
 
 * The ideal view is that of ``paths.txt`` and ``endpoints.txt`` of
   synthesis, with ideal clocks, wire loads from fan-out, 27 ps of uncertainty
@@ -135,8 +136,8 @@ not change, and that of the output unit got shorter. Their slacks moved
 because synthesis builds every path just fast enough for its own estimate and
 spends the rest on area, and the ideal view is stricter than that estimate.
 By the estimate, the latest register path before and after is the lane
-product stage, at -7.9 and -10.4 ps. Both runs miss the clock by 39 and 46 ps
-only on the handshake outputs (``prior_tready``, ``gram_tready``), which the
+product stage, at -7.9 and -10.4 ps, and the larger misses of 39 and 46 ps are
+on the handshake outputs (``prior_tready``, ``gram_tready``), which the
 estimate times with the depth of the clock tree added.
 
 With synthesis aiming at the 5% derate between registers as well (a setting
@@ -215,13 +216,14 @@ were.
      - lanes -68.9, then stage 4 at -58
      - 392 more flip-flops, no gain
    * - ``mud_lane``
-     - radix-4 digits of the broadcast word formed in the lane copy
-     - lanes -61.1
-     - area 3.8% larger, placed +46.5
+     - radix-4 digits of the broadcast word formed in the lane copy, with the
+       reciprocal digits below
+     - lane products -61.1, then stage 4 at -70.4
+     - area 9,517 um2 against 9,096, placed +46.5
    * - ``mud_lane``
      - radix-4 digits of the Gram entry formed in the lane copy
      - lanes -63.8 (-11.4 with the derate aim)
-     - area 2.3% larger, placed +40.9
+     - area 9,375 um2 against 9,096, placed +40.9
    * - ``mud_lane``, ``mud_update``
      - second register copies of the Gram entry and the reciprocal, each for
        half of the products
@@ -229,8 +231,8 @@ were.
      - no gain
    * - ``mud_update``
      - radix-4 digits of the reciprocal formed in the update input stage
-     - update -54.5
-     - no gain
+     - update -54.5, lanes -159.0
+     - no gain, placed +51.0
 
 Checks on the changed RTL
 -------------------------
@@ -245,11 +247,13 @@ Checks on the changed RTL
    * - the bench in four states (``make -f tools/sim.mk sim-four-state``)
      - 11 of 11 pass
    * - sign-off mutant check
-     - MUTANTS_RESULT
+     - pass, 27 of 30 caught (bar 26) and 19 of 20 control mutants (bar 14)
    * - equivalence of the synthesized netlist (``make eqcheck-synth``)
-     - EQUIV_RESULT
+     - equivalent in 36 s, with an x of the reference allowed any value as before
+   * - the same check with the netlist bound to agree with every x of the reference
+     - equivalent in 22 s
    * - reads past the end of an array, 8 and 4 lanes
-     - none reported by synthesis
+     - none reported by synthesis (11 warnings before)
 
 Open points
 -----------
