@@ -2,6 +2,9 @@ PNR_TOOL ?= laypnr
 SYNTH_TOOL ?= gatesyn
 EQCHECK_TOOL ?= eqcheck
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 SYNTH_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_LIBERTY_DIR := $(SYNTH_PLATFORM_DIR)/lib/NLDM
 
@@ -30,7 +33,15 @@ synth_run = SYNTH_OUT=$(1) SYNTH_PLATFORM_DIR=$(SYNTH_PLATFORM_DIR) SYNTH_LANES=
 
 synth: build/synth/mud.v
 
-build/synth/mud.v: $(RTL_FILES) constraints/mud_func.sdc tools/synth.tcl tools/tools.mk design.json
+# Synthesis runs again only when the content of an input changes, as the layout stages do.
+SYNTH_INPUTS := $(RTL_FILES) constraints/mud_func.sdc tools/synth.tcl tools/tools.mk design.json
+
+build/synth.sum: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/synth/mud.v: build/synth.sum
 	rm -rf build/synth
 	mkdir -p build/synth
 	$(call synth_run,build/synth,$(SYNTH_LANES))
