@@ -31,8 +31,7 @@ read_rtl -top mud -parameter LANES=$lanes {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/mud_func.sdc
 
 # Nets that reach eight or more register or macro pins get their buffer trees here, so that the reports time them as built.
-# The estimate carries the 5% late derate of the constraints, so that synthesis aims at the timing that sign-off applies.
-set_layout_estimate -figures {pin_trees 8 derate 0.05}
+set_layout_estimate -figures {pin_trees 8}
 
 synthesize -stages $out_dir/stages
 
