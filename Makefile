@@ -88,7 +88,7 @@ ci-flow: $(FLOW)/global_place.odb
 
 # the steps of continuous integration, in order
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-model ci-cases ci-function sim-four-state synth ci-flow eqcheck-layout ci-early
+CI_STEPS := ci-model ci-cases ci-function sim-four-state synth eqcheck-synth ci-flow eqcheck-layout ci-early
 
 .PHONY: ci-steps ci-model ci-cases ci-function ci-early sim-four-state
 
@@ -111,3 +111,9 @@ sim-four-state:
 
 ci-early: $(FLOW)/global_place.odb
 	signoff run signoff/mud.toml --early $(FLOW)/global_place.def --out $(SIGNOFF_OUT)/ci-early
+
+# worst setup slack of each stage of the recurrence after placement
+recurrence-report: $(FLOW)/place.odb
+	FLOW_DIR=$(FLOW) $(PNR) flow/recurrence_report.tcl > $(FLOW)/logs/recurrence_report.log 2>&1 \
+	    || { tail -n 20 $(FLOW)/logs/recurrence_report.log; exit 1; }
+	cat $(FLOW)/reports/recurrence_place.txt

@@ -194,7 +194,11 @@ Placed view
      - 10,154
 
 Neither placement has a failing setup path. Between placements of nearly
-equal netlists the worst slack moved by about 10 ps either way.
+equal netlists the worst slack moved by about 10 ps either way. The "after"
+row comes from a draft in which one register of the output unit had another
+name. The committed RTL (b5d58c8) gives an equal netlist but for that name,
+and its placement at commit df61493 reads +41.2 ps with 10,155 um2
+(``make recurrence-report``).
 
 Restructurings tried and dropped
 --------------------------------

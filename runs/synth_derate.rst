@@ -1,29 +1,27 @@
-Synthesis aimed at the derated timing
-=====================================
+Synthesis aimed at the derated timing (dropped)
+===============================================
 
 After the RTL path fixes (``runs/rtl_timing.rst``) the synthesized netlist
 still showed 406 failing endpoints at 889 ps in the ideal view, which carries
 the 5% late derate of the constraints, while the layout estimate that
-synthesis aims at carried none. Synthesis therefore built many paths just fast
-enough for a target without derate, and each one came out 40 to 60 ps short in
-the derated view, wherever it sat in the RTL.
+synthesis aims at carried none. The trial gave the estimate the same 5%
+derate (``set_layout_estimate`` in the synthesis script), so that synthesis
+would build those paths faster instead of leaving them to repair.
 
-The fix gives the estimate the same 5% derate (``tools/synth.tcl``). Figures
-from ``make synth`` and ``make place`` on commit b5d58c8, before and with the
-change:
+Figures from ``make synth`` and ``make place`` on the RTL of commit b5d58c8,
+without and with the derate. Slack is the worst setup slack at the slow corner
+in ``func`` with ideal clocks, read per endpoint by
+``flow/recurrence_report.tcl``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - before
+     - without the derate
      - with the derate
    * - synthesized cells (macros included)
      - 48,140
      - 50,244
-   * - synthesized area, um2
-     - 9,096
-     - 9,220
    * - placed instances (taps and macros included)
      - 52,592
      - 54,510
@@ -32,15 +30,13 @@ change:
      - 10,266
    * - worst setup slack after placement, ps
      - +45.8
-     - +57.2
-   * - SLVT cells after placement
-     - not counted
-     - 751 (1.4%)
+     - +40.2
+   * - worst stage, both runs
+     - product stage 1 of the lanes
+     - product stage 1 of the lanes
 
-The area grows by 1.1% after placement and the slack by 11 ps, which the clock
-tree and routing will need. Placements of one netlist move by about 10 ps from
-run to run, so the gain in slack is about one such step. The change stays,
-because the margin is spent where synthesis has the whole path in view rather
-than in repair after placement.
-
-Not checked: hold, the clock tree and routing, which no run has reached yet.
+The derate cost 1,900 instances and gained no slack after placement, so it was
+taken out again. The change was first kept on a figure of +57.2 ps read from
+the wrong path of the placement report, and that reading is why the report of
+the recurrence stages now exists. Placements of one netlist move by about
+10 ps from run to run, so the two slacks are within that spread of each other.

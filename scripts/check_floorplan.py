@@ -384,6 +384,13 @@ def check_scan(design, masters, settings):
         members = []
         while True:
             following = [instance for instance, pin in loads.get(net, []) if pin == "SI"]
+
+            # repair may put a buffer into a link
+            buffers = [instance for instance, pin in loads.get(net, [])
+                       if pin == "A" and components[instance]["master"].startswith("BUF")]
+            if not following and len(buffers) == 1 and len(loads.get(net, [])) == 1:
+                net = pins_of[buffers[0]].get("Y")
+                continue
             if len(following) != 1:
                 break
             instance = following[0]
