@@ -104,7 +104,7 @@ ci-cases:
 	$(PYTHON) model/gen_cases.py --check
 
 ci-function:
-	signoff run signoff/mud.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
 sim-four-state:
 	$(MAKE) -f tools/sim.mk sim-four-state
