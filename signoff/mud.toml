@@ -1,9 +1,12 @@
 include = "signoff/mud.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/mud.v"
-def = "build/flow/final.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -33,3 +36,25 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+reason = "the ring's request toggle for a new configuration offer, two flip-flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge"]
+reason = "the compute side's acknowledge toggle, two flip-flops on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.offer"]
+reason = "the offered configuration is held from request to acknowledge and sampled only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its two-stage synchronizer"
