@@ -173,7 +173,7 @@ Ports
      - 9
      - both
      - south
-     - chain outputs, low in functional mode until the chains are stitched
+     - chain outputs while ``scan_en`` is high, low while it is low
 
 Port budgets outside the block are 400 ps on the Gram port, 485 ps on the
 priors port, 355 ps on the results port and 5 ns on the ring, in both

@@ -457,8 +457,9 @@ Test
 Every flip-flop but the reset synchronizers is a scan flip-flop, in nine
 chains: eight balanced chains on ``clk`` and one on ``ring_clk``. No chain ends
 on a synchronizer's first stage. Each clock gate's test enable is ``scan_en``.
-The scan ports stand in the RTL, with the outputs driven low until the chains
-are stitched in the layout.
+The scan ports stand in the RTL, with the outputs driven low. The chains are
+stitched in the layout, and each scan output is then the last flip-flop of its
+chain ANDed with ``scan_en``, so it stays low in functional mode.
 
 Cells are LVT, with SLVT kept to 35% of the cells at most.
 

@@ -189,7 +189,8 @@ foreach chain [split_units [units_of [dict get $flops ring_clk]] $scan_chains_ri
 # stitching
 # SDFH has only an inverted output, so every link inverts the shifted data. The scan test
 # counts the inversions along each chain.
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_en_net [[$block findBTerm scan_en] getNet]
 set report [open $report_dir/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set members [lindex $chains $chain]
@@ -211,19 +212,22 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         incr link
     }
 
-    # The output port had a tie cell. A buffer next to the last flip-flop takes its place.
+    # The output port had a tie cell. An AND gate with scan_en next to the last flip-flop takes
+    # its place, so scan_out stays low in functional mode as the interface states, whatever the
+    # last flip-flop of the chain holds.
     set out_net [$output getNet]
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
             odb::dbInst_destroy [$iterm getInst]
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm Y] connect $out_net
     lassign [centre [lindex $members end]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
     set domain [expr {$chain < $scan_chains_clk ? "clk" : "ring_clk"}]
     puts $report "chain $chain $domain [llength $members]"

@@ -158,10 +158,22 @@ module mud_res_out (
     if (out_load) begin
       if (skid_valid) begin
         res_tdata <= skid_data;
+      end else if (fetch_valid) begin
+        res_tdata <= fetch_data;
+      end
+    end
+  end
+
+  // The sideband is reset so that no control output is unknown after a reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_tuser <= 12'd0;
+      res_tlast <= 1'b0;
+    end else if (out_load) begin
+      if (skid_valid) begin
         res_tuser <= skid_user;
         res_tlast <= skid_last;
       end else if (fetch_valid) begin
-        res_tdata <= fetch_data;
         res_tuser <= fetch_user;
         res_tlast <= fetch_last;
       end
