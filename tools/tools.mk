@@ -94,3 +94,6 @@ eqcheck-layout: $(LAYOUT_NETLIST) build/synth/mud.v
 	cd $(EQCHECK_ROOT)/eqcheck-layout && $(EQCHECK_TOOL) --config job.yaml > eqcheck.out 2>&1 \
 	    || { tail -n 20 eqcheck.out; exit 1; }
 	tail -n 1 $(EQCHECK_ROOT)/eqcheck-layout/eqcheck.out
+
+# the project's own checks: scan shift, four-state reset, power
+include tools/checks.mk
