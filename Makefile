@@ -117,3 +117,59 @@ recurrence-report: $(FLOW)/place.odb
 	FLOW_DIR=$(FLOW) $(PNR) flow/recurrence_report.tcl > $(FLOW)/logs/recurrence_report.log 2>&1 \
 	    || { tail -n 20 $(FLOW)/logs/recurrence_report.log; exit 1; }
 	cat $(FLOW)/reports/recurrence_place.txt
+
+# Vt mix
+VT_DESIGN ?= build/flow/place.def
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(VT_DESIGN)
+
+# The case has 40% SLVT cells, so the check must fail on it.
+VT_CASE := tests/cases/vt_slvt_heavy
+
+check-vt-case:
+	@mkdir -p $(FLOW)
+	@if $(PYTHON) scripts/check_vt.py $(VT_CASE)/mud.v > $(FLOW)/check_vt_case.txt 2>&1; then \
+	    cat $(FLOW)/check_vt_case.txt; echo "the Vt check passed a netlist with too many SLVT cells"; exit 1; \
+	else \
+	    cat $(FLOW)/check_vt_case.txt; echo "the Vt check fails on the bad case, as it must"; \
+	fi
+
+# stages after placement
+ROUTE_COMMON := flow/settings.tcl flow/corners.tcl
+cts_inputs := $(FLOW)/place.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/cts.tcl
+global_route_inputs := $(FLOW)/cts.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/global_route.tcl
+detail_route_inputs := $(FLOW)/global_route.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/detail_route.tcl
+gds_inputs := $(FLOW)/final.def flow/settings.tcl flow/gds.tcl
+
+ROUTE_STAGES := cts global_route
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(stage))))
+
+# A stage whose result is named apart from the stage.
+define named_stage_rules
+$(FLOW)/$(1).sum: $$($(1)_inputs) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_inputs) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW)/$(2): $(FLOW)/$(1).sum
+	@test -n "$$(PNR_TOOL)" || { echo "tools/tools.mk sets no PNR_TOOL"; exit 1; }
+	@mkdir -p $(FLOW)/logs
+	FLOW_DIR=$(FLOW) $$(PNR) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
+	    || { rm -f $$@; tail -n 30 $(FLOW)/logs/$(1).log; exit 1; }
+
+redo-$(1):
+	rm -f $(FLOW)/$(1).sum
+	$$(MAKE) $(FLOW)/$(2)
+endef
+$(eval $(call named_stage_rules,detail_route,final.odb))
+$(eval $(call named_stage_rules,gds,final.gds))
+
+$(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
+
+.PHONY: cts global-route route gds redo-detail_route redo-gds $(addprefix redo-,$(ROUTE_STAGES))
+
+cts: $(FLOW)/cts.odb
+global-route: $(FLOW)/global_route.odb
+route: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
