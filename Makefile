@@ -88,9 +88,9 @@ ci-flow: $(FLOW)/global_place.odb
 
 # the steps of continuous integration, in order
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-model ci-cases ci-function sim-four-state synth eqcheck-synth ci-flow eqcheck-layout ci-early
+CI_STEPS := ci-model ci-cases ci-function sim-four-state synth eqcheck-synth ci-flow eqcheck-layout ci-checks ci-early
 
-.PHONY: ci-steps ci-model ci-cases ci-function ci-early sim-four-state
+.PHONY: ci-steps ci-model ci-cases ci-function ci-checks ci-early sim-four-state
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -108,6 +108,12 @@ ci-function:
 
 sim-four-state:
 	$(MAKE) -f tools/sim.mk sim-four-state
+
+# the project's own checks on the globally placed design, and on their bad cases
+ci-checks: $(FLOW)/global_place.odb
+	$(MAKE) check-scan check-reset SCAN_NETLIST=$(FLOW)/global_place.v RESET_NETLIST=$(FLOW)/global_place.v
+	$(MAKE) check-vt VT_DESIGN=$(FLOW)/global_place.def
+	$(MAKE) check-scan-case check-reset-case check-vt-case
 
 ci-early: $(FLOW)/global_place.odb
 	signoff run signoff/mud.toml --early $(FLOW)/global_place.def --out $(SIGNOFF_OUT)/ci-early
