@@ -10,7 +10,7 @@ SIM_TOP := $(call sim_design,d["bench"]["top"])
 # The sign-off brings its own models of kit cells, so the clock gate's model joins only these runs.
 SIM_FILES += tb/ICGx2_ASAP7_75t_L.sv
 
-# One run per line of the bench's plusargs, each judged by its last line as the sign-off does.
+# One run per line of the bench's plusargs; a run passes when its last line is BENCH PASS.
 # Verilator's closing report lines start with "- " and are skipped.
 define sim_runs
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \

@@ -29,7 +29,7 @@ synth_run = SYNTH_OUT=$(1) SYNTH_PLATFORM_DIR=$(SYNTH_PLATFORM_DIR) SYNTH_LANES=
     $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl $(RTL_FILES) > $(1)/synth.log 2>&1 \
     || { rm -f $(1)/mud.v; tail -n 30 $(1)/synth.log; exit 1; }
 
-.PHONY: synth synth-lanes4 eqcheck-synth eqcheck-layout
+.PHONY: synth synth-lanes4 equiv-synth equiv-layout
 
 synth: build/synth/mud.v
 
@@ -64,7 +64,7 @@ eqcheck_reference = $(SYNTH_TOOL) ref --top mud -G LANES=$(SYNTH_LANES) \
 eqcheck_job = sed -e 's|@LIBERTY@|$(foreach lib,$(or $(3),$(SYNTH_LIBERTY)),"$(lib)",)|' -e 's|,]|]|' \
     -e 's|@WALL@|$(EQCHECK_WALL_S)|' tools/eqcheck/$(1).yaml > $(2)/job.yaml
 
-eqcheck-synth: build/synth/mud.v
+equiv-synth: build/synth/mud.v
 	test -d "$(EQCHECK_ROOT)"
 	rm -rf $(EQCHECK_ROOT)/eqcheck-synth
 	mkdir -p $(EQCHECK_ROOT)/eqcheck-synth/in
@@ -77,14 +77,14 @@ eqcheck-synth: build/synth/mud.v
 	tail -n 1 $(EQCHECK_ROOT)/eqcheck-synth/eqcheck.out
 
 # The layout's netlist is proved equal to the synthesized one register by register, which
-# eqcheck-synth has proved equal to the RTL. Scan chains join in the layout, so scan_out leaves
+# equiv-synth has proved equal to the RTL. Scan chains join in the layout, so scan_out leaves
 # both netlists and scan_en is held low.
 LAYOUT_NETLIST ?= build/flow/global_place.v
 
 # Placement repair may use SLVT cells, so the layout's netlist reads both flavours.
 LAYOUT_LIBERTY = $(call liberty_of,L SL)
 
-eqcheck-layout: $(LAYOUT_NETLIST) build/synth/mud.v
+equiv-layout: $(LAYOUT_NETLIST) build/synth/mud.v
 	test -d "$(EQCHECK_ROOT)"
 	rm -rf $(EQCHECK_ROOT)/eqcheck-layout
 	mkdir -p $(EQCHECK_ROOT)/eqcheck-layout/in
