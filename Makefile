@@ -88,7 +88,7 @@ ci-flow: $(FLOW)/global_place.odb
 
 # the steps of continuous integration, in order
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-model ci-cases ci-function sim-four-state synth eqcheck-synth ci-flow eqcheck-layout ci-checks ci-early
+CI_STEPS := ci-model ci-cases ci-function sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early
 
 .PHONY: ci-steps ci-model ci-cases ci-function ci-checks ci-early sim-four-state
 

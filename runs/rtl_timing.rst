@@ -252,7 +252,7 @@ Checks on the changed RTL
      - 11 of 11 pass
    * - sign-off mutant check
      - pass, 27 of 30 caught (bar 26) and 19 of 20 control mutants (bar 14)
-   * - equivalence of the synthesized netlist (``make eqcheck-synth``)
+   * - equivalence of the synthesized netlist (``make equiv-synth``)
      - equivalent in 36 s, with an x of the reference allowed any value as before
    * - the same check with the netlist bound to agree with every x of the reference
      - equivalent in 22 s
