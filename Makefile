@@ -110,10 +110,11 @@ sim-four-state:
 	$(MAKE) -f tools/sim.mk sim-four-state
 
 # the project's own checks on the globally placed design, and on their bad cases
+CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v RESET_NETLIST=$(FLOW)/global_place.v VT_DESIGN=$(FLOW)/global_place.def
+
 ci-checks: $(FLOW)/global_place.odb
-	$(MAKE) check-scan check-reset SCAN_NETLIST=$(FLOW)/global_place.v RESET_NETLIST=$(FLOW)/global_place.v
-	$(MAKE) check-vt VT_DESIGN=$(FLOW)/global_place.def
-	$(MAKE) check-scan-case check-reset-case check-vt-case
+	$(MAKE) check-scan check-reset check-vt $(CI_NETLISTS)
+	$(MAKE) check-scan-case check-reset-case check-vt-case $(CI_NETLISTS)
 
 ci-early: $(FLOW)/global_place.odb
 	signoff run signoff/mud.toml --early $(FLOW)/global_place.def --out $(SIGNOFF_OUT)/ci-early
