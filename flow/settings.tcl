@@ -78,3 +78,25 @@ set strap_pitch_m6 10.8
 set mesh_pitch 10.8
 set mesh_width 1.6
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+# corners after placement
+# Each corner reads the cells of its library. The register files have one view, read in both.
+set corners {slow SS fast FF}
+
+# clock tree
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_sink_slew 60
+set clock_free_buffer BUFx8_ASAP7_75t_L
+
+# timing repair
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set route_threads 8
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# stream
+set gds_empty_cells {fakeregfile_.*}

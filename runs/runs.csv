@@ -5,3 +5,10 @@ place-first,3c507a5,placement,56.8,0,,,,9982,51664,slow corner func ideal clocks
 place-rtl-fix,b5d58c8,placement,45.8,0,,,,10154,52592,draft of the RTL path fixes; runs/rtl_timing.rst
 place-derate,b5d58c8,placement,40.2,0,,,,10266,54510,trial: synthesis aims at the 5% derate; dropped; runs/synth_derate.rst
 place,df61493,placement,41.2,0,,,,10155,52561,committed RTL path fixes; worst stage is product stage 1 of the lanes; runs/place.rst
+cts-stock,9dc8253,clock tree,31.6,0,5.6,,,10469,,stock tree; only u_gate_lanes on the clock port; runs/route.rst
+route-stock,9dc8253,global route,27.5,0,7.7,0,1,10540,,one violation on the clock pin off the M5 tracks; runs/route.rst
+cts-gates-root,9dc8253,clock tree,10.5,0,5.1,,,,,trial: root gates on the clock port; tree skew 5.4 to 31.4 ps; runs/route.rst
+cts-scan-en,d47a5e4,clock tree,-3830.8,-4890.6,5.1,,,,,scan_en to scan_out paths that no mode times; cut in the flow; runs/route.rst
+route-east-pins,d47a5e4,detailed route,23.8,0,0.5,0,502,10631,,east register file pins under an M5 track; runs/route.rst
+route-macro-shift,d47a5e4,detailed route,23.7,0,0.7,0,0,10631,,register files moved beside an M5 track; signoff slack 36.1/2.5 ps; port_buffers failed; runs/route.rst
+route-final,5aeb2f0,detailed route,42.3,0,6.0,0,0,10645,58427,port buffers; extracted slack; signoff slack clocks electrical pass; runs/route.rst
