@@ -2,12 +2,13 @@ include = "signoff/mud.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "final"
+layout = "flow/final"
+synth = "synth/mud"
 
 [files]
-synth = "build/synth/mud.v"
-def = "build/flow/$layout.def"
-gds = "build/flow/final.gds"
+synth = "build/$synth.v"
+def = "build/$layout.def"
+gds = "build/$layout.gds"
 
 [[mode]]
 name = "func"
