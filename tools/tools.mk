@@ -97,3 +97,4 @@ equiv-layout: $(LAYOUT_NETLIST) build/synth/mud.v
 
 # the project's own checks: scan shift, four-state reset, power
 include tools/checks.mk
+include tools/power.mk
