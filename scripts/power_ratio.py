@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Idle against full-load power of the standard cells, with the activity that feeds it.
-
-windows   reads the window figures that the bench prints in its workload run
-activity  turns the simulator's activity by net into activity by cell pin for the power report
-check     reads both power reports and fails when idle power exceeds the limit
-"""
+"""Standard-cell power of the idle window against the full-load window, from the bench's activity."""
 
 import argparse
 import re
@@ -56,8 +51,8 @@ def windows(args):
         fail("the idle window starts at %.3f ns, before the full-load window ends at %.3f ns" % (idle[0], full[1]))
 
     # The simulator counts time in picoseconds, the bench's precision.
-    ticks = [int(round(value * 1000.0)) for value in full + idle]
-    print(" ".join(str(tick) for tick in ticks))
+    for name, (start, end) in (("full_load", full), ("idle", idle)):
+        print("%s %d %d" % (name, round(start * 1000.0), round(end * 1000.0)))
 
 
 # activity
@@ -67,7 +62,7 @@ def saif_tokens(text):
 
 
 def parse_saif(path):
-    """Return the header and a tree of instances, each with its nets' state durations."""
+    """Return the file as nested lists of its tokens."""
     tokens = saif_tokens(read_text(path, "activity file"))
     position = 0
 
@@ -191,6 +186,10 @@ def state_text(states):
 def activity(args):
     root = parse_saif(args.saif)
     duration, timescale = saif_header(root, args.saif)
+    if args.window_ps is not None:
+        covered = duration * timescale[0] * TIME_UNITS[timescale[1]] / TIME_UNITS["ps"]
+        if abs(covered - args.window_ps) > 1:
+            fail("%s covers %.0f ps, but its window is %d ps long" % (args.saif, covered, args.window_ps))
     scope = args.scope.split("/")
     items = find_instance(root[1:], scope)
     if items is None:
@@ -215,7 +214,6 @@ def activity(args):
             else:
                 cells.setdefault(instance, []).append((pin, states))
 
-    total = len(missing) + len({net for net in nets})
     if missing:
         print("power: %d nets of the DEF have no activity, e.g. %s" % (len(missing), " ".join(missing[:5])))
     if len(missing) > args.max_missing:
@@ -234,7 +232,7 @@ def activity(args):
         for name in scope:
             out.write("(INSTANCE %s\n" % name)
         out.write("(NET\n")
-        for pin, states in sorted(ports):
+        for pin, states in sorted(ports, key=lambda entry: entry[0]):
             out.write("(%s %s)\n" % (saif_pin(pin), state_text(states)))
         out.write(")\n")
         for instance in sorted(cells):
@@ -244,9 +242,8 @@ def activity(args):
             out.write(")\n)\n")
         out.write(")\n" * len(scope))
         out.write(")\n")
-    print("power: %s: %d nets, %d toggling, %d cells over %.0f %s%s" % (
-        args.out, total, toggling, len(cells), duration * timescale[0], timescale[1],
-        "" if not missing else ", %d nets without activity" % len(missing)))
+    print("power: %s: %d nets, %d toggling, %d cells over %.0f %s" % (
+        args.out, len(nets), toggling, len(cells), duration * timescale[0], timescale[1]))
 
 
 # check
@@ -319,7 +316,7 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
     command = commands.add_parser("windows", help="print both windows in picoseconds")
@@ -332,6 +329,7 @@ def main():
     command.add_argument("--def", dest="def_file", required=True, help="the layout that was simulated")
     command.add_argument("--scope", default="mud_tb/dut")
     command.add_argument("--max-missing", type=int, default=0, help="nets allowed without activity")
+    command.add_argument("--window-ps", type=int, help="length of the window that the file must cover")
     command.add_argument("--out", required=True)
     command.set_defaults(run=activity)
 
