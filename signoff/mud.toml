@@ -59,3 +59,8 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its two-stage synchronizer"
+
+# register names
+[[retimed]]
+registers = ["u_sequencer.line_*", "u_stager.step_*", "u_stager.g_step*", "u_stager.mf_*", "u_stager.write_*", "u_update.prior_word*", "u_update.input_*", "u_output.take_*"]
+reason = "synthesis joins and renumbers bits of these delay lines and arrays, so they do not pair by name; the synthesized netlist is proved equal to the RTL by the equivalence checker (make equiv-synth) and the layout netlist to the synthesized one"
