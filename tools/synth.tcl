@@ -33,6 +33,11 @@ read_sdc -read_dir /opt/signoff constraints/mud_func.sdc
 # Nets that reach eight or more register or macro pins get their buffer trees here, so that the reports time them as built.
 set_layout_estimate -figures {pin_trees 8}
 
+# The ports, stager, sequencer, ring and results port run on the ungated clock, so their
+# registers with an enable get fine-grained clock gates here. The pipeline behind the stall's
+# root gates needs none.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 {u_stager.* u_sequencer.* u_res_out.* u_prior_in.* u_ring.*}
+
 synthesize -stages $out_dir/stages
 
 # Only reset synchronizers may hold flip-flops with an asynchronous clear, because every other register gets a scan twin.
