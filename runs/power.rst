@@ -154,6 +154,32 @@ the netlist has only the four root clock gates (``u_gate_*``). Gating the
 stager alone would take about 1.5 mW off the idle power, which brings the
 routed ratio to about 13.5%. No change was made to the design here.
 
+Fine-grained clock gates
+------------------------
+
+Synthesis now turns the register enables of the stager, sequencer, results
+port, priors port and ring into clock gates (363 of them, each with its test
+enable on ``scan_en``). Run ``make gds`` and then ``make check-power
+POWER_LAYOUT=final POWER_PARASITICS=extract`` on commit 3026f5b, with
+parasitics extracted from the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - standard cells
+     - register files
+   * - full load
+     - 36.671 mW
+     - 43.3 mW
+   * - idle
+     - 3.764 mW
+     - 22.1 mW
+
+Idle standard-cell power is 10.26% of full load, against the limit of 15%, and
+the check passes. The register files' figures come from their typical-only
+model and are estimates; they stay out of the ratio.
+
 Bad input
 ---------
 

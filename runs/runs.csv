@@ -12,3 +12,4 @@ cts-scan-en,d47a5e4,clock tree,-3830.8,-4890.6,5.1,,,,,scan_en to scan_out paths
 route-east-pins,d47a5e4,detailed route,23.8,0,0.5,0,502,10631,,east register file pins under an M5 track; runs/route.rst
 route-macro-shift,d47a5e4,detailed route,23.7,0,0.7,0,0,10631,,register files moved beside an M5 track; signoff slack 36.1/2.5 ps; port_buffers failed; runs/route.rst
 route-final,5aeb2f0,detailed route,42.3,0,6.0,0,0,10645,58427,port buffers; extracted slack; signoff slack clocks electrical pass; runs/route.rst
+route-clock-gates,3026f5b,detailed route,31.1,0,4.7,0,0,,,fine-grained clock gates on the ungated units; idle power 10.26% of full load; runs/power.rst
