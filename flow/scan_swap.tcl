@@ -45,6 +45,39 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan flip-flops $swapped, reset synchronizer flip-flops kept [llength $kept]"
+
+# Synthesis ties the test enable of the clock gates that it adds low. Each clock gate takes
+# scan_en instead, so that the chains shift through gated registers, and a tie cell left
+# without loads goes.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                dict set ties [[$iterm getInst] getName] $net
+            }
+        }
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+}
+dict for {name net} $ties {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+    }
+}
+puts "clock gates moved to scan_en $gates"
 global_connect
 
 write_db $flow_dir/scan_swap.odb
