@@ -13,3 +13,4 @@ route-east-pins,d47a5e4,detailed route,23.8,0,0.5,0,502,10631,,east register fil
 route-macro-shift,d47a5e4,detailed route,23.7,0,0.7,0,0,10631,,register files moved beside an M5 track; signoff slack 36.1/2.5 ps; port_buffers failed; runs/route.rst
 route-final,5aeb2f0,detailed route,42.3,0,6.0,0,0,10645,58427,port buffers; extracted slack; signoff slack clocks electrical pass; runs/route.rst
 route-clock-gates,3026f5b,detailed route,31.1,0,4.7,0,0,,,fine-grained clock gates on the ungated units; idle power 10.26% of full load; runs/power.rst
+signoff-first,aa01b82,sign-off,53.8,0,5.2,0,76,8698,55867,whole run; failed rtl ir drc record; runs/signoff_first.rst
