@@ -180,3 +180,19 @@ cts: $(FLOW)/cts.odb
 global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
+
+# the whole sign-off of the routed block, with the project's own checks on the final layout
+FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v RESET_NETLIST=$(FLOW)/final.v VT_DESIGN=$(FLOW)/final.def \
+    POWER_LAYOUT=final POWER_PARASITICS=extract PLACED_DEF=$(FLOW)/final.def
+
+.PHONY: signoff own-checks
+
+own-checks: $(FLOW)/final.gds
+	$(MAKE) check-floorplan check-scan check-reset check-vt check-power $(FINAL_CHECKS)
+
+# Both parts run even when the first fails, and the target fails when either does.
+signoff: $(FLOW)/final.gds
+	@failed=0; \
+	$(MAKE) own-checks || failed=1; \
+	signoff run signoff/mud.toml --out $(SIGNOFF_OUT)/mud || failed=1; \
+	exit $$failed
