@@ -14,3 +14,4 @@ route-macro-shift,d47a5e4,detailed route,23.7,0,0.7,0,0,10631,,register files mo
 route-final,5aeb2f0,detailed route,42.3,0,6.0,0,0,10645,58427,port buffers; extracted slack; signoff slack clocks electrical pass; runs/route.rst
 route-clock-gates,3026f5b,detailed route,31.1,0,4.7,0,0,,,fine-grained clock gates on the ungated units; idle power 10.26% of full load; runs/power.rst
 signoff-first,aa01b82,sign-off,53.8,0,5.2,0,76,8698,55867,whole run; failed rtl ir drc record; runs/signoff_first.rst
+signoff-second,61066e5,sign-off,39.9,0,4.7,0,76,8533,54017,whole run; clocks failed on slew 60.4 ps; ir 5.30%; runs/signoff_second.rst
