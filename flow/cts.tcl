@@ -14,65 +14,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# clock pin on track
-# The floorplan centres the clock pin on the middle of the core, which lies off the M5 tracks,
-# and half of the pin below the die, both of which the router flags. It moves to the nearest
-# track, inside the die.
-set clock_bterm [$block findBTerm clk]
-foreach bpin [$clock_bterm getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
-    set layer [$box getTechLayer]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set track [lindex [lsort -integer -command [list apply {{centre a b} {
-        expr {abs($a - $centre) - abs($b - $centre)}
-    }} $centre] [[$block findTrackGrid $layer] getGridX]] 0]
-    set status [$bpin getPlacementStatus]
-    odb::dbBPin_destroy $bpin
-    set bpin [odb::dbBPin_create $clock_bterm]
-    odb::dbBox_create $bpin $layer [expr {$track - $width / 2}] 0 [expr {$track + $width / 2}] $height
-    $bpin setPlacementStatus $status
-    puts "clock pin moved from x [expr {double($centre) / $dbu}] to the track at [expr {double($track) / $dbu}] um"
-}
-
-# register file pins against the M5 tracks
-# A register file's pins are 24 nm stubs at its edge, and its M4 supply bars start 48 nm
-# inside. A via onto a pin from an M5 track over the pin reaches the bars, so the router can
-# enter the pins only from a track just outside the edge. place_macro puts the pins on M4
-# tracks alone, so each register file moves along x, by less than one M5 pitch, to have an
-# M5 track 4 nm outside its pin edge, as the register files on the west side have.
-set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
-set core_box [$block getCoreArea]
-set gap [expr {round(0.004 * $dbu)}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set pin_box [[$inst findITerm rclk] getBBox]
-    set pins_west [expr {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]}]
-    if {$pins_west} {
-        set track [lindex [lmap t $m5_tracks { expr {$t <= [$box xMin] - $gap ? $t : [continue]} }] end]
-        set shift [expr {$track + $gap - [$box xMin]}]
-    } else {
-        set track [lindex [lmap t $m5_tracks { expr {$t >= [$box xMax] + $gap ? $t : [continue]} }] 0]
-        set shift [expr {$track - $gap - [$box xMax]}]
-    }
-    if {$shift == 0} {
-        continue
-    }
-    if {[$box xMin] + $shift < [$core_box xMin] || [$box xMax] + $shift > [$core_box xMax]} {
-        puts "Error: [$inst getName] would leave the core to bring its pins beside an M5 track"
-        exit 1
-    }
-    lassign [$inst getLocation] x y
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $shift}] $y
-    $inst setPlacementStatus FIRM
-    puts "[$inst getName] moved [format %.3f [expr {double($shift) / $dbu}]] um in x"
-}
-
 # root clock gates
 # They stay where global placement put them, just above the clock pin.
 foreach inst [$block getInsts] {

@@ -44,6 +44,9 @@ source $platform/openRoad/make_tracks.tcl
 # so a macro that should be flush may sit up to one track pitch inside its edge.
 set core_mid_x [expr {($core_lx + $core_ux) / 2.0}]
 set core_mid_y [expr {($core_ly + $core_uy) / 2.0}]
+set core_box [$block getCoreArea]
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set pin_gap [expr {round(0.004 * $dbu)}]
 foreach {name pattern master_name place orientation} $macros {
     set found {}
     foreach inst [$block getInsts] {
@@ -69,11 +72,34 @@ foreach {name pattern master_name place orientation} $macros {
         east_middle { set x [expr {$core_ux - $results_channel - $w}]; set y [expr {$core_mid_y - $h / 2}] }
     }
     # snap down in y so that the macro stays inside the core
-    set track 0.048
-    set y [expr {$track * floor(($y + 1e-6) / $track)}]
+    set m4_pitch 0.048
+    set y [expr {$m4_pitch * floor(($y + 1e-6) / $m4_pitch)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+    # A register file's pins are 24 nm stubs at its edge, and its M4 supply bars start 48 nm
+    # inside. A via onto a pin from an M5 track over the pin reaches the bars, so the router can
+    # enter the pins only from a track just outside the edge. Each file moves along x, away
+    # from its pin edge and by less than one M5 pitch, to have an M5 track 4 nm outside it.
+    set box [$inst getBBox]
+    set pin_box [[$inst findITerm rclk] getBBox]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+        set track [lindex [lmap t $m5_tracks { expr {$t <= [$box xMin] - $pin_gap ? $t : [continue]} }] end]
+        set shift [expr {$track + $pin_gap - [$box xMin]}]
+    } else {
+        set track [lindex [lmap t $m5_tracks { expr {$t >= [$box xMax] + $pin_gap ? $t : [continue]} }] 0]
+        set shift [expr {$track - $pin_gap - [$box xMax]}]
+    }
+    if {[$box xMin] + $shift < [$core_box xMin] || [$box xMax] + $shift > [$core_box xMax]} {
+        puts "Error: macro $name would leave the core to bring its pins beside an M5 track"
+        exit 1
+    }
+    lassign [$inst getLocation] location_x location_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$location_x + $shift}] $location_y
     $inst setPlacementStatus FIRM
     set macro_box($name) [$inst getBBox]
+    puts [format "macro %s at %.3f %.3f um, moved %.3f um in x for its pins" $name \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double($shift) / $dbu}]]
 }
 
 # rows, taps and keep-outs
@@ -112,8 +138,19 @@ foreach {side patterns} $pin_sides {
     set_io_pin_constraint -pin_names $names -region [dict get $regions $side]
 }
 
-# The compute clock enters at the middle of the south edge, below the root clock gates.
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $core_mid_x 0] -pin_size {0.024 0.4}
+# The compute clock enters at the middle of the south edge, below the root clock gates, on
+# the M5 track nearest the core's middle and with its whole length inside the die.
+set clock_pin_length 0.4
+set clock_centre [expr {$core_mid_x * $dbu}]
+set clock_track [lindex $m5_tracks 0]
+foreach track $m5_tracks {
+    if {abs($track - $clock_centre) < abs($clock_track - $clock_centre)} {
+        set clock_track $track
+    }
+}
+place_pin -pin_name clk -layer $pin_layer_vertical \
+    -location [list [expr {double($clock_track) / $dbu}] [expr {$clock_pin_length / 2}]] \
+    -pin_size [list 0.024 $clock_pin_length]
 
 # The priors pins keep clear of the priors SRAM below them.
 set prior_low [expr {[micron [$macro_box(prior) xMin]] - $pin_macro_clearance}]

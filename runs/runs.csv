@@ -15,3 +15,5 @@ route-final,5aeb2f0,detailed route,42.3,0,6.0,0,0,10645,58427,port buffers; extr
 route-clock-gates,3026f5b,detailed route,31.1,0,4.7,0,0,,,fine-grained clock gates on the ungated units; idle power 10.26% of full load; runs/power.rst
 signoff-first,aa01b82,sign-off,53.8,0,5.2,0,76,8698,55867,whole run; failed rtl ir drc record; runs/signoff_first.rst
 signoff-second,61066e5,sign-off,39.9,0,4.7,0,76,8533,54017,whole run; clocks failed on slew 60.4 ps; ir 5.30%; runs/signoff_second.rst
+grid-old-estimate,61066e5,power grid,,,,,,,,old grid on the present netlist: static drop 5.27% VDD at u_sram_gram3 (no VDD M9 strap over the east files) and 3.17% VSS; runs/grid.rst
+grid-final,245bacf,detailed route,28.5,0,3.4,0,0,10477,,M9 at 5.4 um and M6 0.576 um with two-column stacks; signoff drc M7.W.2 clean and ir 1.64% VDD 1.69% VSS; runs/grid.rst
