@@ -251,10 +251,9 @@ between two runs of repair rather than the buffers themselves.
 Open points
 -----------
 
-- The clock pin and the register file positions are mended in the tree stage.
-  Both belong to the floorplan, which should put the clock pin on an M5 track
-  inside the die and place each register file with an M5 track 4 nm outside
-  its pin edge.
+- The clock pin and the register file positions were first mended in the
+  tree stage. Both moved into the floorplan later (``runs/grid.rst``), and the
+  tree stage no longer touches them.
 - Hold at the fast corner is thin at sign-off (+5.2 ps, into the read
   address of a register file). The repair keeps 5 ps in hand at both corners.
 - The layout has 3,826 hold buffers. Followed to their ends, 1,717 of them
@@ -263,4 +262,5 @@ Open points
 - Paths through the register files are estimates, since their only timing view
   is typical.
 - Only ``slack``, ``clocks`` and ``electrical`` of sign-off were run on this
-  layout. Routing, antennas, the decks and power are unchecked by sign-off.
+  layout here. The whole runs that followed are recorded in
+  ``runs/signoff_first.rst`` and ``runs/signoff_second.rst``.
