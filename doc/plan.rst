@@ -577,3 +577,13 @@ Derived sizes and margins
      - 16 cycles per Gram packet
      - below the 24 cycles of compute, so the Gram port never limits the
        sustained rate
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8d088d4, after two whole sign-off runs and the
+project's own checks called for no further change to it. From then on an RTL
+change needs a reason from a report, a review or a failing test. The outline
+is fixed from the netlist of that RTL at 52% starting utilization: a core of
+142.668 um by 120.96 um (1.18:1, 17,257 um2) inside a die of 151.308 um by
+129.6 um (19,610 um2).
