@@ -84,7 +84,8 @@ set_thread_count $placement_threads
 detailed_placement
 set_thread_count $flow_threads
 
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew \
+    -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_buffer $clock_leaf_buffer
 
 proc distance {iterm inst} {
     set box [$inst getBBox]

@@ -95,6 +95,10 @@ set clock_max_skew 40
 # The builder aims below the specification's 60 ps, since sign-off measures the slew on extracted
 # wires, where the fine-grained clock gates' leaves came out at 60.4 ps.
 set clock_sink_slew 50
+# Sink clusters stay small and their drivers strong, so that no leaf wire around a register file
+# passes the slew limit on extracted wires.
+set clock_cluster_diameter 20
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_free_buffer BUFx8_ASAP7_75t_L
 
 # timing repair
