@@ -18,3 +18,4 @@ signoff-second,61066e5,sign-off,39.9,0,4.7,0,76,8533,54017,whole run; clocks fai
 grid-old-estimate,61066e5,power grid,,,,,,,,old grid on the present netlist: static drop 5.27% VDD at u_sram_gram3 (no VDD M9 strap over the east files) and 3.17% VSS; runs/grid.rst
 grid-final,245bacf,detailed route,28.5,0,3.4,0,0,10477,,M9 at 5.4 um and M6 0.576 um with two-column stacks; signoff drc M7.W.2 clean and ir 1.64% VDD 1.69% VSS; runs/grid.rst
 signoff-third,6383f12,sign-off,41.2,0,3.1,0,0,8532,54040,whole run with --record; 27 passed; clocks failed on slew 110 ps and port skew 59 ps at the priors port; runs/signoff_third.rst
+clocks-leaf-buffers,6383f12,sign-off clocks and slack,32.7,0,6.0,0,,,,clusters of 20 um with BUFx8 drivers; clocks and slack pass; runs/signoff_third.rst

@@ -58,7 +58,23 @@ priors register file. The tree builder put them in one sink cluster 25 um
 tall, around the file, under a BUFx2 leaf buffer, whose wire then reached
 110 ps of slew and a late arrival at eight port registers. The second run,
 with the builder aiming at 60 ps of slew, had the same spot at 60.4 ps. The
-stage now bounds a sink cluster to 20 um (``clock_cluster_diameter``); on a
-trial layout the same registers then sit under a BUFx12 leaf. That layout has
-+22.7 ps of setup and +2.9 ps of hold at the flow's own extraction, and its
-check by sign-off is recorded below when it exists.
+stage now bounds a sink cluster to 20 um (``clock_cluster_diameter``).
+
+Follow-up runs
+--------------
+
+``make gds`` with the bounded clusters alone, then ``signoff run
+signoff/mud.toml -D layout=ctsfix/final --only clocks``: the port skew passed,
+and the slew failed again elsewhere, 76.5 ps at six registers of the results
+port (``u_res_out.read_word``) beside the results register file, again under a
+weak leaf buffer. The stage therefore also gives every sink cluster a BUFx8
+driver (``clock_leaf_buffer``), so that slew on a leaf no longer depends on how
+the builder guessed the wire around a macro.
+
+``make gds`` with both, then ``signoff run signoff/mud.toml -D
+layout=ctsfix2/final --only clocks,slack``: slack passed (setup +32.7 ps at SS,
+hold +6.0 ps at FF), and every item of clocks passed. The only failures were
+the two rows of ``signoff/pending`` that no longer matched anything, so they
+were removed. No whole run has been made on this layout yet: drc, ir, power
+and the rest were last judged on the layout of 6383f12 above, and
+``runs/signoff.csv`` holds that run's figures.
