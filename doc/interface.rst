@@ -29,7 +29,7 @@ Ports
      - 1
      - async
      - south
-     - compute reset, active low, asserted asynchronously
+     - compute reset, active low, sampled on ``clk``
    * - ``gram_tvalid``
      - in
      - 1
@@ -131,7 +131,7 @@ Ports
      - 1
      - async
      - south
-     - ring reset, active low, asserted asynchronously
+     - ring reset, active low, sampled on ``ring_clk``
    * - ``ring_sdi``
      - in
      - 1
@@ -218,8 +218,10 @@ Gram packet
 Priors packet
   4 beats. Beat w carries layer 2w in bits 27:0 and layer 2w + 1 in bits
   59:32, each with mean I in its bits 9:0, mean Q in 19:10 and variance in
-  27:20. Bits 31:28 and 63:60 are ignored. ``prior_tuser`` of the first beat
-  is the packet's tag.
+  27:20. Bits 31:28 and 63:60 are ignored. The prior variances are carried
+  for the decoder's format but not used: the result variance depends on the
+  noise variance and the diagonal alone (see the plan, Output variance).
+  ``prior_tuser`` of the first beat is the packet's tag.
 
 Results packet
   4 beats. Beat w carries layer 2w in bits 31:0 and layer 2w + 1 in bits
@@ -306,14 +308,31 @@ point use it. Each subcarrier sees one configuration.
 Reset timing
 ------------
 
-Both resets are asserted asynchronously and released through two-stage
-synchronizers. The compute logic leaves reset at the third rising edge of
-``clk`` after ``rst_n`` rises, and the stream handshake outputs follow two
-cycles later, so ``gram_tready`` and ``prior_tready`` are first high at the
-fifth edge. The ring logic acts from the third rising edge of ``ring_clk``
-after ``ring_rst_n`` rises. ``ring_shift`` and ``ring_update`` at the first
-two edges are ignored, and ``ring_sdo`` is low from the first rising edge
-of ``ring_clk`` in a ring reset.
+Each reset pin is sampled by a two-stage synchronizer on its own clock, for
+assertion and release alike, so the logic of a domain enters and leaves
+reset at one of its clock edges. Each reset must be held low for at least
+three rising edges of its clock.
+
+* The compute logic enters reset at the third rising edge of ``clk`` after
+  ``rst_n`` falls, and leaves it at the third rising edge after ``rst_n``
+  rises.
+* ``gram_tready``, ``prior_tready`` and ``res_tvalid`` go low as soon as
+  ``rst_n`` falls, without waiting for a clock edge, and stay low until two
+  cycles after the compute logic has left reset: ``gram_tready`` and
+  ``prior_tready`` are first high at the fifth rising edge after ``rst_n``
+  rises. So no port takes a transfer while the logic behind it is in reset or
+  about to enter it.
+* The ring logic enters reset at the third rising edge of ``ring_clk`` after
+  ``ring_rst_n`` falls, and acts again from the third rising edge after
+  ``ring_rst_n`` rises. ``ring_sdo`` shows bit 0 of the default (low) from
+  the third rising edge after ``ring_rst_n`` falls.
+* The ring has no ready signal, so its master must wait: ``ring_shift`` and
+  ``ring_update`` stay low while ``ring_rst_n`` is low and at the first three
+  rising edges of ``ring_clk`` after it rises, and the first shift is taken at
+  the fourth edge. Two of the three edges are the synchronizer's; the third
+  covers a release that comes too close to an edge to be sampled at it. A
+  shift or update at one of the first two edges is lost, and the ring then
+  holds default bits in its far end.
 
 Where requests meet
 -------------------
@@ -340,7 +359,9 @@ Where requests meet
        resume. Results already in flight use the old configuration.
    * - ring offer against an equal applied value
      - Nothing happens. The ring offers its value continuously, and only a
-       difference makes a change pending.
+       difference makes a change pending. The first offer after a compute
+       reset is the exception: it is always applied, also when it equals the
+       value applied before the reset.
    * - compute reset alone
      - Buffers, slots, result entries and the configuration copy are
        emptied, and subcarriers in flight are lost. Ready is low during reset.

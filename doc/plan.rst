@@ -35,8 +35,16 @@ For one subcarrier, with layers k = 0 to 7:
    applied. Every residual r[j] then loses A[j][k] times that change, so the
    residuals stay consistent with the saturated estimates.
 4. The output unit forms each layer's estimate as x[k] times the output gain,
-   and its variance as the noise variance times the prior variance times
-   1 / A[k][k], which is the first Neumann term of the error covariance.
+   and its variance as the noise variance times 1 / A[k][k], the first
+   Neumann term of the error covariance noise variance x A^-1 for symbols of
+   unit energy. The prior variance does not enter: the Gram matrix that the
+   block receives is not scaled by the prior variances, and the prior means
+   only seed the sweeps. For a diagonal system the first sweep gives
+   x = b / A[k][k] whatever the prior, so a factor of the prior variance would
+   report false certainty for a symbol that the decoder holds wrongly. The
+   priors port carries the prior variances in its format, and the block
+   ignores them. A user who wants the priors' variances in the filter scales
+   the Gram matrix before it reaches the block.
 
 Number formats
 --------------
@@ -175,9 +183,11 @@ Output estimate
 
 Output variance
   VO = 255 for a layer whose diagonal flag is set. Otherwise
-  VO = usat_8((NV x VP x Q + 2^25) >> 26), from the applied noise variance,
-  the prior variance and the layer's reciprocal. The product is 40 bits and
-  never negative.
+  VO = usat_8((NV x Q + 2^17) >> 18), from the applied noise variance and
+  the layer's reciprocal. The product is 32 bits and never negative. The
+  model's test draws 300 subcarriers of unit-energy QPSK on 8 layers and 32
+  antennas at a noise variance of 0.1 and requires the mean squared error of
+  the estimates to lie within 0.85 to 1.3 times the mean result variance.
 
 A layer whose diagonal flag is set keeps its prior mean, because its updates
 are always zero, and the other layers cancel it as usual.
@@ -414,15 +424,27 @@ Reset
 -----
 
 Each clock domain has its own reset (``rst_n`` for ``clk``, ``ring_rst_n``
-for ``ring_clk``), asserted asynchronously and released through a two-stage
-synchronizer. The synchronized reset drives synchronous resets, and it also
-forces the stream handshake outputs low, so no port takes a transfer while its
-logic is in reset.
+for ``ring_clk``). Each pin is sampled by a two-stage synchronizer on its own
+clock, for assertion and release alike, and the synchronized reset drives
+synchronous resets only. A reset that reached synchronous resets at once when
+asserted would arrive at different registers on different sides of a clock
+edge: in the ring, the request could fall while some bits of the offer took
+a new value and others kept the old, and the compute domain would apply that
+mixture for as long as the ring reset lasted. The only asynchronous use of a
+reset is a third synchronizer, cleared by ``rst_n`` directly and released two
+cycles after the compute logic, which forces the stream handshake outputs low
+at once, so no port takes a transfer while the logic behind it is in reset
+or about to enter it. Each reset is held for at least three clock edges. The
+ring has no ready signal, so its master keeps ``ring_shift`` and
+``ring_update`` low for three ``ring_clk`` edges after ``ring_rst_n`` rises
+(see the interface document, Reset timing).
 
 * A compute reset alone empties every buffer, slot and result entry, drops the
   subcarriers in flight and clears the staged and applied configuration. No
   subcarrier starts until the first offer from the ring has been applied,
-  within a few ring clock cycles.
+  within a few ring clock cycles. That first offer is always applied, also
+  when it equals the value applied before the reset, because nothing counts
+  as applied after a compute reset.
 * A ring reset alone returns the ring register and the configuration to their
   defaults, which then reach the compute domain like any change.
 
@@ -454,7 +476,8 @@ while the compute domain samples it.
 Test
 ----
 
-Every flip-flop but the reset synchronizers is a scan flip-flop, in nine
+Every flip-flop but the two of the port reset synchronizer, which have an
+asynchronous clear, is a scan flip-flop, in nine
 chains: eight balanced chains on ``clk`` and one on ``ring_clk``. No chain ends
 on a synchronizer's first stage. Each clock gate's test enable is ``scan_en``.
 The scan ports stand in the RTL, with the outputs driven low. The chains are

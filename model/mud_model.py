@@ -88,10 +88,13 @@ def output_estimate(estimate, gain):
     return sat(rnd(estimate * gain, 6), ESTIMATE_BITS)
 
 
-def output_variance(noise_var, prior_var, recip, flag):
+def output_variance(noise_var, recip, flag):
+    """Noise variance times the reciprocal of the diagonal: the first Neumann term of the
+    error covariance. The prior variance does not enter, since the Gram matrix is not
+    scaled by it and the prior means only seed the sweeps."""
     if flag:
         return 255
-    return usat((noise_var * prior_var * recip + (1 << 25)) >> 26, VARIANCE_BITS)
+    return usat((noise_var * recip + (1 << 17)) >> 18, VARIANCE_BITS)
 
 
 # one subcarrier, step by step
@@ -145,10 +148,10 @@ def subcarrier(gram, b, mean, prior_var, noise_var, gain, counts=None):
                 _count(counts, "output_estimate", parts[-1], rnd(estimate[layer][part] * gain, 6))
             result_estimate[layer] = tuple(parts)
             recip, flag = recips[layer]
-            result_variance[layer] = output_variance(noise_var, prior_var[layer], recip, flag)
+            result_variance[layer] = output_variance(noise_var, recip, flag)
             if not flag:
                 _count(counts, "output_variance", result_variance[layer],
-                       (noise_var * prior_var[layer] * recip + (1 << 25)) >> 26)
+                       (noise_var * recip + (1 << 17)) >> 18)
 
     nonpos = any(flag for _, flag in recips)
     return result_estimate, result_variance, nonpos

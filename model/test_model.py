@@ -1,3 +1,5 @@
+import math
+import random
 import sys
 import unittest
 from pathlib import Path
@@ -117,17 +119,19 @@ class Arithmetic(unittest.TestCase):
             self.assertEqual(model.output_estimate(estimate, gain), expected, (estimate, gain))
 
     def test_output_variance(self):
-        self.assertEqual(model.output_variance(4096, 64, 32768, False), 128)
-        self.assertEqual(model.output_variance(512, 128, 512, False), 1)
-        self.assertEqual(model.output_variance(511, 128, 512, False), 0)
-        self.assertEqual(model.output_variance(4096, 255, 16384, False), 255)
-        self.assertEqual(model.output_variance(8192, 255, 16384, False), 255)
-        self.assertEqual(model.output_variance(0xFFFF, 255, 65535, False), 255)
-        self.assertEqual(model.output_variance(1, 255, 65535, False), 0)
+        # noise variance 2^-12 units times reciprocal 2^-14 units, to 2^-8 units
+        self.assertEqual(model.output_variance(4096, 8192, False), 128)
+        self.assertEqual(model.output_variance(409, 29800, False), 46)
+        self.assertEqual(model.output_variance(512, 256, False), 1)
+        self.assertEqual(model.output_variance(511, 256, False), 0)
+        self.assertEqual(model.output_variance(4064, 16384, False), 254)
+        self.assertEqual(model.output_variance(4096, 16384, False), 255)
+        self.assertEqual(model.output_variance(0xFFFF, 65535, False), 255)
+        self.assertEqual(model.output_variance(1, 65535, False), 0)
 
     def test_output_variance_flag(self):
-        self.assertEqual(model.output_variance(0, 0, 0, True), 255)
-        self.assertEqual(model.output_variance(4096, 64, 32768, True), 255)
+        self.assertEqual(model.output_variance(0, 0, True), 255)
+        self.assertEqual(model.output_variance(4096, 8192, True), 255)
 
 
 class Subcarrier(unittest.TestCase):
@@ -135,7 +139,7 @@ class Subcarrier(unittest.TestCase):
     def test_diagonal_system(self):
         gram = diagonal_system()
         b = [(8192, -8192)] * LAYERS
-        estimate, variance, nonpos = model.subcarrier(gram, b, [(0, 0)] * LAYERS, [64] * LAYERS, 4096, 64)
+        estimate, variance, nonpos = model.subcarrier(gram, b, [(0, 0)] * LAYERS, [64] * LAYERS, 1024, 64)
         self.assertEqual(estimate, [(1024, -1024)] * LAYERS)
         self.assertEqual(variance, [128] * LAYERS)
         self.assertFalse(nonpos)
@@ -163,11 +167,11 @@ class Subcarrier(unittest.TestCase):
         variance = [0] * LAYERS
         variance[0] = 255
         counts = {}
-        estimate, result_variance, nonpos = model.subcarrier(gram, b, mean, variance, 0xFFFF, 64, counts)
+        estimate, result_variance, nonpos = model.subcarrier(gram, b, mean, variance, 1536, 64, counts)
         self.assertEqual(estimate[0], (2047, 0))
         self.assertEqual(estimate[1], (-2047, 0))
         self.assertEqual(result_variance[0], 255)
-        self.assertEqual(result_variance[1], 0)
+        self.assertEqual(result_variance[1], 192)
         self.assertFalse(nonpos)
         self.assertEqual(counts.get("update"), 2)
         self.assertEqual(counts.get("output_variance"), 1)
@@ -184,6 +188,67 @@ class Subcarrier(unittest.TestCase):
         self.assertEqual(variance[2], 255)
         self.assertEqual(variance[3], 0)
         self.assertTrue(nonpos)
+
+    def test_variance_does_not_depend_on_prior_variance(self):
+        gram = diagonal_system(1126)
+        b = [(4096, -2048)] * LAYERS
+        mean = [(100, -100)] * LAYERS
+        first = model.subcarrier(gram, b, mean, [0] * LAYERS, 409, 64)
+        for prior_var in ([26] * LAYERS, [255] * LAYERS, list(range(0, 256, 32))):
+            self.assertEqual(model.subcarrier(gram, b, mean, prior_var, 409, 64), first)
+        # noise variance 0.1 over a diagonal of 0.55: 0.182, or 46.5 in units of 2^-8
+        self.assertEqual(first[1], [46] * LAYERS)
+
+    def test_variance_matches_measured_error(self):
+        # Unit-energy QPSK symbols of 8 layers seen by 32 antennas with complex noise of
+        # variance 0.1. The error of the estimate has the covariance 0.1 x A^-1, whose
+        # diagonal the result variance approximates by 0.1 / A[k][k]. Averaged over 300
+        # subcarriers, the measured squared error and the reported variance agree within
+        # the Neumann approximation, the two sweeps and the formats.
+        rng = random.Random(11)
+        antennas = 32
+        noise = 0.1
+        spread = math.sqrt(0.3 / antennas / 2)
+        reported = 0.0
+        measured = 0.0
+        count = 0
+        for _ in range(300):
+            h = [[complex(rng.gauss(0, spread), rng.gauss(0, spread)) for _ in range(LAYERS)]
+                 for _ in range(antennas)]
+            x = [complex(rng.choice((-1, 1)), rng.choice((-1, 1))) / math.sqrt(2) for _ in range(LAYERS)]
+            y = [sum(h[a][k] * x[k] for k in range(LAYERS))
+                 + complex(rng.gauss(0, math.sqrt(noise / 2)), rng.gauss(0, math.sqrt(noise / 2)))
+                 for a in range(antennas)]
+            gram = []
+            for j in range(LAYERS):
+                row = []
+                for k in range(LAYERS):
+                    entry = sum(h[a][j].conjugate() * h[a][k] for a in range(antennas))
+                    if j == k:
+                        entry += noise
+                    row.append((round(entry.real * 2048), round(entry.imag * 2048)))
+                gram.append(row)
+            b = []
+            for k in range(LAYERS):
+                value = sum(h[a][k].conjugate() * y[a] for a in range(antennas))
+                b.append((round(value.real * 32768), round(value.imag * 32768)))
+            for row in gram:
+                for part in row:
+                    self.assertTrue(-2048 <= part[0] < 2048 and -2048 <= part[1] < 2048)
+            for part in b:
+                self.assertTrue(-32768 <= part[0] < 32768 and -32768 <= part[1] < 32768)
+            estimate, variance, nonpos = model.subcarrier(
+                gram, b, [(0, 0)] * LAYERS, [rng.randrange(256) for _ in range(LAYERS)],
+                round(noise * 4096), 64)
+            self.assertFalse(nonpos)
+            for k in range(LAYERS):
+                error = complex(estimate[k][0], estimate[k][1]) / 2048 - x[k]
+                measured += abs(error) ** 2
+                reported += variance[k] / 256
+                count += 1
+        ratio = measured / reported
+        self.assertGreater(ratio, 0.85, (measured / count, reported / count))
+        self.assertLess(ratio, 1.3, (measured / count, reported / count))
 
     def test_residual_saturation_counted(self):
         gram = [[(-2048, -2048)] * LAYERS for _ in range(LAYERS)]

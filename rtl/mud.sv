@@ -35,30 +35,55 @@ module mud #(
 );
 
   // resets
+  // Each pin is sampled by a two-stage synchronizer on its own clock, for assertion and release
+  // alike, so every synchronous reset changes only at a clock edge and no register can take a
+  // mixture of reset and running values.
   logic compute_rst_n;
   logic ring_domain_rst_n;
 
-  mud_reset_sync u_reset_compute (
+  mud_sync u_reset_compute (
     .clk(clk),
-    .rst_n_in(rst_n),
-    .rst_n_out(compute_rst_n)
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(compute_rst_n)
   );
 
-  // The handshake outputs get their own copy of the reset, released two cycles after the
-  // logic, so that the large fanout of the compute reset stays off the port paths.
+  mud_sync u_reset_ring (
+    .clk(ring_clk),
+    .rst_n(1'b1),
+    .d(ring_rst_n),
+    .q(ring_domain_rst_n)
+  );
+
+  // The port logic gets its own copy of the reset, released two cycles after the other logic,
+  // so that the large fanout of the compute reset stays off the port paths.
+  logic port_rst_delay_n;
   logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_delay_n <= compute_rst_n;
+    port_rst_n <= port_rst_delay_n;
+  end
+
+  // The stream handshake outputs are also forced low as soon as rst_n falls, without a clock, so
+  // no port takes a transfer while the logic behind it is in reset or about to enter it. This
+  // synchronizer reaches nothing but the three outputs, and is the only asynchronous use of a
+  // reset.
+  logic port_live;
 
   mud_reset_sync u_reset_ports (
     .clk(clk),
-    .rst_n_in(compute_rst_n),
-    .rst_n_out(port_rst_n)
+    .rst_n_in(rst_n),
+    .rst_n_out(port_live)
   );
 
-  mud_reset_sync u_reset_ring (
-    .clk(ring_clk),
-    .rst_n_in(ring_rst_n),
-    .rst_n_out(ring_domain_rst_n)
-  );
+  logic stager_tready;
+  logic prior_in_tready;
+  logic res_out_tvalid;
+
+  assign gram_tready = stager_tready && port_live;
+  assign prior_tready = prior_in_tready && port_live;
+  assign res_tvalid = res_out_tvalid && port_live;
 
   // root clock gates
   logic stall;
@@ -113,7 +138,7 @@ module mud #(
     .rst_n(compute_rst_n),
     .port_rst_n(port_rst_n),
     .gram_tvalid(gram_tvalid),
-    .gram_tready(gram_tready),
+    .gram_tready(stager_tready),
     .gram_tdata(gram_tdata),
     .gram_tuser(gram_tuser),
     .gram_tlast(gram_tlast),
@@ -212,7 +237,7 @@ module mud #(
     .rst_n(compute_rst_n),
     .port_rst_n(port_rst_n),
     .prior_tvalid(prior_tvalid),
-    .prior_tready(prior_tready),
+    .prior_tready(prior_in_tready),
     .prior_tdata(prior_tdata),
     .prior_tuser(prior_tuser),
     .prior_tlast(prior_tlast),
@@ -258,7 +283,7 @@ module mud #(
     .clk(clk),
     .rst_n(compute_rst_n),
     .port_rst_n(port_rst_n),
-    .res_tvalid(res_tvalid),
+    .res_tvalid(res_out_tvalid),
     .res_tready(res_tready),
     .res_tdata(res_tdata),
     .res_tuser(res_tuser),
@@ -417,7 +442,6 @@ module mud #(
   logic [11:0] estimate_q;
   logic [15:0] output_recip;
   logic        output_flag;
-  logic [7:0]  output_prior_var;
 
   mud_update #(
     .LANES(LANES)
@@ -441,8 +465,7 @@ module mud #(
     .estimate_i(estimate_i),
     .estimate_q(estimate_q),
     .output_recip(output_recip),
-    .output_flag(output_flag),
-    .output_prior_var(output_prior_var)
+    .output_flag(output_flag)
   );
 
   // output unit
@@ -454,7 +477,6 @@ module mud #(
     .control_entry(output_entry),
     .recip(output_recip),
     .flag(output_flag),
-    .prior_var(output_prior_var),
     .estimate_i(estimate_i),
     .estimate_q(estimate_q),
     .noise_var(cfg_noise_var),

@@ -7,7 +7,6 @@ module mud_output (
   input  logic [3:0]  control_entry,
   input  logic [15:0] recip,
   input  logic        flag,
-  input  logic [7:0]  prior_var,
   input  logic [11:0] estimate_i,
   input  logic [11:0] estimate_q,
 
@@ -39,14 +38,13 @@ module mud_output (
   logic [3:0]  take_entry;
   logic        take_flag;
   logic [15:0] take_recip;
-  logic [7:0]  take_prior_var;
 
-  // variance product, first factor
+  // reciprocal, aligned with the estimate product
   logic        first_valid;
   logic [2:0]  first_layer;
   logic [3:0]  first_entry;
   logic        first_flag;
-  logic [23:0] first_product;
+  logic [15:0] first_recip;
   logic signed [20:0] first_i;
   logic signed [20:0] first_q;
 
@@ -55,7 +53,7 @@ module mud_output (
   logic [2:0]  digit_layer;
   logic [3:0]  digit_entry;
   logic        digit_flag;
-  logic [27:0] digit_product [4];
+  logic [19:0] digit_product [4];
   logic [11:0] digit_i;
   logic [11:0] digit_q;
 
@@ -64,8 +62,8 @@ module mud_output (
   logic [2:0]  half_layer;
   logic [3:0]  half_entry;
   logic        half_flag;
-  logic [32:0] half_low;
-  logic [31:0] half_high;
+  logic [24:0] half_low;
+  logic [24:0] half_high;
   logic [11:0] half_i;
   logic [11:0] half_q;
 
@@ -75,7 +73,7 @@ module mud_output (
   logic signed [14:0] scaled_q;
   logic [11:0] result_i;
   logic [11:0] result_q;
-  logic [39:0] variance_total;
+  logic [33:0] variance_total;
   logic [7:0]  variance;
   logic [31:0] half_word;
   logic [31:0] write_word;
@@ -101,7 +99,6 @@ module mud_output (
       take_entry <= control_entry;
       take_flag <= flag;
       take_recip <= recip;
-      take_prior_var <= prior_var;
     end
   end
 
@@ -110,7 +107,7 @@ module mud_output (
       first_layer <= take_layer;
       first_entry <= take_entry;
       first_flag <= take_flag;
-      first_product <= take_prior_var * take_recip;
+      first_recip <= take_recip;
       first_i <= $signed(estimate_i) * $signed({1'b0, applied_gain});
       first_q <= $signed(estimate_q) * $signed({1'b0, applied_gain});
     end
@@ -130,29 +127,29 @@ module mud_output (
       digit_entry <= first_entry;
       digit_flag <= first_flag;
       for (int digit = 0; digit < 4; digit++) begin
-        digit_product[digit] <= first_product * applied_noise_var[4 * digit +: 4];
+        digit_product[digit] <= first_recip * applied_noise_var[4 * digit +: 4];
       end
       digit_i <= result_i;
       digit_q <= result_q;
     end
   end
 
-  // The rounding constant 2^25 joins the low half.
+  // The rounding constant 2^17 joins the low half.
   always_ff @(posedge clk) begin
     if (digit_valid) begin
       half_layer <= digit_layer;
       half_entry <= digit_entry;
       half_flag <= digit_flag;
-      half_low <= 33'(digit_product[0]) + {1'b0, digit_product[1], 4'h0} + 33'h002000000;
-      half_high <= 32'(digit_product[2]) + {digit_product[3], 4'h0};
+      half_low <= 25'(digit_product[0]) + {1'b0, digit_product[1], 4'h0} + 25'h0020000;
+      half_high <= 25'(digit_product[2]) + {1'b0, digit_product[3], 4'h0};
       half_i <= digit_i;
       half_q <= digit_q;
     end
   end
 
-  // variance limit
-  assign variance_total = {half_high, 8'h00} + 40'(half_low);
-  assign variance = half_flag ? 8'hFF : (|variance_total[39:34]) ? 8'hFF : variance_total[33:26];
+  // variance limit: VO = usat_8((NV x Q + 2^17) >> 18), or 255 for a flagged diagonal
+  assign variance_total = {1'b0, half_high, 8'h00} + 34'(half_low);
+  assign variance = half_flag ? 8'hFF : (|variance_total[33:26]) ? 8'hFF : variance_total[25:18];
   assign half_word = {variance, half_q, half_i};
 
   // half-word results write

@@ -22,7 +22,8 @@ module mud_prior_in (
   // port registers
   logic        ready;
   logic        beat_valid;
-  logic [63:0] beat_data;
+  logic [19:0] beat_mean_low;
+  logic [19:0] beat_mean_high;
   logic [7:0]  beat_user;
   logic        beat_last;
   logic        take;
@@ -38,9 +39,11 @@ module mud_prior_in (
     end
   end
 
-  // Data registers load in every cycle, so the pins see one flip-flop and no enable.
+  // Data registers load in every cycle, so the pins see one flip-flop and no enable. Only the
+  // means are taken: the block does not use the prior variances or the spare bits.
   always_ff @(posedge clk) begin
-    beat_data <= prior_tdata;
+    beat_mean_low <= prior_tdata[19:0];
+    beat_mean_high <= prior_tdata[51:32];
     beat_user <= prior_tuser;
     beat_last <= prior_tlast;
   end
@@ -116,7 +119,7 @@ module mud_prior_in (
   // write of the priors word from the port register
   assign prior_wen = keep;
   assign prior_waddr = {write_buffer, beat_index};
-  assign prior_wdata = beat_data;
+  assign prior_wdata = {12'h000, beat_mean_high, 12'h000, beat_mean_low};
 
   // commit after the last write of the packet
   always_ff @(posedge clk) begin

@@ -390,19 +390,18 @@ module mud_sequencer #(
   assign update_index = line_index[6];
 
   // priors reads
-  assign prior_ren = line_mean[8] || line_output[8];
+  assign prior_ren = line_mean[8];
   assign prior_raddr = line_prior_address[8];
-  assign prior_load = line_mean[9] || line_output[9];
+  assign prior_load = line_mean[9];
 
   // output control
   assign output_valid = line_output[10];
   assign output_layer = line_layer[10];
   assign output_entry = line_entry[10];
 
-  // one read a cycle on the shared SRAMs
+  // one read a cycle on the matched-filter SRAM
   // The lane's b and the update's reciprocal are wanted independently of each other, and one read
   // serves both only when they name the same word.
   mf_one_read : assert property (@(posedge clk) disable iff (!rst_n) !(line_add[2] && line_update[2] && line_add_address[2] != line_mf_address[2]));
-  prior_one_read : assert property (@(posedge clk) disable iff (!rst_n) !(line_mean[8] && line_output[8]));
 
 endmodule

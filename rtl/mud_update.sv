@@ -24,8 +24,7 @@ module mud_update #(
   output logic [11:0]       estimate_i,
   output logic [11:0]       estimate_q,
   output logic [15:0]       output_recip,
-  output logic              output_flag,
-  output logic [7:0]        output_prior_var
+  output logic              output_flag
 );
 
   localparam int HALVES = 8 / LANES;
@@ -36,7 +35,7 @@ module mud_update #(
   logic [48:0] mf_word;
   logic [16:0] recip_delay_1;
   logic [16:0] recip_delay_2;
-  logic [63:0] prior_word;
+  logic [39:0] prior_word;
 
   // update input
   logic              input_update;
@@ -115,7 +114,7 @@ module mud_update #(
   logic signed [12:0] change_q;
   logic [11:0] new_i;
   logic [11:0] new_q;
-  logic [31:0] prior_entry;
+  logic [19:0] prior_entry;
   logic [11:0] mean_i;
   logic [11:0] mean_q;
   logic        fresh;
@@ -138,10 +137,10 @@ module mud_update #(
     recip_delay_2 <= recip_delay_1;
   end
 
-  // priors word
+  // priors word: the means of two layers
   always_ff @(posedge clk) begin
     if (prior_load) begin
-      prior_word <= prior_data;
+      prior_word <= {prior_data[51:32], prior_data[19:0]};
     end
   end
 
@@ -273,7 +272,7 @@ module mud_update #(
   assign change_q = result_over_q ? {1'b0, result_high_q} : result_under_q ? result_low_q : result_change_q;
   assign new_i = result_over_i ? 12'h7FF : result_under_i ? 12'h800 : result_sum_i;
   assign new_q = result_over_q ? 12'h7FF : result_under_q ? 12'h800 : result_sum_q;
-  assign prior_entry = result_layer[0] ? prior_word[63:32] : prior_word[31:0];
+  assign prior_entry = result_layer[0] ? prior_word[39:20] : prior_word[19:0];
   assign mean_i = {prior_entry[9:0], 2'b00};
   assign mean_q = {prior_entry[19:10], 2'b00};
   assign fresh = result_update || result_mean;
@@ -300,7 +299,6 @@ module mud_update #(
 
   assign output_recip = result_recip[15:0];
   assign output_flag = result_recip[16];
-  assign output_prior_var = prior_entry[27:20];
 
   // broadcast register
   if (HALVES == 1) begin : g_direct
