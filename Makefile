@@ -110,11 +110,12 @@ sim-four-state:
 	$(MAKE) -f tools/sim.mk sim-four-state
 
 # the project's own checks on the globally placed design, and on their bad cases
-CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v RESET_NETLIST=$(FLOW)/global_place.v VT_DESIGN=$(FLOW)/global_place.def
+CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v RESET_NETLIST=$(FLOW)/global_place.v VT_DESIGN=$(FLOW)/global_place.def \
+    RESET_PATHS_NETLIST=$(FLOW)/global_place.v
 
 ci-checks: $(FLOW)/global_place.odb
-	$(MAKE) check-scan check-reset check-vt $(CI_NETLISTS)
-	$(MAKE) check-scan-case check-reset-case check-vt-case $(CI_NETLISTS)
+	$(MAKE) check-scan check-reset check-vt check-reset-paths $(CI_NETLISTS)
+	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case $(CI_NETLISTS)
 
 ci-early: $(FLOW)/global_place.odb
 	signoff run signoff/mud.toml --early $(FLOW)/global_place.def --out $(SIGNOFF_OUT)/ci-early
@@ -124,6 +125,29 @@ recurrence-report: $(FLOW)/place.odb
 	FLOW_DIR=$(FLOW) $(PNR) flow/recurrence_report.tcl > $(FLOW)/logs/recurrence_report.log 2>&1 \
 	    || { tail -n 20 $(FLOW)/logs/recurrence_report.log; exit 1; }
 	cat $(FLOW)/reports/recurrence_place.txt
+
+# reset paths: no register is reached through an asynchronous clear but those of its own chain
+RESET_PATHS_NETLIST ?= $(NETLIST)
+
+check-reset-paths:
+	@mkdir -p $(FLOW)/logs
+	RESET_PATHS_NETLIST=$(RESET_PATHS_NETLIST) $(PNR) scripts/check_reset_paths.tcl > $(FLOW)/logs/check_reset_paths.log 2>&1; \
+	    status=$$?; grep -A 12 "^reset paths\|^FAIL" $(FLOW)/logs/check_reset_paths.log; exit $$status
+
+# The case drives a register's data pin from a synchronizer with an asynchronous clear, so the
+# check must fail on it.
+RESET_PATHS_CASE := tests/cases/reset_async_assert
+
+check-reset-paths-case:
+	@mkdir -p $(FLOW)/logs
+	@if RESET_PATHS_NETLIST=$(RESET_PATHS_CASE)/mud.v $(PNR) scripts/check_reset_paths.tcl \
+	    > $(FLOW)/logs/check_reset_paths_case.log 2>&1; then \
+	    grep "^reset paths" $(FLOW)/logs/check_reset_paths_case.log; echo "the reset path check passed the bad case"; exit 1; \
+	fi; \
+	grep -A 3 "^reset paths\|^FAIL" $(FLOW)/logs/check_reset_paths_case.log; \
+	grep -q "^FAIL rst_n: 1 pins" $(FLOW)/logs/check_reset_paths_case.log \
+	    || { echo "the reset path check failed the case, but not on its one path"; exit 1; }; \
+	echo "the reset path check fails on the bad case, as it must"
 
 # Vt mix
 VT_DESIGN ?= build/flow/place.def
@@ -183,12 +207,13 @@ gds: $(FLOW)/final.gds
 
 # the whole sign-off of the routed block, with the project's own checks on the final layout
 FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v RESET_NETLIST=$(FLOW)/final.v VT_DESIGN=$(FLOW)/final.def \
+    RESET_PATHS_NETLIST=$(FLOW)/final.v \
     POWER_LAYOUT=final POWER_PARASITICS=extract PLACED_DEF=$(FLOW)/final.def
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks check-reset-paths check-reset-paths-case
 
 own-checks: $(FLOW)/final.gds
-	$(MAKE) check-floorplan check-scan check-reset check-vt check-power $(FINAL_CHECKS)
+	$(MAKE) check-floorplan check-scan check-reset check-reset-paths check-vt check-power $(FINAL_CHECKS)
 
 # Both parts run even when the first fails, and the target fails when either does.
 signoff: $(FLOW)/final.gds
