@@ -24,9 +24,10 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # clk: reset
-# The compute reset is asserted asynchronously and reaches only the clear pins of its synchronizer.
+# The compute reset reaches the first stage of its synchronizer, and the clear pins of the port
+# synchronizer, which force the handshake outputs low at once.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
-# Hold is cut on the compute reset because its release is resampled by the synchronizer.
+# Hold is cut on the compute reset because the synchronizers resample it.
 set_false_path -hold -from [get_ports rst_n]
 
 set clk_outside [at_mean_arrival clk]
@@ -41,9 +42,9 @@ set_output_delay {*}$clk_outside -max 4000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
 # ring_clk: reset
-# The ring reset is asserted asynchronously and reaches only the clear pins of its synchronizer.
+# The ring reset reaches only the first stage of its synchronizer.
 set_max_delay 889 -ignore_clock_latency -from [get_ports ring_rst_n]
-# Hold is cut on the ring reset because its release is resampled by the synchronizer.
+# Hold is cut on the ring reset because the synchronizer resamples it.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 set ring_outside [at_mean_arrival ring_clk]

@@ -68,6 +68,15 @@ foreach {from to} {clk ring_clk ring_clk clk} {
         }
     }
 }
+# The first stages of the reset synchronizers sample a reset pin, which is asynchronous too.
+foreach {port domain} {rst_n clk ring_rst_n ring_clk} {
+    foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[lsearch -exact [dict get $flops $domain] $inst] >= 0} {
+            dict set capture $inst 1
+        }
+    }
+}
 dict for {inst unused} $capture {
     set loads {}
     foreach pin [get_fanout -from [sta::db_to_sta_pin [$inst findITerm QN]] -endpoints_only -flat] {

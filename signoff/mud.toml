@@ -58,7 +58,7 @@ reason = "the offered configuration is held from request to acknowledge and samp
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its two-stage synchronizer"
+reason = "each reset pin is sampled by a two-stage synchronizer for assertion and release; rst_n also clears the port synchronizer that forces the handshake outputs low"
 
 # register names
 [[retimed]]
