@@ -10,7 +10,8 @@ SIM_TOP := $(call sim_design,d["bench"]["top"])
 # The sign-off brings its own models of kit cells, so the clock gate's model joins only these runs.
 SIM_FILES += tb/ICGx2_ASAP7_75t_L.sv
 
-# One run per line of the bench's plusargs; a run passes when its last line is BENCH PASS.
+# One run per line of the bench's plusargs; a run passes when it exits with 0 and its last line is
+# BENCH PASS.
 # Verilator's closing report lines start with "- " and are skipped.
 define sim_runs
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
@@ -19,12 +20,13 @@ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]
         name=$$(echo "$$plusargs" | tr -d "+" | tr " " ","); \
         start=$$(date +%s%N); \
         $(1) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $(2)/$$name.log 2>&1; \
+        status=$$?; \
         milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
         last=$$(grep -v "^- " $(2)/$$name.log | grep -v "^\s*$$" | tail -n 1); \
-        if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2)/$$name.log; then \
+        if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2)/$$name.log; then \
             printf "pass  %-32s %6d ms\n" "$$name" "$$milliseconds"; \
         else \
-            printf "FAIL  %-32s %6d ms  %s\n" "$$name" "$$milliseconds" "$(2)/$$name.log"; \
+            printf "FAIL  %-32s %6d ms  exit %d  %s\n" "$$name" "$$milliseconds" "$$status" "$(2)/$$name.log"; \
             grep -m 3 "BENCH FAIL" $(2)/$$name.log | cut -c 1-300; \
             failed=$$((failed + 1)); \
         fi; \
