@@ -137,11 +137,11 @@ module mud_ring (
   end
 
   // The offer is held from the request until the acknowledge, so it never moves while it is sampled.
-  offer_stable: assert property (@(posedge clk) disable iff (!rst_n) sample |-> $stable(offer));
+  offer_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sample |-> $stable(offer));
 
   // Out of ring reset the request changes within eight ring clock cycles, whatever the compute reset does.
   let request_quiet(cycles) = $past(ring_rst_n, cycles) && $past(request, cycles) == request;
-  request_toggles: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  request_toggles: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
     !(request_quiet(1) && request_quiet(2) && request_quiet(3) && request_quiet(4)
       && request_quiet(5) && request_quiet(6) && request_quiet(7) && request_quiet(8)));
 

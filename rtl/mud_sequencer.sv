@@ -402,6 +402,6 @@ module mud_sequencer #(
   // one read a cycle on the matched-filter SRAM
   // The lane's b and the update's reciprocal are wanted independently of each other, and one read
   // serves both only when they name the same word.
-  mf_one_read : assert property (@(posedge clk) disable iff (!rst_n) !(line_add[2] && line_update[2] && line_add_address[2] != line_mf_address[2]));
+  mf_one_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(line_add[2] && line_update[2] && line_add_address[2] != line_mf_address[2]));
 
 endmodule
