@@ -609,6 +609,99 @@ module mud_tb;
     end
   end
 
+  // compute reset at the ports
+  int compute_reset_edges = 0;
+  int compute_release_edges = -1;
+  int compute_release_cycle = 0;
+
+  always @(negedge rst_n) begin
+    int edge_count;
+    compute_reset_edges = 0;
+    compute_release_edges = -1;
+    edge_count = cycle;
+    #0.001;
+    if (cycle != edge_count)
+      fail("bench stimulus: rst_n fell within 1 ps of a rising clk edge");
+    if (gram_tready !== 1'b0 || prior_tready !== 1'b0 || res_tvalid !== 1'b0)
+      fail($sformatf("1 ps after rst_n fell: gram_tready %b prior_tready %b res_tvalid %b, all low expected",
+                     gram_tready, prior_tready, res_tvalid));
+  end
+
+  always @(posedge rst_n) begin
+    if (compute_reset_edges < 3)
+      fail($sformatf("bench stimulus: rst_n held low for %0d rising clk edges, three at least", compute_reset_edges));
+    compute_release_edges = 0;
+    compute_release_cycle = cycle;
+  end
+
+  // Ready is first high at the fifth rising edge after rst_n rises, so it may change after the fourth.
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      compute_reset_edges++;
+    else if (compute_release_edges >= 0) begin
+      compute_release_edges++;
+      if (compute_release_edges < 5) begin
+        if (gram_tready !== 1'b0 || prior_tready !== 1'b0 || res_tvalid !== 1'b0)
+          fail($sformatf("rising edge %0d after rst_n rose: gram_tready %b prior_tready %b res_tvalid %b, all low expected",
+                         compute_release_edges, gram_tready, prior_tready, res_tvalid));
+      end
+      else begin
+        if (gram_tready !== 1'b1 || prior_tready !== 1'b1 || res_tvalid !== 1'b0)
+          fail($sformatf("rising edge 5 after rst_n rose: gram_tready %b prior_tready %b res_tvalid %b, expected 1 1 0",
+                         gram_tready, prior_tready, res_tvalid));
+        compute_release_edges = -1;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if ((rst_n === 1'b0 || (compute_release_edges >= 0 && compute_release_edges < 4))
+        && (gram_tready !== 1'b0 || prior_tready !== 1'b0 || res_tvalid !== 1'b0))
+      fail($sformatf("between clk edges in compute reset: gram_tready %b prior_tready %b res_tvalid %b, all low expected",
+                     gram_tready, prior_tready, res_tvalid));
+  end
+
+  always @(gram_tready, prior_tready, res_tvalid) begin
+    if (rst_n === 1'b0 && (gram_tready !== 1'b0 || prior_tready !== 1'b0 || res_tvalid !== 1'b0))
+      fail($sformatf("handshake changed while rst_n is low: gram_tready %b prior_tready %b res_tvalid %b",
+                     gram_tready, prior_tready, res_tvalid));
+  end
+
+  // ring reset and the ring master's own rule
+  int ring_reset_edges = 0;
+  int ring_release_edges = -1;
+  int ring_first_control_edge = 0;
+  bit ring_early_controls = 1'b0;
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_edges = 0;
+    ring_release_edges = -1;
+  end
+
+  always @(posedge ring_rst_n) begin
+    if (ring_reset_edges < 3)
+      fail($sformatf("bench stimulus: ring_rst_n held low for %0d rising ring_clk edges, three at least", ring_reset_edges));
+    ring_release_edges = 0;
+    ring_first_control_edge = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b0) begin
+      ring_reset_edges++;
+      if (ring_shift || ring_update)
+        fail("bench stimulus: ring_shift or ring_update high while ring_rst_n is low");
+    end
+    else if (ring_release_edges >= 0) begin
+      ring_release_edges++;
+      if ((ring_shift || ring_update) && ring_first_control_edge == 0)
+        ring_first_control_edge = ring_release_edges;
+      if ((ring_shift || ring_update) && ring_release_edges <= 3 && !ring_early_controls)
+        fail($sformatf("bench stimulus: ring_shift or ring_update high at edge %0d after ring_rst_n rose", ring_release_edges));
+      if (ring_release_edges > 3 && ring_first_control_edge != 0)
+        ring_release_edges = -1;
+    end
+  end
+
   // sequencing helpers, run on the falling edges
   task automatic cycles(input int count);
     repeat (count) @(negedge clk);
@@ -720,6 +813,31 @@ module mud_tb;
     repeat (count) @(negedge ring_clk);
   endtask
 
+  task automatic ring_edges(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // resets between clock edges
+  task automatic set_compute_reset(input logic level);
+    @(posedge clk);
+    #(period_ps / 3000.0);
+    rst_n = level;
+  endtask
+
+  task automatic set_ring_reset(input logic level);
+    @(posedge ring_clk);
+    #(0.6 * RING_HALF_NS);
+    ring_rst_n = level;
+  endtask
+
+  // The release comes 200 ps before a rising edge, close to it with setup met, so that edge samples it.
+  task automatic release_ring_before_edge();
+    @(posedge ring_clk);
+    #(2.0 * RING_HALF_NS - 0.2);
+    ring_rst_n = 1'b1;
+    ring_register = RING_DEFAULT;
+  endtask
+
   // A change reaches the compute domain within eight ring cycles, and the block is idle here.
   task automatic configure(input logic [23:0] word);
     ring_load(word, 1'b1, 1'b0);
@@ -735,14 +853,12 @@ module mud_tb;
     ring_update = 1'b0;
     cycles(6);
     checks_armed = 1'b1;
-    cycles(30);
-    ring_rst_n = 1'b1;
+    ring_edges(4);
+    set_ring_reset(1'b1);
     ring_register = RING_DEFAULT;
-    @(negedge clk);
-    #0.2;
-    rst_n = 1'b1;
+    set_compute_reset(1'b1);
 
-    // the ring's own reset synchronizer holds it for a few ring cycles more
+    // the ring master keeps off the first three edges after the release
     ring_cycles(4);
     @(negedge clk);
   endtask
@@ -799,6 +915,93 @@ module mud_tb;
       fail($sformatf("results stop at case item %0d, expected up to %0d", result_next, result_end));
     check_idle(4, "end of run");
   endtask
+
+  // A case run at the default gain of 1.0 gives every final estimate unchanged, and the Gram packets
+  // give every diagonal, so the output unit's two formulas yield the case under any other word.
+  function automatic logic [271:0] result_under(input logic [271:0] unit_result, input int gram_base,
+                                                input logic [23:0] word);
+    logic [271:0] result;
+    longint gain;
+    longint noise;
+    result = unit_result;
+    if (!unit_result[268])
+      return result;
+    gain = longint'(word[23:16]);
+    noise = longint'(word[15:0]);
+    for (int layer = 0; layer < 8; layer++) begin
+      logic [127:0] column;
+      longint diagonal;
+      longint reciprocal;
+      longint variance;
+      column = gram_beats[gram_base + 2 * layer + (layer >= 4 ? 1 : 0)][127:0];
+      diagonal = $signed(column[24 * (layer % 4) +: 12]);
+      for (int part = 0; part < 2; part++) begin
+        longint estimate;
+        longint scaled;
+        estimate = $signed(unit_result[32 * layer + 12 * part +: 12]);
+        scaled = estimate * gain;
+        scaled = scaled >= 0 ? (scaled + 32) >>> 6 : (scaled + 31) >>> 6;
+        if (scaled > 2047)
+          scaled = 2047;
+        if (scaled < -2048)
+          scaled = -2048;
+        result[32 * layer + 12 * part +: 12] = scaled[11:0];
+      end
+      if (diagonal <= 0)
+        variance = 255;
+      else begin
+        reciprocal = ((longint'(1) <<< 26) / diagonal + 1) >>> 1;
+        if (reciprocal > 65535)
+          reciprocal = 65535;
+        variance = (noise * reciprocal + (longint'(1) <<< 17)) >>> 18;
+        if (variance > 255)
+          variance = 255;
+      end
+      result[32 * layer + 24 +: 8] = variance[7:0];
+    end
+    return result;
+  endfunction
+
+  // The derivation is held to a stored case of the same streams before it is trusted.
+  function automatic void derive_alternate(input case_t unit_case, input case_t stored, input logic [23:0] word);
+    if (unit_case.config_word != RING_DEFAULT || stored.gram_count != unit_case.gram_count
+        || stored.result_count != unit_case.result_count || unit_case.result_count * GRAM_BEATS != unit_case.gram_count)
+      abort({"case ", unit_case.name, " cannot carry results to other configurations"});
+    for (int i = 0; i < unit_case.gram_count; i++)
+      if (gram_beats[unit_case.gram_base + i] !== gram_beats[stored.gram_base + i])
+        abort({"cases ", unit_case.name, " and ", stored.name, " differ in their Gram streams"});
+    for (int i = 0; i < unit_case.result_count; i++) begin
+      logic [271:0] unit_result;
+      logic [271:0] derived;
+      unit_result = expected[unit_case.result_base + i];
+      if (unit_result[263:256] !== gram_beats[unit_case.gram_base + GRAM_BEATS * i][135:128])
+        abort($sformatf("case %s: result %0d does not carry the tag of Gram packet %0d", unit_case.name, i, i));
+      derived = result_under(unit_result, unit_case.gram_base + GRAM_BEATS * i, stored.config_word);
+      if (derived !== expected[stored.result_base + i])
+        abort($sformatf("case %s: result %0d derived for %06h differs from case %s", unit_case.name, i,
+                        stored.config_word, stored.name));
+      alternate[unit_case.result_base + i] = result_under(unit_result, unit_case.gram_base + GRAM_BEATS * i, word);
+    end
+  endfunction
+
+  // Every bit of the word must change some result that was checked under it.
+  function automatic void check_word_reaches(input case_t unit_case, input logic [23:0] word, input int first, input int last);
+    string missing;
+    missing = "";
+    for (int b = 0; b < 24; b++) begin
+      bit changed;
+      changed = 1'b0;
+      for (int i = first - unit_case.result_base; i < last - unit_case.result_base; i++)
+        if (result_under(expected[unit_case.result_base + i], unit_case.gram_base + GRAM_BEATS * i, word ^ (24'd1 << b))
+            !== alternate[unit_case.result_base + i])
+          changed = 1'b1;
+      if (!changed)
+        missing = {missing, $sformatf(" %0d", b)};
+    end
+    if (missing != "")
+      fail($sformatf("bench stimulus: bits%s of %06h change none of the %0d results checked under it",
+                     missing, word, last - first));
+  endfunction
 
   // runs
   task automatic run_workload();
@@ -933,9 +1136,12 @@ module mud_tb;
     finish_case(300);
   endtask
 
+  // Compute reset alone, mid-traffic, with the ring left holding the word that was applied before.
+  // That word must be applied again although it equals the old one, or no subcarrier starts.
   task automatic run_reset_compute();
     case_t pre_reset;
     case_t post_reset;
+    int waited;
     pre_reset = load_case("reset_pre", 1'b0, 0);
     post_reset = load_case("reset_post", 1'b0, 0);
     if (pre_reset.config_word == RING_DEFAULT || pre_reset.config_word != post_reset.config_word)
@@ -945,20 +1151,40 @@ module mud_tb;
     start_whole_case(pre_reset);
     wait_results(pre_reset.result_base + pre_reset.result_count / 3, 10000);
 
-    // Reset lands between clock edges with subcarriers in flight and beats still offered.
-    @(negedge clk);
-    #0.2;
-    rst_n = 1'b0;
-    $display("compute reset at %.3f ns after %0d results", $realtime, result_next - pre_reset.result_base);
+    // a result is held, so all three handshake outputs are high when the reset lands between edges
+    set_ready(READY_LOW, 0, 1);
+    waited = 0;
+    while ((res_tvalid !== 1'b1 || gram_tready !== 1'b1 || prior_tready !== 1'b1) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 200)
+      fail("bench stimulus: the handshake outputs were never all high before the compute reset");
+    $display("compute reset after %0d results, gram_tready %b prior_tready %b res_tvalid %b before it",
+             result_next - pre_reset.result_base, gram_tready, prior_tready, res_tvalid);
+    set_compute_reset(1'b0);
     start_whole_case(post_reset);
     cycles(12);
-    #0.2;
-    rst_n = 1'b1;
+    set_compute_reset(1'b1);
+    set_ready(READY_RANDOM, 85, 4);
+
+    // Ready at the fifth edge, one Gram packet, eight ring cycles for the offer and the 400-cycle
+    // latency of an idle block add up to under 600 cycles.
+    waited = 0;
+    while (result_next == post_reset.result_base && waited < 600) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (result_next == post_reset.result_base)
+      abort("no result within 600 cycles after the compute reset: the unchanged ring word was not applied again");
+    $display("reset_compute: first result complete %0d cycles after rst_n rose", cycle - compute_release_cycle);
     wait_results(post_reset.result_base + post_reset.result_count, 20000);
     set_ready(READY_HIGH, 100, 1);
     finish_case(300);
   endtask
 
+  // Ring reset alone, mid-traffic. The ring enters reset at the third edge after ring_rst_n falls
+  // and acts again from the third edge after it rises.
   task automatic run_reset_ring();
     case_t old_case;
     case_t new_case;
@@ -973,39 +1199,35 @@ module mud_tb;
     start_whole_case(old_case);
     wait_results(old_case.result_base + 8, 10000);
 
-    // shift and update during the ring reset must do nothing, and a probe shows the register cleared
-    probe = 24'h5a3c96;
+    // a probe with bit 0 high shows when the register takes its default
+    probe = 24'h5a3c97;
     ring_load(probe, 1'b0, 1'b0);
-    @(negedge ring_clk);
-    #1.3;
-    ring_rst_n = 1'b0;
+    set_ring_reset(1'b0);
     switch_before_ns = $realtime;
-    ring_shift = 1'b1;
-    ring_update = 1'b1;
-    ring_sdi = 1'b1;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 1; i <= 6; i++) begin
+      @(posedge ring_clk);
       @(negedge ring_clk);
-      if (ring_sdo !== RING_DEFAULT[0])
-        fail($sformatf("ring_sdo is %b %0d ring cycles into the ring reset", ring_sdo, i + 1));
+      if (ring_sdo !== (i < 3 ? probe[0] : RING_DEFAULT[0]))
+        fail($sformatf("ring_sdo is %b after rising edge %0d of the ring reset, expected %b", ring_sdo, i,
+                       i < 3 ? probe[0] : RING_DEFAULT[0]));
     end
-    ring_shift = 1'b0;
-    ring_update = 1'b0;
-    ring_sdi = 1'b0;
-    ring_cycles(1);
-    #1.3;
-    ring_rst_n = 1'b1;
+    set_ring_reset(1'b1);
     released_ns = $realtime;
     ring_register = RING_DEFAULT;
 
-    // shifts and updates at the first two edges after the release are ignored
+    // shifts and updates at the first two edges after the release are lost
+    ring_early_controls = 1'b1;
     ring_shift = 1'b1;
     ring_update = 1'b1;
     ring_sdi = 1'b1;
-    @(negedge ring_clk);
+    ring_edges(2);
     @(negedge ring_clk);
     ring_shift = 1'b0;
     ring_update = 1'b0;
     ring_sdi = 1'b0;
+    ring_early_controls = 1'b0;
+    if (ring_sdo !== RING_DEFAULT[0])
+      fail($sformatf("ring_sdo is %b after the shifts at the first two edges of the release", ring_sdo));
     switch_deadline_ns = released_ns + 24.0 * RING_HALF_NS;
     switch_mode = 1'b1;
     switched = 1'b0;
@@ -1047,32 +1269,51 @@ module mud_tb;
     finish_case(300);
   endtask
 
+  // Both resets, mid-traffic. The compute domain comes out first and waits for the ring, whose
+  // master then waits exactly as long as it must and loads a word that reaches every result field.
   task automatic run_reset_both();
     case_t old_case;
     case_t new_case;
+    logic [23:0] word;
+    real update_ns;
+    word = 24'h5b0a53;
     old_case = load_case("config_a", 1'b0, 0);
     new_case = load_case("config_default", 1'b0, 0);
+    derive_alternate(new_case, old_case, word);
     configure(old_case.config_word);
     set_ready(READY_HIGH, 100, 1);
     start_whole_case(old_case);
     wait_results(old_case.result_base + 10, 10000);
 
-    // the compute domain comes out first and must wait for the ring's defaults
-    @(negedge clk);
-    #0.2;
-    rst_n = 1'b0;
+    // The compute reset lasts until the ring logic is in reset, so no offer from before can be taken.
+    set_compute_reset(1'b0);
     start_whole_case(new_case);
-    #2.9;
-    ring_rst_n = 1'b0;
-    ring_cycles(3);
-    @(negedge clk);
-    #0.2;
-    rst_n = 1'b1;
-    ring_cycles(6);
-    #3.1;
-    ring_rst_n = 1'b1;
-    ring_register = RING_DEFAULT;
+    set_ring_reset(1'b0);
+    ring_edges(4);
+    set_compute_reset(1'b1);
+    ring_edges(2);
+    release_ring_before_edge();
+
+    // first shift at the fourth edge after the release
+    ring_edges(3);
+    update_ns = $realtime + 25.0 * 2.0 * RING_HALF_NS;
+    switch_before_ns = update_ns;
+    switch_deadline_ns = update_ns + 20.0 * RING_HALF_NS;
+    switch_mode = 1'b1;
+    switched = 1'b0;
+    ring_load(word, 1'b1, 1'b0);
+    if (ring_first_control_edge != 4)
+      fail($sformatf("bench stimulus: the first shift after the ring reset came at edge %0d, not 4", ring_first_control_edge));
+    if (ring_update_ns < update_ns - 0.001 || ring_update_ns > update_ns + 0.001)
+      fail($sformatf("bench stimulus: ring_update taken at %.3f ns, not %.3f ns", ring_update_ns, update_ns));
     wait_results(new_case.result_base + new_case.result_count, 20000);
+    if (!switched)
+      fail($sformatf("the word %06h never reached the results", word));
+    else begin
+      $display("reset_both: %0d results with the defaults, then %0d with %06h", switch_index - new_case.result_base,
+               new_case.result_base + new_case.result_count - switch_index, word);
+      check_word_reaches(new_case, word, switch_index, new_case.result_base + new_case.result_count);
+    end
     finish_case(300);
   endtask
 
