@@ -371,6 +371,30 @@ def check_scan(design, masters, settings):
         if not re.match(settings["reset_synchronizers"].replace("*", ".*"), name):
             fail("scan: %s is a %s, not a scan flip-flop" % (name, components[name]["master"]))
 
+    def scan_inputs_behind_buffers(net, depth=0):
+        found = []
+        if depth == 8:
+            return found
+        for instance, pin in loads.get(net, []):
+            if pin == "A" and components[instance]["master"].startswith("BUF"):
+                output = pins_of[instance].get("Y")
+                found += [load for load, load_pin in loads.get(output, []) if load_pin == "SI"]
+                found += scan_inputs_behind_buffers(output, depth + 1)
+        return found
+
+    # The last flip-flop reaches its scan output through the gate with scan_en and buffers.
+    def reaches_port(net, port, depth=0):
+        if ("PIN", port) in design["nets"].get(net, []):
+            return True
+        if depth == 4:
+            return False
+        for instance, pin in loads.get(net, []):
+            master = components[instance]["master"]
+            if master.startswith("BUF") or (master.startswith("AND2") and pin == "A"):
+                if reaches_port(pins_of[instance].get("Y"), port, depth + 1):
+                    return True
+        return False
+
     # chains from scan_in[i] through SI and QN to scan_out[i]
     chains = []
     in_chain = set()
@@ -385,12 +409,9 @@ def check_scan(design, masters, settings):
         while True:
             following = [instance for instance, pin in loads.get(net, []) if pin == "SI"]
 
-            # repair may put a buffer into a link
-            buffers = [instance for instance, pin in loads.get(net, [])
-                       if pin == "A" and components[instance]["master"].startswith("BUF")]
-            if not following and len(buffers) == 1 and len(loads.get(net, [])) == 1:
-                net = pins_of[buffers[0]].get("Y")
-                continue
+            # repair may put buffers into a link, also where the link has functional loads
+            if not following:
+                following = scan_inputs_behind_buffers(net)
             if len(following) != 1:
                 break
             instance = following[0]
@@ -400,12 +421,8 @@ def check_scan(design, masters, settings):
             members.append(instance)
             in_chain.add(instance)
             net = pins_of[instance].get("QN")
-        ends = [connection for connection in design["nets"].get(net, []) if connection == ("PIN", "scan_out[%d]" % index)]
-        if not ends:
-            buffered = [instance for instance, pin in loads.get(net, [])
-                        if pin == "A" and ("PIN", "scan_out[%d]" % index) in design["nets"].get(pins_of[instance].get("Y"), [])]
-            if not buffered:
-                fail("scan: chain %d does not end at scan_out[%d]" % (index, index))
+        if not reaches_port(net, "scan_out[%d]" % index):
+            fail("scan: chain %d does not end at scan_out[%d]" % (index, index))
         chains.append(members)
     for name in flops:
         if name not in in_chain:
