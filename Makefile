@@ -115,7 +115,8 @@ CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v RESET_NETLIST=$(FLOW)/global_p
 
 ci-checks: $(FLOW)/global_place.odb
 	$(MAKE) check-scan check-reset check-vt check-reset-paths $(CI_NETLISTS)
-	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case $(CI_NETLISTS)
+	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case check-skew-case \
+	    check-utilization-case $(CI_NETLISTS)
 
 ci-early: $(FLOW)/global_place.odb
 	signoff run signoff/mud.toml --early $(FLOW)/global_place.def --out $(SIGNOFF_OUT)/ci-early
@@ -205,6 +206,9 @@ global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
+# parasitics, skew and utilization of the routed layout, and the hand-off views
+include mk/layout_checks.mk mk/views.mk
+
 # the whole sign-off of the routed block, with the project's own checks on the final layout
 FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v RESET_NETLIST=$(FLOW)/final.v VT_DESIGN=$(FLOW)/final.def \
     RESET_PATHS_NETLIST=$(FLOW)/final.v \
@@ -213,7 +217,8 @@ FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v RESET_NETLIST=$(FLOW)/final.v VT_DES
 .PHONY: signoff own-checks check-reset-paths check-reset-paths-case
 
 own-checks: $(FLOW)/final.gds
-	$(MAKE) check-floorplan check-scan check-reset check-reset-paths check-vt check-power $(FINAL_CHECKS)
+	$(MAKE) check-floorplan check-utilization check-skew check-scan check-reset check-reset-paths check-vt check-power \
+	    $(FINAL_CHECKS)
 
 # Both parts run even when the first fails, and the target fails when either does.
 signoff: $(FLOW)/final.gds

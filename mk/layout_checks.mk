@@ -1,0 +1,73 @@
+# parasitics of the routed layout at the corners of sign-off
+LAYOUT_CORNERS := slow typical fast
+SPEF_VIEWS := $(foreach corner,$(LAYOUT_CORNERS),$(FLOW)/views/mud_$(corner).spef)
+SKEW_REPORTS := $(foreach corner,$(LAYOUT_CORNERS),$(FLOW)/reports/skew_$(corner).csv)
+
+.PHONY: spef check-skew check-skew-case check-utilization check-utilization-case
+
+spef: $(SPEF_VIEWS)
+
+# One run extracts every corner.
+$(SPEF_VIEWS) &: $(FLOW)/final.odb flow/spef.tcl flow/settings.tcl
+	@test -n "$(PNR_TOOL)" || { echo "tools/tools.mk sets no PNR_TOOL"; exit 1; }
+	@mkdir -p $(FLOW)/logs
+	rm -f $(SPEF_VIEWS)
+	FLOW_DIR=$(FLOW) $(PNR) flow/spef.tcl > $(FLOW)/logs/spef.log 2>&1 \
+	    || { rm -f $(SPEF_VIEWS); tail -n 30 $(FLOW)/logs/spef.log; exit 1; }
+	@for view in $(SPEF_VIEWS); do test -s $$view || { echo "the extraction wrote no $$view"; exit 1; }; done
+
+# skew within the compute domain
+# Each corner is timed in a session of its own, with its own cells and parasitics.
+$(FLOW)/reports/skew_%.csv: $(FLOW)/views/mud_%.spef $(FLOW)/final.odb scripts/skew_report.tcl $(FUNC_SDC) flow/settings.tcl
+	@test -n "$(PNR_TOOL)" || { echo "tools/tools.mk sets no PNR_TOOL"; exit 1; }
+	@mkdir -p $(FLOW)/logs
+	rm -f $@
+	FLOW_DIR=$(FLOW) SKEW_CORNER=$* $(PNR) scripts/skew_report.tcl > $(FLOW)/logs/skew_$*.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(FLOW)/logs/skew_$*.log; exit 1; }
+
+check-skew: $(SKEW_REPORTS) $(FLOW)/final.v
+	$(PYTHON) scripts/check_skew.py --netlist $(FLOW)/final.v --reports $(FLOW)/reports --corners $(LAYOUT_CORNERS)
+
+# The case has a sink 100 ps late at the slow corner, a sink missing at the typical one and no
+# arrivals at the fast one, and each must fail.
+SKEW_CASE := tests/cases/skew_bad
+
+check-skew-case:
+	@mkdir -p $(FLOW)
+	@if $(PYTHON) scripts/check_skew.py --netlist $(SKEW_CASE)/mud.v --reports $(SKEW_CASE) \
+	    --corners slow typical fast > $(FLOW)/check_skew_case.txt 2>&1; then \
+	    cat $(FLOW)/check_skew_case.txt; echo "the skew check passed a bad case"; exit 1; \
+	fi
+	@cat $(FLOW)/check_skew_case.txt
+	@grep -q "^FAIL slow: skew" $(FLOW)/check_skew_case.txt \
+	    && grep -q "^FAIL typical: 1 of the netlist's 8 sinks are missing" $(FLOW)/check_skew_case.txt \
+	    && grep -q "^FAIL fast: no arrivals" $(FLOW)/check_skew_case.txt \
+	    || { echo "the skew check failed the case, but not on each of its three faults"; exit 1; }
+	@echo "the skew check fails on the bad case, as it must"
+
+# utilization at the floorplan and after routing
+check-utilization: $(FLOW)/floorplan.odb $(FLOW)/final.def
+	$(PYTHON) scripts/check_utilization.py --floorplan $(FLOW)/floorplan.def --final $(FLOW)/final.def
+
+# The case misses the starting utilization, the aspect and the final bar. A missing file must fail too.
+UTILIZATION_CASE := tests/cases/utilization_bad
+
+check-utilization-case:
+	@mkdir -p $(FLOW)
+	@if $(PYTHON) scripts/check_utilization.py --floorplan $(UTILIZATION_CASE)/floorplan.def \
+	    --final $(UTILIZATION_CASE)/final.def > $(FLOW)/check_utilization_case.txt 2>&1; then \
+	    cat $(FLOW)/check_utilization_case.txt; echo "the utilization check passed a bad case"; exit 1; \
+	fi
+	@cat $(FLOW)/check_utilization_case.txt
+	@grep -q "^FAIL starting utilization" $(FLOW)/check_utilization_case.txt \
+	    && grep -q "^FAIL core aspect" $(FLOW)/check_utilization_case.txt \
+	    && grep -q "^FAIL final utilization" $(FLOW)/check_utilization_case.txt \
+	    || { echo "the utilization check failed the case, but not on each of its three faults"; exit 1; }
+	@if $(PYTHON) scripts/check_utilization.py --floorplan $(UTILIZATION_CASE)/floorplan.def \
+	    --final $(UTILIZATION_CASE)/missing.def > $(FLOW)/check_utilization_missing.txt 2>&1; then \
+	    cat $(FLOW)/check_utilization_missing.txt; echo "the utilization check passed a missing file"; exit 1; \
+	fi
+	@cat $(FLOW)/check_utilization_missing.txt
+	@grep -q "^FAIL cannot read" $(FLOW)/check_utilization_missing.txt \
+	    || { echo "the utilization check failed on a missing file, but not because it cannot read it"; exit 1; }
+	@echo "the utilization check fails on the bad case and on a missing file, as it must"
