@@ -148,3 +148,63 @@ Findings of the implementation
      - None in the block. The Gram matrix is scaled upstream so that its
        diagonals lie above 0.25. The saturation is bit-exact and specified.
      - ``test=limits`` with diagonals 1, 2, 511, 512 and 513.
+
+Findings of a second review of the plan
+---------------------------------------
+
+A second reading of the plan against the requirements gave four cases. Three
+held and are below. The fourth, a compute reset with the ring holding the
+value that was applied before it, did not: the plan already counts nothing as
+applied after a compute reset, so the first offer is always applied.
+``test=reset_compute`` shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R14
+     - high
+     - The result variance was the noise variance times the prior variance
+       times 1 / A[k][k]. In a diagonal system the first sweep gives
+       x = b / A[k][k] and the prior drops out, so the error variance is the
+       noise variance over A[k][k] whatever the prior variance. A prior
+       variance of 0.1 reported a tenth of the true variance, and 0 reported
+       certainty. Model and RTL shared the formula, so bit-exact tests passed.
+     - The variance is the noise variance times 1 / A[k][k]. The prior
+       variances are carried in the priors packet and not used.
+     - The model's test of reported variance against measured error (ratio
+       1.11; the old formula gives 2.23 and fails it), and every bench run
+       against the regenerated cases.
+   * - R15
+     - medium
+     - A ring reset released just before a ``ring_clk`` edge keeps the ring
+       in reset for two more edges. A master that shifts from the first edge
+       loses two bits, and the far end of the ring keeps default bits after
+       ``ring_update``, with no flag.
+     - The interface specifies that ``ring_shift`` and ``ring_update`` stay
+       low for three ``ring_clk`` edges after ``ring_rst_n`` rises, the third
+       for a release too close to an edge.
+     - ``test=reset_both`` releases the ring reset 200 ps before an edge,
+       shifts a new configuration from the fourth edge and checks 43 results
+       under it, each of its 24 bits mattering. ``test=reset_ring`` shows
+       shifts at the first two edges lost.
+   * - R16
+     - medium
+     - The reset synchronizers asserted asynchronously and drove synchronous
+       resets. A reset falling near an edge reaches registers on different
+       sides of it. In the ring, the request could fall while part of the
+       offer took a new value, and the compute domain would apply that mixture
+       for as long as the ring reset lasted.
+     - Each reset pin is sampled by a two-stage synchronizer for assertion and
+       release alike. Only a third synchronizer, which forces the stream
+       handshake outputs low at once, is cleared asynchronously, and it
+       reaches nothing but those outputs.
+     - The reset path check (``make check-reset-paths``) on the synthesized
+       and the final netlist; it fails on the netlist before the change. In
+       every bench run the handshake outputs are checked low 1 ps after
+       ``rst_n`` falls, before any clock edge.

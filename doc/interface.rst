@@ -319,9 +319,10 @@ three rising edges of its clock.
 * ``gram_tready``, ``prior_tready`` and ``res_tvalid`` go low as soon as
   ``rst_n`` falls, without waiting for a clock edge, and stay low until two
   cycles after the compute logic has left reset: ``gram_tready`` and
-  ``prior_tready`` are first high at the fifth rising edge after ``rst_n``
-  rises. So no port takes a transfer while the logic behind it is in reset or
-  about to enter it.
+  ``prior_tready`` rise just after the fourth rising edge after ``rst_n``
+  rises, so the first transfer is taken at the fifth. No port therefore
+  takes a transfer while the logic behind it is in reset or about to enter
+  it.
 * The ring logic enters reset at the third rising edge of ``ring_clk`` after
   ``ring_rst_n`` falls, and acts again from the third rising edge after
   ``ring_rst_n`` rises. ``ring_sdo`` shows bit 0 of the default (low) from
@@ -374,7 +375,11 @@ Where requests meet
        Subcarriers in flight finish with the old configuration.
    * - both resets
      - Each domain behaves as for its own reset. The compute domain applies
-       the ring's configuration once both are released.
+       the ring's configuration once both are released. If ``rst_n`` rises
+       before the ring logic has entered its reset (the third ``ring_clk``
+       edge after ``ring_rst_n`` falls), the configuration from before the
+       ring reset may be applied first, and the defaults then follow as a
+       change.
    * - packet with a framing error
      - Processed and flagged as in Framing. Later packets are not affected,
        but a missing TLAST discards beats up to the next TLAST.

@@ -610,3 +610,12 @@ change needs a reason from a report, a review or a failing test. The outline
 is fixed from the netlist of that RTL at 52% starting utilization: a core of
 142.668 um by 120.96 um (1.18:1, 17,257 um2) inside a die of 151.308 um by
 129.6 um (19,610 um2).
+
+Changes after the freeze, each with its reason:
+
+* Commit 0762af0, from a second review of the plan (design review, findings
+  R14 and R16): the result variance no longer takes the prior variance, and
+  both resets are sampled by synchronizers for assertion as well as release,
+  with one asynchronously cleared synchronizer forcing the stream handshake
+  outputs low. The outline stays as frozen: the new netlist has 46,077 cells
+  against 46,743 before, so starting utilization falls slightly below 52%.
