@@ -962,28 +962,6 @@ module mud_tb;
     return result;
   endfunction
 
-  // The derivation is held to a stored case of the same streams before it is trusted.
-  function automatic void derive_alternate(input case_t unit_case, input case_t stored, input logic [23:0] word);
-    if (unit_case.config_word != RING_DEFAULT || stored.gram_count != unit_case.gram_count
-        || stored.result_count != unit_case.result_count || unit_case.result_count * GRAM_BEATS != unit_case.gram_count)
-      abort({"case ", unit_case.name, " cannot carry results to other configurations"});
-    for (int i = 0; i < unit_case.gram_count; i++)
-      if (gram_beats[unit_case.gram_base + i] !== gram_beats[stored.gram_base + i])
-        abort({"cases ", unit_case.name, " and ", stored.name, " differ in their Gram streams"});
-    for (int i = 0; i < unit_case.result_count; i++) begin
-      logic [271:0] unit_result;
-      logic [271:0] derived;
-      unit_result = expected[unit_case.result_base + i];
-      if (unit_result[263:256] !== gram_beats[unit_case.gram_base + GRAM_BEATS * i][135:128])
-        abort($sformatf("case %s: result %0d does not carry the tag of Gram packet %0d", unit_case.name, i, i));
-      derived = result_under(unit_result, unit_case.gram_base + GRAM_BEATS * i, stored.config_word);
-      if (derived !== expected[stored.result_base + i])
-        abort($sformatf("case %s: result %0d derived for %06h differs from case %s", unit_case.name, i,
-                        stored.config_word, stored.name));
-      alternate[unit_case.result_base + i] = result_under(unit_result, unit_case.gram_base + GRAM_BEATS * i, word);
-    end
-  endfunction
-
   // Every bit of the word must change some result that was checked under it.
   function automatic void check_word_reaches(input case_t unit_case, input logic [23:0] word, input int first, input int last);
     string missing;
@@ -1274,12 +1252,15 @@ module mud_tb;
   task automatic run_reset_both();
     case_t old_case;
     case_t new_case;
+    case_t word_case;
     logic [23:0] word;
     real update_ns;
     word = 24'h5b0a53;
     old_case = load_case("config_a", 1'b0, 0);
     new_case = load_case("config_default", 1'b0, 0);
-    derive_alternate(new_case, old_case, word);
+    word_case = load_case("config_c", 1'b1, new_case.result_base);
+    if (word_case.config_word != word)
+      abort($sformatf("case config_c holds the word %06h, not %06h", word_case.config_word, word));
     configure(old_case.config_word);
     set_ready(READY_HIGH, 100, 1);
     start_whole_case(old_case);
