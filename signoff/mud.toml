@@ -38,6 +38,12 @@ workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 
+# inputs that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["prior_tdata[20]", "prior_tdata[21]", "prior_tdata[22]", "prior_tdata[23]", "prior_tdata[24]", "prior_tdata[25]", "prior_tdata[26]", "prior_tdata[27]", "prior_tdata[28]", "prior_tdata[29]", "prior_tdata[30]", "prior_tdata[31]", "prior_tdata[52]", "prior_tdata[53]", "prior_tdata[54]", "prior_tdata[55]", "prior_tdata[56]", "prior_tdata[57]", "prior_tdata[58]", "prior_tdata[59]", "prior_tdata[60]", "prior_tdata[61]", "prior_tdata[62]", "prior_tdata[63]"]
+reason = "the priors packet carries each layer's prior variance in bits 27:20 and 59:52 and spare bits in 31:28 and 63:60; the result variance does not use the prior variance (the plan, Output variance), so the port registers only the means"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
