@@ -282,6 +282,40 @@ def packet_beats(rng, words, users, kind, width):
     raise ValueError(kind)
 
 
+# subcarriers at the rounding edges of the result variance
+# With the noise variance 1868 (0.456), the diagonals below put NV x Q + 2^17 within 32 of a
+# multiple of 2^18, on either side, so that an error of a few units anywhere in the variance
+# product moves a result variance by one.
+VARIANCE_EDGE_CONFIG = (1868, 0x40)
+
+
+def variance_edge_diagonals(noise_var):
+    edges = []
+    for diagonal in range(1, 2048):
+        recip, _ = model.reciprocal(diagonal)
+        total = noise_var * recip + (1 << 17)
+        remainder = total % (1 << 18)
+        if (remainder < 32 or remainder >= (1 << 18) - 32) and total >> 18 < 255:
+            edges.append(diagonal)
+    return edges
+
+
+def variance_edge_subcarriers(seed, count):
+    rng = random.Random(seed)
+    edges = variance_edge_diagonals(VARIANCE_EDGE_CONFIG[0])
+    subcarriers = []
+    for n in range(count):
+        gram = [[(rng.randint(-64, 64), rng.randint(-64, 64)) for _ in range(model.LAYERS)]
+                for _ in range(model.LAYERS)]
+        for k in range(model.LAYERS):
+            gram[k][k] = (edges[(n + k) % len(edges)], 0)
+        b = [(rng.randint(-8192, 8192), rng.randint(-8192, 8192)) for _ in range(model.LAYERS)]
+        mean = [(rng.randint(-256, 256), rng.randint(-256, 256)) for _ in range(model.LAYERS)]
+        variance = [rng.randrange(256) for _ in range(model.LAYERS)]
+        subcarriers.append((gram, b, mean, variance))
+    return subcarriers, edges
+
+
 def well_formed(seed, subcarriers, first_tag):
     rng = random.Random(seed)
     grams = []
@@ -389,6 +423,12 @@ def generate(folder):
     grams, priors = well_formed(2002, limits, 0)
     write_case(folder, "limits", grams, priors, (0xFFFF, 0xFF))
     write_case(folder, "limits_alt", grams, priors, (0x0001, 0x00))
+
+    edge_subcarriers, edges = variance_edge_subcarriers(2101, 8)
+    if len(edges) < 4:
+        problems.append("only %d diagonals at the variance rounding edges" % len(edges))
+    grams, priors = well_formed(2102, edge_subcarriers, 0xC0)
+    write_case(folder, "variance_edges", grams, priors, VARIANCE_EDGE_CONFIG)
 
     grams, priors = framing_streams(3001)
     write_case(folder, "framing", grams, priors, WORKLOAD_CONFIG)

@@ -1100,8 +1100,10 @@ module mud_tb;
   task automatic run_limits();
     case_t old_case;
     case_t new_case;
+    case_t edge_case;
     old_case = load_case("limits", 1'b0, 0);
     new_case = load_case("limits_alt", 1'b0, 0);
+    edge_case = load_case("variance_edges", 1'b0, 0);
     configure(old_case.config_word);
     set_ready(READY_HIGH, 100, 1);
     start_whole_case(old_case);
@@ -1111,6 +1113,12 @@ module mud_tb;
     configure(new_case.config_word);
     start_whole_case(new_case);
     wait_results(new_case.result_base + new_case.result_count, 20000);
+    finish_case(300);
+
+    // result variances within a few units of their rounding edges
+    configure(edge_case.config_word);
+    start_whole_case(edge_case);
+    wait_results(edge_case.result_base + edge_case.result_count, 20000);
     finish_case(300);
   endtask
 
