@@ -19,3 +19,8 @@ grid-old-estimate,61066e5,power grid,,,,,,,,old grid on the present netlist: sta
 grid-final,245bacf,detailed route,28.5,0,3.4,0,0,10477,,M9 at 5.4 um and M6 0.576 um with two-column stacks; signoff drc M7.W.2 clean and ir 1.64% VDD 1.69% VSS; runs/grid.rst
 signoff-third,6383f12,sign-off,41.2,0,3.1,0,0,8532,54040,whole run with --record; 27 passed; clocks failed on slew 110 ps and port skew 59 ps at the priors port; runs/signoff_third.rst
 clocks-leaf-buffers,6383f12,sign-off clocks and slack,32.7,0,6.0,0,,,,clusters of 20 um with BUFx8 drivers; clocks and slack pass; runs/signoff_third.rst
+synth-review,342d9b8,synthesis,,,,,,,46077,variance without the prior variance; resets sampled for assertion; runs/review_changes.rst
+route-review,be16f7f,detailed route,32.6,0,6.2,0,0,,53007,flow after the review changes; skew 59.2 ps at SS; idle 9.47% of full load; runs/review_changes.rst
+signoff-fourth,be16f7f,sign-off,31.1,0,5.8,0,0,8378,53007,whole run with --record; failed structure on 24 unread priors bits; inputs changed while it ran; runs/signoff_fifth.rst
+signoff-fifth,0c7bd5f,sign-off,31.1,0,5.8,0,0,8378,53007,whole run with --record; SIGNOFF PASS, 28 checks; runs/signoff_fifth.rst
+signoff-function-edges,1871094,sign-off function checks,,,,,,,,bench coverage mutants gatesim with --record; mutants 93.3% and 90%; runs/signoff_fifth.rst
