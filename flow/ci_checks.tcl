@@ -28,8 +28,29 @@ if {$unmatched} {
 file mkdir $report_dir
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
     > $report_dir/ci_check_setup.txt
-if {[file size $report_dir/ci_check_setup.txt] > 0} {
+
+# check_setup lists the first stages of the reset synchronizers, whose only path comes from an
+# asynchronous input and is timed by set_max_delay alone. An endpoint counts as a gap only when
+# no path to it is timed.
+set channel [open $report_dir/ci_check_setup.txt]
+set gaps {}
+foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} {
+        continue
+    }
+    if {[regexp {^\s+(\S+)$} $line -> pin] && [llength [get_pins -quiet $pin]]
+        && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
+        puts "timed by an exception alone: $pin"
+        continue
+    }
+    lappend gaps $line
+}
+close $channel
+if {[llength $gaps]} {
     puts "Error: the constraints leave gaps, listed in $report_dir/ci_check_setup.txt"
+    foreach line [lrange $gaps 0 9] {
+        puts "  $line"
+    }
     set failed 1
 }
 
