@@ -112,3 +112,16 @@ scan links whose nets also feed logic, and the check stopped at them (chains
 of 2 to 270). It now follows buffer trees to the next scan input, and the
 scan shift simulation, which does not depend on that trace, passed the same
 netlist through all nine chains.
+
+Hold margin trial
+-----------------
+
+The thinnest hold at FF (+6.0 ps by the flow's extraction, +5.8 ps in
+sign-off) is the write address of the Gram 3 register file, whose pins ask
+for 50 ps of hold. A trial with the flow's hold margin at 15 ps instead of 5
+(run ``route-hold-margin``, not committed) repaired every endpoint to 15 ps at
+global route and ended with the same +6.0 ps at FF after detailed routing,
+with setup at SS +34.7 ps. Global routing estimates that path with more slack
+than the routed extraction finds, so the margin never reaches it. The margin
+stays at 5 ps. Raising that path would take a hold repair on the routed
+database.

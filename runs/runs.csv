@@ -24,3 +24,4 @@ route-review,be16f7f,detailed route,32.6,0,6.2,0,0,,53007,flow after the review 
 signoff-fourth,be16f7f,sign-off,31.1,0,5.8,0,0,8378,53007,whole run with --record; failed structure on 24 unread priors bits; inputs changed while it ran; runs/signoff_fifth.rst
 signoff-fifth,0c7bd5f,sign-off,31.1,0,5.8,0,0,8378,53007,whole run with --record; SIGNOFF PASS, 28 checks; runs/signoff_fifth.rst
 signoff-function-edges,1871094,sign-off function checks,,,,,,,,bench coverage mutants gatesim with --record; mutants 93.3% and 90%; runs/signoff_fifth.rst
+route-hold-margin,1871094,detailed route,34.7,0,6.0,0,0,,,trial: hold margin 15 ps; FF hold unchanged at the Gram 3 write address; not adopted; runs/review_changes.rst
