@@ -313,10 +313,6 @@ SRAM read turns
        - -1 to 6
        - word k / 2 in turn k - 1
        - mean of layer k for step k
-     * - priors
-       - 15 to 22
-       - word k / 2 in turn 15 + k
-       - variance of layer k for the output unit
 
   Each read reaches its SRAM a fixed number of cycles after the turn that the
   table gives, the same number for every read of that SRAM, so each SRAM
@@ -364,9 +360,9 @@ hold until the next read. Every SRAM is 16 subcarriers deep.
    * - priors
      - 64x64
      - 4 x buffer + w
-     - priors packet beat w as received
+     - the means of priors packet beat w in 19:0 and 51:32, zeros elsewhere
      - priors port
-     - update unit (means), output unit (variances)
+     - update unit
    * - results
      - 64x64
      - 4 x entry + w
