@@ -110,7 +110,8 @@ sim-four-state:
 	$(MAKE) -f tools/sim.mk sim-four-state
 
 # the project's own checks on the globally placed design, and on their bad cases
-CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v RESET_NETLIST=$(FLOW)/global_place.v VT_DESIGN=$(FLOW)/global_place.def \
+CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v SCAN_REPORT=$(FLOW)/reports/scan_chains.txt \
+    RESET_NETLIST=$(FLOW)/global_place.v VT_DESIGN=$(FLOW)/global_place.def \
     RESET_PATHS_NETLIST=$(FLOW)/global_place.v
 
 ci-checks: $(FLOW)/global_place.odb
@@ -172,6 +173,7 @@ ROUTE_COMMON := flow/settings.tcl flow/corners.tcl
 cts_inputs := $(FLOW)/place.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/cts.tcl
 global_route_inputs := $(FLOW)/cts.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/global_route.tcl
 detail_route_inputs := $(FLOW)/global_route.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/detail_route.tcl
+hold_eco_inputs := $(FLOW)/routed.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/hold_eco.tcl
 gds_inputs := $(FLOW)/final.def flow/settings.tcl flow/gds.tcl
 
 ROUTE_STAGES := cts global_route
@@ -194,12 +196,13 @@ redo-$(1):
 	rm -f $(FLOW)/$(1).sum
 	$$(MAKE) $(FLOW)/$(2)
 endef
-$(eval $(call named_stage_rules,detail_route,final.odb))
+$(eval $(call named_stage_rules,detail_route,routed.odb))
+$(eval $(call named_stage_rules,hold_eco,final.odb))
 $(eval $(call named_stage_rules,gds,final.gds))
 
 $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
 
-.PHONY: cts global-route route gds redo-detail_route redo-gds $(addprefix redo-,$(ROUTE_STAGES))
+.PHONY: cts global-route route gds redo-detail_route redo-hold_eco redo-gds $(addprefix redo-,$(ROUTE_STAGES))
 
 cts: $(FLOW)/cts.odb
 global-route: $(FLOW)/global_route.odb
@@ -210,7 +213,8 @@ gds: $(FLOW)/final.gds
 include mk/layout_checks.mk mk/views.mk
 
 # the whole sign-off of the routed block, with the project's own checks on the final layout
-FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v RESET_NETLIST=$(FLOW)/final.v VT_DESIGN=$(FLOW)/final.def \
+FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v SCAN_REPORT=$(FLOW)/reports/scan_chains.txt \
+    RESET_NETLIST=$(FLOW)/final.v VT_DESIGN=$(FLOW)/final.def POWER_FLOW_DIR=$(FLOW) \
     RESET_PATHS_NETLIST=$(FLOW)/final.v \
     POWER_LAYOUT=final POWER_PARASITICS=extract PLACED_DEF=$(FLOW)/final.def
 

@@ -104,6 +104,9 @@ set clock_free_buffer BUFx8_ASAP7_75t_L
 # timing repair
 set setup_margin 10
 set hold_margin 5
+# The hold repair on the routed database keeps this much hold at every corner, for the few
+# picoseconds that timing across the chip's hierarchy takes from a block.
+set eco_hold_margin 8
 
 # routing
 set route_threads 8
