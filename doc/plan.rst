@@ -584,7 +584,8 @@ Derived sizes and margins
      - the change between two saturated 12-bit estimates
    * - truncated product
      - 18 bits
-     - |A V| is at most 2048 x 4095 x 2 over 2^7, which is 131,040
+     - the magnitude of A x V is at most 2048 x 4095 x 2 over 2^7, which is
+       131,040
    * - scaled update
      - 34-bit product
      - 18-bit residual x 16-bit reciprocal

@@ -123,5 +123,5 @@ for 50 ps of hold. A trial with the flow's hold margin at 15 ps instead of 5
 global route and ended with the same +6.0 ps at FF after detailed routing,
 with setup at SS +34.7 ps. Global routing estimates that path with more slack
 than the routed extraction finds, so the margin never reaches it. The margin
-stays at 5 ps. Raising that path would take a hold repair on the routed
-database.
+stays at 5 ps. Raising that path takes a hold repair on the routed database,
+which the stage ``hold_eco`` now does (``runs/hold_eco.rst``).

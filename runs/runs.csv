@@ -25,3 +25,7 @@ signoff-fourth,be16f7f,sign-off,31.1,0,5.8,0,0,8378,53007,whole run with --recor
 signoff-fifth,0c7bd5f,sign-off,31.1,0,5.8,0,0,8378,53007,whole run with --record; SIGNOFF PASS, 28 checks; runs/signoff_fifth.rst
 signoff-function-edges,1871094,sign-off function checks,,,,,,,,bench coverage mutants gatesim with --record; mutants 93.3% and 90%; runs/signoff_fifth.rst
 route-hold-margin,1871094,detailed route,34.7,0,6.0,0,0,,,trial: hold margin 15 ps; FF hold unchanged at the Gram 3 write address; not adopted; runs/review_changes.rst
+eco-margin-15,1871094,hold repair on the routed database,32.4,0,14.3,0,0,,,trial on the layout of be16f7f: 4177 hold buffers; runs/hold_eco.rst
+eco-margin-10,1871094,hold repair on the routed database,32.7,0,10.8,0,0,,,trial: 1165 hold buffers; runs/hold_eco.rst
+eco-margin-8,d904c81,hold repair on the routed database,32.6,0,10.4,0,0,8444,53869,adopted: 862 hold buffers; sign-off hold at FF +9.1 ps; runs/hold_eco.rst
+signoff-sixth,d904c81,sign-off,31.1,0,9.1,0,0,8444,53869,whole run with --record after the hold repair stage; SIGNOFF PASS, 28 checks; runs/signoff_sixth.rst
