@@ -29,3 +29,4 @@ eco-margin-15,1871094,hold repair on the routed database,32.4,0,14.3,0,0,,,trial
 eco-margin-10,1871094,hold repair on the routed database,32.7,0,10.8,0,0,,,trial: 1165 hold buffers; runs/hold_eco.rst
 eco-margin-8,d904c81,hold repair on the routed database,32.6,0,10.4,0,0,8444,53869,adopted: 862 hold buffers; sign-off hold at FF +9.1 ps; runs/hold_eco.rst
 signoff-sixth,d904c81,sign-off,31.1,0,9.1,0,0,8444,53869,whole run with --record after the hold repair stage; SIGNOFF PASS, 28 checks; runs/signoff_sixth.rst
+signoff-clean,6b1bcb7,sign-off,31.1,0,9.1,0,0,8444,53869,make signoff from a clean clone: rebuilt to GDS and SIGNOFF PASS with the record within 2%; make views built every view; runs/signoff_sixth.rst

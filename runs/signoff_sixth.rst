@@ -57,3 +57,13 @@ floorplan and 55.35% routed with taps, compute-domain skew 59.3 / 48.1 /
 reset on the RTL and the netlist, the reset paths, SLVT 4.7% of 53,869 cells,
 and idle against full-load standard-cell power 9.61% (3.53 mW against
 36.71 mW). ``make views`` wrote the hand-off views of this layout.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 6b1bcb7, with an empty build
+folder, ran synthesis, every layout stage, the project's own checks and the
+whole sign-off in 30 minutes 18 seconds, and ended SIGNOFF PASS. Its record
+check found the main figures within 2% of ``runs/signoff.csv``; lock was not
+applicable there, since the clone stood apart from the locked limits' folder.
+``make views`` then wrote every hand-off view.
