@@ -76,3 +76,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_subcarrier"
 max = 24
+
+# outline fixed at RTL freeze: die 151.308 um x 129.6 um (core 142.668 um x 120.96 um, 1.18:1, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 19610
