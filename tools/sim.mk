@@ -52,3 +52,22 @@ sim: $(SIM_DIR)/verilator/mud_tb
 sim-four-state: $(SIM_FILES)
 	mkdir -p $(SIM_DIR)/four-state
 	$(call sim_runs,$(SIM_TOOL) sim --timescale 1ns/1ps --top $(SIM_TOP) $(SIM_FILES),$(SIM_DIR)/four-state)
+
+# The 4-lane count, outside CI. A configuration gives the dut LANES = 4, since the bench itself
+# must not override parameters, and +lanes=4 doubles the bench's bounds taken from the schedule.
+# LANES4_ROOT is the folder the runs read tests/cases from.
+LANES4_DIR ?= $(SIM_DIR)/lanes4
+LANES4_CYCLES ?= 48
+LANES4_ROOT ?= .
+LANES4_FILES := $(abspath $(SIM_FILES) tb/mud_tb_lanes4.sv)
+
+.PHONY: bench-lanes4
+
+bench-lanes4: $(SIM_FILES) tb/mud_tb_lanes4.sv
+	rm -rf $(LANES4_DIR)
+	mkdir -p $(LANES4_DIR)
+	$(call sim_runs,cd $(abspath $(LANES4_ROOT)) && $(SIM_TOOL) sim --timescale 1ns/1ps --top mud_tb_lanes4 $(LANES4_FILES) +lanes=4,$(abspath $(LANES4_DIR)))
+	@awk '$$1 == "FIGURE" && $$2 == "cycles_per_subcarrier" { print; found = 1; if ($$3 != $(LANES4_CYCLES)) wrong = 1 } \
+	    END { if (!found) print "no FIGURE cycles_per_subcarrier in the workload run"; \
+	          else if (wrong) print "FAIL  $(LANES4_CYCLES) cycles per subcarrier expected"; \
+	          exit !found || wrong }' $(LANES4_DIR)/test=workload.log
