@@ -109,6 +109,11 @@ ci-function:
 sim-four-state:
 	$(MAKE) -f tools/sim.mk sim-four-state
 
+# the 4-lane count, outside CI
+.PHONY: bench-lanes4
+bench-lanes4:
+	$(MAKE) -f tools/sim.mk bench-lanes4
+
 # the project's own checks on the globally placed design, and on their bad cases
 CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v SCAN_REPORT=$(FLOW)/reports/scan_chains.txt \
     RESET_NETLIST=$(FLOW)/global_place.v VT_DESIGN=$(FLOW)/global_place.def \

@@ -64,6 +64,7 @@
       "+test=reset_compute",
       "+test=reset_ring",
       "+test=reset_both",
+      "+test=reset_minimum",
       "+test=config",
       "+test=idle"
     ]

@@ -13,6 +13,9 @@ module mud_tb;
   localparam int RESULT_ENTRIES = 16;
   localparam logic [23:0] RING_DEFAULT = 24'h401000;
   localparam real RING_HALF_NS = 5.0;
+  localparam int EXPECTED_SET = 0;
+  localparam int ALTERNATE_SET = 1;
+  localparam int LATER_SET = 2;
 
   typedef struct {
     string name;
@@ -96,6 +99,8 @@ module mud_tb;
   bit verbose = 1'b0;
   int error_count = 0;
   int watchdog_cycles = 60000;
+  int lanes = 8;
+  int step_turns = 1;
   bit checks_armed = 1'b0;
   int cycle = 0;
   bit finishing = 1'b0;
@@ -105,6 +110,7 @@ module mud_tb;
   logic [75:0] prior_beats [PRIOR_DEPTH];
   logic [271:0] expected [RESULT_DEPTH];
   logic [271:0] alternate [RESULT_DEPTH];
+  logic [271:0] later [RESULT_DEPTH];
   int gram_total = 0;
   int prior_total = 0;
   int result_total = 0;
@@ -175,7 +181,15 @@ module mud_tb;
   end
 
   // case loading
-  function automatic case_t load_case(input string name, input bit into_alternate, input int alternate_base);
+  function automatic logic [271:0] set_result(input int result_set, input int index);
+    if (result_set == LATER_SET)
+      return later[index];
+    if (result_set == ALTERNATE_SET)
+      return alternate[index];
+    return expected[index];
+  endfunction
+
+  function automatic case_t load_case(input string name, input int result_set, input int shared_base);
     case_t loaded;
     string path;
     logic [31:0] meta [5];
@@ -194,7 +208,7 @@ module mud_tb;
     loaded.config_word = meta[3][23:0];
     loaded.gram_base = gram_total;
     loaded.prior_base = prior_total;
-    loaded.result_base = into_alternate ? alternate_base : result_total;
+    loaded.result_base = result_set != EXPECTED_SET ? shared_base : result_total;
     if (loaded.gram_base + loaded.gram_count >= GRAM_DEPTH
         || loaded.prior_base + loaded.prior_count >= PRIOR_DEPTH
         || loaded.result_base + loaded.result_count >= RESULT_DEPTH) begin
@@ -204,7 +218,9 @@ module mud_tb;
 
     $readmemh({path, "_gram.hex"}, gram_beats, loaded.gram_base);
     $readmemh({path, "_prior.hex"}, prior_beats, loaded.prior_base);
-    if (into_alternate)
+    if (result_set == LATER_SET)
+      $readmemh({path, "_result.hex"}, later, loaded.result_base);
+    else if (result_set == ALTERNATE_SET)
       $readmemh({path, "_result.hex"}, alternate, loaded.result_base);
     else
       $readmemh({path, "_result.hex"}, expected, loaded.result_base);
@@ -222,13 +238,13 @@ module mud_tb;
       abort($sformatf("%s_prior.hex holds more than %0d beats", path, loaded.prior_count));
     for (int i = 0; i < loaded.result_count; i++) begin
       logic [271:0] entry;
-      entry = into_alternate ? alternate[loaded.result_base + i] : expected[loaded.result_base + i];
+      entry = set_result(result_set, loaded.result_base + i);
       if (entry === '1)
         abort($sformatf("%s_result.hex ends before its %0d results", path, loaded.result_count));
     end
 
-    // an alternate case shares the streams loaded at its base, so its copy is dropped again
-    if (into_alternate) begin
+    // an alternate or later case shares the streams loaded at its base, so its copy is dropped again
+    if (result_set != EXPECTED_SET) begin
       for (int i = 0; i < loaded.gram_count; i++) begin
         if (gram_beats[loaded.gram_base + i] !== gram_beats[i + loaded.gram_base - loaded.gram_count])
           abort({"the streams of case ", name, " differ from those it replaces"});
@@ -387,6 +403,8 @@ module mud_tb;
   bit prior_discarding = 1'b0;
   int gram_last_take = 0;
   int prior_last_take = 0;
+  int gram_first_take = -1;
+  int prior_first_take = -1;
   real gram_first_ns [PACKET_DEPTH];
   int gram_done_cycle [PACKET_DEPTH];
   int prior_done_cycle [PACKET_DEPTH];
@@ -402,6 +420,11 @@ module mud_tb;
   int switch_index = -1;
   real switch_before_ns = 0.0;
   real switch_deadline_ns = 1.0e9;
+  int switch_last = 1;
+  int switch_set = 0;
+  int later_index = -1;
+  real later_before_ns = 1.0e9;
+  real later_deadline_ns = 1.0e9;
 
   // results port state
   int res_beat = 0;
@@ -421,6 +444,8 @@ module mud_tb;
     prior_packet_beat = 0;
     gram_discarding = 1'b0;
     prior_discarding = 1'b0;
+    gram_first_take = -1;
+    prior_first_take = -1;
     res_beat = 0;
     res_presented = 1'b0;
     res_held = 1'b0;
@@ -428,6 +453,8 @@ module mud_tb;
 
   function automatic void take_gram_beat();
     gram_last_take = cycle;
+    if (gram_first_take < 0)
+      gram_first_take = cycle;
     if (gram_discarding) begin
       if (gram_tlast)
         gram_discarding = 1'b0;
@@ -451,6 +478,8 @@ module mud_tb;
 
   function automatic void take_prior_beat();
     prior_last_take = cycle;
+    if (prior_first_take < 0)
+      prior_first_take = cycle;
     if (prior_discarding) begin
       if (prior_tlast)
         prior_discarding = 1'b0;
@@ -489,45 +518,74 @@ module mud_tb;
     fail(text);
   endfunction
 
+  function automatic string set_name(input int result_set);
+    if (result_set == EXPECTED_SET)
+      return "the old configuration";
+    if (result_set == switch_last)
+      return "the new configuration";
+    return "the intermediate configuration";
+  endfunction
+
+  // Results move from the old configuration through each later one in order, at most once each.
+  // A result that left before a change keeps the sets before it, and one whose Gram packet
+  // started after a change has reached the compute domain takes that change or a later one.
+  function automatic void watch_switch(input int last_set, input real before_ns, input real deadline_ns);
+    switch_mode = 1'b1;
+    switch_last = last_set;
+    switch_set = EXPECTED_SET;
+    switched = 1'b0;
+    switch_index = -1;
+    later_index = -1;
+    switch_before_ns = before_ns;
+    switch_deadline_ns = deadline_ns;
+    later_before_ns = 1.0e9;
+    later_deadline_ns = 1.0e9;
+  endfunction
+
   function automatic void check_result();
     int index;
-    bit match_first;
-    bit match_second;
-    bit must_second;
-    bit must_first;
+    int lowest;
+    int highest;
+    int found;
     index = result_next;
-    match_first = result_matches(expected[index]);
     if (!switch_mode) begin
-      if (!match_first)
+      if (!result_matches(expected[index]))
         report_mismatch(index, expected[index], "the stored case");
       return;
     end
 
-    // a configuration change: results move from the old case to the new one once, in order
-    match_second = result_matches(alternate[index]);
-    must_second = gram_first_ns[results_done] > switch_deadline_ns;
-    must_first = result_first_ns[results_done] < switch_before_ns;
-    if (switched || must_second) begin
-      if (!match_second) begin
-        report_mismatch(index, alternate[index],
-                        switched ? "the new configuration after the switch" : "the new configuration, which it started after");
-      end
-      else if (!switched) begin
-        switched = 1'b1;
+    lowest = switch_set;
+    if (gram_first_ns[results_done] > switch_deadline_ns && lowest < ALTERNATE_SET)
+      lowest = ALTERNATE_SET;
+    if (gram_first_ns[results_done] > later_deadline_ns)
+      lowest = switch_last;
+    highest = switch_last;
+    if (result_first_ns[results_done] < later_before_ns && highest > ALTERNATE_SET)
+      highest = ALTERNATE_SET;
+    if (result_first_ns[results_done] < switch_before_ns)
+      highest = EXPECTED_SET;
+    if (lowest > highest) begin
+      report_mismatch(index, set_result(lowest, index),
+                      {set_name(lowest), ", which it must follow although it left before that change"});
+      return;
+    end
+
+    found = -1;
+    for (int result_set = lowest; result_set <= highest && found < 0; result_set++)
+      if (result_matches(set_result(result_set, index)))
+        found = result_set;
+    if (found < 0) begin
+      for (int result_set = lowest; result_set <= highest; result_set++)
+        report_mismatch(index, set_result(result_set, index), set_name(result_set));
+      return;
+    end
+    if (found > switch_set) begin
+      if (switch_set == EXPECTED_SET)
         switch_index = index;
-      end
-    end
-    else if (match_first) begin
-    end
-    else if (match_second && !must_first) begin
+      if (found == LATER_SET)
+        later_index = index;
+      switch_set = found;
       switched = 1'b1;
-      switch_index = index;
-    end
-    else if (must_first)
-      report_mismatch(index, expected[index], "the old configuration, although it left before the change");
-    else begin
-      report_mismatch(index, expected[index], "the old configuration");
-      report_mismatch(index, alternate[index], "the new configuration");
     end
   endfunction
 
@@ -905,8 +963,8 @@ module mud_tb;
     ready_cycle = gram_done_cycle[index] > prior_done_cycle[index] ? gram_done_cycle[index] : prior_done_cycle[index];
     latency = result_first_cycle[index] - ready_cycle;
     $display("%s: latency of subcarrier %0d is %0d cycles", where, index, latency);
-    if (latency >= 400)
-      fail($sformatf("%s: latency %0d cycles from an idle block, 400 at most", where, latency));
+    if (latency >= 400 * step_turns)
+      fail($sformatf("%s: latency %0d cycles from an idle block, under %0d", where, latency, 400 * step_turns));
   endfunction
 
   task automatic finish_case(input int settle);
@@ -963,15 +1021,16 @@ module mud_tb;
   endfunction
 
   // Every bit of the word must change some result that was checked under it.
-  function automatic void check_word_reaches(input case_t unit_case, input logic [23:0] word, input int first, input int last);
+  function automatic void check_word_reaches(input case_t unit_case, input int unit_set, input int word_set,
+                                             input logic [23:0] word, input int first, input int last);
     string missing;
     missing = "";
     for (int b = 0; b < 24; b++) begin
       bit changed;
       changed = 1'b0;
       for (int i = first - unit_case.result_base; i < last - unit_case.result_base; i++)
-        if (result_under(expected[unit_case.result_base + i], unit_case.gram_base + GRAM_BEATS * i, word ^ (24'd1 << b))
-            !== alternate[unit_case.result_base + i])
+        if (result_under(set_result(unit_set, unit_case.result_base + i), unit_case.gram_base + GRAM_BEATS * i,
+                         word ^ (24'd1 << b)) !== set_result(word_set, unit_case.result_base + i))
           changed = 1'b1;
       if (!changed)
         missing = {missing, $sformatf(" %0d", b)};
@@ -987,7 +1046,7 @@ module mud_tb;
     int first_index;
     int last_index;
     real spacing;
-    item = load_case(case_override == "" ? "workload" : case_override, 1'b0, 0);
+    item = load_case(case_override == "" ? "workload" : case_override, EXPECTED_SET, 0);
     configure(item.config_word);
     set_ready(READY_HIGH, 100, 1);
     start_whole_case(item);
@@ -1005,8 +1064,8 @@ module mud_tb;
     $display("FIGURE cycles_per_subcarrier %.3f", spacing);
     $display("FIGURE full_load_start_ns %.3f", result_first_ns[first_index]);
     $display("FIGURE full_load_end_ns %.3f", result_first_ns[last_index]);
-    if (spacing > 24.0)
-      fail($sformatf("%.3f cycles per subcarrier at full load, 24 at most", spacing));
+    if (spacing > 24.0 * step_turns)
+      fail($sformatf("%.3f cycles per subcarrier at full load, %0d at most", spacing, 24 * step_turns));
     if (!gram_ready_fell)
       fail("gram_tready never fell, so the block never ran at full load");
 
@@ -1021,7 +1080,7 @@ module mud_tb;
     case_t item;
     int gram_pct;
     int prior_pct;
-    item = load_case(case_override == "" ? "workload" : case_override, 1'b0, 0);
+    item = load_case(case_override == "" ? "workload" : case_override, EXPECTED_SET, 0);
     configure(item.config_word);
     gram_pct = $urandom_range(45, 10);
     prior_pct = $urandom_range(45, 10);
@@ -1037,7 +1096,7 @@ module mud_tb;
   task automatic run_backpressure();
     case_t item;
     int total;
-    item = load_case(case_override == "" ? "workload" : case_override, 1'b0, 0);
+    item = load_case(case_override == "" ? "workload" : case_override, EXPECTED_SET, 0);
     total = item.result_count;
     if (total < 140)
       abort("backpressure needs a case of at least 140 subcarriers");
@@ -1046,12 +1105,12 @@ module mud_tb;
     // long stretches with res_tready low fill every buffer
     set_ready(READY_LOW, 0, 1);
     start_streams(item, 100, 100);
-    cycles(1500);
+    cycles(1500 * step_turns);
     check_full("first stretch");
     set_ready(READY_HIGH, 100, 1);
     cycles(200);
     set_ready(READY_LOW, 0, 1);
-    cycles(900);
+    cycles(900 * step_turns);
     check_full("second stretch");
     set_ready(READY_RANDOM, 50, 60);
     wait_inputs_sent(20000);
@@ -1082,7 +1141,7 @@ module mud_tb;
   task automatic run_framing();
     case_t item;
     int paired;
-    item = load_case(case_override == "" ? "framing" : case_override, 1'b0, 0);
+    item = load_case(case_override == "" ? "framing" : case_override, EXPECTED_SET, 0);
     configure(item.config_word);
     set_gaps(5, 5, 3, 0);
     set_ready(READY_RANDOM, 75, 6);
@@ -1101,9 +1160,9 @@ module mud_tb;
     case_t old_case;
     case_t new_case;
     case_t edge_case;
-    old_case = load_case("limits", 1'b0, 0);
-    new_case = load_case("limits_alt", 1'b0, 0);
-    edge_case = load_case("variance_edges", 1'b0, 0);
+    old_case = load_case("limits", EXPECTED_SET, 0);
+    new_case = load_case("limits_alt", EXPECTED_SET, 0);
+    edge_case = load_case("variance_edges", EXPECTED_SET, 0);
     configure(old_case.config_word);
     set_ready(READY_HIGH, 100, 1);
     start_whole_case(old_case);
@@ -1128,8 +1187,8 @@ module mud_tb;
     case_t pre_reset;
     case_t post_reset;
     int waited;
-    pre_reset = load_case("reset_pre", 1'b0, 0);
-    post_reset = load_case("reset_post", 1'b0, 0);
+    pre_reset = load_case("reset_pre", EXPECTED_SET, 0);
+    post_reset = load_case("reset_post", EXPECTED_SET, 0);
     if (pre_reset.config_word == RING_DEFAULT || pre_reset.config_word != post_reset.config_word)
       abort("reset_pre and reset_post need one non-default configuration");
     configure(pre_reset.config_word);
@@ -1157,12 +1216,13 @@ module mud_tb;
     // Ready at the fifth edge, one Gram packet, eight ring cycles for the offer and the 400-cycle
     // latency of an idle block add up to under 600 cycles.
     waited = 0;
-    while (result_next == post_reset.result_base && waited < 600) begin
+    while (result_next == post_reset.result_base && waited < 600 * step_turns) begin
       @(negedge clk);
       waited++;
     end
     if (result_next == post_reset.result_base)
-      abort("no result within 600 cycles after the compute reset: the unchanged ring word was not applied again");
+      abort($sformatf("no result within %0d cycles after the compute reset: the unchanged ring word was not applied again",
+                      600 * step_turns));
     $display("reset_compute: first result complete %0d cycles after rst_n rose", cycle - compute_release_cycle);
     wait_results(post_reset.result_base + post_reset.result_count, 20000);
     set_ready(READY_HIGH, 100, 1);
@@ -1174,10 +1234,11 @@ module mud_tb;
   task automatic run_reset_ring();
     case_t old_case;
     case_t new_case;
+    real reset_ns;
     real released_ns;
     logic [23:0] probe;
-    old_case = load_case("config_a", 1'b0, 0);
-    new_case = load_case("config_default", 1'b1, old_case.result_base);
+    old_case = load_case("config_a", EXPECTED_SET, 0);
+    new_case = load_case("config_default", ALTERNATE_SET, old_case.result_base);
     if (new_case.result_count != old_case.result_count)
       abort("the two configurations of one stream set differ in result count");
     configure(old_case.config_word);
@@ -1189,7 +1250,7 @@ module mud_tb;
     probe = 24'h5a3c97;
     ring_load(probe, 1'b0, 1'b0);
     set_ring_reset(1'b0);
-    switch_before_ns = $realtime;
+    reset_ns = $realtime;
     for (int i = 1; i <= 6; i++) begin
       @(posedge ring_clk);
       @(negedge ring_clk);
@@ -1214,9 +1275,7 @@ module mud_tb;
     ring_early_controls = 1'b0;
     if (ring_sdo !== RING_DEFAULT[0])
       fail($sformatf("ring_sdo is %b after the shifts at the first two edges of the release", ring_sdo));
-    switch_deadline_ns = released_ns + 24.0 * RING_HALF_NS;
-    switch_mode = 1'b1;
-    switched = 1'b0;
+    watch_switch(ALTERNATE_SET, reset_ns, released_ns + 24.0 * RING_HALF_NS);
     wait_results(old_case.result_base + old_case.result_count, 20000);
     if (!switched)
       fail("the ring defaults never reached the results");
@@ -1233,8 +1292,8 @@ module mud_tb;
   task automatic run_config();
     case_t old_case;
     case_t new_case;
-    old_case = load_case("config_a", 1'b0, 0);
-    new_case = load_case("config_b", 1'b1, old_case.result_base);
+    old_case = load_case("config_a", EXPECTED_SET, 0);
+    new_case = load_case("config_b", ALTERNATE_SET, old_case.result_base);
     if (new_case.result_count != old_case.result_count)
       abort("the two configurations of one stream set differ in result count");
     configure(old_case.config_word);
@@ -1242,9 +1301,7 @@ module mud_tb;
     set_gaps(3, 3, 2, 0);
     start_whole_case(old_case);
     wait_results(old_case.result_base + 6, 10000);
-    switch_before_ns = $realtime;
-    switch_mode = 1'b1;
-    switched = 1'b0;
+    watch_switch(ALTERNATE_SET, $realtime, 1.0e9);
     ring_load(new_case.config_word, 1'b1, 1'b1);
     switch_deadline_ns = ring_update_ns + 20.0 * RING_HALF_NS;
     wait_results(old_case.result_base + old_case.result_count, 20000);
@@ -1264,9 +1321,9 @@ module mud_tb;
     logic [23:0] word;
     real update_ns;
     word = 24'h5b0a53;
-    old_case = load_case("config_a", 1'b0, 0);
-    new_case = load_case("config_default", 1'b0, 0);
-    word_case = load_case("config_c", 1'b1, new_case.result_base);
+    old_case = load_case("config_a", EXPECTED_SET, 0);
+    new_case = load_case("config_default", EXPECTED_SET, 0);
+    word_case = load_case("config_c", ALTERNATE_SET, new_case.result_base);
     if (word_case.config_word != word)
       abort($sformatf("case config_c holds the word %06h, not %06h", word_case.config_word, word));
     configure(old_case.config_word);
@@ -1286,10 +1343,7 @@ module mud_tb;
     // first shift at the fourth edge after the release
     ring_edges(3);
     update_ns = $realtime + 25.0 * 2.0 * RING_HALF_NS;
-    switch_before_ns = update_ns;
-    switch_deadline_ns = update_ns + 20.0 * RING_HALF_NS;
-    switch_mode = 1'b1;
-    switched = 1'b0;
+    watch_switch(ALTERNATE_SET, update_ns, update_ns + 20.0 * RING_HALF_NS);
     ring_load(word, 1'b1, 1'b0);
     if (ring_first_control_edge != 4)
       fail($sformatf("bench stimulus: the first shift after the ring reset came at edge %0d, not 4", ring_first_control_edge));
@@ -1301,15 +1355,184 @@ module mud_tb;
     else begin
       $display("reset_both: %0d results with the defaults, then %0d with %06h", switch_index - new_case.result_base,
                new_case.result_base + new_case.result_count - switch_index, word);
-      check_word_reaches(new_case, word, switch_index, new_case.result_base + new_case.result_count);
+      check_word_reaches(new_case, EXPECTED_SET, ALTERNATE_SET, word, switch_index,
+                         new_case.result_base + new_case.result_count);
     end
+    finish_case(300);
+  endtask
+
+  // A compute reset held for exactly three clk edges. The streams are restarted while it is
+  // held and offer their first beats in the first cycle after rst_n rises, and res_tready is
+  // high from then on, so each port takes its first transfer as early as the interface allows.
+  task automatic compute_reset_minimum(input case_t restart, input string where);
+    set_gaps(0, 0, 1, 0);
+    set_compute_reset(1'b0);
+    start_whole_case(restart);
+    @(posedge clk);
+    set_ready(READY_HIGH, 100, 1);
+    @(posedge clk);
+    set_compute_reset(1'b1);
+    if (compute_reset_edges != 3)
+      fail($sformatf("bench stimulus: %s: rst_n held low for %0d rising clk edges, not 3", where, compute_reset_edges));
+
+    cycles(1);
+    if (gram_tvalid !== 1'b1 || prior_tvalid !== 1'b1 || res_tready !== 1'b1)
+      fail($sformatf("bench stimulus: %s: gram_tvalid %b prior_tvalid %b res_tready %b in the first cycle after rst_n rose",
+                     where, gram_tvalid, prior_tvalid, res_tready));
+    cycles(5);
+    if (gram_first_take != compute_release_cycle + 5 || prior_first_take != compute_release_cycle + 5)
+      fail($sformatf("%s: first Gram beat taken at edge %0d and first priors beat at edge %0d after rst_n rose, 5 expected",
+                     where, gram_first_take < 0 ? -1 : gram_first_take - compute_release_cycle,
+                     prior_first_take < 0 ? -1 : prior_first_take - compute_release_cycle));
+  endtask
+
+  task automatic wait_first_result(input int first, input string where);
+    int waited;
+    waited = 0;
+    while (result_next == first && waited < 600 * step_turns) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (result_next == first)
+      abort($sformatf("%s: no result within %0d cycles after the compute reset", where, 600 * step_turns));
+    else
+      $display("%s: first result complete %0d cycles after rst_n rose", where, cycle - compute_release_cycle);
+  endtask
+
+  // Each reset alone for the minimum the interface allows, three edges of its own clock, in
+  // mid-traffic, followed by the first access that the interface permits after it.
+  task automatic run_reset_minimum();
+    case_t pre_reset;
+    case_t post_reset;
+    case_t old_case;
+    case_t new_case;
+    case_t default_case;
+    case_t word_case;
+    logic [23:0] probe;
+    real reset_ns;
+    real released_ns;
+    real update_ns;
+    int waited;
+    pre_reset = load_case("reset_pre", EXPECTED_SET, 0);
+    post_reset = load_case("reset_post", EXPECTED_SET, 0);
+    old_case = load_case("config_a", EXPECTED_SET, 0);
+    new_case = load_case("config_b", ALTERNATE_SET, old_case.result_base);
+    if (pre_reset.config_word != post_reset.config_word)
+      abort("reset_pre and reset_post need one configuration");
+
+    // compute reset with a result held and both input packets half taken
+    configure(pre_reset.config_word);
+    set_ready(READY_RANDOM, 85, 4);
+    start_whole_case(pre_reset);
+    wait_results(pre_reset.result_base + 8, 10000);
+    set_ready(READY_LOW, 0, 1);
+    waited = 0;
+    while (!(res_tvalid === 1'b1 && gram_tready === 1'b1 && prior_tready === 1'b1
+             && gram_packet_beat inside {[1:14]} && prior_packet_beat inside {[1:2]}) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 400)
+      fail("bench stimulus: no cycle with a result held and both input packets half taken");
+    $display("reset_minimum: compute reset after %0d results, at Gram beat %0d and priors beat %0d",
+             result_next - pre_reset.result_base, gram_packet_beat, prior_packet_beat);
+    compute_reset_minimum(post_reset, "held result");
+    wait_first_result(post_reset.result_base, "held result");
+    wait_results(post_reset.result_base + post_reset.result_count, 20000);
+    finish_case(300);
+
+    // Compute reset while a new word crosses from the ring. The first offer after the reset may
+    // still carry the old word, so results may switch once, and every subcarrier that starts
+    // after the new word has surely arrived uses it.
+    configure(old_case.config_word);
+    start_whole_case(old_case);
+    wait_results(old_case.result_base + 6, 10000);
+    ring_load(new_case.config_word, 1'b1, 1'b0);
+    cycles(3);
+    compute_reset_minimum(old_case, "word in flight");
+    watch_switch(ALTERNATE_SET, 0.0, ring_update_ns + 20.0 * RING_HALF_NS);
+    wait_first_result(old_case.result_base, "word in flight");
+    wait_results(old_case.result_base + old_case.result_count, 20000);
+    if (!switched)
+      fail("word in flight: the new word never reached the results");
+    else
+      $display("reset_minimum: after the compute reset %0d results with the old word, then %0d with %06h",
+               switch_index - old_case.result_base, old_case.result_base + old_case.result_count - switch_index,
+               new_case.config_word);
+    finish_case(300);
+
+    // Ring reset held for exactly three ring_clk edges while subcarriers run under a non-default
+    // word. The defaults must reach the results, and a word shifted in from the fourth edge after
+    // the release must replace them once it is updated.
+    default_case = load_case("config_default", ALTERNATE_SET, old_case.result_base);
+    word_case = load_case("config_c", LATER_SET, old_case.result_base);
+    configure(old_case.config_word);
+    set_ready(READY_RANDOM, 85, 4);
+    start_whole_case(old_case);
+    wait_results(old_case.result_base + 8, 10000);
+    probe = 24'h5a3c97;
+    ring_load(probe, 1'b0, 1'b0);
+    set_ring_reset(1'b0);
+    reset_ns = $realtime;
+    for (int i = 1; i <= 2; i++) begin
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      if (ring_sdo !== probe[0])
+        fail($sformatf("ring_sdo is %b after rising edge %0d of the ring reset, expected %b", ring_sdo, i, probe[0]));
+    end
+    set_ring_reset(1'b1);
+    released_ns = $realtime;
+    ring_register = RING_DEFAULT;
+    if (ring_reset_edges != 3)
+      fail($sformatf("bench stimulus: ring_rst_n held low for %0d rising ring_clk edges, not 3", ring_reset_edges));
+    watch_switch(LATER_SET, reset_ns, released_ns + 24.0 * RING_HALF_NS);
+
+    // the default shows from the third edge, and the master keeps off the next three
+    for (int i = 3; i <= 5; i++) begin
+      @(negedge ring_clk);
+      if (ring_sdo !== RING_DEFAULT[0])
+        fail($sformatf("ring_sdo is %b after rising edge %0d of the ring reset, expected %b", ring_sdo, i, RING_DEFAULT[0]));
+    end
+    ring_load(word_case.config_word, 1'b0, 1'b0);
+    if (ring_first_control_edge != 4)
+      fail($sformatf("bench stimulus: the first shift after the ring reset came at edge %0d, not 4", ring_first_control_edge));
+
+    // the word is applied only once the defaults have been seen in a result
+    waited = 0;
+    while (switch_set == EXPECTED_SET && result_next < result_end && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (switch_set == EXPECTED_SET)
+      fail("ring reset: the ring defaults never reached the results");
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    update_ns = $realtime;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    later_before_ns = update_ns;
+    later_deadline_ns = update_ns + 20.0 * RING_HALF_NS;
+    wait_results(old_case.result_base + old_case.result_count, 20000);
+    if (switch_set != LATER_SET)
+      fail($sformatf("ring reset: the word %06h never reached the results", word_case.config_word));
+    else begin
+      $display("reset_minimum: after the ring reset %0d results with the old word, %0d with the defaults, %0d with %06h",
+               switch_index - old_case.result_base, later_index - switch_index,
+               old_case.result_base + old_case.result_count - later_index, word_case.config_word);
+      check_word_reaches(old_case, ALTERNATE_SET, LATER_SET, word_case.config_word, later_index,
+                         old_case.result_base + old_case.result_count);
+    end
+
+    // the ring register still holds the word
+    ring_load(probe, 1'b0, 1'b0);
     finish_case(300);
   endtask
 
   task automatic run_idle();
     case_t item;
     int count;
-    item = load_case(case_override == "" ? "workload" : case_override, 1'b0, 0);
+    item = load_case(case_override == "" ? "workload" : case_override, EXPECTED_SET, 0);
     count = item.result_count < 60 ? item.result_count : 60;
     if (count < 20)
       abort("idle needs a case of at least 20 subcarriers");
@@ -1351,6 +1574,7 @@ module mud_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", case_override));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("lanes=%d", lanes));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     foreach (gram_beats[i])
@@ -1361,7 +1585,14 @@ module mud_tb;
       expected[i] = '1;
     foreach (alternate[i])
       alternate[i] = '1;
+    foreach (later[i])
+      later[i] = '1;
     $display("test %s, seed %0d", test_name, seed);
+
+    // With 4 lanes each step takes two turns of its slot, so every bound taken from the schedule doubles.
+    if (lanes != 8 && lanes != 4)
+      abort($sformatf("the block has 8 or 4 lanes, not %0d", lanes));
+    step_turns = 8 / lanes;
     start_up();
     case (test_name)
       "workload": run_workload();
@@ -1372,6 +1603,7 @@ module mud_tb;
       "reset_compute": run_reset_compute();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
+      "reset_minimum": run_reset_minimum();
       "config": run_config();
       "idle": run_idle();
       default: abort({"unknown test ", test_name});
