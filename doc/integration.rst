@@ -10,7 +10,13 @@ sign-off run and the project's own checks at commit d904c81
 Views
 -----
 
-``make views`` writes the views of the routed block to ``build/flow/views/``.
+``make views`` writes the views of the routed block to ``build/flow/views/``
+(``VIEWS_DIR`` names another folder), with a generated ``manifest.txt``. The
+manifest names the commit that wrote the views and whether the working tree
+held changes, the sign-off run (the last sign-off row of ``runs/runs.csv``,
+or ``SIGNOFF_RUN``), and the size and SHA-256 of each file below. Views are
+handed on as the whole folder, and a file that the manifest does not list, or
+lists with another checksum, is not part of the set.
 
 .. list-table::
    :header-rows: 1
@@ -28,13 +34,141 @@ Views
    * - ``mud_slow.spef``, ``mud_typical.spef``, ``mud_fast.spef``
      - parasitics of the routed wires, one file a corner
    * - ``mud_slow.lib``, ``mud_typical.lib``, ``mud_fast.lib``
-     - timing models of the functional mode, one a corner, each written with
-       only its corner loaded
+     - timing models of the functional mode, one a corner
+   * - ``mud_shift_slow.lib``, ``mud_shift_typical.lib``,
+       ``mud_shift_fast.lib``
+     - timing models of the shift mode, one a corner
    * - ``mud_func.sdc``, ``mud_shift.sdc``
      - the constraints of each mode as the block was signed off, resolved
-   * - ``build/power/``
-     - the full-load and idle power reports and their activity
-       (``make check-power``)
+   * - ``mud_full_load_power.txt``, ``mud_idle_power.txt``
+     - power of the full-load and idle windows of the workload at TT
+   * - ``mud_full_load.saif``, ``mud_idle.saif``
+     - the activity that each power report was computed from
+
+The power reports and their activity are made by the rules of
+``make check-power``, on the final layout with extracted wires as
+``make own-checks`` runs it, in ``build/flow/power/``.
+
+Timing models
+-------------
+
+Each model is written in a session that holds one corner and one mode. With
+several corners loaded, the fast model would take the slow corner's
+clock-to-output and hide hold misses at the top. The constraints are read
+without their ``set_driving_cell`` lines, because the model would otherwise
+count the driver of the clock port into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - models
+     - mode
+     - serve the top for
+   * - ``mud_slow.lib``, ``mud_typical.lib``, ``mud_fast.lib``
+     - functional: ``clk`` at 889 ps, ``scan_en`` held low
+     - functional timing; ``scan_en`` and ``scan_out`` have no arcs here
+   * - ``mud_shift_slow.lib``, ``mud_shift_typical.lib``,
+       ``mud_shift_fast.lib``
+     - shift: both clocks at 10 ns
+     - scan shift and capture at 100 MHz
+
+The shift constraints hold ``scan_en`` at 1, which would leave it without
+arcs. The shift models are written with ``scan_en`` free, so they carry its
+setup and hold to ``clk`` and ``ring_clk`` (it reaches every scan flip-flop
+and clock gate) and its path to each ``scan_out``. The capture cycles are
+then timed at 10 ns as well. ``make views`` deletes a shift model in which a
+``scan_in`` or ``scan_en`` lacks a setup or a hold arc, or a ``scan_out``
+lacks its clock-to-output arc (``scripts/check_model_arcs.py``, seen failing
+on the case of ``make check-model-arcs-case``). Every one of the 29 arcs is
+present in the three shift models.
+
+Parasitics
+----------
+
+The parasitics are extracted by OpenROAD from the routed DEF, with the
+settings of sign-off's own extraction: the platform's rules (model 0, the only
+one), a coupling threshold of 0.1 fF, and 17.2 ohm a via on V1 to V3, 11.8 on
+V4 and V5 and 8.2 on V6 and V7, as the routed database holds them. The three
+files are the same, since the platform has one set of rules, and each equals
+sign-off's but for its date line.
+
+The views were extracted by the router until now. On the same DEF, with the
+same rules and via resistance, it reads 11.4% more capacitance, mostly to
+ground and most on short nets (18% on nets under 1 fF, 3% on those over
+10 fF). Giving it sign-off's settings explicitly changed none of its figures,
+so the difference lies in the extractor itself, and OpenROAD's took its
+place. Totals at the slow corner, coupling counted at both of its nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extraction
+     - nets
+     - total
+     - to ground
+     - coupling
+   * - the router's (before)
+     - 57,533
+     - 45.50 pF
+     - 37.23 pF
+     - 8.27 pF
+   * - OpenROAD's (the views)
+     - 57,509
+     - 40.83 pF
+     - 23.36 pF
+     - 17.47 pF
+   * - sign-off's
+     - 57,509
+     - 40.83 pF
+     - 23.36 pF
+     - 17.47 pF
+
+The 24 nets that only the router's file holds are unread inputs of the priors
+port, without wires.
+
+``make view-slack`` times the routed block with these parasitics in the
+router's timer, one session for each mode and corner, with the constraints as
+signed off. Its worst slack in the functional mode, beside that with the
+router's extraction and that of ``signoff run signoff/mud.toml --only slack``
+on the same layout (commit aaf2937), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, before
+     - setup, views
+     - setup, sign-off
+     - hold, before
+     - hold, views
+     - hold, sign-off
+   * - SS
+     - +27.17
+     - +30.92
+     - +31.14
+     - +19.49
+     - +18.41
+     - +18.45
+   * - TT
+     - +133.22
+     - +136.32
+     - +136.48
+     - +15.66
+     - +14.99
+     - +14.93
+   * - FF
+     - +190.27
+     - +191.61
+     - +192.20
+     - +10.44
+     - +9.08
+     - +9.11
+
+In the shift mode setup is +535.38, +648.07 and +708.55 ps against sign-off's
++535.40, +648.09 and +708.56 ps, and hold equals the functional mode's. The
+remaining difference, up to 0.6 ps of setup and 0.06 ps of hold, is the
+timer's. OpenROAD's timer, given the same files and commands, reads +31.14
+and +18.45 ps at SS and +192.20 and +9.11 ps at FF, exactly sign-off's.
 
 Placement and supplies
 ----------------------
@@ -94,7 +228,7 @@ Limits of the views
 
 * The register files have typical views only, so every arc and power figure
   through them is an estimate at the slow and fast corners.
-* The timing models are of the functional mode: the scan ports have no arcs.
-  They carry no derate; the top applies its own.
-* The parasitics come from the flow's extraction, which reads about 11% more
-  capacitance than sign-off's.
+* The timing models carry no derate; the top applies its own.
+* The platform has one set of extraction rules, so the three parasitics files
+  are the same and hold no spread of wire RC between the corners, as
+  sign-off's do not.

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db $flow_dir/final.odb
-set views_dir $flow_dir/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$flow_dir/views"}]
 file mkdir $views_dir
 
 # abstract

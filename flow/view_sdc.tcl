@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set mode $::env(VIEW_MODE)
 set lib_dir $platform/lib/NLDM
-set views_dir $flow_dir/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$flow_dir/views"}]
 
 # every corner of sign-off
 # The port delays count from the register nearest the mean clock arrival at every corner
