@@ -521,10 +521,27 @@ the south edge.
 
 Macros stand in R0 or MY, so that their pins on M4, which lie along one edge
 of each macro, face the logic that uses them. Every channel beside a macro is
-either zero or at least 14 um wide, so that its rows get taps. The update
-unit, the broadcast register and the sequencer form a column in the centre,
-with the stall register and the root clock gates at its south end by the clock
-pin. The lanes fill the four quadrants between their Gram SRAM and the centre.
+either zero or at least 14 um wide, so that its rows get taps. The root
+clock gates stand at the south edge just above the clock pin. The stall
+register stays with the sequencer, and reaches them through two buffers with
+about 300 ps to spare at SS (run record "Known risks on the routed layout").
+
+The standard cells are placed by timing-driven global placement without
+fences. Lanes 2 and 3 fill the south-west quadrant by Gram 1, and lanes 6 and
+7 the south-east quadrant by Gram 3. Lanes 0 and 1 sit in the middle of the
+west half, east of the matched-filter SRAM, and lanes 4 and 5 in the middle of
+the east half, west of the results SRAM. The update unit fills the north-west
+and north-centre between Gram 0 and the priors SRAM, the broadcast register
+stands just north of the block's centre, the sequencer lies east of the
+priors SRAM and the output unit beside the results SRAM. Each lane
+exchanges about a hundred signals with the update unit and the sequencer,
+against 24 bits of Gram read data, so the placer draws the lanes towards the
+middle rather than into their Gram SRAM's corner. A trial that fenced each
+lane pair into its Gram SRAM's quadrant and the update unit into a centre
+column shortened the Gram read data by 36%, but lengthened the broadcast nets
+by 22%, left the total wire length no shorter and cost 3 to 7 ps of setup at
+global route, so the block keeps the unguided placement. The trial and its
+figures are in the run record "Placement guided by the floorplan's data flow".
 
 Signals route on M2 to M7. M8 and M9 carry only power. The grid has M1 and M2
 followpins, sparse M5 and M6 straps over the standard cells and a dense M8 and
@@ -538,7 +555,7 @@ Clocking
 ungated branch to the ports, the stager, the sequencer, the ring handshake and
 the read port of the results SRAM, and four root clock gates (lanes, update
 unit, output unit, and the read clocks of the Gram, matched-filter and priors
-SRAMs) at the south end of the centre column. The gated branches are balanced
+SRAMs) at the south edge by the clock pin. The gated branches are balanced
 against the ungated ones, and the SRAM clock pins hang on the register tree,
 so that skew within the compute domain stays within 80 ps. Port registers sit
 by their pins near the mean clock arrival. ``ring_clk`` clocks the ring
