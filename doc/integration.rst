@@ -177,10 +177,43 @@ The Gram port is on the west edge, the priors port on the north edge, the
 results port on the east edge, and the clocks, resets, ring and scan ports on
 the south edge. The abstract closes every layer over the block, so the top
 routes around it. Signals inside use M2 to M7. VDD and VSS are pins on the
-block's M9 straps, 5.4 um apart, and the top's grid must land on them. The
-block's own static drop is 1.64% on VDD and 1.73% on VSS, with ideal supplies
-at its M9 pins. The top's drop adds to it, and the specification's 3% per rail
-is shared between the two levels.
+block's M9 straps, 5.4 um apart, and the top's grid must land on them.
+
+The specification allows a static drop of 3% on each rail, counted from the
+chip's supply to the cells, so the block's own drop and the levels above share
+it. Sign-off computes the block's drop at the typical corner (0.70 V, 25 C)
+from the average current of the workload's full-load window, with every one of
+the 78 M9 pin shapes of each rail held at an ideal supply. The register files
+draw their current at their own pins, from their Liberty power and the
+specification's estimates of 3.5 mW for each Gram register file and 2.5 mW
+for each of the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's worst static drop
+     - where
+     - average drop
+     - left of 3% for the levels above
+   * - VDD
+     - 1.64% (11.5 mV)
+     - the results register file
+     - 2.3 mV
+     - 1.36% (9.5 mV)
+   * - VSS
+     - 1.73% (12.1 mV)
+     - a clock leaf buffer at the west edge
+     - 2.6 mV
+     - 1.27% (8.9 mV)
+
+The block draws 102.6 mW on the full-load window (146.6 mA at 0.70 V), of
+which 66.0 mW is in the register files and 36.6 mW in the standard cells.
+Over the die of 19,609.5 um2 that is 5.23 W/mm2 on average, and the standard
+cells alone give 2.12 W/mm2 over the core of 17,257.1 um2. The top's grid
+should land on every M9 strap of both rails, since the block's drop was found
+with all of them fed, and its own drop to those straps must stay within the
+figures in the last column.
 
 Clocks
 ------
