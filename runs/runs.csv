@@ -30,3 +30,9 @@ eco-margin-10,1871094,hold repair on the routed database,32.7,0,10.8,0,0,,,trial
 eco-margin-8,d904c81,hold repair on the routed database,32.6,0,10.4,0,0,8444,53869,adopted: 862 hold buffers; sign-off hold at FF +9.1 ps; runs/hold_eco.rst
 signoff-sixth,d904c81,sign-off,31.1,0,9.1,0,0,8444,53869,whole run with --record after the hold repair stage; SIGNOFF PASS, 28 checks; runs/signoff_sixth.rst
 signoff-clean,6b1bcb7,sign-off,31.1,0,9.1,0,0,8444,53869,make signoff from a clean clone: rebuilt to GDS and SIGNOFF PASS with the record within 2%; make views built every view; runs/signoff_sixth.rst
+place-guide-baseline,f10fde0,global route,25.5,0,6.0,0,,,,present unguided placement measured for the trial; wire 379719 um; runs/place_guide.rst
+place-guide-seed2,aaf2937,global route,35.4,0,6.8,0,,,,unguided with a second placement seed; wire 382739 um; runs/place_guide.rst
+place-guide-trial1,aaf2937,global route,22.7,0,6.5,0,,,,fences through global placement; wire 389806 um; runs/place_guide.rst
+place-guide-trial2,aaf2937,global route,19.5,0,7.1,0,,,,fences then an unfenced pass; wire 380541 um; runs/place_guide.rst
+place-guide-trial3,aaf2937,global route,18.1,0,7.6,0,,,,as trial 2 with the stall register held; wire 382052 um; not adopted; runs/place_guide.rst
+signoff-seventh,b94b527,sign-off,31.1,0,9.1,0,0,8444,53869,whole run with --record on the layout of f10fde0 and test=reset_minimum; SIGNOFF PASS, 28 checks, goals 2 of 2; runs/signoff_seventh.rst
