@@ -3,9 +3,10 @@ mud: integration notes
 
 These notes are for the team that places ``mud`` in the chip. The ports,
 packets and timing of each interface are specified in the interface document,
-and the floorplan and clocking in the plan. Figures come from the sixth whole
-sign-off run and the project's own checks at commit d904c81
-(``runs/signoff_sixth.rst``).
+and the floorplan and clocking in the plan. Figures are those of release 1.0:
+the seventh whole sign-off run and the project's own checks at commit b94b527
+(``runs/signoff_seventh.rst``), on the layout that was released
+(``runs/release_1_0.rst``).
 
 Views
 -----
