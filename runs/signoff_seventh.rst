@@ -69,5 +69,60 @@ because the parasitics now come from OpenROAD's extraction, which equals
 sign-off's, in place of the router's. ``make risk-report`` on the same layout
 and parasitics gave the tables of ``runs/known_risks.rst``.
 
+What the verdict did not judge
+------------------------------
+
+The report gave these checks as not applicable, with these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - the report's reason
+   * - ``frozen``
+     - the configuration freezes nothing
+   * - ``antenna``
+     - the kit has no antenna rules
+   * - ``rebuilt``
+     - no [[rebuilt]] view is listed
+   * - ``levels``
+     - no macro is a hardened block with a gds and no netlist
+   * - ``faults``
+     - no [[fault]] is listed for this run
+   * - ``record``
+     - 19 figures were written to runs/signoff.csv, not compared
+
+The drc check ran the deck on 42 of the die's 208 windows and judged no
+marker there. The deck's markers in the 11 stock rules that the check does
+not judge, 17,490 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+   * - ``V2.M3.AUX.2``
+     - 4,852
+   * - ``V5.M6.AUX.2``
+     - 4,291
+   * - ``M1.S.2``
+     - 2,753
+   * - ``LIG.S.4-5``
+     - 2,674
+   * - ``V7.M8.AUX.2``
+     - 1,368
+   * - ``M4.S.5``
+     - 857
+   * - ``LIG.LISD.S.7``
+     - 392
+   * - ``V0.S.1``
+     - 193
+   * - ``M5.S.5``
+     - 92
+   * - ``M4.S.3``
+     - 14
+   * - ``M4.S.4``
+     - 4
+
 Not run here: the layout was not changed by this milestone's placement trial
 (``runs/place_guide.rst``), so no new layout was routed.
