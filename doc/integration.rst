@@ -93,7 +93,7 @@ V4 and V5 and 8.2 on V6 and V7, as the routed database holds them. The three
 files are the same, since the platform has one set of rules, and each equals
 sign-off's but for its date line.
 
-The views were extracted by the router until now. On the same DEF, with the
+Earlier views were extracted by the router. On the same DEF, with the
 same rules and via resistance, it reads 11.4% more capacitance, mostly to
 ground and most on short nets (18% on nets under 1 fF, 3% on those over
 10 fF). Giving it sign-off's settings explicitly changed none of its figures,
