@@ -157,8 +157,12 @@ not judge, 17,490 in all:
 Not checked
 -----------
 
-* The drc check ran the deck on 42 of the die's 208 windows, so the other
-  166 were not checked in these runs.
+* The drc check runs the deck on 42 of the die's 208 windows. Two more draws
+  on the released layout (``signoff run signoff/mud.toml --only drc --seed 2``
+  and ``--seed 3``, commit a63a657) also found no marker of the judged rules.
+  Their stock-rule markers (17,659 and 17,670, against 17,490) show that they
+  drew other windows, but how far the three draws overlap was not measured,
+  so some windows may never have been checked.
 * No antenna check was made, because ASAP7 has no antenna rules.
 * The register files have only typical views and no layout. Their timing,
   power and drop are estimates, and they are black boxes in the GDS.

@@ -38,3 +38,5 @@ place-guide-trial3,aaf2937,global route,18.1,0,7.6,0,,,,as trial 2 with the stal
 signoff-seventh,b94b527,sign-off,31.1,0,9.1,0,0,8444,53869,whole run with --record on the layout of f10fde0 and test=reset_minimum; SIGNOFF PASS, 28 checks, goals 2 of 2; runs/signoff_seventh.rst
 signoff-release,48057d2,sign-off,31.1,0,9.1,0,0,8444,53869,signoff run --release on the layout of the seventh run; SIGNOFF PASS, 29 checks, nothing open; runs/release_1_0.rst
 release-clean,a89f4ca,sign-off,31.1,0,9.1,0,0,8444,53869,release 1.0: make signoff from a fresh clone, SIGNOFF PASS with the record within 2%; make views gave the same views; runs/release_1_0.rst
+drc-seed2,a63a657,sign-off drc,,,,,0,,,another draw of 42 windows on the released layout; no judged marker; 17659 stock markers; runs/release_1_0.rst
+drc-seed3,a63a657,sign-off drc,,,,,0,,,another draw of 42 windows on the released layout; no judged marker; 17670 stock markers; runs/release_1_0.rst
