@@ -124,5 +124,5 @@ not judge, 17,490 in all:
    * - ``M4.S.4``
      - 4
 
-Not run here: the layout was not changed by this milestone's placement trial
+Not run here: the layout was not changed by the placement trial
 (``runs/place_guide.rst``), so no new layout was routed.
