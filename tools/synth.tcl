@@ -34,9 +34,12 @@ read_sdc -read_dir /opt/signoff constraints/mud_func.sdc
 set_layout_estimate -figures {pin_trees 8}
 
 # The ports, stager, sequencer, ring and results port run on the ungated clock, so their
-# registers with an enable get fine-grained clock gates here. The pipeline behind the stall's
-# root gates needs none.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 {u_stager.* u_sequencer.* u_res_out.* u_prior_in.* u_ring.*}
+# registers with an enable get fine-grained clock gates here. Behind the stall's root gates only the
+# residual-file and estimate-file entries get gates, since each is written one cycle in nine or 72
+# while the root gates open every cycle under load. The gate cell and the smallest set are one
+# setting for all names, so the entries take the same cell as the ports.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -max_bits 36 {u_stager.* u_sequencer.* u_res_out.* u_prior_in.* u_ring.*
+    g_lane*.u_lane.residual_file* u_update.estimate_file*}
 
 synthesize -stages $out_dir/stages
 
