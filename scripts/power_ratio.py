@@ -305,7 +305,8 @@ def check(args):
             window["name"], groups["Sequential"][3] * 1e3, groups["Combinational"][3] * 1e3,
             groups["Clock"][3] * 1e3, window["macro"] * 1e3, window["cells"] * 1e3, window["annotated"]))
     verdict = "pass" if ratio <= args.limit_pct else "FAIL"
-    rows.append("idle against full-load standard-cell power: %.2f%%, limit %.0f%%: %s" % (ratio, args.limit_pct, verdict))
+    rows.append("full-load standard-cell power %.3f mW, idle %.3f mW, idle against full load %.2f%%, limit %.0f%%: %s" % (
+        full["cells"] * 1e3, idle["cells"] * 1e3, ratio, args.limit_pct, verdict))
     text = "\n".join(rows) + "\n"
     sys.stdout.write(text)
     if args.summary:

@@ -70,3 +70,8 @@ reason = "each reset pin is sampled by a two-stage synchronizer for assertion an
 [[retimed]]
 registers = ["u_sequencer.line_*", "u_stager.step_*", "u_stager.g_step*", "u_stager.mf_*", "u_stager.write_*", "u_update.prior_word*", "u_update.input_*", "u_output.take_*"]
 reason = "synthesis joins and renumbers bits of these delay lines and arrays, so they do not pair by name; the synthesized netlist is proved equal to the RTL by the equivalence checker (make equiv-synth) and the layout netlist to the synthesized one"
+
+# release 1.1: full-load power on the bench's workload, register files and standard cells together
+[[goal]]
+figure = "power_mw"
+max = 97.0
