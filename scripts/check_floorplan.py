@@ -467,19 +467,29 @@ def check_scan(design, masters, settings):
             if domains_into(pins_of[last].get("D")) - {domain[last]}:
                 fail("scan: chain %d ends on %s, which captures from the other clock domain" % (index, last))
 
-    # scan enable: every SE is reached from scan_en through buffers
+    # scan enable: every SE is reached from scan_en through buffers and pairs of inverters
+    # Repair may split the tree with an inverter pair, which keeps the polarity; an odd count does not.
     fanout = 0
     reached = set()
-    pending = [design["pins"]["scan_en"]["net"]] if "scan_en" in design["pins"] else []
+    inverted = set()
+    pending = [(design["pins"]["scan_en"]["net"], False)] if "scan_en" in design["pins"] else []
+    seen = set()
     while pending:
-        net = pending.pop()
+        net, odd = pending.pop()
+        if (net, odd) in seen:
+            continue
+        seen.add((net, odd))
         fanout = max(fanout, len(loads.get(net, [])))
         for instance, pin in loads.get(net, []):
             master = components[instance]["master"]
             if pin == "SE":
-                reached.add(instance)
+                (inverted if odd else reached).add(instance)
             elif master.startswith("BUF") and pin == "A":
-                pending.append(pins_of[instance].get("Y"))
+                pending.append((pins_of[instance].get("Y"), odd))
+            elif master.startswith("INV") and pin == "A":
+                pending.append((pins_of[instance].get("Y"), not odd))
+    if inverted:
+        fail("scan: %d scan enables see scan_en inverted, such as %s" % (len(inverted), sorted(inverted)[0]))
     missing = [name for name in flops if name not in reached]
     if missing:
         fail("scan: %d scan enables are not on scan_en's buffer tree, such as %s" % (len(missing), missing[0]))

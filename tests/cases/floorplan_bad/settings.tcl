@@ -10,8 +10,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set core_utilization 0.52
 set core_aspect 1.2
 # The outline is frozen by giving core_width and core_height in microns; zero sizes it from the netlist.
-set core_width 0
-set core_height 0
+# Frozen at RTL freeze from the netlist of the RTL of 8d088d4, at 52% and 1.18:1.
+set core_width 142.668
+set core_height 120.96
 # The core's height is a multiple of 2.16 um, the common step of rows (0.27) and M4 tracks
 # (0.048), so that macros flush with either edge have their pins on track.
 set core_step 2.16
@@ -74,8 +75,44 @@ set func_sdc constraints/mud_func.sdc
 set report_dir $flow_dir/reports
 
 # power grid
+# M5 takes only widths of 0.024 um plus a multiple of 0.096 um.
+set strap_width_m5 0.216
 set strap_pitch_m5 10.8
+set strap_width_m6 0.576
 set strap_pitch_m6 10.8
-set mesh_pitch 10.8
+set macro_strap_pitch 2.16
 set mesh_width 1.6
+set mesh_pitch_m8 10.8
+set mesh_pitch_m9 5.4
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+# corners after placement
+# Each corner reads the cells of its library. The register files have one view, read in both.
+set corners {slow SS fast FF}
+
+# clock tree
+set clock_wire_layer M5
+set clock_max_skew 40
+# The builder aims below the specification's 60 ps, since sign-off measures the slew on extracted
+# wires, where the fine-grained clock gates' leaves came out at 60.4 ps.
+set clock_sink_slew 50
+# Sink clusters stay small and their drivers strong, so that no leaf wire around a register file
+# passes the slew limit on extracted wires.
+set clock_cluster_diameter 20
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_free_buffer BUFx8_ASAP7_75t_L
+
+# timing repair
+set setup_margin 10
+set hold_margin 5
+# The hold repair on the routed database keeps this much hold at every corner, for the few
+# picoseconds that timing across the chip's hierarchy takes from a block.
+set eco_hold_margin 8
+
+# routing
+set route_threads 8
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# stream
+set gds_empty_cells {fakeregfile_.*}
