@@ -71,3 +71,53 @@ bench-lanes4: $(SIM_FILES) tb/mud_tb_lanes4.sv
 	    END { if (!found) print "no FIGURE cycles_per_subcarrier in the workload run"; \
 	          else if (wrong) print "FAIL  $(LANES4_CYCLES) cycles per subcarrier expected"; \
 	          exit !found || wrong }' $(LANES4_DIR)/test=workload.log
+
+# The surviving reset mutants, outside CI. Each RTL patch takes one register's reset away as the
+# mutant did, and the bench patch shortens test=reset_minimum's compute reset to +reset_edges=N.
+# Every line of expected.txt names a copy (its patch, or unchanged), N and the outcome.
+SURVIVORS_DIR ?= build/reset-survivors
+SURVIVORS_CASE ?= tests/cases/reset_minimum
+SURVIVORS_BENCH_PATCH ?= tests/cases/reset_minimum/bench.patch
+
+.PHONY: reset-survivors
+
+reset-survivors: $(SIM_FILES)
+	rm -rf $(SURVIVORS_DIR)
+	mkdir -p $(SURVIVORS_DIR)
+	@test -s $(SURVIVORS_CASE)/expected.txt || { echo "FAIL  no outcomes in $(SURVIVORS_CASE)/expected.txt"; exit 1; }
+	@start=$$(date +%s); rows=0; failed=0; \
+	while read -r name edges expected extra; do \
+	    rows=$$((rows + 1)); \
+	    if ! [ "$$edges" -ge 1 ] 2>/dev/null || [ -n "$$extra" ] || { [ "$$expected" != pass ] && [ "$$expected" != fail ]; }; then \
+	        echo "FAIL  line $$rows of $(SURVIVORS_CASE)/expected.txt is not NAME EDGES pass|fail"; exit 1; \
+	    fi; \
+	    copy=$(SURVIVORS_DIR)/$$name; \
+	    if [ ! -d $$copy ]; then \
+	        mkdir -p $$copy; \
+	        cp --parents $(SIM_FILES) $$copy/; \
+	        patch -d $$copy -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $(SURVIVORS_BENCH_PATCH) \
+	            || { echo "FAIL  $(SURVIVORS_BENCH_PATCH) does not apply"; exit 1; }; \
+	        if [ "$$name" != unchanged ]; then \
+	            patch -d $$copy -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $(SURVIVORS_CASE)/$$name.patch \
+	                || { echo "FAIL  $(SURVIVORS_CASE)/$$name.patch does not apply"; exit 1; }; \
+	        fi; \
+	    fi; \
+	    log=$$copy/reset_edges=$$edges.log; \
+	    $(SIM_TOOL) sim --threads $(SIM_JOBS) --build-threads $(SIM_JOBS) --timescale 1ns/1ps --top $(SIM_TOP) \
+	        $(addprefix $$copy/,$(SIM_FILES)) +test=reset_minimum +reset_edges=$$edges +period_ns=$(SIM_PERIOD_NS) \
+	        < /dev/null > $$log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v "^- " $$log | grep -v "^\s*$$" | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        outcome=pass; \
+	    elif [ $$status -ne 0 ] && grep -q "^BENCH FAIL at" $$log; then \
+	        outcome=fail; \
+	    else \
+	        outcome="error (exit $$status)"; \
+	    fi; \
+	    if [ "$$outcome" = "$$expected" ]; then verdict=ok; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf "%-4s  %-10s  reset_edges=%d  %s, expected %s\n" "$$verdict" "$$name" "$$edges" "$$outcome" "$$expected"; \
+	    if [ "$$outcome" != pass ]; then grep -m 1 "^BENCH FAIL at" $$log | cut -c 1-200 | sed "s/^/      /"; fi; \
+	done < $(SURVIVORS_CASE)/expected.txt; \
+	echo "$$rows runs, $$failed not as expected, $$(( $$(date +%s) - start )) s"; \
+	test $$rows -gt 0 && test $$failed -eq 0
