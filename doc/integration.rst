@@ -241,11 +241,12 @@ and must be held for at least three edges of their clock. ``gram_tready``,
 ``ring_update`` low for three ``ring_clk`` edges. No subcarrier starts after a
 compute reset until the ring's configuration has been applied.
 
-The noise variance and output gain come through the ring. The block does not
-use the prior variances of the priors packet: the result variance is the
-noise variance over the diagonal of the Gram matrix. A decoder that wants the
-prior variances to weight the filter scales the Gram matrix before it reaches
-the block.
+The noise variance and output gain come through the ring. The requirements
+(Function) fix the result variance from the diagonal with the first Neumann
+term, the noise variance over the diagonal of the Gram matrix, so the block
+does not use the prior variances of the priors packet. A decoder that wants
+the prior variances to weight the filter scales the Gram matrix before it
+reaches the block.
 
 Test
 ----

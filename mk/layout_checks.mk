@@ -71,3 +71,20 @@ check-utilization-case:
 	@grep -q "^FAIL cannot read" $(FLOW)/check_utilization_missing.txt \
 	    || { echo "the utilization check failed on a missing file, but not because it cannot read it"; exit 1; }
 	@echo "the utilization check fails on the bad case and on a missing file, as it must"
+
+# windows of the die that sign-off's DRC runs drew, and their union
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+DRC_RUNS ?= build/signoff/mud/drc
+
+.PHONY: drc-windows drc-windows-case
+
+drc-windows:
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py $(DRC_RUNS)
+
+# The case's clip holds no layer confined to one window, so it can't be placed and must fail.
+drc-windows-case:
+	@if $(PYTHON_KLAYOUT) scripts/drc_windows.py tests/cases/drc_windows_bad > $(FLOW)/drc_windows_case.txt 2>&1; then \
+	    cat $(FLOW)/drc_windows_case.txt; echo "the window count passed a clip that it can't place"; exit 1; \
+	fi
+	@cat $(FLOW)/drc_windows_case.txt
+	@echo "the window count fails on the bad case, as it must"

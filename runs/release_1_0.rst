@@ -99,6 +99,60 @@ Figures
 The known risks are measured in ``runs/known_risks.rst``, and the hand-off
 parasitics and models in the integration notes.
 
+Worst paths
+-----------
+
+``scripts/worst_paths.py`` reads the path reports of sign-off's timing check
+in a run folder, in the functional mode, and prints the worst path of each
+path group for setup at SS and for hold at SS and FF. Each path is named by
+the recurrence stage that it enters (plan, Schedule, Recurrence) or by the
+interface or unit of its ends, with the register names that the known-risk
+report uses for the stages. A path into a scan input (``/SI``) is a link of a
+scan chain, which is timed in the functional mode although ``scan_en`` is
+held low. On the release run (commit 48057d2)::
+
+    $ python3 scripts/worst_paths.py build/signoff/release
+    run build/signoff/release, functional mode, slack in ps
+
+    setup at SS (timing/func/SS/setup.rpt)
+      group       slack    start                      end                              belongs to
+      clk         +31.1    prior_tvalid (in)          u_prior_in.held[4]$_SDFF_PP0_/D  priors port input
+      path delay  +535.4   u_ring.offer[7]$_DFFE_PP_  u_ring.cfg_pending$_SDFF_PP0_/D  register ring, crossing ring_clk to clk
+      ring_clk    +4773.0  ring_shift (in)            clockgate$_367/ENA               register ring input to clock gate from synthesis
+
+    hold at SS (timing/func/SS/hold.rpt)
+      group     slack  start                                  end                                       belongs to
+      clk       +18.4  u_res_out.entry_user[13][8]$_DFFE_PP_  u_res_out.alloc_entry[0]$_SDFFE_PP0P_/SI  scan link in results port
+      ring_clk  +28.1  ring_sdi (in)                          u_ring.ring[23]$_SDFFE_PP0P_/D            register ring input
+
+    hold at FF (timing/func/FF/hold.rpt)
+      group     slack  start                             end                                belongs to
+      clk       +9.1   u_stager.east_data[19]$_DFFE_PP_  u_stager.beat_data[40]$_DFF_P_/SI  scan link in stager (Gram port)
+      ring_clk  +10.8  u_ring.ring[8]$_SDFFE_PP0P_       u_ring.offer[20]$_DFFE_PP_/SI      scan link in register ring
+
+The worst setup path at SS enters the priors port at ``prior_tvalid``, whose
+input delay is the largest of the ports (485 ps), and ends at the port's
+count of held priors buffers. No loop path of the recurrence is among the five paths a group that
+the report gives. With ``--paths 5`` the next three paths of ``clk`` end in
+stage 2 (product stage 1) and start at a lane's Gram operand, at +45.6 to
++46.5 ps. The loop's own worst path, also in stage 2, keeps +50.3 ps in the
+known-risk record, whose parasitics equal sign-off's. Every hold path that the
+report gives for ``clk``, at SS and at FF, is a scan link, and the worst at FF
+(+9.1 ps) lies inside the stager.
+
+The script fails when a report is missing, when a report has no section for
+the path group of either clock, when a path lacks its endpoint, group, type or
+slack, or when a line cannot be read. The stored case
+``tests/cases/worst_paths_bad/`` has one row of its setup report cut short,
+only the ``clk`` section in its hold report at SS, and no hold report at FF::
+
+    $ python3 scripts/worst_paths.py tests/cases/worst_paths_bad
+    FAIL tests/cases/worst_paths_bad/timing/func/SS/setup.rpt:88: cannot read the line '-0.0498   10.0315   library setup'
+    FAIL tests/cases/worst_paths_bad/timing/func/SS/hold.rpt has no section for the path group ring_clk
+    FAIL tests/cases/worst_paths_bad/timing/func/FF/hold.rpt is missing
+
+It exits with status 1.
+
 What the verdict did not judge
 ------------------------------
 
@@ -123,8 +177,8 @@ The release run's report gave these checks as not applicable, with these reasons
 The release run compared the record (21 of 21 items) rather than writing it.
 
 The drc check ran the deck on 42 of the die's 208 windows and judged no
-marker there. The deck's markers in the 11 stock rules that the check does
-not judge, 17,490 in all:
+marker there (DRC windows below). The deck's markers in the 11 stock rules
+that the check does not judge, 17,490 in all:
 
 .. list-table::
    :header-rows: 1
@@ -154,15 +208,66 @@ not judge, 17,490 in all:
    * - ``M4.S.4``
      - 4
 
+DRC windows
+-----------
+
+Three draws of the drc check judged the released layout: the release run
+(seed by default, commit 48057d2) and ``signoff run signoff/mud.toml --only
+drc --seed 2`` and ``--seed 3`` (commit a63a657, folders
+``build/signoff/drc_seed2`` and ``build/signoff/drc_seed3``). None found a
+marker of the judged rules.
+
+Their reports (``violations.txt``, the ``.lyrdb`` files and ``report.json``)
+do not name the windows. Each run keeps the clip of every window that it drew
+(``drc/window0.gds`` to ``window41.gds``). A clip holds the die's outline and
+top metal whole, but its lower layers only inside one window and a margin of
+about 1.5 um. The windows form a grid of 16 by 13 that divides the die evenly
+(9.46 um by 9.97 um). ``scripts/drc_windows.py`` places each clip in the
+window that holds the median centre of its confined layers' boxes, and fails
+when two clips of one run fall in one window or a clip has no confined layers
+(``make drc-windows-case``). Clips placed in the same window by two draws have
+the same size to the byte, and clips placed in different windows never do.
+Of the markers in each ``violations.txt``, 99.6% to 99.8% lie in the windows
+so placed and the rest within 0.01 um of one. The table comes from::
+
+    $ make drc-windows DRC_RUNS="build/signoff/release/drc build/signoff/drc_seed2/drc build/signoff/drc_seed3/drc"
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - not in an earlier draw
+     - windows so far
+     - core area so far
+   * - release run
+     - 42
+     - 42
+     - 42
+     - 22.0%
+   * - seed 2
+     - 42
+     - 30
+     - 72
+     - 38.4%
+   * - seed 3
+     - 42
+     - 23
+     - 95
+     - 50.5%
+
+Three windows were drawn by all three runs and 25 by two. Together the draws
+cover 95 of the 208 windows and 50.5% of the core area (8,709 of
+17,257 um2), so 113 windows, about half of the core, have never been checked
+by the deck.
+
 Not checked
 -----------
 
-* The drc check runs the deck on 42 of the die's 208 windows. Two more draws
-  on the released layout (``signoff run signoff/mud.toml --only drc --seed 2``
-  and ``--seed 3``, commit a63a657) also found no marker of the judged rules.
-  Their stock-rule markers (17,659 and 17,670, against 17,490) show that they
-  drew other windows, but how far the three draws overlap was not measured,
-  so some windows may never have been checked.
+* The drc check runs the deck on 42 of the die's 208 windows. With the two
+  more draws (stock-rule markers 17,659 and 17,670, against 17,490) the deck
+  has checked 95 windows and 50.5% of the core area (DRC windows), and the
+  other 113 windows have never been checked.
 * No antenna check was made, because ASAP7 has no antenna rules.
 * The register files have only typical views and no layout. Their timing,
   power and drop are estimates, and they are black boxes in the GDS.
@@ -170,5 +275,3 @@ Not checked
   ``equiv`` and ``rtl`` compare with ``scan_en`` at 0.
 * Sign-off plants no fault of the project's own, and compares no committed
   view with a rebuilt one, since the views are built, not committed.
-* The prior variance is carried by the priors packet and not used, which the
-  block's user has yet to agree to.

@@ -1,0 +1,73 @@
+"""Which windows of the die a set of sign-off DRC runs drew, and the share of the core they cover.
+
+The DRC reports do not name their windows, so each window is placed from the clip that the run
+keeps beside its report: the clip holds the whole die's outline and top metal, but its lower
+layers only inside the window and a small halo, so the centre of those layers' boxes names the
+window. Run with a Python that has the klayout module.
+"""
+
+import argparse
+import glob
+import os
+import statistics
+import sys
+
+import klayout.db as db
+
+
+def window_of(path, columns, rows):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    die = top.dbbox()
+    width = die.width() / columns
+    height = die.height() / rows
+    centres = []
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        if box.width() < 2 * width and box.height() < 2 * height:
+            centres.append(box.center())
+    if len(centres) < 3:
+        raise ValueError("%s: too few layers confined to one window" % path)
+    x = statistics.median(point.x for point in centres)
+    y = statistics.median(point.y for point in centres)
+    column, row = int(x // width), int(y // height)
+    box = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+    return (column, row), box, die
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--columns", type=int, default=16)
+    parser.add_argument("--rows", type=int, default=13)
+    parser.add_argument("--core", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        default=(4.32, 4.32, 146.988, 125.28))
+    args = parser.parse_args()
+
+    core = db.DBox(*args.core)
+    seen = {}
+    print("%-40s %8s %8s %12s" % ("run", "windows", "new", "core so far"))
+    for run in args.runs:
+        clips = sorted(glob.glob(os.path.join(run, "window*.gds")))
+        if not clips:
+            sys.exit("%s: no window clips" % run)
+        windows = {}
+        for clip in clips:
+            key, box, die = window_of(clip, args.columns, args.rows)
+            if key in windows:
+                sys.exit("%s and %s fall in one window %s" % (windows[key][0], clip, key))
+            windows[key] = (clip, box)
+        new = [key for key in windows if key not in seen]
+        for key in new:
+            seen[key] = windows[key][1]
+        covered = sum((box & core).area() for box in seen.values() if not (box & core).empty())
+        print("%-40s %8d %8d %11.1f%%" % (run, len(windows), len(new), 100.0 * covered / core.area()))
+    print("windows drawn %d of %d" % (len(seen), args.columns * args.rows))
+
+
+if __name__ == "__main__":
+    main()
