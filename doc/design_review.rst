@@ -208,3 +208,18 @@ applied after a compute reset, so the first offer is always applied.
        and the final netlist; it fails on the netlist before the change. In
        every bench run the handshake outputs are checked low 1 ps after
        ``rst_n`` falls, before any clock edge.
+   * - R17
+     - low
+     - The power change asked that a register held by an entry gate not
+       depend on a clock edge for its reset. Read as an asynchronous clear on
+       the 4,320 entry flip-flops, it breaks the reset rule (synchronized
+       resets drive synchronous resets only) and the scan rule, because the
+       kit has no scan flip-flop with a clear, so the reset path check and
+       the scan check fail on the first netlist.
+     - The entries carry no reset: step 0 forces the old residual to zero,
+       and each estimate entry is written with its prior mean 72 cycles
+       before its first read. The gates' enables come from the pipeline's
+       valid and index registers, which reset like the rest of its control.
+     - The reset path check (``make check-reset-paths``) on the netlist of
+       release 1.1, the scan shift simulation (``make check-scan``) with its
+       chains, and ``test=reset_compute`` against the model.

@@ -562,6 +562,20 @@ by their pins near the mean clock arrival. ``ring_clk`` clocks the ring
 register and its side of the handshake, about 150 flip-flops by the south
 edge.
 
+Behind the lanes' and the update unit's root gates, each residual-file entry
+of each lane (72 in all) and each estimate-file entry (72) has a clock gate of
+its own among its registers. The entries are written one cycle in 9 and one in
+72, while the root gates open on every cycle under load, so these gates take
+most of the clock load of the two arrays off the tree. Synthesis turns the
+entries' write enables into the gates (one gate per entry, up to 36 bits), so
+the RTL is unchanged. Each enable is the write decode of the stage's valid and
+index registers, which reset with the pipeline, so the gating check has most
+of a period at SS. The test enable is ``scan_en``, so shift opens every entry
+gate. The entries carry no reset (R17): step 0 forces the old residual to
+zero, and each estimate entry is written with its prior mean 72 cycles before
+its first read. The measurement behind the change is the run record "Where
+the standard-cell power goes".
+
 Derived sizes and margins
 -------------------------
 
