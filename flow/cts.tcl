@@ -133,7 +133,9 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 set_thread_count $placement_threads
 detailed_placement

@@ -24,7 +24,9 @@ if {$antenna_violations > 0} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 set_thread_count $placement_threads
 detailed_placement
 set_thread_count $route_threads

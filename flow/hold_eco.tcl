@@ -19,7 +19,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 set touched {}
 foreach inst [$block getInsts] {

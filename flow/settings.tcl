@@ -107,6 +107,9 @@ set hold_margin 5
 # The hold repair on the routed database keeps this much hold at every corner, for the few
 # picoseconds that timing across the chip's hierarchy takes from a block.
 set eco_hold_margin 8
+# Hold repair alone may use the delay cells, which the platform otherwise bars with the other
+# fractional-drive cells. A delay cell replaces a chain of buffers on a scan link for less power.
+set hold_delay_cells HB*xp67_ASAP7_75t_*
 
 # routing
 set route_threads 8

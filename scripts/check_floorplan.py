@@ -32,6 +32,8 @@ MACROS = {
 ROOT_GATE_DISTANCE_UM = 12.0
 CLOCK_CHAINS = 8
 RING_CHAINS = 1
+# buffers and the delay cells that hold repair uses
+NON_INVERTING = ("BUF", "HB")
 SCAN_ENABLE_FANOUT_MAX = 128
 DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -376,7 +378,7 @@ def check_scan(design, masters, settings):
         if depth == 8:
             return found
         for instance, pin in loads.get(net, []):
-            if pin == "A" and components[instance]["master"].startswith("BUF"):
+            if pin == "A" and components[instance]["master"].startswith(NON_INVERTING):
                 output = pins_of[instance].get("Y")
                 found += [load for load, load_pin in loads.get(output, []) if load_pin == "SI"]
                 found += scan_inputs_behind_buffers(output, depth + 1)
@@ -390,7 +392,7 @@ def check_scan(design, masters, settings):
             return False
         for instance, pin in loads.get(net, []):
             master = components[instance]["master"]
-            if master.startswith("BUF") or (master.startswith("AND2") and pin == "A"):
+            if master.startswith(NON_INVERTING) or (master.startswith("AND2") and pin == "A"):
                 if reaches_port(pins_of[instance].get("Y"), port, depth + 1):
                     return True
         return False
@@ -484,7 +486,7 @@ def check_scan(design, masters, settings):
             master = components[instance]["master"]
             if pin == "SE":
                 (inverted if odd else reached).add(instance)
-            elif master.startswith("BUF") and pin == "A":
+            elif master.startswith(NON_INVERTING) and pin == "A":
                 pending.append((pins_of[instance].get("Y"), odd))
             elif master.startswith("INV") and pin == "A":
                 pending.append((pins_of[instance].get("Y"), not odd))
