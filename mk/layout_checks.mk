@@ -47,9 +47,11 @@ check-skew-case:
 
 # utilization at the floorplan and after routing
 check-utilization: $(FLOW)/floorplan.odb $(FLOW)/final.def
-	$(PYTHON) scripts/check_utilization.py --floorplan $(FLOW)/floorplan.def --final $(FLOW)/final.def
+	$(PYTHON) scripts/check_utilization.py --floorplan $(FLOW)/floorplan.def --final $(FLOW)/final.def \
+	    --settings flow/settings.tcl
 
-# The case misses the starting utilization, the aspect and the final bar. A missing file must fail too.
+# The case misses the starting utilization, the aspect and the final bar. A missing file must fail
+# too, and so must the case's core against the frozen outline.
 UTILIZATION_CASE := tests/cases/utilization_bad
 
 check-utilization-case:
@@ -70,7 +72,13 @@ check-utilization-case:
 	@cat $(FLOW)/check_utilization_missing.txt
 	@grep -q "^FAIL cannot read" $(FLOW)/check_utilization_missing.txt \
 	    || { echo "the utilization check failed on a missing file, but not because it cannot read it"; exit 1; }
-	@echo "the utilization check fails on the bad case and on a missing file, as it must"
+	@if $(PYTHON) scripts/check_utilization.py --floorplan $(UTILIZATION_CASE)/floorplan.def \
+	    --final $(UTILIZATION_CASE)/final.def --settings flow/settings.tcl > $(FLOW)/check_utilization_frozen.txt 2>&1 \
+	    || ! grep -q "^FAIL core .* differs from the frozen outline" $(FLOW)/check_utilization_frozen.txt; then \
+	    cat $(FLOW)/check_utilization_frozen.txt; echo "the utilization check did not hold the case to the frozen outline"; exit 1; \
+	fi
+	@cat $(FLOW)/check_utilization_frozen.txt
+	@echo "the utilization check fails on the bad case, on a missing file and off the frozen outline, as it must"
 
 # windows of the die that sign-off's DRC runs drew, and their union
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
