@@ -218,6 +218,7 @@ gds: $(FLOW)/final.gds
 include mk/layout_checks.mk mk/views.mk
 include mk/risks.mk
 include mk/power_trials.mk
+include mk/power_breakdown.mk
 
 # the whole sign-off of the routed block, with the project's own checks on the final layout
 FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v SCAN_REPORT=$(FLOW)/reports/scan_chains.txt \
