@@ -523,8 +523,8 @@ Macros stand in R0 or MY, so that their pins on M4, which lie along one edge
 of each macro, face the logic that uses them. Every channel beside a macro is
 either zero or at least 14 um wide, so that its rows get taps. The root
 clock gates stand at the south edge just above the clock pin. The stall
-register stays with the sequencer, and reaches them through two buffers with
-about 300 ps to spare at SS (run record "Known risks on the routed layout").
+register stays with the sequencer, and reaches them through one buffer with
+about 330 ps to spare at SS (run record "Known risks on the routed layout").
 
 The standard cells are placed by timing-driven global placement without
 fences. Lanes 2 and 3 fill the south-west quadrant by Gram 1, and lanes 6 and
