@@ -22,21 +22,32 @@ clocks-leaf-buffers,6383f12,sign-off clocks and slack,32.7,0,6.0,0,,,,clusters o
 synth-review,342d9b8,synthesis,,,,,,,46077,variance without the prior variance; resets sampled for assertion; runs/review_changes.rst
 route-review,be16f7f,detailed route,32.6,0,6.2,0,0,,53007,flow after the review changes; skew 59.2 ps at SS; idle 9.47% of full load; runs/review_changes.rst
 signoff-fourth,be16f7f,sign-off,31.1,0,5.8,0,0,8378,53007,whole run with --record; failed structure on 24 unread priors bits; inputs changed while it ran; runs/signoff_fifth.rst
-signoff-fifth,0c7bd5f,sign-off,31.1,0,5.8,0,0,8378,53007,whole run with --record; SIGNOFF PASS, 28 checks; runs/signoff_fifth.rst
+signoff-fifth,0c7bd5f,sign-off,31.1,0,5.8,0,0,8378,53007,"whole run with --record; SIGNOFF PASS, 28 checks; runs/signoff_fifth.rst"
 signoff-function-edges,1871094,sign-off function checks,,,,,,,,bench coverage mutants gatesim with --record; mutants 93.3% and 90%; runs/signoff_fifth.rst
 route-hold-margin,1871094,detailed route,34.7,0,6.0,0,0,,,trial: hold margin 15 ps; FF hold unchanged at the Gram 3 write address; not adopted; runs/review_changes.rst
 eco-margin-15,1871094,hold repair on the routed database,32.4,0,14.3,0,0,,,trial on the layout of be16f7f: 4177 hold buffers; runs/hold_eco.rst
 eco-margin-10,1871094,hold repair on the routed database,32.7,0,10.8,0,0,,,trial: 1165 hold buffers; runs/hold_eco.rst
 eco-margin-8,d904c81,hold repair on the routed database,32.6,0,10.4,0,0,8444,53869,adopted: 862 hold buffers; sign-off hold at FF +9.1 ps; runs/hold_eco.rst
-signoff-sixth,d904c81,sign-off,31.1,0,9.1,0,0,8444,53869,whole run with --record after the hold repair stage; SIGNOFF PASS, 28 checks; runs/signoff_sixth.rst
+signoff-sixth,d904c81,sign-off,31.1,0,9.1,0,0,8444,53869,"whole run with --record after the hold repair stage; SIGNOFF PASS, 28 checks; runs/signoff_sixth.rst"
 signoff-clean,6b1bcb7,sign-off,31.1,0,9.1,0,0,8444,53869,make signoff from a clean clone: rebuilt to GDS and SIGNOFF PASS with the record within 2%; make views built every view; runs/signoff_sixth.rst
 place-guide-baseline,f10fde0,global route,25.5,0,6.0,0,,,,present unguided placement measured for the trial; wire 379719 um; runs/place_guide.rst
 place-guide-seed2,aaf2937,global route,35.4,0,6.8,0,,,,unguided with a second placement seed; wire 382739 um; runs/place_guide.rst
 place-guide-trial1,aaf2937,global route,22.7,0,6.5,0,,,,fences through global placement; wire 389806 um; runs/place_guide.rst
 place-guide-trial2,aaf2937,global route,19.5,0,7.1,0,,,,fences then an unfenced pass; wire 380541 um; runs/place_guide.rst
 place-guide-trial3,aaf2937,global route,18.1,0,7.6,0,,,,as trial 2 with the stall register held; wire 382052 um; not adopted; runs/place_guide.rst
-signoff-seventh,b94b527,sign-off,31.1,0,9.1,0,0,8444,53869,whole run with --record on the layout of f10fde0 and test=reset_minimum; SIGNOFF PASS, 28 checks, goals 2 of 2; runs/signoff_seventh.rst
-signoff-release,48057d2,sign-off,31.1,0,9.1,0,0,8444,53869,signoff run --release on the layout of the seventh run; SIGNOFF PASS, 29 checks, nothing open; runs/release_1_0.rst
-release-clean,a89f4ca,sign-off,31.1,0,9.1,0,0,8444,53869,release 1.0: make signoff from a fresh clone, SIGNOFF PASS with the record within 2%; make views gave the same views; runs/release_1_0.rst
+signoff-seventh,b94b527,sign-off,31.1,0,9.1,0,0,8444,53869,"whole run with --record on the layout of f10fde0 and test=reset_minimum; SIGNOFF PASS, 28 checks, goals 2 of 2; runs/signoff_seventh.rst"
+signoff-release,48057d2,sign-off,31.1,0,9.1,0,0,8444,53869,"signoff run --release on the layout of the seventh run; SIGNOFF PASS, 29 checks, nothing open; runs/release_1_0.rst"
+release-clean,a89f4ca,sign-off,31.1,0,9.1,0,0,8444,53869,"release 1.0: make signoff from a fresh clone, SIGNOFF PASS with the record within 2%; make views gave the same views; runs/release_1_0.rst"
 drc-seed2,a63a657,sign-off drc,,,,,0,,,another draw of 42 windows on the released layout; no judged marker; 17659 stock markers; runs/release_1_0.rst
 drc-seed3,a63a657,sign-off drc,,,,,0,,,another draw of 42 windows on the released layout; no judged marker; 17670 stock markers; runs/release_1_0.rst
+power-breakdown-1.0,a89f4ca,routed,,,,,,,53869,standard-cell power by unit and group on release 1.0's layout; 36.712 mW full load and 3.527 mW idle; entry flip-flops 8.06 mW; runs/power_breakdown.rst
+synth-entry-gates,3da3e6b,synthesis,,,,,,,39266,a clock gate on each residual-file and estimate-file entry (144 gates); equivalent to the RTL; runs/power_trials.rst
+power-trial-entry-gates,3da3e6b,global route,23.8,0,7.2,0,,,,full-load standard cells 29.65 mW and idle 2.94 mW at global route; adopted; runs/power_trials.rst
+power-trial-leaf-bufx6f,3da3e6b,global route,30.3,0,7.0,0,,,,leaf buffer BUFx6f; 29.32 mW; largest slew at a register 58.1 ps; not adopted; runs/power_trials.rst
+power-trial-leaf-bufx4f,3da3e6b,global route,23.6,0,7.0,0,,,,leaf buffer BUFx4f; 29.50 mW; largest slew at a register 82.3 ps; not adopted; runs/power_trials.rst
+power-trial-delay-cells-all,3da3e6b,global route,27.3,0,7.1,0,,,,delay cells free from the tree on; 28.74 mW; 40 delay cells in the clock tree; not adopted; runs/power_trials.rst
+signoff-entry-gates,3da3e6b,sign-off power slack electrical,38.8,0,7.3,0,,,,routed entry-gated layout; power 95.94 mW; runs/power_trials.rst
+power-trial-delay-cells-hold,746786e,global route,23.8,0,7.2,0,,,,delay cells for hold repair alone; 29.10 mW and idle 2.41 mW; adopted; make power-trial repeats it; runs/power_trials.rst
+signoff-delay-cells-hold,746786e,sign-off power slack electrical,34.1,0,7.8,0,,,,routed release 1.1 layout; power 95.36 mW; runs/power_trials.rst
+power-breakdown-1.1,746786e,routed,,,,,,,47486,standard-cell power by unit and group on release 1.1's layout; 29.433 mW full load and 2.507 mW idle; runs/power_breakdown.rst
+signoff-eighth,2524e7b,sign-off,34.1,0,7.8,0,0,7754,47486,"whole run with --record on release 1.1's layout; SIGNOFF PASS, 28 checks, goals 3 of 3; power 95.36 mW; runs/release_1_1.rst"
