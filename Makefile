@@ -10,7 +10,7 @@ PNR = $(PNR_TOOL) -exit -no_splash
 
 # stage inputs
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
-floorplan_inputs := $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl
+floorplan_inputs := $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/pins_release_1_0.tcl
 power_grid_inputs := $(FLOW)/floorplan.odb $(FLOW_COMMON) flow/power_grid.tcl
 scan_swap_inputs := $(FLOW)/power_grid.odb $(FLOW_COMMON) flow/scan_swap.tcl
 global_place_inputs := $(FLOW)/scan_swap.odb $(FUNC_SDC) $(FLOW_COMMON) flow/global_place.tcl flow/scan_chains.tcl
@@ -85,6 +85,8 @@ ci-flow: $(FLOW)/global_place.odb
 	    || { grep -i "^error" $(FLOW)/logs/ci_checks.log | head -n 40; tail -n 5 $(FLOW)/logs/ci_checks.log; exit 1; }
 	$(MAKE) check-floorplan PLACED_DEF=$(FLOW)/global_place.def
 	$(MAKE) check-floorplan-case
+	$(MAKE) check-pins PINS_DEF=$(FLOW)/global_place.def
+	$(MAKE) check-pins-case
 
 # the steps of continuous integration, in order
 SIGNOFF_OUT := build/signoff
@@ -229,7 +231,7 @@ FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v SCAN_REPORT=$(FLOW)/reports/scan_cha
 .PHONY: signoff own-checks check-reset-paths check-reset-paths-case
 
 own-checks: $(FLOW)/final.gds
-	$(MAKE) check-floorplan check-utilization check-skew check-scan check-reset check-reset-paths check-vt check-power \
+	$(MAKE) check-floorplan check-pins check-utilization check-skew check-scan check-reset check-reset-paths check-vt check-power \
 	    $(FINAL_CHECKS)
 
 # Both parts run even when the first fails, and the target fails when either does.

@@ -489,7 +489,10 @@ The block is laid out flat. Its outline is a rectangle of about 1.2:1 at 52%
 starting utilization, and is fixed at RTL freeze from the measured netlist.
 Pins: the Gram port on the west edge, the priors port on the north edge, the
 results port on the east edge, and the ring, clocks, resets and scan ports on
-the south edge.
+the south edge. From release 1.1 on, every signal pin stands exactly where
+release 1.0 put it, so that the chip keeps the block's abstract; the
+floorplan places them from a list frozen from release 1.0's layout, and the
+pin check compares each layout with that list.
 
 .. list-table::
    :header-rows: 1

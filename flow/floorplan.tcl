@@ -126,37 +126,42 @@ set regions [dict create \
     north "top:$north_low-$north_high" \
     south "bottom:$south_low-$south_high"]
 
-foreach {side patterns} $pin_sides {
-    set names {}
-    foreach pattern $patterns {
-        foreach bterm [$block getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
+if {$frozen_pins ne ""} {
+    # Every signal pin stands where the frozen release put it, so that the chip keeps the block's abstract.
+    source $frozen_pins
+} else {
+    foreach {side patterns} $pin_sides {
+        set names {}
+        foreach pattern $patterns {
+            foreach bterm [$block getBTerms] {
+                if {[string match $pattern [$bterm getName]]} {
+                    lappend names [$bterm getName]
+                }
             }
         }
+        set_io_pin_constraint -pin_names $names -region [dict get $regions $side]
     }
-    set_io_pin_constraint -pin_names $names -region [dict get $regions $side]
-}
 
-# The compute clock enters at the middle of the south edge, below the root clock gates, on
-# the M5 track nearest the core's middle and with its whole length inside the die.
-set clock_pin_length 0.4
-set clock_centre [expr {$core_mid_x * $dbu}]
-set clock_track [lindex $m5_tracks 0]
-foreach track $m5_tracks {
-    if {abs($track - $clock_centre) < abs($clock_track - $clock_centre)} {
-        set clock_track $track
+    # The compute clock enters at the middle of the south edge, below the root clock gates, on
+    # the M5 track nearest the core's middle and with its whole length inside the die.
+    set clock_pin_length 0.4
+    set clock_centre [expr {$core_mid_x * $dbu}]
+    set clock_track [lindex $m5_tracks 0]
+    foreach track $m5_tracks {
+        if {abs($track - $clock_centre) < abs($clock_track - $clock_centre)} {
+            set clock_track $track
+        }
     }
-}
-place_pin -pin_name clk -layer $pin_layer_vertical \
-    -location [list [expr {double($clock_track) / $dbu}] [expr {$clock_pin_length / 2}]] \
-    -pin_size [list 0.024 $clock_pin_length]
+    place_pin -pin_name clk -layer $pin_layer_vertical \
+        -location [list [expr {double($clock_track) / $dbu}] [expr {$clock_pin_length / 2}]] \
+        -pin_size [list 0.024 $clock_pin_length]
 
-# The priors pins keep clear of the priors SRAM below them.
-set prior_low [expr {[micron [$macro_box(prior) xMin]] - $pin_macro_clearance}]
-set prior_high [expr {[micron [$macro_box(prior) xMax]] + $pin_macro_clearance}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude top:$prior_low-$prior_high
+    # The priors pins keep clear of the priors SRAM below them.
+    set prior_low [expr {[micron [$macro_box(prior) xMin]] - $pin_macro_clearance}]
+    set prior_high [expr {[micron [$macro_box(prior) xMax]] + $pin_macro_clearance}]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -exclude top:$prior_low-$prior_high
+}
 
 file mkdir $flow_dir
 write_db $flow_dir/floorplan.odb

@@ -37,6 +37,8 @@ set macro_halo_y 0.54
 set tap_distance 25
 
 # pins
+# The signal pins of release 1.0, frozen for later releases; empty places them by the rules below.
+set frozen_pins flow/pins_release_1_0.tcl
 set pin_sides {
     west {gram_*}
     north {prior_*}

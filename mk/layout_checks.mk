@@ -96,3 +96,24 @@ drc-windows-case:
 	fi
 	@cat $(FLOW)/drc_windows_case.txt
 	@echo "the window count fails on the bad case, as it must"
+
+# signal pins of a layout against the frozen set
+PINS_DEF ?= $(FLOW)/final.def
+PINS_FROZEN := flow/pins_release_1_0.tcl
+
+.PHONY: check-pins check-pins-case
+
+check-pins: $(PINS_FROZEN)
+	$(PYTHON) scripts/freeze_pins.py compare $(PINS_DEF) $(PINS_FROZEN)
+
+# The case moves the clock pin and lacks all but one other pin, so the comparison must fail.
+check-pins-case:
+	@mkdir -p $(FLOW)
+	@if $(PYTHON) scripts/freeze_pins.py compare tests/cases/pins_bad/layout.def $(PINS_FROZEN) \
+	    > $(FLOW)/check_pins_case.txt 2>&1; then \
+	    cat $(FLOW)/check_pins_case.txt; echo "the pin comparison passed a moved pin"; exit 1; \
+	fi
+	@cat $(FLOW)/check_pins_case.txt
+	@grep -q "^FAIL pin clk stands at" $(FLOW)/check_pins_case.txt \
+	    || { echo "the pin comparison failed the case, but not on the moved clock pin"; exit 1; }
+	@echo "the pin comparison fails on the bad case, as it must"
