@@ -373,15 +373,23 @@ def check_scan(design, masters, settings):
         if not re.match(settings["reset_synchronizers"].replace("*", ".*"), name):
             fail("scan: %s is a %s, not a scan flip-flop" % (name, components[name]["master"]))
 
-    def scan_inputs_behind_buffers(net, depth=0):
+    # Hold repair may put buffers, delay cells or inverter pairs into a link. A scan input behind
+    # an odd number of inverters would take the link's value inverted, which the chains must not.
+    def scan_inputs_behind_buffers(net, depth=0, odd=False):
         found = []
         if depth == 8:
             return found
         for instance, pin in loads.get(net, []):
-            if pin == "A" and components[instance]["master"].startswith(NON_INVERTING):
+            master = components[instance]["master"]
+            if pin == "A" and master.startswith(NON_INVERTING + ("INV",)):
                 output = pins_of[instance].get("Y")
-                found += [load for load, load_pin in loads.get(output, []) if load_pin == "SI"]
-                found += scan_inputs_behind_buffers(output, depth + 1)
+                inverted = odd != master.startswith("INV")
+                for load, load_pin in loads.get(output, []):
+                    if load_pin == "SI":
+                        if inverted:
+                            fail("scan: %s takes its link through an odd number of inverters" % load)
+                        found.append(load)
+                found += scan_inputs_behind_buffers(output, depth + 1, inverted)
         return found
 
     # The last flip-flop reaches its scan output through the gate with scan_en and buffers.

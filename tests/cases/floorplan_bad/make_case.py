@@ -3,8 +3,8 @@
 
 Against the plan, the results SRAM stands 9.4 um inside the east edge, Gram 2 faces its pins to
 the edge, gram_tvalid sits on the south edge, chain 0 is longer than the others, chain 8 holds a
-flip-flop of the compute clock, one scan enable sees scan_en through a single inverter, and the
-settings let signals onto M8. Its few cells give a far
+flip-flop of the compute clock, one scan enable sees scan_en through a single inverter, a link of
+chain 4 passes a single inverter, and the settings let signals onto M8. Its few cells give a far
 lower utilization than the plan's, and its rows run through the corner macros' keep-outs.
 """
 
@@ -53,6 +53,12 @@ nets["scan_en"] += [("scan_en_pair_a", "A"), ("scan_en_single", "A")]
 nets["scan_en_pair_mid"] = [("scan_en_pair_a", "Y"), ("scan_en_pair_b", "A")]
 nets["scan_en_pair_out"] = [("scan_en_pair_b", "Y"), ("chain1_flop0", "SE")]
 nets["scan_en_single_out"] = [("scan_en_single", "Y"), ("chain2_flop0", "SE")]
+
+# a link of chain 4 through a single inverter
+nets["chain4_flop0_qn"].remove(("chain4_flop1", "SI"))
+components.append(("link_inverter", "INVx1_ASAP7_75t_L", 63000, 30000, "N"))
+nets["chain4_flop0_qn"].append(("link_inverter", "A"))
+nets["link_inverter_out"] = [("link_inverter", "Y"), ("chain4_flop1", "SI")]
 
 pins = [("clk", "INPUT", "M5", 75600, 0), ("scan_en", "INPUT", "M5", 70000, 0),
         ("gram_tvalid", "INPUT", "M5", 60000, 0)]

@@ -38,6 +38,8 @@ set macro_halo_y 0.54
 set tap_distance 25
 
 # pins
+# The signal pins of release 1.0, frozen for later releases; empty places them by the rules below.
+set frozen_pins flow/pins_release_1_0.tcl
 set pin_sides {
     west {gram_*}
     north {prior_*}
@@ -108,6 +110,9 @@ set hold_margin 5
 # The hold repair on the routed database keeps this much hold at every corner, for the few
 # picoseconds that timing across the chip's hierarchy takes from a block.
 set eco_hold_margin 8
+# Hold repair alone may use the delay cells, which the platform otherwise bars with the other
+# fractional-drive cells. A delay cell replaces a chain of buffers on a scan link for less power.
+set hold_delay_cells HB*xp67_ASAP7_75t_*
 
 # routing
 set route_threads 8
