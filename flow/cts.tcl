@@ -105,9 +105,27 @@ foreach item $parked {
         }
     }
     set leaf [[$nearest findITerm CLK] getNet]
+    set away [expr {[distance $iterm $nearest] / double($dbu)}]
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+
+    # A pin far from every register of its net would hang at the end of a long leaf wire and
+    # arrive late. It gets a buffer of its own beside it instead, a sibling of the leaf driver.
+    if {$away > $register_file_leaf_reach && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+        set parent [[$leaf_driver findITerm A] getNet]
+        $iterm connect $parent
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set macro_box [[$iterm getInst] getBBox]
+        set side [expr {$pin_x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+        set location [list [expr {double($pin_x) / $dbu + $side * $register_file_buffer_offset}] [expr {double($pin_y) / $dbu}]]
+        insert_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] -buffer_cell [[$leaf_driver getMaster] getName] \
+            -location $location -buffer_name clkbuf_regfile -net_name clknet_regfile
+        puts "$pin_name gets its own [[$leaf_driver getMaster] getName] from [$parent getName],\
+            beside [$leaf_driver getName], since the nearest register is [format %.1f $away] um away"
+        continue
+    }
     $iterm connect $leaf
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName] beside [$nearest getName],\
-        [format %.1f [expr {[distance $iterm $nearest] / double($dbu)}]] um away"
+    puts "$pin_name joins [$leaf getName] beside [$nearest getName], [format %.1f $away] um away"
 }
 
 # The register file pins change the load of their leaf nets, and the gated branches hang

@@ -102,6 +102,10 @@ set clock_sink_slew 50
 set clock_cluster_diameter 20
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_free_buffer BUFx8_ASAP7_75t_L
+# A register file clock pin farther than this from every register of its net gets a leaf buffer
+# of its own, placed this far outside the macro's pin edge.
+set register_file_leaf_reach 20.0
+set register_file_buffer_offset 3.0
 
 # timing repair
 set setup_margin 10
