@@ -5,16 +5,16 @@ mud,bench_full_load_end_ns,3790.25
 mud,bench_full_load_start_ns,909.892
 mud,bench_idle_end_ns,5848.73
 mud,bench_idle_start_ns,4070.73
-mud,cell_area_um2,7754.5
+mud,cell_area_um2,7713.96
 mud,core_area_um2,17257.1
 mud,die_area_um2,19609.5
 mud,excepted_endpoints,124
 mud,exceptions,18
-mud,hold_slack_ns,0.007751
+mud,hold_slack_ns,0.007728
 mud,max_delays_ns,0.889
 mud,period_ns,0.889
-mud,power_mw,95.362
-mud,setup_slack_ns,0.034055
+mud,power_mw,94.9627
+mud,setup_slack_ns,0.033145
 mud,synth_cells,39266
 mud,timed_endpoints,43147
-mud,wire_length_um,257941
+mud,wire_length_um,258357
