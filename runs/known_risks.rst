@@ -25,33 +25,47 @@ is one of the report's files in ``build/flow/reports/risks/``, pasted from its
 with the start and end of each stage's worst path, and ``broadcast_nets.txt``
 with the routed length, loads and lanes of every net of the broadcast.
 
-The layout is that of release 1.1, which ``make gds`` built from the flow at
-commit 746786e. It contains the entry clock gates that synthesis has inserted
-since commit 3da3e6b, and its hold repair may use the delay cells. The flow
-has not changed since. ``flow/spef.tcl``, the script of ``make spef``, has
-OpenROAD extract the parasitics from the routed DEF with the settings of
-sign-off's own extraction, so they equal sign-off's (*mud: integration
-notes*, Parasitics). The report ran at commit b6e4013 with 4 threads. The
-working tree then differed from that commit only in the placement picture,
-which the report does not read. Its summary read::
+The layout is the final one of release 1.1, which ``make gds`` built at
+commit 5b05fe1. It contains the entry clock gates that synthesis has inserted
+since commit 3da3e6b, and its hold repair may use the delay cells. Its signal
+pins stand at release 1.0's places (``flow/pins_release_1_0.tcl``, since
+commit 30d3f75), and a register file clock pin that lies more than 20 um from
+every register of its leaf net gets a leaf buffer of its own (since commit
+5b05fe1). On this layout that applies to the write clocks of Gram 2 and
+Gram 3. ``flow/spef.tcl``, the script of ``make spef``, has OpenROAD extract
+the parasitics from the routed DEF with the settings of sign-off's own
+extraction, so they equal sign-off's (*mud: integration notes*, Parasitics).
+The report ran at commit 5b05fe1 with 4 threads, and a second run there gave
+the same tables. The working tree of the second run differed from that commit
+only in documents and run records, which the report does not read. Its
+summary read::
 
-    layout build/flow/final.odb, parasitics build/flow/views/mud_slow.spef, slow corner (SS), commit b6e4013 with changes in the working tree
-    recurrence: worst slack of the loop +40.5 ps, of the stages' registers +34.0 ps, whole design +34.0 ps, met
-    broadcast: 8 lanes, worst slack into a lane copy +519.1 ps, buffer depth 2, 311 nets of 6,346.7 um, longest 138.7 um, met
-    stall: 43 endpoints, 4 root clock gates, worst slack +329.2 ps, buffer depth 1, met
-    root clock gates: 4, compute-domain skew 61.2 ps over 10,279 sinks from u_output.digit_product[3][11]$_DFFE_PP_/CLK (u_gate_output.u_cell) to u_sram_mf.u_macro/wclk (ungated), met
+    layout build/flow/final.odb, parasitics build/flow/views/mud_slow.spef, slow corner (SS), commit 5b05fe1 with changes in the working tree
+    recurrence: worst slack of the loop +45.2 ps, of the stages' registers +33.1 ps, whole design +33.1 ps, met
+    broadcast: 8 lanes, worst slack into a lane copy +523.6 ps, buffer depth 2, 299 nets of 6,262.8 um, longest 239.1 um, met
+    stall: 43 endpoints, 4 root clock gates, worst slack +316.3 ps, buffer depth 1, met
+    root clock gates: 4, compute-domain skew 61.7 ps over 10,279 sinks from u_output.digit_product[3][12]$_DFFE_PP_/CLK (u_gate_output.u_cell) to u_sram_res.u_macro/rclk (ungated), met
 
-The recurrence closes in its nine stages, with a worst slack of +40.5 ps on
-the loop and of +34.0 ps at the stages' registers from any start. The stall
+The recurrence closes in its nine stages, with a worst slack of +45.2 ps on
+the loop and of +33.1 ps at the stages' registers from any start. The stall
 reaches all four root clock gates and every pipeline enable in the next cycle,
-with +329.2 ps at worst. The skew within the compute domain is 61.2 ps.
+with +316.3 ps at worst. The skew within the compute domain is 61.7 ps.
+
+An earlier version of this record measured the first candidate of release
+1.1, whose layout ``make gds`` built at commit 746786e with 255 of the 320
+signal pins moved. Its figures are superseded and kept here for history only.
+The same report at commit b6e4013 gave +40.5 ps on the loop (stage 3),
++34.0 ps at the stages' registers and for the whole design, +519.1 ps into a
+lane copy with a longest broadcast net of 138.7 um, +329.2 ps for the stall
+and a skew of 61.2 ps.
 
 Changes from release 1.0
 ------------------------
 
 The release 1.0 figures are those of the same report at commit b94b527 on the
-layout that ``make gds`` built at commit f10fde0. The script, the constraints
-and the extraction are the same in both runs.
+layout that ``make gds`` built at commit f10fde0. The release 1.1 figures are
+those of the final layout above (report at commit 5b05fe1). The script, the
+constraints and the extraction are the same in both runs.
 
 .. list-table::
    :header-rows: 1
@@ -61,38 +75,38 @@ and the extraction are the same in both runs.
      - release 1.1
    * - worst slack of the loop (ps)
      - +50.3 (stage 2)
-     - +40.5 (stage 3)
+     - +45.2 (stage 2)
    * - worst slack at the stages' registers (ps)
      - +44.9
-     - +34.0
+     - +33.1
    * - worst slack of the whole design (ps)
      - +30.9
-     - +34.0
+     - +33.1
    * - worst slack into a lane copy (ps)
      - +539.5
-     - +519.1
+     - +523.6
    * - longest broadcast net (um)
      - 235.4
-     - 138.7
+     - 239.1
    * - stall endpoints
      - 64
      - 43
    * - stall worst slack (ps)
      - +304.3
-     - +329.2
+     - +316.3
    * - stall buffer depth
      - 2
      - 1
    * - skew within the compute domain (ps)
      - 60.7
-     - 61.2
+     - 61.7
 
-The loop lost 9.8 ps, and its tightest stage moved from the first to the
-second product stage. The stall reaches fewer endpoints because the registers
-of the sequencer's delay line and the Gram read address, 185 in both
-releases, now sit behind 6 fine-grained clock gates instead of 27. The lanes'
-and the update unit's branches now arrive with the ungated branch instead of
-about 27 ps before it, and the skew grew by 0.5 ps.
+The loop lost 5.1 ps, and its tightest stage is still the first product
+stage. The stall reaches fewer endpoints because the registers of the
+sequencer's delay line and the Gram read address, 185 in both releases, now
+sit behind 6 fine-grained clock gates instead of 27. The lanes' and the update
+unit's branches now arrive 14.4 and 15.7 ps before the ungated branch instead
+of about 27 ps, and the skew grew by 1.0 ps.
 
 Recurrence
 ----------
@@ -115,73 +129,85 @@ data.
    * - 1
      - lane copy
      - 208
-     - +519.1
-     - +328.5
+     - +523.6
+     - +288.7
    * - 2
      - product stage 1
      - 800
-     - +44.4
-     - +34.0
+     - +45.2
+     - +33.1
    * - 3
      - product stage 2
      - 576
-     - +40.5
-     - +40.5
+     - +49.5
+     - +49.5
    * - 4
      - residual file and lane output
      - 2,880
-     - +127.9
-     - +78.3
+     - +106.9
+     - +46.9
    * - 5
      - update input
      - 36
-     - +494.3
-     - +337.0
+     - +499.3
+     - +295.9
    * - 6
      - scale stage 1
      - 106
-     - +53.3
-     - +37.0
+     - +75.5
+     - +59.6
    * - 7
      - scale stage 2
      - 56
-     - +78.9
-     - +78.9
+     - +77.2
+     - +77.2
    * - 8
      - update result
      - 104
-     - +106.1
-     - +106.1
+     - +60.8
+     - +60.8
    * - 9
      - broadcast register
      - 26
-     - +482.0
-     - +231.3
+     - +487.7
+     - +343.8
 
-The second stage of the complex multiply (stage 3) is the tightest stage of
-the loop. Its worst path, from ``g_lane[2].u_lane.product_qi[0]$_DFFE_PP_``
-to ``g_lane[2].u_lane.final_q[17]$_DFFE_PP_``, keeps +40.5 ps, and no start
-outside the loop does worse at its registers. Stage 2 keeps +44.4 ps from the
-lane copies, but its registers see +34.0 ps from a start outside the loop,
-which the report does not name. A query with the report's settings finds
-that path from the lane's Gram data register
-(``g_lane[2].u_lane.gram_i[1]$_DFFE_PP_``) to
-``g_lane[2].u_lane.product_ii[22]$_DFFE_PP_``, and it is also the whole
-design's worst path (+34.0 ps). Stage 6, the scale multiply, likewise sees
-less at its registers (+37.0 ps) than from the update input (+53.3 ps). Every
-worst path in ``recurrence_paths.txt`` starts and ends at a register, none at
-a register file. The split of rounding and saturation between stages 7, 8 and
-9 holds, with +106.1 ps in stage 8.
+The first stage of the complex multiply (stage 2) is the tightest stage of
+the loop. Its worst path, from ``g_lane[6].u_lane.copy_i[2]$_DFFE_PP_`` to
+``g_lane[6].u_lane.product_ii[17]$_DFFE_PP_``, keeps +45.2 ps. Its registers
+see +33.1 ps from a start outside the loop, which the report does not name. A
+query with the report's settings finds that path from the lane's Gram data
+register (``g_lane[5].u_lane.gram_q[1]$_DFFE_PP_``) to
+``g_lane[5].u_lane.product_qi[21]$_DFFE_PP_``, and it is also the whole
+design's worst path (+33.1 ps). The ninth whole sign-off run (``signoff run
+signoff/mud.toml --record`` at commit 5b05fe1) names the same path for its SS
+setup slack and gives it +33.1 ps as well. Stage 3 keeps +49.5 ps, and no
+start outside the loop does worse at its registers. Stage 4 keeps +106.9 ps
+from stage 3, but its registers see +46.9 ps from a control register that
+travels beside the data (``g_lane[5].u_lane.final_add$_SDFF_PP0_`` to
+``g_lane[5].u_lane.residual_q[14]$_DFFE_PP_``). Stage 6, the scale multiply,
+likewise sees less at its registers (+59.6 ps, from
+``u_update.input_recip[3]$_DFF_P_``) than from the update input (+75.5 ps).
+Every worst path in ``recurrence_paths.txt`` starts and ends at a register,
+none at a register file. The split of rounding and saturation between stages
+7, 8 and 9 holds, with +60.8 ps in stage 8.
 
 Broadcast register to the lanes
 -------------------------------
 
 Each of the 26 broadcast bits leaves its register through one NOR2 that all
-eight lanes share, then through one buffer to lanes 0, 1, 4 and 5 and through
-a second buffer to lanes 2, 3, 6 and 7 in the southern quadrants. It reaches
-each lane's copy register through an AO21 beside it, which forms the
-register's enable. The nets of a lane are all the nets on its paths, the
-trunks common to several lanes included. Its own nets serve no other lane.
+eight lanes share and reaches each lane's copy register through an AO21 beside
+it, which forms the register's enable. Between the NOR2 and the AO21 gates the
+bits are buffered in three ways:
+
+- 13 bits have one buffer that drives all eight lanes.
+- 6 bits have two buffers side by side, one for lanes 0, 1, 4 and 5 and one
+  for lanes 2, 3, 6 and 7 in the southern quadrants.
+- 7 bits have two buffers in series. The first drives one of these groups of
+  four lanes and the second buffer, which drives the other group.
+
+The nets of a lane are all the nets on its paths, the trunks common to several
+lanes included. Its own nets serve no other lane.
 
 .. list-table::
    :header-rows: 1
@@ -197,92 +223,94 @@ trunks common to several lanes included. Its own nets serve no other lane.
      - longest net (um)
    * - 0
      - 26
-     - +562.7
-     - 1
-     - 103
-     - 3,391.8
+     - +526.3
+     - 2
+     - 107
+     - 4,999.0
      - 26
-     - 19.0
-     - 138.7
+     - 17.9
+     - 239.1
    * - 1
      - 26
-     - +562.1
-     - 1
-     - 103
-     - 3,396.2
+     - +523.6
+     - 2
+     - 107
+     - 5,003.3
      - 26
-     - 23.4
-     - 138.7
+     - 22.2
+     - 239.1
    * - 2
      - 26
-     - +519.1
+     - +540.4
      - 2
-     - 125
-     - 5,828.8
+     - 108
+     - 5,099.8
      - 26
-     - 36.4
-     - 138.7
+     - 30.1
+     - 239.1
    * - 3
      - 26
-     - +519.3
+     - +540.7
      - 2
-     - 125
-     - 5,815.8
+     - 108
+     - 5,094.4
      - 26
-     - 23.4
-     - 138.7
+     - 24.7
+     - 239.1
    * - 4
      - 26
-     - +570.7
-     - 1
-     - 103
-     - 3,392.5
+     - +534.4
+     - 2
+     - 107
+     - 5,003.9
      - 26
-     - 19.8
-     - 138.7
+     - 22.8
+     - 239.1
    * - 5
      - 26
-     - +607.0
-     - 1
-     - 99
-     - 3,037.7
+     - +539.5
+     - 2
+     - 107
+     - 5,005.6
      - 26
-     - 16.2
-     - 138.7
+     - 24.4
+     - 239.1
    * - 6
      - 26
-     - +527.4
+     - +548.4
      - 2
-     - 125
-     - 5,812.0
+     - 108
+     - 5,084.4
      - 26
-     - 19.6
-     - 138.7
+     - 14.6
+     - 239.1
    * - 7
      - 26
-     - +525.2
+     - +554.9
      - 2
-     - 125
-     - 5,837.8
+     - 108
+     - 5,092.1
      - 26
-     - 45.3
-     - 138.7
+     - 22.3
+     - 239.1
    * - all
      - 208
-     - +519.1
+     - +523.6
      - 2
-     - 311
-     - 6,346.7
+     - 299
+     - 6,262.8
      - 208
-     - 203.1
-     - 138.7
+     - 179.1
+     - 239.1
 
-Nearly all of the wire (6,143.6 um in 103 nets) lies in the trunks that cross
-the die to several lanes. The longest, 138.7 um, is the net of one bit's
-first buffer, whose five loads are the AO21 gates of lanes 0, 1, 4 and 5 and
-the second buffer. The worst path, from ``u_update.broadcast_i[2]$_DFFE_PP_`` into
-``g_lane[2].u_lane.copy_i[2]$_DFFE_PP_``, keeps +519.1 ps, so the
-distribution leaves more than half of the cycle unused.
+Nearly all of the wire (6,083.7 um in 91 nets) lies in the trunks that cross
+the die to several lanes. The longest, 239.1 um, is the net of the single
+buffer of one bit (``u_update.broadcast_q[3]``), whose eight loads are the
+AO21 gates of all eight lanes. The worst path, from
+``u_update.broadcast_i[2]$_DFFE_PP_`` into
+``g_lane[1].u_lane.copy_i[2]$_DFFE_PP_``, passes both buffers of its bit and
+keeps +523.6 ps, so the distribution leaves more than half of the cycle
+unused.
 
 Stall register to the clock gates and enables
 ---------------------------------------------
@@ -293,9 +321,8 @@ Besides the four root clock gates, its pipeline enables are the enable pins of
 sequencer's delay line (``line_*``). The six gates hold the rest of the delay
 line (``line_entry``, ``line_add_address``, ``line_prior_address`` and the
 like) and the Gram read address (``gram_raddr``). The last endpoint is the
-scan input of the next register in its chain
-(``u_sequencer.entry_pointer[1]``), which is timed although ``scan_en`` is
-held low.
+scan input of the next register in its chain (``u_sequencer.drain[2]``),
+which is timed although ``scan_en`` is held low.
 
 .. list-table::
    :header-rows: 1
@@ -306,35 +333,35 @@ held low.
      - buffer depth
    * - u_gate_lanes.u_cell
      - 1
-     - +329.2
+     - +316.3
      - 1
    * - u_gate_output.u_cell
      - 1
-     - +329.2
+     - +316.4
      - 1
    * - u_gate_read.u_cell
      - 1
-     - +329.4
+     - +316.4
      - 1
    * - u_gate_update.u_cell
      - 1
-     - +329.4
+     - +316.5
      - 1
    * - clock gates of pipeline registers
      - 6
-     - +546.8
+     - +537.9
      - 0
    * - pipeline registers
      - 32
-     - +430.1
+     - +426.5
      - 1
    * - registers, pin SI
      - 1
-     - +666.1
+     - +661.4
      - 0
    * - all
      - 43
-     - +329.2
+     - +316.3
      - 1
 
 None of the 144 entry clock gates is among the endpoints. The report counts
@@ -346,13 +373,13 @@ write decode of the valid and index registers of the stage that writes the
 entry (``final_valid`` and ``final_index`` in each lane, ``result_index``,
 ``result_layer``, ``result_mean`` and ``result_update`` in the update unit),
 and none of them starts at the stall register. The same query gives the entry
-gates' enables +219.4 ps at worst.
+gates' enables +205.5 ps at worst.
 
 The root clock gates are the tightest endpoints. They take the clock at the
-root (29.3 to 29.5 ps), while the stall register sits on the ungated branch,
-whose sinks see the clock at 233.9 ps at the earliest. The gates' enable check
+root (29.5 to 29.7 ps), while the stall register sits on the ungated branch,
+whose sinks see the clock at 245.9 ps at the earliest. The gates' enable check
 therefore gives more than 200 ps of the cycle to the tree's insertion delay
-and still keeps +329.2 ps, through one buffer.
+and still keeps +316.3 ps, through one buffer.
 
 Root clock gates
 ----------------
@@ -366,28 +393,28 @@ Root clock gates
      - from clk pin (um)
      - arrival at gate (ps)
    * - u_gate_lanes.u_cell
-     - 75.6
-     - 5.0
-     - 4.8
-     - 29.3
+     - 76.1
+     - 5.5
+     - 5.7
+     - 29.5
    * - u_gate_output.u_cell
-     - 75.2
+     - 75.1
      - 5.8
      - 6.1
-     - 29.4
+     - 29.7
    * - u_gate_read.u_cell
-     - 75.8
-     - 6.3
-     - 6.3
-     - 29.5
-   * - u_gate_update.u_cell
-     - 76.3
+     - 76.0
      - 6.1
-     - 6.5
-     - 29.5
+     - 6.2
+     - 29.7
+   * - u_gate_update.u_cell
+     - 75.9
+     - 6.3
+     - 6.4
+     - 29.7
 
-The four gates stand together within 0.7 um of the die's vertical centre line
-(75.65 um) and within 6.5 um of the clock pin. The sinks of ``clk`` are those
+The four gates stand together within 0.6 um of the die's vertical centre line
+(75.65 um) and within 6.4 um of the clock pin. The sinks of ``clk`` are those
 of the skew check (``make check-skew``): register clock pins and the register
 files' read and write clock pins. A sink belongs to a gate's branch when it is
 reached from the gate's output through buffers, inverters and clock gates, and
@@ -410,70 +437,72 @@ branch's.
      - share of the skew (ps)
    * - ungated
      - 2,516
-     - 233.9
-     - 252.0
-     - 276.2
+     - 245.9
+     - 260.5
+     - 282.6
      -
-     - 42.3
-     - 46.6
-     - 14.7
+     - 36.7
+     - 44.1
+     - 17.5
    * - u_gate_lanes.u_cell
      - 5,104
-     - 243.6
-     - 251.2
-     - 261.5
-     - -0.8
-     - 18.0
-     - 61.2
+     - 233.6
+     - 246.1
+     - 265.1
+     - -14.4
+     - 31.5
+     - 61.7
      - 0.0
    * - u_gate_output.u_cell
      - 342
-     - 215.0
-     - 217.6
-     - 238.9
-     - -34.4
-     - 23.9
-     - 42.3
-     - 19.0
+     - 221.0
+     - 223.4
+     - 242.8
+     - -37.1
+     - 21.8
+     - 49.0
+     - 12.7
    * - u_gate_read.u_cell
      - 6
-     - 239.6
-     - 243.6
-     - 249.6
-     - -8.4
-     - 10.0
-     - 61.2
+     - 246.8
+     - 250.2
+     - 254.8
+     - -10.3
+     - 8.0
+     - 61.7
      - 0.0
    * - u_gate_update.u_cell
      - 2,311
-     - 240.5
-     - 246.8
-     - 253.5
-     - -5.2
-     - 12.9
-     - 61.2
+     - 238.4
+     - 244.8
+     - 249.1
+     - -15.7
+     - 10.7
+     - 61.7
      - 0.0
    * - all of clk
      - 10,279
-     - 215.0
-     - 249.3
-     - 276.2
+     - 221.0
+     - 248.6
+     - 282.6
      -
-     - 61.2
+     - 61.7
      -
      -
 
-The skew is 61.2 ps, 18.8 ps under the specification's limit. The branches of
-the lanes and the update unit arrive 0.8 and 5.2 ps before the ungated branch
-on average and add nothing to the skew. The output unit's branch arrives
-34.4 ps early on average and holds the earliest sink
-(``u_output.digit_product[3][11]$_DFFE_PP_/CLK``, 215.0 ps), so it adds the
-largest share, 19.0 ps. The read clocks of the six register files behind
-``u_gate_read`` arrive 8.4 ps before the ungated branch on average. The
-ungated branch spreads over 42.3 ps and holds the latest sink, the write clock
-of the matched-filter register file in the middle of the west side
-(``u_sram_mf.u_macro/wclk``, 276.2 ps), which adds 14.7 ps. Without it the
-gated branches span 46.6 ps.
+The skew is 61.7 ps, 18.3 ps under the specification's limit. The branches of
+the lanes and the update unit arrive 14.4 and 15.7 ps before the ungated
+branch on average and add nothing to the skew. The output unit's branch
+arrives 37.1 ps early on average and holds the earliest sink
+(``u_output.digit_product[3][12]$_DFFE_PP_/CLK``, 221.0 ps), which adds
+12.7 ps. The read clocks of the six register files behind ``u_gate_read``
+arrive 10.3 ps before the ungated branch on average. The ungated branch
+spreads over 36.7 ps and holds the latest sink, the read clock of the
+residual register file on the east side (``u_sram_res.u_macro/rclk``,
+282.6 ps), so it adds the largest share, 17.5 ps. Without it the gated
+branches span 44.1 ps. The skew check (``make check-skew`` among the own
+checks at commit 5b05fe1) reads the same 61.7 ps at SS between the same two
+sinks.
 
 Regenerating the tables
 -----------------------
@@ -492,8 +521,8 @@ register or a stall endpoint has no timed path, or when a net on a broadcast
 path has no routed wire. It also fails, after writing every table, when a
 slack is negative or the skew exceeds 80 ps. ``make risk-report-case`` runs
 it without parasitics and on the globally routed database, and passes only
-when both runs fail for those reasons. Its output at commit b6e4013 on the
-release 1.1 layout, with the folder shortened::
+when both runs fail for those reasons. Its output at commit 5b05fe1 on the
+final release 1.1 layout, with the folder shortened::
 
     Error: no parasitics: .../case/missing.spef is missing or empty (make spef writes it)
     Error: _07776_ has no routed wire
@@ -504,16 +533,17 @@ Not checked
 
 Only the slow corner is timed, and only setup. Hold at SS and FF, the other
 corners and crosstalk are left to sign-off, whose timing is the reference.
-The whole design's worst slack on the release 1.1 layout was not compared with
-``make view-slack`` or with sign-off's timing. The failures on a missing stage
-register, stall register or root clock gate are in the script but were not
-exercised, since the layout has them all. A negative slack or too large a
+``make view-slack`` was not run on the final layout. The failures on a missing
+stage register, stall register or root clock gate are in the script but were
+not exercised, since the layout has them all. A negative slack or too large a
 skew was seen to fail only on the release 1.0 layout, with the skew limit
-lowered to 50 ps in a copy of the script outside the repository. The
-registers behind the stall's six clock gates, the sources and slack of the
-entry gates' enables, the start of the whole design's worst path and the
-release 1.0 count of 185 registers come from queries with the report's
-settings outside the repository, not from the report. The loss of 65.8 ps in
-stage 3 against release 1.0 (+106.3 ps) was not traced to a cause. No figure
-above rests on the register files' timing views. Their clock pins enter the
-skew only through the arrival of the tree.
+lowered to 50 ps in a copy of the script outside the repository. The registers
+behind the stall's six clock gates, the sources and slack of the entry gates'
+enables, the branch of the stall register, the buffers of each broadcast bit,
+the starts of the worst paths into stages 2, 4 and 6 and the release 1.0 count
+of 185 registers come from queries with the report's settings outside the
+repository, not from the report. The losses against release 1.0 in stage 3
+(56.8 ps, from +106.3 ps), at the registers of stage 4 (47.7 ps, from
++94.6 ps) and in stage 8 (23.3 ps, from +84.1 ps) were not traced to a cause.
+No figure above rests on the register files' timing views. Their clock pins
+enter the skew only through the arrival of the tree.
