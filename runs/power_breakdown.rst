@@ -416,17 +416,26 @@ Release 1.1
 Release 1.1 gives each residual-file and estimate-file entry a clock gate of
 its own from synthesis (commit 3da3e6b) and lets hold repair use the delay
 cells (commit 746786e). The run used the layout that ``make gds`` built from
-the flow at commit 746786e, which has not changed since, with the parasitics
-and activity files of the power check that ``make own-checks`` ran on it, and
-the breakdown's scripts as committed in b6e4013::
+the flow at commit 5b05fe1, with the parasitics and activity files of the
+power check that ``make own-checks`` ran on it at the same commit, and the
+breakdown's scripts as committed in b6e4013::
 
     make power-breakdown BREAKDOWN_DEF=build/flow/final.def \
         BREAKDOWN_POWER_DIR=build/power BREAKDOWN_DIR=build/power-breakdown-1.1
 
-It took 12 minutes on 4 threads. The bench is locked, so the windows are the
-same 3,240 and 2,000 cycles. The totals are again those of the check: 29.433 mW
-at full load and 2.507 mW idle, 8.52%. Full-load power is 7.279 mW (19.8%)
-below release 1.0, and idle power 1.020 mW.
+It took 10 minutes on 4 threads. The bench is locked, so the windows are the
+same 3,240 and 2,000 cycles. The totals are again those of the check: 29.013 mW
+at full load and 2.438 mW idle, 8.40%. Full-load power is 7.699 mW (21.0%)
+below release 1.0, and idle power 1.089 mW. Each figure below is rounded on
+its own, so a sum can differ from its parts by 0.001 mW.
+
+The same breakdown measured 29.433 mW at full load on a first, superseded
+candidate layout (commit f5c9645), which was replaced because its floorplan
+had moved 255 of the 320 signal pins, so the pins are now frozen at release
+1.0's places (commit 30d3f75) and the two register-file clock pins that then
+lay 34 and 40 um from the nearest register of their leaf nets get leaf buffers
+of their own to keep skew within 80 ps (commit 5b05fe1). Both layouts compared
+here therefore have the same pins.
 
 Units before and after
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -444,95 +453,95 @@ Units before and after
      - idle 1.1 (mW)
    * - lane 0
      - 3,488
-     - 3,112
+     - 3,122
      - 2.450
-     - 2.071
-     - -0.379
+     - 2.075
+     - -0.375
      - 0.008
      - 0.007
    * - lane 1
      - 3,485
      - 3,091
      - 2.462
-     - 2.063
-     - -0.399
+     - 2.061
+     - -0.401
      - 0.008
-     - 0.007
+     - 0.008
    * - lane 2
      - 3,532
-     - 3,118
+     - 3,113
      - 2.446
-     - 2.076
-     - -0.370
-     - 0.009
-     - 0.007
-   * - lane 3
-     - 3,572
-     - 3,091
-     - 2.440
-     - 2.094
-     - -0.346
+     - 2.075
+     - -0.371
      - 0.009
      - 0.008
+   * - lane 3
+     - 3,572
+     - 3,087
+     - 2.440
+     - 2.084
+     - -0.356
+     - 0.009
+     - 0.009
    * - lane 4
      - 3,544
-     - 3,051
+     - 3,050
      - 2.456
-     - 2.062
-     - -0.394
+     - 2.071
+     - -0.385
      - 0.009
-     - 0.007
+     - 0.008
    * - lane 5
      - 3,549
-     - 3,082
+     - 3,077
      - 2.417
-     - 2.062
-     - -0.355
+     - 2.072
+     - -0.345
      - 0.008
      - 0.007
    * - lane 6
      - 3,499
-     - 3,092
+     - 3,086
      - 2.445
-     - 2.063
-     - -0.382
+     - 2.059
+     - -0.386
      - 0.008
-     - 0.007
+     - 0.008
    * - lane 7
      - 3,528
-     - 3,105
+     - 3,104
      - 2.463
-     - 2.071
-     - -0.392
+     - 2.067
+     - -0.396
      - 0.009
      - 0.007
    * - update unit
      - 9,883
-     - 6,246
+     - 6,270
      - 5.215
-     - 3.487
-     - -1.728
+     - 3.484
+     - -1.731
      - 0.017
      - 0.014
    * - sequencer
      - 1,907
-     - 1,909
+     - 1,908
      - 0.975
-     - 0.978
-     - +0.003
+     - 0.989
+     - +0.014
      - 0.227
      - 0.237
    * - stager
      - 3,046
-     - 3,059
+     - 3,052
      - 1.523
-     - 1.445
-     - -0.078
+     - 1.424
+     - -0.099
      - 0.726
-     - 0.652
+     - 0.621
    * - ring
      - 358
-     - 363
+     - 362
      - 0.013
      - 0.013
      - 0.000
@@ -542,21 +551,21 @@ Units before and after
      - 261
      - 265
      - 0.109
-     - 0.104
-     - -0.005
+     - 0.103
+     - -0.006
      - 0.221
-     - 0.188
+     - 0.183
    * - results port
      - 1,077
-     - 1,077
+     - 1,076
      - 0.157
-     - 0.155
-     - -0.002
+     - 0.156
+     - -0.001
      - 0.028
      - 0.028
    * - output unit
      - 2,184
-     - 2,196
+     - 2,191
      - 0.882
      - 0.861
      - -0.021
@@ -564,7 +573,7 @@ Units before and after
      - 0.004
    * - reset and synchronizers
      - 40
-     - 42
+     - 43
      - 0.009
      - 0.009
      - 0.000
@@ -572,45 +581,46 @@ Units before and after
      - 0.009
    * - clock tree
      - 1,283
-     - 1,388
+     - 1,228
      - 7.047
-     - 5.179
-     - -1.868
+     - 4.758
+     - -2.289
      - 1.468
-     - 1.078
+     - 1.018
    * - hold buffers
      - 4,918
-     - 5,468
+     - 5,480
      - 1.017
-     - 0.459
-     - -0.558
+     - 0.453
+     - -0.564
      - 0.743
-     - 0.227
+     - 0.249
    * - other
      - 715
-     - 731
+     - 720
      - 0.185
-     - 0.179
-     - -0.006
+     - 0.199
+     - +0.014
      - 0.001
-     - 0.001
+     - 0.002
    * - all standard cells
      - 53,869
-     - 47,486
+     - 47,325
      - 36.712
-     - 29.433
-     - -7.279
+     - 29.013
+     - -7.699
      - 3.527
-     - 2.507
+     - 2.438
 
-The lanes draw 3.017 mW less together, about 0.38 mW each, and the update unit
-1.728 mW less. In the lanes the entries' clock pins give 3.012 mW and the
-logic 0.747 mW, and the entries' data pins take 0.685 mW back. In the update
-unit the clock pins give 2.236 mW and the data pins take 0.526 mW back (see
-below). The clock tree, which now holds the 144 entry gates, draws 1.868 mW
-less, and the hold buffers 0.558 mW less. The lanes have 3,455 fewer cells and
-the update unit 3,637 fewer, since synthesis no longer builds a feedback
-multiplexer for each entry flip-flop.
+The lanes draw 3.02 mW less together, about 0.38 mW each, and the update unit
+1.731 mW less. In the lanes the entries' clock pins give 3.012 mW and the
+logic 0.762 mW, and the entries' data pins take 0.690 mW back. In the update
+unit the clock pins give 2.236 mW and the entries' data pins take 0.528 mW
+back (see below). The clock tree, which now holds the 144 entry gates and the
+two register-file leaf buffers, draws 2.289 mW less, and the hold buffers
+0.564 mW less. The lanes have 3,467 fewer cells and the update unit 3,613
+fewer, since synthesis no longer builds a feedback multiplexer for each entry
+flip-flop.
 
 Groups before and after
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -682,32 +692,32 @@ that order.
      - 10,342
      - 10,342
      - 4.631
-     - 5.907
-     - +1.276
+     - 5.923
+     - +1.292
      - 0.342
-     - 0.347
+     - 0.338
    * - (b) root gates
      - 4
      - 4
      - 0.012
-     - 0.011
-     - -0.001
-     - 0.000
-     - 0.000
+     - 0.010
+     - -0.002
+     - 0.002
+     - 0.002
    * - (b) entry gates behind ``u_gate_lanes``
      - 0
      - 72
      - 0.000
-     - 0.064
-     - +0.064
+     - 0.063
+     - +0.063
      - 0.000
      - 0.000
    * - (b) entry gates behind ``u_gate_update``
      - 0
      - 72
      - 0.000
-     - 0.035
-     - +0.035
+     - 0.034
+     - +0.034
      - 0.000
      - 0.000
    * - (b) fine-grained gates on the ungated clock and ``ring_clk``
@@ -718,70 +728,70 @@ that order.
      - -0.192
      - 0.151
      - 0.058
-   * - (b) buffers behind ``u_gate_lanes`` (leaf nets 1.735 / 1.012 mW)
+   * - (b) buffers behind ``u_gate_lanes`` (leaf nets 1.735 / 1.007 mW)
      - 255
-     - 508
+     - 436
      - 3.131
-     - 2.286
-     - -0.845
+     - 2.036
+     - -1.095
      - 0.000
      - 0.000
-   * - (b) buffers behind ``u_gate_update`` (leaf nets 0.789 / 0.214 mW)
+   * - (b) buffers behind ``u_gate_update`` (leaf nets 0.789 / 0.211 mW)
      - 134
-     - 214
+     - 149
      - 1.516
-     - 0.710
-     - -0.806
+     - 0.603
+     - -0.913
      - 0.000
      - 0.000
-   * - (b) buffers behind ``u_gate_output`` (leaf nets 0.130 / 0.129 mW)
+   * - (b) buffers behind ``u_gate_output`` (leaf nets 0.130 / 0.131 mW)
      - 17
      - 18
      - 0.226
-     - 0.241
-     - +0.015
+     - 0.244
+     - +0.018
      - 0.000
      - 0.000
    * - (b) buffers behind ``u_gate_read`` (leaf nets 0.083 / 0.083 mW)
      - 11
      - 11
      - 0.159
-     - 0.157
-     - -0.002
+     - 0.156
+     - -0.003
      - 0.000
      - 0.000
-   * - (b) buffers on the ungated clock (leaf nets 0.405 / 0.401 mW)
+   * - (b) buffers on the ungated clock (leaf nets 0.405 / 0.406 mW)
      - 467
-     - 338
+     - 316
      - 1.681
-     - 1.548
-     - -0.133
+     - 1.486
+     - -0.195
      - 1.300
-     - 1.006
+     - 0.947
    * - (b) buffers on ``ring_clk``
      - 24
-     - 11
+     - 10
      - 0.012
-     - 0.007
-     - -0.005
+     - 0.006
+     - -0.006
      - 0.012
-     - 0.007
+     - 0.006
    * - (c) synthesized logic
      - 35,293
-     - 28,568
+     - 28,563
      - 10.976
-     - 10.550
-     - -0.426
+     - 10.515
+     - -0.461
      - 0.247
-     - 0.191
+     - 0.184
    * - (c) repair buffers and scan output gates of global placement
      - 1,246
-     - 935
+     - 929
      - 1.569
-     - 1.147
-     - -0.422
+     - 1.179
+     - -0.390
      - 0.004
-     - 0.000
+     - 0.001
    * - (c) tie cells and buffers of placement
      - 492
      - 490
@@ -794,13 +804,13 @@ that order.
      - 293
      - 293
      - 0.091
-     - 0.067
-     - -0.024
+     - 0.057
+     - -0.034
      - 0.131
-     - 0.088
+     - 0.067
    * - (c) buffers of global routing
      - 2
-     - 2
+     - 0
      - 0.000
      - 0.000
      - 0.000
@@ -808,44 +818,44 @@ that order.
      - 0.000
    * - (d) hold buffers of the clock tree stage
      - 3,295
-     - 3,171
+     - 3,222
      - 0.750
-     - 0.336
-     - -0.414
+     - 0.329
+     - -0.421
      - 0.653
-     - 0.215
+     - 0.213
    * - (d) hold buffers of global routing
      - 761
-     - 1,006
+     - 1,026
      - 0.137
-     - 0.077
-     - -0.060
+     - 0.060
+     - -0.077
      - 0.026
-     - 0.007
+     - 0.023
    * - (d) hold buffers of the repair on the routed layout
      - 862
-     - 1,291
+     - 1,232
      - 0.125
-     - 0.044
-     - -0.081
+     - 0.063
+     - -0.062
      - 0.056
-     - 0.002
+     - 0.011
    * - (e) leakage, LVT
      - 51,315
-     - 45,854
+     - 45,104
      - 0.061
-     - 0.058
-     - -0.003
+     - 0.056
+     - -0.005
      - 0.085
-     - 0.076
+     - 0.074
    * - (e) leakage, SLVT
      - 2,554
-     - 1,632
+     - 2,221
      - 0.018
-     - 0.012
-     - -0.006
+     - 0.015
+     - -0.003
      - 0.031
-     - 0.021
+     - 0.028
    * - (e) leakage, RVT
      - 0
      - 0
@@ -856,12 +866,12 @@ that order.
      - 0.000
    * - all standard cells
      - 53,869
-     - 47,486
+     - 47,325
      - 36.712
-     - 29.433
-     - -7.279
+     - 29.013
+     - -7.699
      - 3.527
-     - 2.507
+     - 2.438
 
 The entry gates hang on the branches of ``u_gate_lanes`` and
 ``u_gate_update``. The registers, their classes and the other registers'
@@ -888,34 +898,34 @@ release 1.0. The gates' power is given in a column apart.
      - 2,592
      - 0.376
      - 0.145
-     - 0.123
-     - 0.107
-     - 0.064
-     - 0.671
+     - 0.121
+     - 0.119
+     - 0.063
+     - 0.679
    * - estimate file
      - 1,728
      - 0.031
      - 0.018
      - 0.009
-     - 0.007
-     - 0.035
-     - 0.082
+     - 0.006
+     - 0.034
+     - 0.081
    * - both
      - 4,320
-     - 0.407
+     - 0.408
      - 0.094
-     - 0.132
-     - 0.114
-     - 0.099
-     - 0.753
+     - 0.130
+     - 0.125
+     - 0.098
+     - 0.760
 
-The entries and their gates draw 0.753 mW at full load against 8.057 mW in
+The entries and their gates draw 0.760 mW at full load against 8.057 mW in
 release 1.0, their data pins left aside. Each residual-file clock pin draws
 0.145 uW and each estimate-file clock pin 0.018 uW, which are 1/9 and 1/72 of
 the release 1.0 figures, so each entry's clock now runs only in its write
-cycle. The 144 gates draw 0.099 mW, mostly internal power, because their
-clock inputs follow their root gate on every cycle. At idle the entries, the
-gates and their branches draw nothing, since the root gates are closed.
+cycle. The 144 gates draw 0.098 mW, 0.088 mW of it internal power, because
+their clock inputs follow their root gate on every cycle. At idle the entries,
+the gates and their branches draw nothing, since the root gates are closed.
 
 Where the saving comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -928,69 +938,71 @@ Where the saving comes from
    * - clock pins of the entries
      - -5.248
    * - buffers behind ``u_gate_lanes`` and ``u_gate_update``
-     - -1.651
+     - -2.008
    * - the 144 entry gates
-     - +0.099
+     - +0.097
    * - data pins and outputs of the entries
-     - +1.211
+     - +1.218
    * - synthesized logic without the feedback multiplexers
-     - -0.426
+     - -0.461
    * - repair buffers of global placement
-     - -0.422
+     - -0.390
    * - hold buffers, now mostly delay cells
-     - -0.555
+     - -0.560
    * - fine-grained gates and buffers on the ungated clock and ``ring_clk``
-     - -0.330
+     - -0.393
    * - the rest (other registers' data pins, the output and read branches,
        root gates, port buffers, leakage)
-     - +0.044
+     - +0.046
    * - all standard cells
-     - -7.279
+     - -7.699
 
 The entries' clock pins give 5.248 mW, which is the ceiling that this record
 set for them (about 5.2 mW). Behind ``u_gate_lanes`` and ``u_gate_update`` the
-tree has 722 buffers against 389, and they draw 2.996 mW against 4.647 mW.
-The entries' share of the leaf nets and leaf drivers falls from 2.403 to
-0.246 mW, while the rest of the two branches, which now carries the clock to
-the 144 gates, draws 0.506 mW more.
+tree has 585 buffers against 389, and they draw 2.639 mW against 4.647 mW.
+The entries' share of the leaf nets and leaf drivers falls from 2.40 to
+0.25 mW, while the rest of the two branches, which now carries the clock to
+the 144 gates, draws 0.14 mW more.
 
-The entries cost back 1.310 mW, 0.099 mW in the gates and 1.211 mW in the
+The entries cost back 1.315 mW, 0.097 mW in the gates and 1.218 mW in the
 flip-flops' data pins and outputs. Each entry's data pins now take the write
 data of its file directly, so every write of the file reaches the data pins of
 all its entries. In release 1.0 they took the output of the entry's feedback
 multiplexer, which changed only when that entry was written. The residual
-file's data pins and outputs draw 0.941 mW against 0.257 mW, and the estimate
-file's 0.551 mW against 0.025 mW. Synthesis takes each gate's enable from the
+file's data pins and outputs draw 0.947 mW against 0.257 mW, and the estimate
+file's 0.553 mW against 0.025 mW. Synthesis takes each gate's enable from the
 write decode that the entries already had, so no register was added. Net of
-this cost, the entries give 5.59 mW.
+this cost, the entries give 5.94 mW.
 
-Synthesis drops the feedback multiplexers, so the synthesized logic has 6,725
-fewer cells and draws 0.426 mW less, 0.365 mW of it in the lanes. Global
-placement adds 311 fewer repair buffers, 216 fewer in the lanes, where they
-draw 0.350 mW against 0.732 mW. The cause of the smaller repair was not
-traced. Hold repair now uses delay cells, which make up 5,222 of the 5,468
-hold cells (HB1xp67 to HB4xp67). Although there are 550 more hold cells, they
-draw 0.457 mW against 1.012 mW. Synthesis now gates every set of registers
+Synthesis drops the feedback multiplexers, so the synthesized logic has 6,730
+fewer cells and draws 0.461 mW less, 0.384 mW of it in the lanes. Global
+placement adds 317 fewer repair buffers, 225 fewer in the lanes, where they
+draw 0.352 mW against 0.730 mW. The cause of the smaller repair was not
+traced. Hold repair now uses delay cells, which make up 5,441 of the 5,480
+hold cells (HB1xp67 to HB4xp67). Although there are 562 more hold cells, they
+draw 0.452 mW against 1.012 mW. Synthesis now gates every set of registers
 with ICGx2 in place of ICGx1 and up to 36 bits behind a gate
 (``tools/README.rst``, Synthesis), so the ports, stager, sequencer and ring
 have 137 fine-grained gates on the ungated clock and 3 on ``ring_clk``,
 against 359 and 12. These gates draw 0.192 mW less, and the buffers on the
-ungated clock, 338 against 467, draw 0.133 mW less.
+ungated clock, 316 against 467, draw 0.195 mW less. The two leaf buffers of
+the Gram 2 and Gram 3 write clocks are among those 316 and draw 0.037 mW
+together, at full load and at idle alike.
 
 The plan estimated a saving of about 7 mW: about 6 mW in 4,008 clock pins at
 about 1.5 uW and about 2 mW in leaf nets, less about 0.7 mW for the gates, the
 newly exposed data pins and the enable registers. At the measured 1.31 uW per
-pin the clock pins give 5.25 mW, and the branches give 1.65 mW. The cost is
-1.31 mW, nearly twice the estimate, almost all of it in the data pins. The
-entries alone therefore give 5.59 mW, and the smaller logic, placement repair
-and hold buffers and the wider port gates bring the saving to 7.28 mW.
+pin the clock pins give 5.25 mW, and the branches give 2.01 mW. The cost is
+1.32 mW, nearly twice the estimate, almost all of it in the data pins. The
+entries alone therefore give 5.94 mW, and the smaller logic, placement repair
+and hold buffers and the wider port gates bring the saving to 7.70 mW.
 
-Idle power falls from 3.527 to 2.507 mW, and the idle ratio from 9.61% to
-8.52%. The plan expected the ratio to rise towards 11%, because the entry
-gates save power only at full load. The delay cells give 0.511 mW of the idle
-saving, the gates and buffers on the ungated clock and ``ring_clk`` 0.392 mW,
+Idle power falls from 3.527 to 2.438 mW, and the idle ratio from 9.61% to
+8.40%. The plan expected the ratio to rise towards 11%, because the entry
+gates save power only at full load. The delay cells give 0.488 mW of the idle
+saving, the gates and buffers on the ungated clock and ``ring_clk`` 0.452 mW,
 and the synthesized logic and the port buffers of the clock tree stage
-0.099 mW.
+0.127 mW.
 
 Sign-off's figures
 ~~~~~~~~~~~~~~~~~~
@@ -1003,32 +1015,32 @@ Sign-off's figures
      - release 1.1
    * - ``power_mw``
      - 102.59
-     - 95.36
+     - 94.96
    * - ``macro_power_mw`` (register files)
      - 65.98
-     - 66.00
+     - 65.99
    * - standard cells, the difference of the two
      - 36.61
-     - 29.36
+     - 28.97
    * - standard cells, sum of ``power/instances.tsv``
      - 36.608
-     - 29.363
+     - 28.972
    * - standard cells, this record
      - 36.712
-     - 29.433
+     - 29.013
 
 Release 1.0's figures come from the release run (``signoff run
 signoff/mud.toml --release`` at commit 48057d2, out
-``build/signoff/release``), and those of release 1.1 from the eighth whole
-run (``signoff run signoff/mud.toml --record`` at commit 2524e7b, out
-``build/signoff/r11-record``). Each run read the layout that this record
-measures for its release. Sign-off's power falls by 7.23 mW to 95.36 mW,
-1.64 mW inside the goal of 97.0 mW. Its standard cells fall by 7.24 mW, and
-the register files draw 0.02 mW more, in the switching power at their pins.
-The per-instance table of the eighth run sums to 29.363 mW over the same
-47,486 standard cells, 0.070 mW below this run. As for release 1.0, switching
-power agrees to within 1 uW, and the difference is internal power, +0.107 mW
-in the registers, -0.059 mW in the logic and +0.022 mW in the clock tree.
+``build/signoff/release``), and those of release 1.1 from the ninth whole run
+(``signoff run signoff/mud.toml --record`` at commit 5b05fe1, out
+``build/signoff/r11c-record``). Each run read the layout that this record
+measures for its release. Sign-off's power falls by 7.63 mW to 94.96 mW,
+2.04 mW inside the goal of 97.0 mW. Its standard cells fall by 7.64 mW, and
+the register files draw 0.01 mW more, in the switching power at their pins.
+The per-instance table of the ninth run sums to 28.972 mW over the same
+47,325 standard cells, 0.041 mW below this run. As for release 1.0, switching
+power agrees to within 1 uW, and the difference is internal power, +0.106 mW
+in the registers, -0.060 mW in the logic and -0.006 mW in the clock tree.
 
 Not checked
 -----------

@@ -147,7 +147,9 @@ tree; freed for the three hold repairs alone (``hold_delay_cells`` in
 ``flow/settings.tcl``), a delay cell replaces a chain of buffers. That change
 was adopted: 0.55 mW less at full load and 0.53 mW less idle at global route.
 Routed, sign-off gave 95.36 mW, setup +34.1 ps and hold +7.75 ps (out
-``build/signoff/t13``).
+``build/signoff/t13``). The released layout differs from this one by its
+frozen pins and two leaf buffers of the register files' clocks, and gave
+94.96 mW in the ninth whole run (``runs/release_1_1.rst``).
 
 Leakage
 -------
