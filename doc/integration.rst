@@ -3,10 +3,13 @@ mud: integration notes
 
 These notes are for the team that places ``mud`` in the chip. The ports,
 packets and timing of each interface are specified in the interface document,
-and the floorplan and clocking in the plan. Figures are those of release 1.0:
-the seventh whole sign-off run and the project's own checks at commit b94b527
-(``runs/signoff_seventh.rst``), on the layout that was released
-(``runs/release_1_0.rst``).
+and the floorplan and clocking in the plan. Figures are those of release 1.1,
+on the layout that ``make gds`` built at commit 5b05fe1: the ninth whole
+sign-off run (``signoff run signoff/mud.toml --record`` at that commit) and
+the project's own checks at the same commit (``runs/release_1_1.rst``). The
+views, their parasitics and their timing come from ``make views``, ``make
+view-slack`` and ``make check-model-arcs`` on that layout. The views' manifest
+names commit 9b83504, which changes no file that the flow or the views read.
 
 Views
 -----
@@ -48,7 +51,12 @@ lists with another checksum, is not part of the set.
 
 The power reports and their activity are made by the rules of
 ``make check-power``, on the final layout with extracted wires as
-``make own-checks`` runs it, in ``build/flow/power/``.
+``make own-checks`` runs it, in ``build/flow/power/``. They give the register
+files' power from their Liberty alone (43.34 mW at full load), so their total
+of 72.35 mW is below sign-off's figure under Placement and supplies, which
+also counts the specification's estimates for the register files. Their
+standard-cell power is 29.01 mW at full load and 2.44 mW idle, the same as
+the power check of ``make own-checks`` at commit 5b05fe1.
 
 Timing models
 -------------
@@ -81,7 +89,8 @@ then timed at 10 ns as well. ``make views`` deletes a shift model in which a
 ``scan_in`` or ``scan_en`` lacks a setup or a hold arc, or a ``scan_out``
 lacks its clock-to-output arc (``scripts/check_model_arcs.py``, seen failing
 on the case of ``make check-model-arcs-case``). Every one of the 29 arcs is
-present in the three shift models.
+present in each of the three shift models of release 1.1 (``make
+check-model-arcs``).
 
 Parasitics
 ----------
@@ -91,14 +100,8 @@ settings of sign-off's own extraction: the platform's rules (model 0, the only
 one), a coupling threshold of 0.1 fF, and 17.2 ohm a via on V1 to V3, 11.8 on
 V4 and V5 and 8.2 on V6 and V7, as the routed database holds them. The three
 files are the same, since the platform has one set of rules, and each equals
-sign-off's but for its date line.
-
-Earlier views were extracted by the router. On the same DEF, with the
-same rules and via resistance, it reads 11.4% more capacitance, mostly to
-ground and most on short nets (18% on nets under 1 fF, 3% on those over
-10 fF). Giving it sign-off's settings explicitly changed none of its figures,
-so the difference lies in the extractor itself, and OpenROAD's took its
-place. Totals at the slow corner, coupling counted at both of its nets:
+that of the ninth whole run but for its date line. Totals at the slow corner,
+coupling counted at both of its nets:
 
 .. list-table::
    :header-rows: 1
@@ -108,77 +111,82 @@ place. Totals at the slow corner, coupling counted at both of its nets:
      - total
      - to ground
      - coupling
-   * - the router's (before)
-     - 57,533
-     - 45.50 pF
-     - 37.23 pF
-     - 8.27 pF
-   * - OpenROAD's (the views)
-     - 57,509
-     - 40.83 pF
-     - 23.36 pF
-     - 17.47 pF
-   * - sign-off's
+   * - the views
+     - 50,927
+     - 37.98 pF
+     - 21.85 pF
+     - 16.13 pF
+   * - sign-off's (ninth whole run)
+     - 50,927
+     - 37.98 pF
+     - 21.85 pF
+     - 16.13 pF
+   * - the views of release 1.0
      - 57,509
      - 40.83 pF
      - 23.36 pF
      - 17.47 pF
 
-The 24 nets that only the router's file holds are unread inputs of the priors
-port, without wires.
+The block has fewer nets and less wire than in release 1.0, because the
+entry clock gates took the register files' feedback multiplexers out of the
+netlist. The router's own extractor is not used. On release 1.0's DEF, with
+the same rules and via resistance, it read 11.4% more capacitance than
+OpenROAD's, mostly to ground and most on short nets, and giving it sign-off's
+settings explicitly changed none of its figures.
 
 ``make view-slack`` times the routed block with these parasitics in the
 router's timer, one session for each mode and corner, with the constraints as
-signed off. Its worst slack in the functional mode, beside that with the
-router's extraction and that of ``signoff run signoff/mud.toml --only slack``
-on the same layout (commit aaf2937), in ps:
+signed off. Its worst slack in the functional mode, beside that of the ninth
+whole run on the same layout, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - setup, before
      - setup, views
      - setup, sign-off
-     - hold, before
      - hold, views
      - hold, sign-off
    * - SS
-     - +27.17
-     - +30.92
-     - +31.14
-     - +19.49
-     - +18.41
-     - +18.45
+     - +33.06
+     - +33.15
+     - +20.18
+     - +20.12
    * - TT
-     - +133.22
-     - +136.32
-     - +136.48
-     - +15.66
-     - +14.99
-     - +14.93
+     - +141.18
+     - +141.58
+     - +13.50
+     - +13.45
    * - FF
-     - +190.27
-     - +191.61
-     - +192.20
-     - +10.44
-     - +9.08
-     - +9.11
+     - +197.24
+     - +197.50
+     - +7.73
+     - +7.73
 
-In the shift mode setup is +535.38, +648.07 and +708.55 ps against sign-off's
-+535.40, +648.09 and +708.56 ps, and hold equals the functional mode's. The
-remaining difference, up to 0.6 ps of setup and 0.06 ps of hold, is the
-timer's. OpenROAD's timer, given the same files and commands, reads +31.14
-and +18.45 ps at SS and +192.20 and +9.11 ps at FF, exactly sign-off's.
+In the shift mode setup is +525.33, +641.22 and +703.12 ps against sign-off's
++525.43, +641.36 and +703.20 ps, and hold equals the functional mode's. Both
+timers end the worst setup path at the same register, a lane 5 Gram operand
+into its first product stage at SS and ``prior_tvalid`` into the priors
+port's ready register at TT and FF. The remaining difference, up to 0.4 ps of
+setup and 0.06 ps of hold, lies between the two timers, since they read the
+same parasitics.
 
 Placement and supplies
 ----------------------
 
 The Gram port is on the west edge, the priors port on the north edge, the
 results port on the east edge, and the clocks, resets, ring and scan ports on
-the south edge. The abstract closes every layer over the block, so the top
-routes around it. Signals inside use M2 to M7. VDD and VSS are pins on the
-block's M9 straps, 5.4 um apart, and the top's grid must land on them.
+the south edge. Every signal pin stands exactly where release 1.0 put it, so
+the top keeps the block's abstract pin positions. The floorplan places each
+signal pin from a list frozen from release 1.0's routed layout
+(``flow/pins_release_1_0.tcl``), and ``make check-pins`` passes on the final
+layout with all 320 pins as frozen (``make own-checks`` at commit 5b05fe1).
+The 320 signal pin shapes of the views' ``mud.lef`` were also compared with
+that list and with the LEF that ``make views`` wrote from release 1.0's
+layout, and every one is equal, as are the VDD and VSS shapes. The abstract
+closes every layer over the block, so the top routes around it. Signals inside
+use M2 to M7. VDD and VSS are pins on the block's M9 straps, 26 for each rail
+at a pitch of 5.4 um, and the top's grid must land on them.
 
 The specification allows a static drop of 3% on each rail, counted from the
 chip's supply to the cells, so the block's own drop and the levels above share
@@ -186,8 +194,8 @@ it. Sign-off computes the block's drop at the typical corner (0.70 V, 25 C)
 from the average current of the workload's full-load window, with every one of
 the 78 M9 pin shapes of each rail held at an ideal supply. The register files
 draw their current at their own pins, from their Liberty power and the
-specification's estimates of 3.5 mW for each Gram register file and 2.5 mW
-for each of the others.
+specification's estimates of 3.5 mW for each 128x64 register file and 2.5 mW
+for each 64x64 one. The figures are those of the ninth whole run.
 
 .. list-table::
    :header-rows: 1
@@ -200,36 +208,44 @@ for each of the others.
    * - VDD
      - 1.64% (11.5 mV)
      - the results register file
-     - 2.3 mV
+     - 1.88 mV
      - 1.36% (9.5 mV)
    * - VSS
-     - 1.73% (12.1 mV)
-     - a clock leaf buffer at the west edge
-     - 2.6 mV
-     - 1.27% (8.9 mV)
+     - 1.69% (11.8 mV)
+     - the Gram 1 register file at the south-west corner
+     - 2.13 mV
+     - 1.31% (9.2 mV)
 
-The block draws 102.6 mW on the full-load window (146.6 mA at 0.70 V), of
-which 66.0 mW is in the register files and 36.6 mW in the standard cells.
-Over the die of 19,609.5 um2 that is 5.23 W/mm2 on average, and the standard
-cells alone give 2.12 W/mm2 over the core of 17,257.1 um2. The top's grid
-should land on every M9 strap of both rails, since the block's drop was found
-with all of them fed, and its own drop to those straps must stay within the
-figures in the last column.
+The block draws 94.96 mW on the full-load window (135.7 mA at 0.70 V), of
+which 65.99 mW is in the register files and 28.97 mW in the standard cells
+(102.6 mW in release 1.0). Over the die of 19,609.5 um2 that is 4.84 W/mm2 on
+average, and the standard cells alone give 1.68 W/mm2 over the core of
+17,257.1 um2. The top's grid should land on every M9 strap of both rails,
+since the block's drop was found with all of them fed, and its own drop to
+those straps must stay within the figures in the last column.
 
 Clocks
 ------
 
 ``clk`` runs at 889 ps and ``ring_clk`` at 10 ns, asynchronous to each other.
-The tree inside the block inserts about 206 ps at SS (sign-off's latency).
-The port budgets were judged from the tree's mean arrival, so the timing
-models carry that insertion: an input such as ``gram_tdata[0]`` shows a
-negative setup time (about -37 ps at SS) and a hold time of about 90 ps. The
-top's tree should deliver ``clk`` to the block's pin early enough for its own
-registers that face these ports.
+The tree inside the block inserts about 226 ps at SS (the ninth whole run's
+latency, 206 ps in release 1.0). The port budgets were judged from the tree's
+mean arrival, so the timing models carry that insertion: an input such as
+``gram_tdata[0]`` shows a negative setup time (about -24 ps at SS for a
+rising input with 5 ps edges) and a hold time of about 90 ps. The top's tree
+should deliver ``clk`` to the block's pin early enough for its own registers
+that face these ports.
 
-The block's margins alone are +31.1 ps of setup at SS and +9.1 ps of hold at
-FF. Timing across the chip's hierarchy can take a few picoseconds of hold
-from a block, which the hold repair on the routed database leaves room for.
+Each residual-file entry of each lane and each estimate-file entry has a clock
+gate of its own (144 in all), placed behind its unit's root gate and enabled
+by the entry's write. These gates are leaves of the block's tree and need
+nothing from the top.
+
+The block's margins alone are +33.1 ps of setup at SS and +7.7 ps of hold at
+FF (ninth whole run). Timing across the chip's hierarchy can take a few
+picoseconds of hold from a block. The hold repair on the routed database aims
+at 8 ps of hold at every corner for this, and sign-off's extraction leaves
++7.7 ps at FF.
 
 Resets and configuration
 ------------------------
@@ -254,9 +270,10 @@ Test
 Nine scan chains are stitched in the layout: eight on ``clk`` of 1,283
 flip-flops (one of 1,282) and one of 77 on ``ring_clk``. ``scan_en`` is held
 low in functional mode, and each ``scan_out`` is then low. Each clock gate's
-test enable is ``scan_en``. The shift mode runs both clocks at 10 ns. The two
-flip-flops of the port reset synchronizer have an asynchronous clear and are
-not on a chain.
+test enable is ``scan_en``, the entry gates' included, so the shift opens
+every gate. The shift mode runs both clocks at 10 ns. The two flip-flops of
+the port reset synchronizer have an asynchronous clear and are not on a
+chain.
 
 Limits of the views
 -------------------
