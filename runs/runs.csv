@@ -49,5 +49,11 @@ power-trial-delay-cells-all,3da3e6b,global route,27.3,0,7.1,0,,,,delay cells fre
 signoff-entry-gates,3da3e6b,sign-off power slack electrical,38.8,0,7.3,0,,,,routed entry-gated layout; power 95.94 mW; runs/power_trials.rst
 power-trial-delay-cells-hold,746786e,global route,23.8,0,7.2,0,,,,delay cells for hold repair alone; 29.10 mW and idle 2.41 mW; adopted; make power-trial repeats it; runs/power_trials.rst
 signoff-delay-cells-hold,746786e,sign-off power slack electrical,34.1,0,7.8,0,,,,routed release 1.1 layout; power 95.36 mW; runs/power_trials.rst
-power-breakdown-1.1,746786e,routed,,,,,,,47486,standard-cell power by unit and group on release 1.1's layout; 29.433 mW full load and 2.507 mW idle; runs/power_breakdown.rst
-signoff-eighth,2524e7b,sign-off,34.1,0,7.8,0,0,7754,47486,"whole run with --record on release 1.1's layout; SIGNOFF PASS, 28 checks, goals 3 of 3; power 95.36 mW; runs/release_1_1.rst"
+power-breakdown-candidate,746786e,routed,,,,,,,47486,standard-cell power by unit and group on the first release 1.1 candidate; 29.433 mW full load and 2.507 mW idle; superseded; runs/power_breakdown.rst
+signoff-eighth,2524e7b,sign-off,34.1,0,7.8,0,0,7754,47486,"whole run with --record on the first release 1.1 candidate; SIGNOFF PASS, 28 checks, goals 3 of 3; power 95.36 mW; superseded; runs/release_1_1.rst"
+signoff-release-candidate,f5c9645,sign-off,34.1,0,7.8,0,0,7754,47486,"signoff run --release on the first release 1.1 candidate; SIGNOFF PASS, 29 checks, goals 3 of 3; not released because 255 signal pins had moved; runs/release_1_1.rst"
+release-candidate-clean,f5c9645,sign-off,34.1,0,7.8,0,0,7754,47486,make signoff from a fresh clone of the first candidate in 38 min; SIGNOFF PASS with the same figures; runs/release_1_1.rst
+signoff-ninth,9436804,sign-off,33.1,0,7.7,0,0,7714,47325,"whole run with --record on the layout of 5b05fe1 (pins frozen); SIGNOFF PASS, 28 checks, goals 3 of 3; power 94.96 mW; runs/release_1_1.rst"
+power-breakdown-1.1,5b05fe1,routed,,,,,,,47325,standard-cell power by unit and group on release 1.1's layout; 29.013 mW full load and 2.438 mW idle; runs/power_breakdown.rst
+signoff-release-1.1,9436804,sign-off,33.1,0,7.7,0,0,7714,47325,"signoff run --release on the layout of the ninth run; SIGNOFF PASS, 29 checks, goals 3 of 3, nothing open; runs/release_1_1.rst"
+release-1.1-clean,9436804,sign-off,33.1,0,7.7,0,0,7714,47325,"release 1.1: make signoff from a fresh clone in 33 min, SIGNOFF PASS with the record within 2%; make views gave the same views; runs/release_1_1.rst"
