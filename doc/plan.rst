@@ -560,7 +560,9 @@ the read port of the results SRAM, and four root clock gates (lanes, update
 unit, output unit, and the read clocks of the Gram, matched-filter and priors
 SRAMs) at the south edge by the clock pin. The gated branches are balanced
 against the ungated ones, and the SRAM clock pins hang on the register tree,
-so that skew within the compute domain stays within 80 ps. Port registers sit
+so that skew within the compute domain stays within 80 ps. An SRAM clock pin
+more than 20 um from every register of its net gets a leaf buffer of its own
+beside it instead, so that it does not hang at the end of a long leaf wire. Port registers sit
 by their pins near the mean clock arrival. ``ring_clk`` clocks the ring
 register and its side of the handshake, about 150 flip-flops by the south
 edge.
