@@ -357,10 +357,14 @@ repair aims at for timing across the chip's hierarchy.
 Not checked
 -----------
 
-* The drc check ran the deck on 42 of the 208 windows, 32 of them the same
-  windows as release 1.0's release run (``make drc-windows``). No further
-  draw was made on release 1.1's final layout. The deck found 18,196 markers
-  in 11 stock rules that the check does not judge.
+* The drc check runs the deck on 42 of the 208 windows. On the final layout
+  the ninth whole run and two more draws (``signoff run signoff/mud.toml
+  --only drc --seed 2`` and ``--seed 3``, commit 9436804, outs
+  ``build/signoff/r11c-drc-seed2`` and ``-seed3``) found no marker of the
+  judged rules. Together they cover 92 of the 208 windows and 49.3% of the
+  core area (``make drc-windows``), so 116 windows were never checked. In
+  the stock rules that the check does not judge, the deck found 18,196,
+  18,049 and 18,445 markers in 11 rules.
 * No antenna check was made, because ASAP7 has no antenna rules.
 * The register files have only typical views and no layout. Their timing,
   power and drop are estimates, and they are black boxes in the GDS.

@@ -57,3 +57,5 @@ signoff-ninth,9436804,sign-off,33.1,0,7.7,0,0,7714,47325,"whole run with --recor
 power-breakdown-1.1,5b05fe1,routed,,,,,,,47325,standard-cell power by unit and group on release 1.1's layout; 29.013 mW full load and 2.438 mW idle; runs/power_breakdown.rst
 signoff-release-1.1,9436804,sign-off,33.1,0,7.7,0,0,7714,47325,"signoff run --release on the layout of the ninth run; SIGNOFF PASS, 29 checks, goals 3 of 3, nothing open; runs/release_1_1.rst"
 release-1.1-clean,9436804,sign-off,33.1,0,7.7,0,0,7714,47325,"release 1.1: make signoff from a fresh clone in 33 min, SIGNOFF PASS with the record within 2%; make views gave the same views; runs/release_1_1.rst"
+drc-1.1-seed2,9436804,sign-off drc,,,,,0,,,another draw of 42 windows on release 1.1's layout; no judged marker; 18049 stock markers; runs/release_1_1.rst
+drc-1.1-seed3,9436804,sign-off drc,,,,,0,,,another draw of 42 windows on release 1.1's layout; no judged marker; 18445 stock markers; runs/release_1_1.rst
