@@ -223,3 +223,88 @@ applied after a compute reset, so the first offer is always applied.
      - The reset path check (``make check-reset-paths``) on the netlist of
        release 1.1, the scan shift simulation (``make check-scan``) with its
        chains, and ``test=reset_compute`` against the model.
+
+Findings of the release 1.2 review
+----------------------------------
+
+The variance floor of release 1.2 (design plan, Release 1.2: variance floor
+by ECO) was reviewed by one reviewer who had no part in the change. The
+reviewer read the requirements, the plan, the interface document, the output
+unit's RTL, the testbench, the Makefile and the sign-off command's notes on
+frozen layouts, equivalence and ECOs, and worked reset, scan shift, a
+configuration change, flagged and saturated layers, 4 lanes, timing, the
+frozen figures, the lock and CI through the change. The plan carries the
+fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - high
+     - The testbench reads its cases from ``tests/cases/``. The case
+       ``limits_alt`` runs at a noise variance of 1/4096 and expects a
+       variance of 0 on its unflagged layers, so the patched RTL fails it in
+       the ECO's sign-off run. Writing the new results into ``tests/cases/``
+       instead breaks the locked testbench and the model's checks for
+       release 1.1.
+     - The patched testbench and model read and write the ECO's own case
+       folder ``eco/variance_floor/cases/``, and ``tests/cases/`` stays
+       release 1.1's.
+     - The ECO's testbench
+       (``signoff run signoff/mud_eco.toml --only lock,design,bench``, in
+       CI) passes on the patched RTL, and ``make eco-bench-release-1-1``
+       shows it failing on release 1.1's RTL.
+       Release 1.1's testbench (``make ci-function``) and ``make ci-cases``
+       still pass.
+   * - R19
+     - medium
+     - Nothing held the ECO's configuration to the block's limits, because a
+       configuration of another name may include any limits.
+     - ``signoff/mud_eco.limits.toml`` is locked and equal to the block's
+       limits, and ``signoff/mud_eco.toml`` includes it.
+     - The lock check of every ``signoff/mud_eco.toml`` run.
+   * - R20
+     - medium
+     - The router moves the wires of neighbouring nets and clock trunks
+       whatever their wire type, so an incremental route of the changed nets
+       can reroute many more, breaking the goal of at most 40 rerouted nets
+       and the frozen clock tree.
+     - The changed nets are routed in a scratch session with every other net
+       held as special wiring, and their wiring is spliced back into the
+       database (``flow/eco_route.tcl``).
+     - The frozen check's figures ``nets_rerouted`` and ``clock_tree`` in the
+       ECO's sign-off run.
+   * - R21
+     - low
+     - Release 1.1's routed database could be read as ``routed.odb``, before
+       the routed hold repair that sign-off judged. Starting there loses that
+       stage or counts its cells against the goals.
+     - The ECO reads ``build/flow/final.odb``, after the routed hold repair.
+       The frozen check starts from ``build/flow/final.def``, which the same
+       stage writes from that database, because the sign-off command's reader
+       cannot read the router's database format.
+     - The frozen check's start, and ``cells_added`` at most 12.
+   * - R22
+     - low
+     - Only the RTL, testbench and limits were to be locked, so nothing held
+       the constraints and scripts that decide whether ``make`` rebuilds
+       release 1.1 exactly. Locking the Makefile with them would fail on the
+       ECO's own make rules.
+     - The constraints, ``design.json``, the synthesis script and the flow
+       stages up to ``final.odb`` and the GDS are locked. The ECO's make
+       rules stand in ``eco/variance_floor/rules.mk``.
+     - ``signoff lock`` in CI, and release 1.1's record compared in the
+       release run.
+
+Several points were checked and held. The floor term equals max(1, x) for
+all 256 values of the variance, and a flagged or saturated 255 is unchanged.
+Reset, scan shift, a configuration change, framing-flagged
+results and 4 lanes are unaffected, and hold at FF only lengthens paths into
+``write_word[24]``. Setup at SS on the changed path had no record at the
+time of the review, so it is read before the edit is written.

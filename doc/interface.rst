@@ -245,6 +245,34 @@ Results packet
      * - 11
        - the Gram and priors tags differ
 
+Result variance
+  Bits 31:24 of each layer hold its variance VO, formed from the applied
+  noise variance NV (ring bits 15:0) and the layer's reciprocal Q as the
+  plan defines them (Number formats). Releases 1.1 and 1.2 differ only for
+  an unflagged layer:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - layer
+       - release 1.1
+       - release 1.2
+     * - diagonal flag set (``res_tuser`` bit 10)
+       - 255
+       - 255
+     * - diagonal flag clear
+       - usat_8((NV x Q + 2^17) >> 18)
+       - max(1, usat_8((NV x Q + 2^17) >> 18))
+
+  The demapper that reads the results scales each layer's LLRs by the
+  reciprocal of its variance, so a variance of 0 cannot be used. Release 1.1
+  returns 0 for an unflagged layer whenever NV x Q is below 2^17, which is
+  common at high SNR. With ring bits 15:0 at 0x0001 (a noise variance of
+  1/4096) it returns 0 on every unflagged layer, because Q has 16 bits.
+  Release 1.2 returns 1 in those cases. A saturated layer returns 255 in
+  both releases. Every other bit of the results packet and of ``res_tuser``,
+  and every other behaviour of the block, is the same in both releases.
+
 Framing
   A packet ends at its TLAST or at its last beat (beat 15 for Gram, beat 3 for
   priors), whichever comes first. A packet is flagged with a framing error

@@ -182,12 +182,15 @@ Output estimate
   taken as unsigned.
 
 Output variance
-  VO = 255 for a layer whose diagonal flag is set. Otherwise
-  VO = usat_8((NV x Q + 2^17) >> 18), from the applied noise variance and
-  the layer's reciprocal. The product is 32 bits and never negative. The
-  model's test draws 300 subcarriers of unit-energy QPSK on 8 layers and 32
-  antennas at a noise variance of 0.1 and requires the mean squared error of
-  the estimates to lie within 0.85 to 1.3 times the mean result variance.
+  VO = 255 for a layer whose diagonal flag is set, in both releases.
+  Otherwise release 1.1 gives VO = usat_8((NV x Q + 2^17) >> 18), from the
+  applied noise variance and the layer's reciprocal, and release 1.2 gives
+  VO = max(1, usat_8((NV x Q + 2^17) >> 18)), so that an unflagged layer
+  never reports a variance of 0 (section Release 1.2: variance floor by
+  ECO). The product is 32 bits and never negative. The model's test draws
+  300 subcarriers of unit-energy QPSK on 8 layers and 32 antennas at a noise
+  variance of 0.1 and requires the mean squared error of the estimates to
+  lie within 0.85 to 1.3 times the mean result variance.
 
 A layer whose diagonal flag is set keeps its prior mean, because its updates
 are always zero, and the other layers cancel it as usual.
@@ -652,3 +655,99 @@ Changes after the freeze, each with its reason:
   with one asynchronously cleared synchronizer forcing the stream handshake
   outputs low. The outline stays as frozen: the new netlist has 46,077 cells
   against 46,743 before, so starting utilization falls slightly below 52%.
+
+Release 1.2: variance floor by ECO
+----------------------------------
+
+Release 1.2 puts a floor of 1 on the result variance of an unflagged layer
+(Output variance). The demapper that reads the results scales each layer's
+LLRs by the reciprocal of its variance, so it cannot use a variance of 0.
+Release 1.1 returns 0 whenever the product of noise variance and reciprocal
+is small, which is common at high SNR. The values that a verifier needs are
+in the interface document (Streams, Result variance). Every other
+result bit and every other behaviour stay as in release 1.1.
+
+The change is made as an ECO on release 1.1's routed database, because the
+block's placement, clock tree, pins and sign-off are already closed. The RTL,
+the testbench, the constraints, ``design.json``, the synthesis script, the
+flow scripts that build the database up to ``final.odb`` and the GDS, and the
+limits are locked, so ``make`` still rebuilds release 1.1 exactly.
+
+The change itself lives in ``eco/variance_floor/``:
+
+* ``variance_floor.patch`` changes the RTL, the model and the testbench. Make
+  applies it to a copy in ``build/eco/variance_floor/``, and never to the
+  locked files.
+* ``cases/`` holds the ECO's own test cases, which the patched testbench and
+  model read and write. ``tests/cases/`` keeps release 1.1's expected
+  results, so that those cases, the model's checks and the locked testbench
+  stay valid for release 1.1. The case ``limits_alt`` there runs at a noise
+  variance of 1/4096 and expects a variance of 0 on its unflagged layers.
+* ``rules.mk`` holds the ECO's make rules and is included by the Makefile.
+
+Logic
+  The floor is one more term on bit 0 of the variance in the output unit.
+  Bit 0 is forced to 1 when bits 7 to 1 are all 0. A flagged or saturated
+  value of 255 has those bits set and passes unchanged. The term is placed
+  before the enable of the result write register ``write_word``, so a cycle
+  in which the register holds keeps its value, and the register's next
+  state equals the patched RTL's in every cycle. After the enable's
+  multiplexer and without the enable, the term would turn a held 0 into 1
+  and fail equivalence. With Dk the next-state input of ``write_word[k]``
+  (bits 31:24 are the variance), the netlist gains one term of three cells,
+  two four-input NOR gates and an AND-OR gate::
+
+    D24' = D24 OR (half_valid AND NOR(D25, ..., D31))
+
+  Flip-flops, the clock tree, the scan chains and the clock gates do not
+  change. The term adds two or three gates to the path from the halves of
+  the variance product through the 34-bit add and the saturation, and that
+  path is read at SS on release 1.1's parasitics before the edit is
+  written.
+
+Layout
+  ``flow/eco_variance_floor.tcl`` reads ``build/flow/final.odb``, release
+  1.1's database after the routed hold repair, which is the one that
+  sign-off judged. It finds the variance bits and ``write_word`` by query,
+  adds the new cells and connects them, and places them in free sites with
+  every existing cell locked. Fillers are taken out where the new cells go.
+  Only the nets whose pins changed are routed. The router also moves the
+  wires of neighbouring nets and clock trunks, whatever their wire type, so
+  the changed nets are routed in a scratch session in which every other net
+  is held as special wiring, and their wiring is then spliced back into the
+  database. Setup and hold are read at SS and FF on the extracted
+  parasitics at every register that a changed net reaches. A miss stops the
+  script before it writes a database, since a repair would add cells and
+  nets that the frozen goals count. The script then fills the free sites
+  again and writes the database, the DEF and the GDS under
+  ``build/eco/variance_floor/``.
+
+Sign-off
+  ``signoff/mud_eco.toml`` includes ``signoff/mud_eco.limits.toml``, which is
+  locked and equal to the block's limits, and keeps every setting and goal
+  of release 1.1, the full-load power of at most 97.0 mW included. Its
+  ``[frozen]`` table starts from release 1.1's final layout and keeps the
+  ports, pins, pin order, outline, placement and clock tree. The frozen check
+  does not count filler cells, so the fillers that are taken out and put
+  back need no exception. It reads ``build/flow/final.def``, which the stage
+  that writes ``final.odb`` writes from the same database, because the
+  sign-off command cannot read the router's database format. The ECO's own goals are on the frozen
+  check's figures:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - goal
+     * - ``cells_removed``
+       - 0
+     * - ``cells_moved``
+       - 0
+     * - ``cells_added``
+       - at most 12
+     * - ``nets_rerouted``
+       - at most 40
+
+``make signoff`` builds release 1.1 and then the ECO, and runs both
+configurations. The hand-off views of release 1.2 come from the ECO's
+database, and its LEF must equal release 1.1's.
