@@ -83,19 +83,29 @@ check-utilization-case:
 # windows of the die that sign-off's DRC runs drew, and their union
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 DRC_RUNS ?= build/signoff/mud/drc
+# places that the draws must cover, such as an ECO's cells and wires; empty checks none
+DRC_CHANGES ?=
 
 .PHONY: drc-windows drc-windows-case
 
 drc-windows:
-	$(PYTHON_KLAYOUT) scripts/drc_windows.py $(DRC_RUNS)
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py $(DRC_RUNS) $(if $(strip $(DRC_CHANGES)),--changes $(DRC_CHANGES))
 
-# The case's clip holds no layer confined to one window, so it can't be placed and must fail.
+# The first case's clip holds no layer confined to one window, so it can't be placed and must fail.
+# The second case's change lies in a window that its one clip does not cover.
 drc-windows-case:
 	@if $(PYTHON_KLAYOUT) scripts/drc_windows.py tests/cases/drc_windows_bad > $(FLOW)/drc_windows_case.txt 2>&1; then \
 	    cat $(FLOW)/drc_windows_case.txt; echo "the window count passed a clip that it can't place"; exit 1; \
 	fi
 	@cat $(FLOW)/drc_windows_case.txt
-	@echo "the window count fails on the bad case, as it must"
+	@if $(PYTHON_KLAYOUT) scripts/drc_windows.py tests/cases/drc_windows_uncovered \
+	    --changes tests/cases/drc_windows_uncovered/changes.txt > $(FLOW)/drc_windows_uncovered.txt 2>&1; then \
+	    cat $(FLOW)/drc_windows_uncovered.txt; echo "the window count passed a change outside every drawn window"; exit 1; \
+	fi
+	@cat $(FLOW)/drc_windows_uncovered.txt
+	@grep -q "^FAIL window 14,8 " $(FLOW)/drc_windows_uncovered.txt \
+	    || { echo "the window count failed the case, but not on its undrawn window"; exit 1; }
+	@echo "the window count fails on the bad cases, as it must"
 
 # signal pins of a layout against the frozen set
 PINS_DEF ?= $(FLOW)/final.def

@@ -39,6 +39,46 @@ def window_of(path, columns, rows):
     return (column, row), box, die
 
 
+def read_changes(path):
+    changes = []
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 6:
+                    sys.exit("%s:%d: cannot read %r" % (path, number, line.strip()))
+                try:
+                    changes.append((words[0], words[1], db.DBox(*(float(word) for word in words[2:]))))
+                except ValueError:
+                    sys.exit("%s:%d: cannot read %r" % (path, number, line.strip()))
+    except OSError as error:
+        sys.exit("cannot read %s: %s" % (path, error))
+    if not changes:
+        sys.exit("%s lists no change" % path)
+    return changes
+
+
+def cover_changes(changes, seen, die, columns, rows):
+    """Each window that holds a changed cell or wire, and whether a draw covered it."""
+    width = die.width() / columns
+    height = die.height() / rows
+    holders = {}
+    for kind, name, box in changes:
+        for column in range(int(box.left // width), int(box.right // width) + 1):
+            for row in range(int(box.bottom // height), int(box.top // height) + 1):
+                holders.setdefault((column, row), []).append("%s %s" % (kind, name))
+    missed = 0
+    for key in sorted(holders):
+        drawn = key in seen
+        missed += not drawn
+        print("%-4s window %2d,%-2d holds %d changes: %s" % ("ok" if drawn else "FAIL", key[0], key[1],
+                                                         len(holders[key]), ", ".join(holders[key])))
+    print("windows holding a change %d, drawn %d" % (len(holders), len(holders) - missed))
+    return missed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
@@ -46,10 +86,13 @@ def main():
     parser.add_argument("--rows", type=int, default=13)
     parser.add_argument("--core", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         default=(4.32, 4.32, 146.988, 125.28))
+    parser.add_argument("--changes", help="places that the draws must cover, a line each: KIND NAME X0 Y0 X1 Y1 (um)")
     args = parser.parse_args()
+    changes = read_changes(args.changes) if args.changes else []
 
     core = db.DBox(*args.core)
     seen = {}
+    die = None
     print("%-40s %8s %8s %12s" % ("run", "windows", "new", "core so far"))
     for run in args.runs:
         clips = sorted(glob.glob(os.path.join(run, "window*.gds")))
@@ -67,6 +110,10 @@ def main():
         covered = sum((box & core).area() for box in seen.values() if not (box & core).empty())
         print("%-40s %8d %8d %11.1f%%" % (run, len(windows), len(new), 100.0 * covered / core.area()))
     print("windows drawn %d of %d" % (len(seen), args.columns * args.rows))
+    if changes:
+        missed = cover_changes(changes, seen, die, args.columns, args.rows)
+        if missed:
+            sys.exit("FAIL %d windows that hold a change were not drawn" % missed)
 
 
 if __name__ == "__main__":
