@@ -694,10 +694,11 @@ Logic
   state equals the patched RTL's in every cycle. After the enable's
   multiplexer and without the enable, the term would turn a held 0 into 1
   and fail equivalence. With Dk the next-state input of ``write_word[k]``
-  (bits 31:24 are the variance), the netlist gains one term of three cells,
-  two four-input NOR gates and an AND-OR gate::
+  (bits 31:24 are the variance), the netlist gains one term of four cells,
+  two four-input OR gates, a NOR gate and an OR gate, from the flow's
+  allowed cells::
 
-    D24' = D24 OR (half_valid AND NOR(D25, ..., D31))
+    D24' = D24 OR NOT (D25 OR ... OR D31 OR NOT half_valid)
 
   Flip-flops, the clock tree, the scan chains and the clock gates do not
   change. The term adds two or three gates to the path from the halves of

@@ -1,0 +1,123 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $cell_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $flow_dir/eco_edit.def
+set_thread_count $flow_threads
+
+set block [ord::get_db_block]
+set handle [open $flow_dir/eco_nets.txt]
+set changed [split [string trim [read $handle]] "\n"]
+close $handle
+
+# held wiring
+# The router moves the wires of neighbouring nets, clock nets too, whatever their wire type. In
+# this scratch design every net but the changed ones becomes special, with its shapes as special
+# wiring, so the router sees them only as obstacles.
+set held 0
+set shapes 0
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        set items [odb::dbWireShapeItr]
+        $items begin $wire
+        while {[$items next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+}
+puts "held $held nets as special wiring, $shapes shapes"
+
+# routing of the changed nets
+file mkdir $report_dir
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_thread_count $route_threads
+global_route -verbose
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set_thread_count $flow_threads
+
+write_def $flow_dir/eco_route.def
+
+# splice
+# The changed nets' entries of the scratch design replace theirs in the edited design's DEF, so
+# every other net keeps its wiring exactly.
+proc net_entries {path names} {
+    set entries [dict create]
+    set handle [open $path]
+    set section ""
+    set name ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(NETS|SPECIALNETS) } $line -> section]} {
+            continue
+        }
+        if {$section ne "NETS"} {
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^\s+- (\S+)} $line -> first]} {
+            set name [expr {[lsearch -exact $names $first] >= 0 ? $first : ""}]
+        }
+        if {$name ne ""} {
+            dict append entries $name "$line\n"
+        }
+    }
+    close $handle
+    return $entries
+}
+
+set def_names [lmap net $changed {string map {[ \\[ ] \\]} $net}]
+set routed [net_entries $flow_dir/eco_route.def $def_names]
+if {[dict size $routed] != [llength $changed]} {
+    error "the scratch design routed [dict size $routed] of [llength $changed] changed nets"
+}
+set input [open $flow_dir/eco_edit.def]
+set output [open $flow_dir/eco_routed.def w]
+set section ""
+set skipping 0
+set spliced 0
+while {[gets $input line] >= 0} {
+    if {[regexp {^(NETS|SPECIALNETS|END) } $line -> word]} {
+        set section [expr {$word eq "NETS" ? "NETS" : ""}]
+    }
+    if {$section eq "NETS" && [regexp {^\s+- (\S+)} $line -> first]} {
+        set skipping [dict exists $routed $first]
+        if {$skipping} {
+            puts -nonewline $output [dict get $routed $first]
+            incr spliced
+        }
+    }
+    if {!$skipping} {
+        puts $output $line
+    }
+}
+close $input
+close $output
+if {$spliced != [llength $changed]} {
+    error "spliced $spliced of [llength $changed] changed nets"
+}
+puts "spliced the wiring of $spliced nets"
