@@ -90,9 +90,9 @@ ci-flow: $(FLOW)/global_place.odb
 
 # the steps of continuous integration, in order
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-model ci-cases ci-function sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early
+CI_STEPS := ci-model ci-cases ci-function ci-eco sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early
 
-.PHONY: ci-steps ci-model ci-cases ci-function ci-checks ci-early sim-four-state
+.PHONY: ci-steps ci-model ci-cases ci-function ci-eco ci-checks ci-early sim-four-state
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -111,6 +111,11 @@ ci-function:
 sim-four-state:
 	$(MAKE) -f tools/sim.mk sim-four-state
 
+# the variance-floor ECO: its patch applies cleanly, its model and cases hold, and its bench passes
+ci-eco: eco-copy
+	$(MAKE) eco-model eco-cases-check
+	signoff run signoff/mud_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco
+
 # the 4-lane count, outside CI
 .PHONY: bench-lanes4
 bench-lanes4:
@@ -124,7 +129,7 @@ CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v SCAN_REPORT=$(FLOW)/reports/sc
 ci-checks: $(FLOW)/global_place.odb
 	$(MAKE) check-scan check-reset check-vt check-reset-paths $(CI_NETLISTS)
 	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case check-skew-case \
-	    check-utilization-case $(CI_NETLISTS)
+	    check-utilization-case drc-windows-case $(CI_NETLISTS)
 
 ci-early: $(FLOW)/global_place.odb
 	signoff run signoff/mud.toml --early $(FLOW)/global_place.def --out $(SIGNOFF_OUT)/ci-early
@@ -234,9 +239,13 @@ own-checks: $(FLOW)/final.gds
 	$(MAKE) check-floorplan check-pins check-utilization check-skew check-scan check-reset check-reset-paths check-vt check-power \
 	    $(FINAL_CHECKS)
 
-# Both parts run even when the first fails, and the target fails when either does.
+# Release 1.1 first, then the variance-floor ECO on its database. Every part runs even when an
+# earlier one fails, and the target fails when any does.
 signoff: $(FLOW)/final.gds
 	@failed=0; \
 	$(MAKE) own-checks || failed=1; \
 	signoff run signoff/mud.toml --out $(SIGNOFF_OUT)/mud || failed=1; \
+	$(MAKE) eco-signoff || failed=1; \
 	exit $$failed
+
+include eco/variance_floor/rules.mk tools/eco.mk
