@@ -1,15 +1,116 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_def $flow_dir/eco_routed.def
+read_db $flow_dir/eco_edit.odb
 read_constraints
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set handle [open $flow_dir/eco_nets.txt]
 set changed [split [string trim [read $handle]] "\n"]
 close $handle
+
+# splice
+# The changed nets' wiring is taken from the scratch design's DEF and written into this database
+# path by path, as read_def builds it, so every other net keeps its wiring exactly.
+proc net_entries {path names} {
+    set entries [dict create]
+    set handle [open $path]
+    set section ""
+    set name ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(NETS|SPECIALNETS) } $line -> section]} {
+            continue
+        }
+        if {$section ne "NETS"} {
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^\s+- (\S+)} $line -> first]} {
+            set name [expr {[lsearch -exact $names $first] >= 0 ? $first : ""}]
+        }
+        if {$name ne ""} {
+            dict append entries $name "$line "
+        }
+    }
+    close $handle
+    return $entries
+}
+
+proc encode_routing {net text} {
+    global block tech
+    set words [regexp -all -inline {\S+} $text]
+    set at [lsearch -exact $words ROUTED]
+    if {$at < 0 || [lindex $words [expr {$at - 1}]] ne "+"} {
+        error "[$net getName] has no routed wiring in the scratch design"
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set x ""
+    set y ""
+    set index [expr {$at + 1}]
+    set layer_name [lindex $words $index]
+    while {$index < [llength $words]} {
+        set word [lindex $words $index]
+        if {$index == $at + 1 || $word eq "NEW"} {
+            if {$word eq "NEW"} {
+                incr index
+            }
+            set layer [$tech findLayer [lindex $words $index]]
+            if {$layer eq "NULL"} {
+                error "[$net getName]: unknown layer [lindex $words $index]"
+            }
+            $encoder newPath $layer ROUTED
+            incr index
+        } elseif {$word eq "("} {
+            set close [lsearch -start $index -exact $words ")"]
+            set values [lrange $words [expr {$index + 1}] [expr {$close - 1}]]
+            if {[llength $values] != 2} {
+                error "[$net getName]: point with extension or unknown form: $values"
+            }
+            lassign $values new_x new_y
+            if {$new_x ne "*"} {
+                set x $new_x
+            }
+            if {$new_y ne "*"} {
+                set y $new_y
+            }
+            $encoder addPoint $x $y
+            set index [expr {$close + 1}]
+        } elseif {$word eq "RECT"} {
+            lassign [lrange $words [expr {$index + 2}] [expr {$index + 5}]] left bottom right top
+            $encoder addRect $left $bottom $right $top
+            set index [expr {$index + 7}]
+        } elseif {$word eq ";" || $word eq "+"} {
+            break
+        } elseif {[set via [$tech findVia $word]] ne "NULL"} {
+            $encoder addTechVia $via
+            incr index
+        } elseif {[set via [$block findVia $word]] ne "NULL"} {
+            $encoder addVia $via
+            incr index
+        } else {
+            error "[$net getName]: cannot read '$word' in its routing"
+        }
+    }
+    $encoder end
+}
+
+set def_names [lmap net $changed {string map {[ \\[ ] \\]} $net}]
+set routed [net_entries $flow_dir/eco_route.def $def_names]
+if {[dict size $routed] != [llength $changed]} {
+    error "the scratch design routed [dict size $routed] of [llength $changed] changed nets"
+}
+foreach name $changed def_name $def_names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        error "$name still has wiring in the edited database"
+    }
+    encode_routing $net [dict get $routed $def_name]
+}
+puts "spliced the wiring of [llength $changed] nets"
 
 # timing of the changed paths
 # Setup and hold are read at both corners at every register that a changed net reaches. A miss

@@ -44,8 +44,8 @@ ECO_FLOW := $(ECO_COPY)/flow
 ECO_SIGNOFF ?= $(SIGNOFF_OUT)/mud_eco
 
 eco_edit_inputs := $(FLOW)/final.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/eco_variance_floor.tcl
-eco_route_inputs := $(ECO_FLOW)/eco_edit.def flow/settings.tcl flow/eco_route.tcl
-eco_final_inputs := $(ECO_FLOW)/eco_routed.def $(FUNC_SDC) $(ROUTE_COMMON) flow/eco_final.tcl
+eco_route_inputs := $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_nets.txt flow/settings.tcl flow/eco_route.tcl
+eco_final_inputs := $(ECO_FLOW)/eco_edit.odb $(ECO_FLOW)/eco_route.def $(FUNC_SDC) $(ROUTE_COMMON) flow/eco_final.tcl
 eco_gds_inputs := $(ECO_FLOW)/final.def flow/settings.tcl flow/gds.tcl
 
 # Each step runs again only when the content of an input changes, as the flow's stages do.
@@ -62,10 +62,11 @@ $(ECO_FLOW)/$(2): $(ECO_FLOW)/$(1).sum
 	    || { rm -f $$@; tail -n 30 $(ECO_FLOW)/logs/$(1).log; exit 1; }
 endef
 $(eval $(call eco_stage_rules,eco_edit,eco_edit.def,eco_variance_floor.tcl))
-$(eval $(call eco_stage_rules,eco_route,eco_routed.def,eco_route.tcl))
+$(eval $(call eco_stage_rules,eco_route,eco_route.def,eco_route.tcl))
 $(eval $(call eco_stage_rules,eco_final,final.odb,eco_final.tcl))
 $(eval $(call eco_stage_rules,eco_gds,final.gds,gds.tcl))
 
+$(ECO_FLOW)/eco_edit.odb $(ECO_FLOW)/eco_nets.txt: $(ECO_FLOW)/eco_edit.def
 $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb
 
 .PHONY: eco-layout eco-timing-read eco-own-checks eco-signoff eco-drc-windows eco-drc-windows-case
@@ -110,3 +111,16 @@ eco-signoff: $(ECO_FLOW)/final.gds eco-copy
 	$(MAKE) eco-own-checks || failed=1; \
 	signoff run signoff/mud_eco.toml --out $(ECO_SIGNOFF) || failed=1; \
 	exit $$failed
+
+# picture of the new cells (green) and the rerouted nets (yellow) among release 1.1's cells
+.PHONY: eco-picture
+eco-picture: runs/eco_variance_floor.png
+
+runs/eco_variance_floor.png: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.odb scripts/eco_picture.tcl
+	rm -f $(ECO_FLOW)/eco.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_CHANGES=$(ECO_FLOW)/reports/eco_changes.txt \
+	    PICTURE_PNG=$(ECO_FLOW)/eco.png PICTURE_WIDTH=480 \
+	    openroad -gui -exit -no_splash scripts/eco_picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_FLOW)/logs/picture.log; exit 1; }
+	test -s $(ECO_FLOW)/eco.png
+	convert $(ECO_FLOW)/eco.png -colors 48 $@
