@@ -129,7 +129,7 @@ CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v SCAN_REPORT=$(FLOW)/reports/sc
 ci-checks: $(FLOW)/global_place.odb
 	$(MAKE) check-scan check-reset check-vt check-reset-paths $(CI_NETLISTS)
 	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case check-skew-case \
-	    check-utilization-case drc-windows-case $(CI_NETLISTS)
+	    check-utilization-case drc-windows-case check-lef-case check-manifest-case $(CI_NETLISTS)
 
 ci-early: $(FLOW)/global_place.odb
 	signoff run signoff/mud.toml --early $(FLOW)/global_place.def --out $(SIGNOFF_OUT)/ci-early

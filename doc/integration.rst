@@ -14,13 +14,33 @@ names commit 9b83504, which changes no file that the flow or the views read.
 Views
 -----
 
-``make views`` writes the views of the routed block to ``build/flow/views/``
-(``VIEWS_DIR`` names another folder), with a generated ``manifest.txt``. The
-manifest names the commit that wrote the views and whether the working tree
-held changes, the sign-off run (the last sign-off row of ``runs/runs.csv``,
-or ``SIGNOFF_RUN``), and the size and SHA-256 of each file below. Views are
-handed on as the whole folder, and a file that the manifest does not list, or
-lists with another checksum, is not part of the set.
+``make views`` writes the views of release 1.2 to
+``build/eco/variance_floor/flow/views/`` from the database of the
+variance-floor ECO, and ``make views-1.1`` writes those of release 1.1 to
+``build/flow/views-1.1/`` from the flow's own database. Neither target builds a
+database. Each fails when its ``final.odb``, ``final.def``, ``final.v`` or
+``final.gds`` is missing, and builds the views again when the content of one of
+them changes. The power reports of release 1.2 are simulated with the patched
+testbench of the ECO's copy.
+
+Each folder holds a generated ``manifest.txt``, which names the commit that
+wrote the views and whether the working tree held changes, the SHA-256 of the
+layout's GDS, the sign-off runs that judged that GDS, and the size and SHA-256
+of each file below. Views are handed on as the whole folder, and a file that
+the manifest does not list, or lists with another checksum, is not part of the
+set.
+
+The sign-off runs on record stand in ``runs/layouts.csv``, one row for each
+whole run whose layout is known: the run, the sign-off configuration, the
+commit, the SHA-256 of the GDS that the run judged, and its verdict. The
+manifest names every row that holds the layout's GDS, or states that no run on
+record has judged it. It also names each run under ``build/signoff/`` whose
+report lists that GDS among its inputs, which is how the views of a clean
+``make signoff`` point to the run of the same build. A table that cannot be
+read, or a row that cannot be parsed, stops the manifest (``make
+check-manifest-case``). ``make check-lef`` compares the abstract of release
+1.2 with that of release 1.1, comment lines aside, and fails on any difference
+or on a missing file (``make check-lef-case``).
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +71,8 @@ lists with another checksum, is not part of the set.
 
 The power reports and their activity are made by the rules of
 ``make check-power``, on the final layout with extracted wires as
-``make own-checks`` runs it, in ``build/flow/power/``. They give the register
+``make own-checks`` runs it, in a folder beside the views
+(``build/flow/power-1.1/`` for release 1.1). They give the register
 files' power from their Liberty alone (43.34 mW at full load), so their total
 of 72.35 mW is below sign-off's figure under Placement and supplies, which
 also counts the specification's estimates for the register files. Their

@@ -1,12 +1,18 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off views: the commit, the sign-off run, and each file's size and checksum."""
+"""Manifest of the hand-off views: the commit, the sign-off runs that judged the layout, and each
+file's size and checksum."""
 
 import argparse
 import csv
+import glob
 import hashlib
+import json
 import os
+import re
 import subprocess
 import sys
+
+LAYOUT_COLUMNS = ["run", "configuration", "commit", "gds_sha256", "verdict"]
 
 
 def git(*arguments):
@@ -14,19 +20,6 @@ def git(*arguments):
     if result.returncode:
         sys.exit("manifest: git %s failed: %s" % (" ".join(arguments), result.stderr.strip()))
     return result.stdout
-
-
-def last_signoff_run(path):
-    # The record of figures has no run or commit column, so the run comes from the run table:
-    # its last row of the sign-off stage.
-    try:
-        with open(path, newline="") as handle:
-            rows = [row for row in csv.DictReader(handle) if row.get("stage") == "sign-off"]
-    except OSError as error:
-        sys.exit("manifest: cannot read %s: %s" % (path, error))
-    if not rows or not rows[-1].get("run") or not rows[-1].get("commit"):
-        sys.exit("manifest: %s has no sign-off row with a run and a commit" % path)
-    return rows[-1]["run"], rows[-1]["commit"]
 
 
 def checksum(path):
@@ -37,50 +30,105 @@ def checksum(path):
     return digest.hexdigest()
 
 
+def read_layouts(path):
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        sys.exit("manifest: cannot read the table of judged layouts %s: %s" % (path, error))
+    if not rows or rows[0] != LAYOUT_COLUMNS:
+        sys.exit("manifest: %s must begin with the header %s" % (path, ",".join(LAYOUT_COLUMNS)))
+
+    layouts = []
+    for number, row in enumerate(rows[1:], start=2):
+        if not row:
+            continue
+        entry = dict(zip(LAYOUT_COLUMNS, (field.strip() for field in row)))
+        if (len(row) != len(LAYOUT_COLUMNS) or not entry["run"] or not entry["configuration"]
+                or not re.fullmatch(r"[0-9a-f]{7,40}", entry["commit"])
+                or not re.fullmatch(r"[0-9a-f]{64}", entry["gds_sha256"])
+                or not re.fullmatch(r"SIGNOFF [A-Z]+", entry["verdict"])):
+            sys.exit("manifest: %s line %d cannot be read: %s" % (path, number, ",".join(row)))
+        layouts.append(entry)
+    return layouts
+
+
+# A sign-off folder without a report holds a run that has not finished, and is passed over.
+def read_reports(folder):
+    reports = []
+    for path in sorted(glob.glob(os.path.join(folder, "*", "report.json"))):
+        try:
+            with open(path) as handle:
+                report = json.load(handle)
+            inputs = report["inputs"]
+            name = report["name"]
+            verdict = report["verdict"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            sys.exit("manifest: cannot read the sign-off report %s: %s" % (path, error))
+        if not isinstance(inputs, dict):
+            sys.exit("manifest: %s holds no table of inputs" % path)
+        reports.append((os.path.dirname(path), name, verdict, set(inputs.values())))
+    return reports
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--runs", default="runs/runs.csv")
-    parser.add_argument("--record", default="runs/signoff.csv")
-    parser.add_argument("--signoff-run", default="", help="run name and commit, as 'NAME COMMIT'")
+    parser.add_argument("--release", default="")
+    parser.add_argument("--layout-gds", required=True, help="the GDS of the layout the views were built from")
+    parser.add_argument("--layouts", default="runs/layouts.csv", help="sign-off runs on record and their GDS")
+    parser.add_argument("--signoff-reports", default="build/signoff", help="folder of this build's sign-off runs")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
 
-    missing = [path for path in arguments.files if not os.path.isfile(path) or not os.path.getsize(path)]
+    missing = [path for path in [arguments.layout_gds, *arguments.files]
+               if not os.path.isfile(path) or not os.path.getsize(path)]
     if missing:
         sys.exit("manifest: missing or empty: %s" % ", ".join(missing))
-    if not os.path.isfile(arguments.record):
-        sys.exit("manifest: no sign-off record %s" % arguments.record)
 
-    if arguments.signoff_run:
-        words = arguments.signoff_run.split()
-        if len(words) != 2:
-            sys.exit("manifest: --signoff-run takes a run name and a commit, not '%s'" % arguments.signoff_run)
-        run, run_commit = words
-    else:
-        run, run_commit = last_signoff_run(arguments.runs)
+    layout_sha = checksum(arguments.layout_gds)
+    sums = {path: checksum(path) for path in arguments.files}
+    for path, sha in sums.items():
+        if os.path.basename(path) == "mud.gds" and sha != layout_sha:
+            sys.exit("manifest: %s is not the layout %s" % (path, arguments.layout_gds))
+
+    judged = [row for row in read_layouts(arguments.layouts) if row["gds_sha256"] == layout_sha]
+    local = [report for report in read_reports(arguments.signoff_reports) if layout_sha in report[3]]
 
     commit = git("rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
     state = "dirty, %d tracked files changed" % len(changed) if changed else "clean"
 
     lines = [
-        "mud hand-off views",
-        "generated by scripts/view_manifest.py (make views)",
+        "mud hand-off views" + (", release %s" % arguments.release if arguments.release else ""),
+        "generated by scripts/view_manifest.py",
         "",
         "commit %s (%s)" % (commit, state),
-        "sign-off run %s at commit %s, figures in %s (sha256 %s)" % (run, run_commit, arguments.record,
-                                                                     checksum(arguments.record)),
-        "",
-        "%-28s %12s  %s" % ("file", "bytes", "sha256"),
+        "layout %s (GDS sha256 %s)" % (arguments.layout_gds, layout_sha),
     ]
+
+    # sign-off runs on record
+    for row in judged:
+        lines.append("sign-off run %s (%s, %s, %s) judged this layout"
+                     % (row["run"], row["configuration"], row["commit"], row["verdict"]))
+    if not judged:
+        lines.append("no sign-off run on record has judged this layout (GDS sha256 %s)" % layout_sha)
+
+    # sign-off runs of this build
+    for folder, name, verdict, _ in local:
+        lines.append("this build's sign-off run in %s (%s, %s)" % (folder, name, verdict))
+    if not local:
+        lines.append("no sign-off run in %s has judged this layout" % arguments.signoff_reports)
+
+    lines += ["", "%-28s %12s  %s" % ("file", "bytes", "sha256")]
     for path in arguments.files:
-        lines.append("%-28s %12d  %s" % (os.path.basename(path), os.path.getsize(path), checksum(path)))
+        lines.append("%-28s %12d  %s" % (os.path.basename(path), os.path.getsize(path), sums[path]))
 
     with open(arguments.out + ".new", "w") as handle:
         handle.write("\n".join(lines) + "\n")
     os.replace(arguments.out + ".new", arguments.out)
-    print("manifest: %d files in %s" % (len(arguments.files), arguments.out))
+    print("manifest: %d files in %s; runs that judged the layout: %d on record, %d in %s"
+          % (len(arguments.files), arguments.out, len(judged), len(local), arguments.signoff_reports))
 
 
 if __name__ == "__main__":
