@@ -59,3 +59,8 @@ signoff-release-1.1,9436804,sign-off,33.1,0,7.7,0,0,7714,47325,"signoff run --re
 release-1.1-clean,9436804,sign-off,33.1,0,7.7,0,0,7714,47325,"release 1.1: make signoff from a fresh clone in 33 min, SIGNOFF PASS with the record within 2%; make views gave the same views; runs/release_1_1.rst"
 drc-1.1-seed2,9436804,sign-off drc,,,,,0,,,another draw of 42 windows on release 1.1's layout; no judged marker; 18049 stock markers; runs/release_1_1.rst
 drc-1.1-seed3,9436804,sign-off drc,,,,,0,,,another draw of 42 windows on release 1.1's layout; no judged marker; 18445 stock markers; runs/release_1_1.rst
+signoff-eco-record,33d8b18,sign-off,33.1,0,7.7,0,0,7714,47329,"whole run of signoff/mud_eco.toml with --record on the variance-floor ECO's layout (GDS sha256 621537ac); SIGNOFF PASS, 29 checks, goals 7 of 7; cells added 4, removed 0, moved 0, nets rerouted 13; power 94.96 mW; runs/release_1_2.rst"
+drc-eco-seed1,33d8b18,sign-off drc,,,,,0,,,"--only drc --seed 1 on the ECO's GDS (sha256 621537ac, run before this commit on the same GDS); no judged marker; 18761 stock markers; runs/release_1_2.rst"
+drc-eco-seed2,33d8b18,sign-off drc,,,,,0,,,"--only drc --seed 2 on the ECO's GDS (sha256 621537ac, run before this commit on the same GDS); no judged marker; 18049 stock markers; runs/release_1_2.rst"
+drc-eco-seed3,33d8b18,sign-off drc,,,,,0,,,"--only drc --seed 3 on the ECO's GDS (sha256 621537ac); no judged marker; 18445 stock markers; runs/release_1_2.rst"
+drc-eco-seed4,33d8b18,sign-off drc,,,,,0,,,"--only drc --seed 4 on the ECO's GDS (sha256 621537ac); no judged marker; 17754 stock markers; with the whole run and seeds 1 to 3, 120 of 208 windows and both windows that hold a change; runs/release_1_2.rst"
