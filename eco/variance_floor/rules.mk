@@ -69,21 +69,32 @@ $(eval $(call eco_stage_rules,eco_gds,final.gds,gds.tcl))
 $(ECO_FLOW)/eco_edit.odb $(ECO_FLOW)/eco_nets.txt: $(ECO_FLOW)/eco_edit.def
 $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb
 
-.PHONY: eco-layout eco-timing-read eco-own-checks eco-signoff eco-drc-windows eco-drc-windows-case
+.PHONY: eco-layout eco-timing-read eco-timing-after eco-own-checks eco-signoff
 
 eco-layout: $(ECO_FLOW)/final.gds
 
-# setup at the slow corner into the result word's variance bits, before the edit, on release 1.1's
-# final layout with parasitics extracted as sign-off extracts them
+# setup and hold into the result word's variance bits, at SS and FF a session each, on release
+# 1.1's final layout before the edit (at SS with the term built in the timer alone) and on the
+# ECO's after it, with parasitics extracted as sign-off extracts them
 ECO_TIMING := $(ECO_COPY)/timing
 
-$(ECO_TIMING)/timing_read.txt: $(FLOW)/final.odb $(FLOW)/views/mud_slow.spef $(FUNC_SDC) flow/settings.tcl flow/eco_timing_read.tcl
-	@mkdir -p $(@D)
-	FLOW_DIR=$(FLOW) ECO_SPEF=$(FLOW)/views/mud_slow.spef ECO_TIMING_REPORT=$@ $(PNR) flow/eco_timing_read.tcl \
-	    > $(ECO_TIMING)/timing_read.log 2>&1 || { rm -f $@; tail -n 30 $(ECO_TIMING)/timing_read.log; exit 1; }
+eco_timing = FLOW_DIR=$(1) ECO_SPEF=$(1)/views/mud_$(2).spef ECO_CORNER=$(3) ECO_WHAT_IF=$(4) ECO_TIMING_REPORT=$@ \
+    $(PNR) flow/eco_timing_read.tcl > $(basename $@).log 2>&1 || { rm -f $@; tail -n 30 $(basename $@).log; exit 1; }
 
-eco-timing-read: $(ECO_TIMING)/timing_read.txt
-	cat $<
+$(ECO_TIMING)/before_%.txt: $(FLOW)/final.odb $(FLOW)/views/mud_%.spef $(FUNC_SDC) flow/settings.tcl flow/eco_timing_read.tcl
+	@mkdir -p $(@D)
+	$(call eco_timing,$(FLOW),$*,$(if $(filter slow,$*),SS,FF),$(if $(filter slow,$*),1,0))
+
+$(ECO_TIMING)/after_%.txt: $(ECO_FLOW)/final.odb $(ECO_FLOW)/views/mud_%.spef $(FUNC_SDC) flow/settings.tcl \
+    flow/eco_timing_read.tcl
+	@mkdir -p $(@D)
+	$(call eco_timing,$(ECO_FLOW),$*,$(if $(filter slow,$*),SS,FF),0)
+
+eco-timing-read: $(ECO_TIMING)/before_slow.txt $(ECO_TIMING)/before_fast.txt
+	head -n 10 $^
+
+eco-timing-after: $(ECO_TIMING)/after_slow.txt $(ECO_TIMING)/after_fast.txt
+	head -n 10 $^
 
 # The project's own checks on the ECO's layout. Floorplan, pins and scan chains are release 1.1's,
 # so their reports come from its flow folder; the layout's files are taken as built (-o).
