@@ -3,13 +3,51 @@ mud: integration notes
 
 These notes are for the team that places ``mud`` in the chip. The ports,
 packets and timing of each interface are specified in the interface document,
-and the floorplan and clocking in the plan. Figures are those of release 1.1,
-on the layout that ``make gds`` built at commit 5b05fe1: the ninth whole
-sign-off run (``signoff run signoff/mud.toml --record`` at that commit) and
-the project's own checks at the same commit (``runs/release_1_1.rst``). The
-views, their parasitics and their timing come from ``make views``, ``make
-view-slack`` and ``make check-model-arcs`` on that layout. The views' manifest
-names commit 9b83504, which changes no file that the flow or the views read.
+and the floorplan and clocking in the plan. Release 1.2 is release 1.1 with
+the variance floor added by an ECO: four cells and thirteen rerouted nets
+beside the results port's registers, with the ports, pins, outline,
+placement and clock tree unchanged (``runs/release_1_2.rst``). Figures are
+those of release 1.1, on the layout that ``make gds`` built at commit
+5b05fe1: the ninth whole sign-off run (``signoff run signoff/mud.toml
+--record`` at that commit) and the project's own checks at the same commit
+(``runs/release_1_1.rst``). The ECO's whole run gave the same timing, skew,
+drop and power figures to the digits given here. The views, their
+parasitics and their timing come from ``make views``, ``make view-slack``
+and ``make check-model-arcs`` on release 1.1's layout.
+
+Release 1.2 for integration
+---------------------------
+
+A chip that holds release 1.1 takes release 1.2 as a new GDS, netlist, SPEF
+and timing model with the same abstract. ``make check-lef`` found release
+1.2's LEF equal to release 1.1's, statement for statement, and the frozen
+check of the ECO's sign-off found no change to the ports, pins, pin order or
+outline. The views of the two releases compare as follows (views built from
+the final databases, ``make views`` and ``make views-1.1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2 against release 1.1
+   * - ``mud.lef``
+     - equal
+   * - ``mud_func.sdc``, ``mud_shift.sdc``
+     - equal
+   * - ``mud.gds``
+     - four cells and the wiring of thirteen nets
+   * - ``mud.v``
+     - four cells (``eco_floor_low``, ``eco_floor_high``, ``eco_floor_nor``,
+       ``eco_floor_or``), four nets, and the D pin of
+       ``u_output.write_word[24]`` on the new net
+   * - SPEF, each corner
+     - four new nets and 60 nets of another capacitance; 37.975 pF in all
+       becomes 37.980 pF
+   * - Liberty, each corner and mode
+     - area 9,548.545 um2 becomes 9,548.924 um2, and some arcs move by about
+       0.01 ps
+   * - power reports and activity
+     - full load 72.354 mW becomes 72.355 mW; idle unchanged at 24.521 mW
 
 Views
 -----
