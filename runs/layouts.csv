@@ -3,3 +3,7 @@ signoff-ninth,mud,9436804,4e7dbd1d96f1a2feeb3947c7bf1d8448679d56ee9f0fd0a0d978f4
 signoff-release-1.1,mud,9436804,4e7dbd1d96f1a2feeb3947c7bf1d8448679d56ee9f0fd0a0d978f44d192fe2ff,SIGNOFF PASS
 release-1.1-clean,mud,9436804,4e7dbd1d96f1a2feeb3947c7bf1d8448679d56ee9f0fd0a0d978f44d192fe2ff,SIGNOFF PASS
 signoff-eco-record,mud_eco,33d8b18,621537ac8bdf66506a2e0f953308386837f5dc0f41bad5c5e8a7df098348394b,SIGNOFF PASS
+signoff-release-1.2,mud_eco,0ec78db,621537ac8bdf66506a2e0f953308386837f5dc0f41bad5c5e8a7df098348394b,SIGNOFF PASS
+release-1.2-clean,mud_eco,0ec78db,621537ac8bdf66506a2e0f953308386837f5dc0f41bad5c5e8a7df098348394b,SIGNOFF PASS
+release-1.2-clean,mud,0ec78db,4e7dbd1d96f1a2feeb3947c7bf1d8448679d56ee9f0fd0a0d978f44d192fe2ff,SIGNOFF PASS
+release-1.1-rebuilt-release,mud,0ec78db,4e7dbd1d96f1a2feeb3947c7bf1d8448679d56ee9f0fd0a0d978f44d192fe2ff,SIGNOFF PASS

@@ -64,3 +64,6 @@ drc-eco-seed1,33d8b18,sign-off drc,,,,,0,,,"--only drc --seed 1 on the ECO's GDS
 drc-eco-seed2,33d8b18,sign-off drc,,,,,0,,,"--only drc --seed 2 on the ECO's GDS (sha256 621537ac, run before this commit on the same GDS); no judged marker; 18049 stock markers; runs/release_1_2.rst"
 drc-eco-seed3,33d8b18,sign-off drc,,,,,0,,,"--only drc --seed 3 on the ECO's GDS (sha256 621537ac); no judged marker; 18445 stock markers; runs/release_1_2.rst"
 drc-eco-seed4,33d8b18,sign-off drc,,,,,0,,,"--only drc --seed 4 on the ECO's GDS (sha256 621537ac); no judged marker; 17754 stock markers; with the whole run and seeds 1 to 3, 120 of 208 windows and both windows that hold a change; runs/release_1_2.rst"
+signoff-release-1.2,0ec78db,sign-off,33.1,0,7.7,0,0,7714,47329,"signoff run signoff/mud_eco.toml --release on the ECO's layout of the whole run; SIGNOFF PASS, 30 checks, goals 7 of 7, record 21 of 21, nothing open; runs/release_1_2.rst"
+release-1.2-clean,0ec78db,sign-off,33.1,0,7.7,0,0,7714,47329,"release 1.2: make signoff from a fresh clone in 90 min beside other runs; both layouts rebuilt byte for byte; SIGNOFF PASS for mud (28 checks) and mud_eco (29 checks, goals 7 of 7) with the recorded figures; runs/release_1_2.rst"
+release-1.1-rebuilt-release,0ec78db,sign-off,33.1,0,7.7,0,0,7714,47325,"signoff run signoff/mud.toml --release on release 1.1's layout as the fresh clone of 0ec78db rebuilt it; SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21; runs/release_1_2.rst"
