@@ -16,6 +16,10 @@ module mud_tb;
   localparam int EXPECTED_SET = 0;
   localparam int ALTERNATE_SET = 1;
   localparam int LATER_SET = 2;
+  localparam int VARIANCE_FLAGGED = 0;
+  localparam int VARIANCE_SATURATED = 1;
+  localparam int VARIANCE_FLOORED = 2;
+  localparam int VARIANCE_ORDINARY = 3;
 
   typedef struct {
     string name;
@@ -526,6 +530,102 @@ module mud_tb;
     return "the intermediate configuration";
   endfunction
 
+  // The diagonal's real part of a layer, from its Gram packet: A[k][k] is in beat 2k, or 2k + 1 for
+  // layers 4 to 7.
+  function automatic longint packet_diagonal(input int gram_base, input int layer);
+    logic [127:0] column;
+    column = gram_beats[gram_base + 2 * layer + (layer >= 4 ? 1 : 0)][127:0];
+    return longint'($signed(column[24 * (layer % 4) +: 12]));
+  endfunction
+
+  // result variance of one layer, and which rule gave it
+  function automatic logic [7:0] layer_variance(input longint diagonal, input longint noise, output int kind);
+    longint reciprocal;
+    longint variance;
+    if (diagonal <= 0) begin
+      kind = VARIANCE_FLAGGED;
+      return 8'hFF;
+    end
+    reciprocal = ((longint'(1) <<< 26) / diagonal + 1) >>> 1;
+    if (reciprocal > 65535)
+      reciprocal = 65535;
+    variance = (noise * reciprocal + (longint'(1) <<< 17)) >>> 18;
+    if (variance > 255) begin
+      kind = VARIANCE_SATURATED;
+      return 8'hFF;
+    end
+    if (variance == 0) begin
+      kind = VARIANCE_FLOORED;
+      return 8'h01;
+    end
+    kind = VARIANCE_ORDINARY;
+    return variance[7:0];
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      VARIANCE_FLAGGED: return "flagged";
+      VARIANCE_SATURATED: return "saturated";
+      VARIANCE_FLOORED: return "floored";
+      default: return "ordinary";
+    endcase
+  endfunction
+
+  // layer variances checked one by one
+  bit variance_watch = 1'b0;
+  bit variance_mixed = 1'b0;
+  case_t variance_case;
+  logic [23:0] variance_words [2];
+  int variance_kinds [4];
+  int variance_results = 0;
+
+  // The first word applies to the expected set and the second to the alternate one. A mixed case
+  // must show three kinds of variance in every result.
+  function automatic void watch_variances(input case_t item, input logic [23:0] word, input logic [23:0] new_word,
+                                          input bit mixed);
+    variance_watch = 1'b1;
+    variance_mixed = mixed;
+    variance_case = item;
+    variance_words[0] = word;
+    variance_words[1] = new_word;
+    variance_results = 0;
+    foreach (variance_kinds[i])
+      variance_kinds[i] = 0;
+  endfunction
+
+  function automatic void check_variances(input int index, input int result_set);
+    int gram_base;
+    int kinds_seen;
+    logic [23:0] word;
+    if (!variance_watch || !expected[index][268])
+      return;
+    word = variance_words[result_set == EXPECTED_SET ? 0 : 1];
+    gram_base = variance_case.gram_base + GRAM_BEATS * (index - variance_case.result_base);
+    kinds_seen = 0;
+    for (int layer = 0; layer < 8; layer++) begin
+      int kind;
+      logic [7:0] want;
+      logic [7:0] got;
+      want = layer_variance(packet_diagonal(gram_base, layer), longint'(word[15:0]), kind);
+      got = res_data[32 * layer + 24 +: 8];
+      if (got !== want)
+        fail($sformatf("result %0d (case item %0d), layer %0d: variance %0d under noise variance %04h, expected %0d (%s)",
+                       results_done, index, layer, got, word[15:0], want, kind_name(kind)));
+      variance_kinds[kind]++;
+      kinds_seen |= 1 << kind;
+    end
+    variance_results++;
+    if (variance_mixed && $countones(kinds_seen) < 3)
+      fail($sformatf("bench stimulus: result %0d (case item %0d) mixes only %0d kinds of variance under %06h",
+                     results_done, index, $countones(kinds_seen), word));
+  endfunction
+
+  function automatic void report_variances(input string where);
+    $display("%s: %0d results, layers %0d flagged, %0d saturated, %0d floored, %0d ordinary", where, variance_results,
+             variance_kinds[VARIANCE_FLAGGED], variance_kinds[VARIANCE_SATURATED], variance_kinds[VARIANCE_FLOORED],
+             variance_kinds[VARIANCE_ORDINARY]);
+  endfunction
+
   // Results move from the old configuration through each later one in order, at most once each.
   // A result that left before a change keeps the sets before it, and one whose Gram packet
   // started after a change has reached the compute domain takes that change or a later one.
@@ -551,6 +651,7 @@ module mud_tb;
     if (!switch_mode) begin
       if (!result_matches(expected[index]))
         report_mismatch(index, expected[index], "the stored case");
+      check_variances(index, EXPECTED_SET);
       return;
     end
 
@@ -579,6 +680,7 @@ module mud_tb;
         report_mismatch(index, set_result(result_set, index), set_name(result_set));
       return;
     end
+    check_variances(index, found);
     if (found > switch_set) begin
       if (switch_set == EXPECTED_SET)
         switch_index = index;
@@ -987,12 +1089,7 @@ module mud_tb;
     gain = longint'(word[23:16]);
     noise = longint'(word[15:0]);
     for (int layer = 0; layer < 8; layer++) begin
-      logic [127:0] column;
-      longint diagonal;
-      longint reciprocal;
-      longint variance;
-      column = gram_beats[gram_base + 2 * layer + (layer >= 4 ? 1 : 0)][127:0];
-      diagonal = $signed(column[24 * (layer % 4) +: 12]);
+      int kind;
       for (int part = 0; part < 2; part++) begin
         longint estimate;
         longint scaled;
@@ -1005,17 +1102,7 @@ module mud_tb;
           scaled = -2048;
         result[32 * layer + 12 * part +: 12] = scaled[11:0];
       end
-      if (diagonal <= 0)
-        variance = 255;
-      else begin
-        reciprocal = ((longint'(1) <<< 26) / diagonal + 1) >>> 1;
-        if (reciprocal > 65535)
-          reciprocal = 65535;
-        variance = (noise * reciprocal + (longint'(1) <<< 17)) >>> 18;
-        if (variance > 255)
-          variance = 255;
-      end
-      result[32 * layer + 24 +: 8] = variance[7:0];
+      result[32 * layer + 24 +: 8] = layer_variance(packet_diagonal(gram_base, layer), noise, kind);
     end
     return result;
   endfunction
@@ -1169,10 +1256,20 @@ module mud_tb;
     wait_results(old_case.result_base + old_case.result_count, 20000);
     finish_case(300);
 
+    // At a noise variance of 1/4096 every unflagged layer floors at 1 and every flagged one gives 255.
+    if (new_case.config_word[15:0] != 16'h0001)
+      abort($sformatf("case limits_alt holds the word %06h, not the noise variance 0001", new_case.config_word));
     configure(new_case.config_word);
+    watch_variances(new_case, new_case.config_word, new_case.config_word, 1'b0);
     start_whole_case(new_case);
     wait_results(new_case.result_base + new_case.result_count, 20000);
     finish_case(300);
+    report_variances("limits_alt");
+    if (variance_results != new_case.result_count || variance_kinds[VARIANCE_FLOORED] == 0
+        || variance_kinds[VARIANCE_FLAGGED] == 0 || variance_kinds[VARIANCE_SATURATED] != 0
+        || variance_kinds[VARIANCE_ORDINARY] != 0)
+      fail("limits_alt: every result must be checked, with floored and flagged layers only");
+    variance_watch = 1'b0;
 
     // result variances within a few units of their rounding edges
     configure(edge_case.config_word);
@@ -1292,6 +1389,9 @@ module mud_tb;
   task automatic run_config();
     case_t old_case;
     case_t new_case;
+    case_t mix_case;
+    case_t low_case;
+    logic [23:0] low_word;
     old_case = load_case("config_a", EXPECTED_SET, 0);
     new_case = load_case("config_b", ALTERNATE_SET, old_case.result_base);
     if (new_case.result_count != old_case.result_count)
@@ -1310,6 +1410,47 @@ module mud_tb;
     else
       $display("config: results switch to the new configuration at subcarrier %0d", switch_index - old_case.result_base);
     finish_case(300);
+
+    // The mixed case runs at unit gain, so result_under() gives its results under the low word,
+    // and the stored results under that word must agree.
+    low_word = 24'h5b0007;
+    mix_case = load_case("variance_mix", EXPECTED_SET, 0);
+    low_case = load_case("variance_mix_low", LATER_SET, mix_case.result_base);
+    if (mix_case.config_word[23:16] != 8'h40 || low_case.config_word != low_word)
+      abort($sformatf("case variance_mix holds %06h and variance_mix_low %06h, unit gain and %06h expected",
+                      mix_case.config_word, low_case.config_word, low_word));
+    for (int i = 0; i < mix_case.result_count; i++) begin
+      alternate[mix_case.result_base + i] = result_under(expected[mix_case.result_base + i],
+                                                        mix_case.gram_base + GRAM_BEATS * i, low_word);
+      if (alternate[mix_case.result_base + i] !== later[mix_case.result_base + i])
+        abort($sformatf("result_under() of %06h differs from case variance_mix_low at item %0d", low_word, i));
+    end
+
+    // A change from a high to a low noise variance in mid-traffic floors the results after it.
+    configure(mix_case.config_word);
+    watch_variances(mix_case, mix_case.config_word, low_word, 1'b1);
+    start_whole_case(mix_case);
+    wait_results(mix_case.result_base + 1, 10000);
+    watch_switch(ALTERNATE_SET, $realtime, 1.0e9);
+    ring_load(low_word, 1'b1, 1'b0);
+    switch_deadline_ns = ring_update_ns + 20.0 * RING_HALF_NS;
+    wait_results(mix_case.result_base + mix_case.result_count, 20000);
+    if (!switched)
+      fail($sformatf("the word %06h never reached the results", low_word));
+    else begin
+      $display("config: results switch to %06h at subcarrier %0d of %0d", low_word, switch_index - mix_case.result_base,
+               mix_case.result_count);
+      if (mix_case.result_base + mix_case.result_count - switch_index < 4)
+        fail("bench stimulus: fewer than four results under the low noise variance");
+    end
+    finish_case(300);
+    report_variances("variance_mix");
+    if (variance_results != mix_case.result_count)
+      fail($sformatf("variance_mix: %0d of %0d results had their variances checked", variance_results, mix_case.result_count));
+    foreach (variance_kinds[kind])
+      if (variance_kinds[kind] == 0)
+        fail($sformatf("variance_mix: no %s layer was checked", kind_name(kind)));
+    variance_watch = 1'b0;
   endtask
 
   // Both resets, mid-traffic. The compute domain comes out first and waits for the ring, whose
