@@ -2,7 +2,7 @@ include tools/tools.mk
 
 FLOW := build/flow
 NETLIST := build/synth/mud.v
-FUNC_SDC := constraints/mud_func.sdc
+FUNC_SDC := constraints/mud_func_1250.sdc
 PYTHON ?= python3
 
 # The router takes OpenROAD's command line.
@@ -90,9 +90,9 @@ ci-flow: $(FLOW)/global_place.odb
 
 # the steps of continuous integration, in order
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-model ci-cases ci-function ci-eco sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early
+CI_STEPS := ci-model ci-cases ci-function ci-grade sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early
 
-.PHONY: ci-steps ci-model ci-cases ci-function ci-eco ci-checks ci-early sim-four-state
+.PHONY: ci-steps ci-model ci-cases ci-function ci-grade ci-checks ci-early sim-four-state
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -111,10 +111,9 @@ ci-function:
 sim-four-state:
 	$(MAKE) -f tools/sim.mk sim-four-state
 
-# the variance-floor ECO: its patch applies cleanly, its model and cases hold, and its bench passes
-ci-eco: eco-copy
-	$(MAKE) eco-model eco-cases-check
-	signoff run signoff/mud_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco
+# the 1.25 GHz grade's design file and bench, at its own clock
+ci-grade:
+	signoff run signoff/mud_1250.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-grade
 
 # the 4-lane count, outside CI
 .PHONY: bench-lanes4
@@ -238,14 +237,16 @@ FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v SCAN_REPORT=$(FLOW)/reports/scan_cha
 own-checks: $(FLOW)/final.gds
 	$(MAKE) check-floorplan check-pins check-utilization check-skew check-scan check-reset check-reset-paths check-vt check-power \
 	    $(FINAL_CHECKS)
+	$(MAKE) check-power $(FINAL_CHECKS) $(POWER_1250)
 
-# Release 1.1 first, then the variance-floor ECO on its database. Every part runs even when an
-# earlier one fails, and the target fails when any does.
+# the idle and full-load power of the 1.25 GHz grade, at its clock
+POWER_1250 = POWER_SDC=constraints/mud_func_1250.sdc POWER_PERIOD_NS=0.8 POWER_DIR=build/power-1250
+
+# One layout, signed off as both grades. Every part runs even when an earlier one fails, and the
+# target fails when any does.
 signoff: $(FLOW)/final.gds
 	@failed=0; \
 	$(MAKE) own-checks || failed=1; \
 	signoff run signoff/mud.toml --out $(SIGNOFF_OUT)/mud || failed=1; \
-	$(MAKE) eco-signoff || failed=1; \
+	signoff run signoff/mud_1250.toml --out $(SIGNOFF_OUT)/mud_1250 || failed=1; \
 	exit $$failed
-
-include eco/variance_floor/rules.mk tools/eco.mk

@@ -79,7 +79,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mud_func.sdc"
+      "constraints/mud_func_1250.sdc"
     ]
   },
   "goal": {

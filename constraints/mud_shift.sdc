@@ -23,10 +23,13 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Both speed grades read this file, so every delay bound takes 800 ps, the longest that the
+# 1.25 GHz grade allows, which also meets the 1.125 GHz grade's 889 ps.
+
 # clk: reset
 # The compute reset reaches the first stage of its synchronizer, and the clear pins of the port
 # synchronizer, which force the handshake outputs low at once.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 # Hold is cut on the compute reset because the synchronizers resample it.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -43,7 +46,7 @@ set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
 # ring_clk: reset
 # The ring reset reaches only the first stage of its synchronizer.
-set_max_delay 889 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports ring_rst_n]
 # Hold is cut on the ring reset because the synchronizer resamples it.
 set_false_path -hold -from [get_ports ring_rst_n]
 
@@ -64,9 +67,9 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
 # crossings
 # The clocks are asynchronous. The acknowledge of the configuration handshake enters a two-stage synchronizer, so only its delay is bounded.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The request enters a two-stage synchronizer and the offered configuration is held stable while it is sampled, so only the delay is bounded.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold is cut between the asynchronous clocks because the synchronizers and the stable offer take care of it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold is cut between the asynchronous clocks because the synchronizers and the stable offer take care of it.

@@ -72,7 +72,8 @@ set flow_threads 4
 # files
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/mud.v"}]
-set func_sdc constraints/mud_func.sdc
+# The flow optimizes against the 1.25 GHz grade's functional constraints; both grades sign off its layout.
+set func_sdc constraints/mud_func_1250.sdc
 set report_dir $flow_dir/reports
 
 # power grid

@@ -316,6 +316,64 @@ def variance_edge_subcarriers(seed, count):
     return subcarriers, edges
 
 
+# subcarriers that mix every kind of result variance
+# Under the high noise variance the small diagonals saturate and the large ones stay in range.
+# Under the low one the large diagonals floor at 1, and the small and middle ones give 2 and 1
+# unfloored. No single noise variance both floors and saturates an unflagged layer, because the
+# reciprocal of a positive diagonal spans only 16392 to 65535.
+VARIANCE_MIX_CONFIG = (0x0C00, 0x40)
+VARIANCE_MIX_LOW = (0x0007, 0x5B)
+VARIANCE_MIX_FLAGGED = (0, -1, -5, -2048)
+VARIANCE_MIX_RANGES = {"large": (1793, 2047), "middle": (598, 1792), "small": (1, 597)}
+
+
+def variance_kind(noise_var, diagonal):
+    recip, flag = model.reciprocal(diagonal)
+    unfloored = (noise_var * recip + (1 << 17)) >> 18
+    if flag:
+        return "flagged"
+    if unfloored > 255:
+        return "saturated"
+    if unfloored == 0:
+        return "floored"
+    return "ordinary"
+
+
+def variance_mix_subcarriers(seed, count):
+    rng = random.Random(seed)
+    subcarriers = []
+    for _ in range(count):
+        kinds = ["flagged", "large", "large", "middle", "small"]
+        kinds += [pick(rng, ("flagged", "large", "middle", "small")) for _ in range(model.LAYERS - len(kinds))]
+        rng.shuffle(kinds)
+        gram = [[(rng.randint(-64, 64), rng.randint(-64, 64)) for _ in range(model.LAYERS)]
+                for _ in range(model.LAYERS)]
+        for k, kind in enumerate(kinds):
+            if kind == "flagged":
+                diagonal = pick(rng, VARIANCE_MIX_FLAGGED)
+            else:
+                diagonal = rng.randint(*VARIANCE_MIX_RANGES[kind])
+            gram[k][k] = (diagonal, rng.randint(-64, 64))
+        b = [(rng.randint(-8192, 8192), rng.randint(-8192, 8192)) for _ in range(model.LAYERS)]
+        mean = [(rng.randint(-256, 256), rng.randint(-256, 256)) for _ in range(model.LAYERS)]
+        variance = [rng.randrange(256) for _ in range(model.LAYERS)]
+        subcarriers.append((gram, b, mean, variance))
+    return subcarriers
+
+
+def variance_mix_problems(subcarriers):
+    problems = []
+    wanted = ((VARIANCE_MIX_CONFIG, {"flagged", "saturated", "ordinary"}),
+              (VARIANCE_MIX_LOW, {"flagged", "floored", "ordinary"}))
+    for n, (gram, _, _, _) in enumerate(subcarriers):
+        for (noise_var, _), kinds in wanted:
+            found = {variance_kind(noise_var, gram[k][k][0]) for k in range(model.LAYERS)}
+            if not kinds <= found:
+                problems.append("variance_mix subcarrier %d lacks %s at noise variance %d"
+                                % (n, ", ".join(sorted(kinds - found)), noise_var))
+    return problems
+
+
 def well_formed(seed, subcarriers, first_tag):
     rng = random.Random(seed)
     grams = []
@@ -430,6 +488,12 @@ def generate(folder):
     grams, priors = well_formed(2102, edge_subcarriers, 0xC0)
     write_case(folder, "variance_edges", grams, priors, VARIANCE_EDGE_CONFIG)
 
+    mix_subcarriers = variance_mix_subcarriers(2201, 40)
+    problems += variance_mix_problems(mix_subcarriers)
+    grams, priors = well_formed(2202, mix_subcarriers, 0x60)
+    write_case(folder, "variance_mix", grams, priors, VARIANCE_MIX_CONFIG)
+    write_case(folder, "variance_mix_low", grams, priors, VARIANCE_MIX_LOW)
+
     grams, priors = framing_streams(3001)
     write_case(folder, "framing", grams, priors, WORKLOAD_CONFIG)
 
@@ -466,7 +530,7 @@ def compare(generated, committed):
         fresh = generated / name
         kept = committed / name
         if not kept.exists():
-            problems.append("%s is missing from tests/cases" % name)
+            problems.append("%s is missing from %s" % (name, committed))
         elif not fresh.exists():
             problems.append("%s is not written by the generator" % name)
         elif fresh.read_bytes() != kept.read_bytes():
@@ -477,16 +541,18 @@ def compare(generated, committed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true",
-                        help="regenerate into a temporary folder and fail if tests/cases differs")
+                        help="regenerate into a temporary folder and fail if the case folder differs")
+    parser.add_argument("--cases", type=Path, default=CASES,
+                        help="case folder, relative to the working folder (default %(default)s)")
     arguments = parser.parse_args()
     start = time.monotonic()
 
     if arguments.check:
         with tempfile.TemporaryDirectory() as scratch:
             problems = generate(Path(scratch))
-            problems += compare(Path(scratch), CASES)
+            problems += compare(Path(scratch), arguments.cases)
     else:
-        problems = generate(CASES)
+        problems = generate(arguments.cases)
 
     print("generated in %.1f s" % (time.monotonic() - start))
     for problem in problems:

@@ -91,10 +91,11 @@ def output_estimate(estimate, gain):
 def output_variance(noise_var, recip, flag):
     """Noise variance times the reciprocal of the diagonal: the first Neumann term of the
     error covariance. The prior variance does not enter, since the Gram matrix is not
-    scaled by it and the prior means only seed the sweeps."""
+    scaled by it and the prior means only seed the sweeps. An unflagged layer reports
+    at least 1, because the demapper divides by it."""
     if flag:
         return 255
-    return usat((noise_var * recip + (1 << 17)) >> 18, VARIANCE_BITS)
+    return max(1, usat((noise_var * recip + (1 << 17)) >> 18, VARIANCE_BITS))
 
 
 # one subcarrier, step by step
@@ -149,9 +150,10 @@ def subcarrier(gram, b, mean, prior_var, noise_var, gain, counts=None):
             result_estimate[layer] = tuple(parts)
             recip, flag = recips[layer]
             result_variance[layer] = output_variance(noise_var, recip, flag)
+            # the floor of 1 is not counted as saturation
             if not flag:
                 _count(counts, "output_variance", result_variance[layer],
-                       (noise_var * recip + (1 << 17)) >> 18)
+                       max(1, (noise_var * recip + (1 << 17)) >> 18))
 
     nonpos = any(flag for _, flag in recips)
     return result_estimate, result_variance, nonpos

@@ -123,15 +123,93 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(model.output_variance(4096, 8192, False), 128)
         self.assertEqual(model.output_variance(409, 29800, False), 46)
         self.assertEqual(model.output_variance(512, 256, False), 1)
-        self.assertEqual(model.output_variance(511, 256, False), 0)
+        self.assertEqual(model.output_variance(511, 256, False), 1)
         self.assertEqual(model.output_variance(4064, 16384, False), 254)
         self.assertEqual(model.output_variance(4096, 16384, False), 255)
         self.assertEqual(model.output_variance(0xFFFF, 65535, False), 255)
-        self.assertEqual(model.output_variance(1, 65535, False), 0)
+        self.assertEqual(model.output_variance(1, 65535, False), 1)
 
     def test_output_variance_flag(self):
         self.assertEqual(model.output_variance(0, 0, True), 255)
         self.assertEqual(model.output_variance(4096, 8192, True), 255)
+
+
+class VarianceFloor(unittest.TestCase):
+
+    def unfloored(self, noise_var, recip):
+        return model.usat((noise_var * recip + (1 << 17)) >> 18, 8)
+
+    def test_every_unfloored_value(self):
+        # A reciprocal of 2^14 gives VO = (NV + 8) >> 4, so NV = 16 x VO - 8 is the lowest
+        # noise variance of each value and the next one down belongs to the value below.
+        for value in range(256):
+            for noise_var in (16 * value - 8, 16 * value, 16 * value + 7):
+                if noise_var < 0:
+                    continue
+                self.assertEqual(self.unfloored(noise_var, 16384), value, noise_var)
+                self.assertEqual(model.output_variance(noise_var, 16384, False), max(1, value), noise_var)
+            if value > 0:
+                self.assertEqual(model.output_variance(16 * value - 9, 16384, False), max(1, value - 1))
+
+    def test_floor_as_bit_zero(self):
+        # bit 0 set when bits 7 to 1 are clear
+        for value in range(256):
+            forced = value | int(value >> 1 == 0)
+            self.assertEqual(forced, max(1, value), value)
+
+    def test_flagged_stays_255(self):
+        for noise_var in (0, 1, 7, 0x1000, 0xFFFF):
+            self.assertEqual(model.output_variance(noise_var, 0, True), 255, noise_var)
+            self.assertEqual(model.output_variance(noise_var, 65535, True), 255, noise_var)
+
+    def test_saturated_stays_255(self):
+        self.assertEqual(model.output_variance(4096, 16384, False), 255)
+        self.assertEqual(model.output_variance(4064, 16384, False), 254)
+        self.assertEqual(model.output_variance(0xFFFF, 16392, False), 255)
+        self.assertEqual(model.output_variance(1023, 65535, False), 255)
+        self.assertEqual(model.output_variance(1022, 65535, False), 255)
+        self.assertEqual(model.output_variance(1018, 65535, False), 254)
+
+    def test_one_over_4096_floors_every_diagonal(self):
+        for diagonal in range(1, 2048):
+            recip, flag = model.reciprocal(diagonal)
+            self.assertFalse(flag)
+            self.assertEqual(self.unfloored(1, recip), 0, diagonal)
+            self.assertEqual(model.output_variance(1, recip, flag), 1, diagonal)
+
+    def test_floor_needs_small_noise_variance(self):
+        # The largest diagonal has the smallest reciprocal, 16392, and still floors at NV = 7.
+        recip, _ = model.reciprocal(2047)
+        self.assertEqual(recip, 16392)
+        self.assertEqual(self.unfloored(7, recip), 0)
+        self.assertEqual(self.unfloored(8, recip), 1)
+        self.assertEqual(model.output_variance(7, recip, False), 1)
+        self.assertEqual(model.output_variance(8, recip, False), 1)
+        self.assertEqual(self.unfloored(7, 65535), 2)
+
+    def test_subcarrier_at_one_over_4096(self):
+        gram = diagonal_system(2047)
+        gram[1][1] = (1, 0)
+        gram[4][4] = (0, 0)
+        gram[6][6] = (-3, 0)
+        b = [(2048, -2048)] * LAYERS
+        _, variance, nonpos = model.subcarrier(gram, b, [(0, 0)] * LAYERS, [0] * LAYERS, 1, 64)
+        self.assertEqual(variance, [1, 1, 1, 1, 255, 1, 255, 1])
+        self.assertTrue(nonpos)
+
+    def test_estimates_unchanged_by_floor(self):
+        gram = diagonal_system(1024)
+        b = [(8192, -8192)] * LAYERS
+        low = model.subcarrier(gram, b, [(0, 0)] * LAYERS, [0] * LAYERS, 1, 64)
+        high = model.subcarrier(gram, b, [(0, 0)] * LAYERS, [0] * LAYERS, 4096, 64)
+        self.assertEqual(low[0], high[0])
+        self.assertEqual(low[1], [1] * LAYERS)
+        self.assertEqual(high[1], [255] * LAYERS)
+
+    def test_floor_not_counted_as_saturation(self):
+        counts = {}
+        model.subcarrier(diagonal_system(2047), [(0, 0)] * LAYERS, [(0, 0)] * LAYERS, [0] * LAYERS, 1, 64, counts)
+        self.assertNotIn("output_variance", counts)
 
 
 class Subcarrier(unittest.TestCase):
@@ -186,7 +264,7 @@ class Subcarrier(unittest.TestCase):
         self.assertEqual(estimate[2], (400, -200))
         self.assertEqual(estimate[3], (-100, 50))
         self.assertEqual(variance[2], 255)
-        self.assertEqual(variance[3], 0)
+        self.assertEqual(variance[3], 1)
         self.assertTrue(nonpos)
 
     def test_variance_does_not_depend_on_prior_variance(self):
@@ -411,6 +489,40 @@ class Framing(unittest.TestCase):
         results = self.run_pairs(self.gram_beats(4), self.prior_beats(4))
         self.assertEqual(results[0].user, 0x404)
         self.assertTrue(results[0].specified)
+
+
+class StoredVarianceCases(unittest.TestCase):
+
+    def test_limits_alt_floors_every_unflagged_layer(self):
+        subcarriers = gen_cases.limit_subcarriers(2001)
+        grams, priors = gen_cases.well_formed(2002, subcarriers, 0)
+        results = model.run_stream(grams, priors, 0x0001, 0x00)
+        floored = 0
+        flagged = 0
+        for subcarrier, result in zip(subcarriers, results):
+            _, variance = model.unpack_result(result.beats)
+            for k in range(LAYERS):
+                if subcarrier[0][k][k][0] > 0:
+                    self.assertEqual(variance[k], 1)
+                    floored += 1
+                else:
+                    self.assertEqual(variance[k], 255)
+                    flagged += 1
+        self.assertEqual((floored, flagged), (374, 138))
+
+    def test_variance_mix_kinds(self):
+        subcarriers = gen_cases.variance_mix_subcarriers(2201, 40)
+        self.assertEqual(gen_cases.variance_mix_problems(subcarriers), [])
+        wanted = {"flagged": lambda unfloored: 255, "saturated": lambda unfloored: 255,
+                  "floored": lambda unfloored: 1, "ordinary": lambda unfloored: unfloored}
+        for noise_var, _ in (gen_cases.VARIANCE_MIX_CONFIG, gen_cases.VARIANCE_MIX_LOW):
+            for gram, b, mean, variance in subcarriers:
+                _, result_variance, _ = model.subcarrier(gram, b, mean, variance, noise_var, 64)
+                for k in range(LAYERS):
+                    recip, _ = model.reciprocal(gram[k][k][0])
+                    unfloored = (noise_var * recip + (1 << 17)) >> 18
+                    kind = gen_cases.variance_kind(noise_var, gram[k][k][0])
+                    self.assertEqual(result_variance[k], wanted[kind](unfloored), (noise_var, kind))
 
 
 class StoredFramingCase(unittest.TestCase):

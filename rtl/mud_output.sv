@@ -147,9 +147,9 @@ module mud_output (
     end
   end
 
-  // variance limit: VO = usat_8((NV x Q + 2^17) >> 18), or 255 for a flagged diagonal
+  // variance limit and floor: VO = max(1, usat_8((NV x Q + 2^17) >> 18)), or 255 for a flagged diagonal
   assign variance_total = {1'b0, half_high, 8'h00} + 34'(half_low);
-  assign variance = half_flag ? 8'hFF : (|variance_total[33:26]) ? 8'hFF : variance_total[25:18];
+  assign variance = half_flag ? 8'hFF : (|variance_total[33:26]) ? 8'hFF : (|variance_total[25:19]) ? variance_total[25:18] : 8'h01;
   assign half_word = {variance, half_q, half_i};
 
   // half-word results write

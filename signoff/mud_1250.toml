@@ -1,9 +1,9 @@
-include = "signoff/mud_eco.limits.toml"
-design = "build/eco/variance_floor/design.json"
+include = "signoff/mud_1250.limits.toml"
+design = "design_1250.json"
 
 [vars]
-layout = "eco/variance_floor/flow/final"
-synth = "eco/variance_floor/synth/mud"
+layout = "flow/final"
+synth = "synth/mud"
 
 [files]
 synth = "build/$synth.v"
@@ -12,7 +12,7 @@ gds = "build/$layout.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mud_func.sdc"]
+sdc = ["constraints/mud_func_1250.sdc"]
 
 [[mode]]
 name = "shift"
@@ -20,11 +20,11 @@ sdc = ["constraints/mud_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco/variance_floor/rtl/sim/fakeregfile_128x64.sv"]
+model = ["rtl/sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco/variance_floor/rtl/sim/fakeregfile_64x64.sv"]
+model = ["rtl/sim/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -71,30 +71,8 @@ reason = "each reset pin is sampled by a two-stage synchronizer for assertion an
 registers = ["u_sequencer.line_*", "u_stager.step_*", "u_stager.g_step*", "u_stager.mf_*", "u_stager.write_*", "u_update.prior_word*", "u_update.input_*", "u_output.take_*"]
 reason = "synthesis joins and renumbers bits of these delay lines and arrays, so they do not pair by name; the synthesized netlist is proved equal to the RTL by the equivalence checker (make equiv-synth) and the layout netlist to the synthesized one"
 
-# release 1.1's goal, kept: full-load power on the bench's workload, register files and standard cells together
+# full-load power on the bench's workload, register files and standard cells together, at the
+# 1.125 GHz grade's 97.0 mW scaled with the clock to the same energy per subcarrier
 [[goal]]
 figure = "power_mw"
-max = 97.0
-
-# the change is an ECO on release 1.1's final database, after the routed hold repair
-# The start is the DEF that the hold repair stage writes from final.odb in the same session,
-# because the sign-off command's reader does not take the router's database format.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 12
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
+max = 107.8

@@ -1,83 +1,0 @@
-# limits of the specification for the block mud (uplink multi-user detector slice), applied unchanged to its variance-floor ECO
-kind = "block"
-kit = "asap7"
-
-# planned size is about 50,000 placed cells; this is the ceiling
-cells = 100000
-
-[limits]
-ir_drop_pct = 3
-
-[routing]
-top_layer = "M7"
-top_supply_layer = "M9"
-
-[power.macro_mw]
-fakeregfile_128x64 = 3.5
-fakeregfile_64x64 = 2.5
-
-[timing]
-max_delay_ns = 0.889
-
-# clocks by mode
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 0.889
-uncertainty_ns = [0.008, 0.027]
-
-[[timing.clock]]
-name = "ring_clk"
-modes = ["func"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.027]
-
-[[timing.clock]]
-name = ["clk", "ring_clk"]
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.027]
-
-# port budgets by interface, functional mode
-[[timing.port]]
-name = ["gram_*"]
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = ["prior_*"]
-modes = ["func"]
-input_ns = [0.0, 0.485]
-output_ns = [0.0, 0.485]
-
-[[timing.port]]
-name = ["res_*"]
-modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
-
-[[timing.port]]
-name = ["ring_*"]
-modes = ["func", "shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# every other port and mode: 40% of its clock's period outside the block
-[[timing.port]]
-name = ["*"]
-modes = ["func", "shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-# sustained workload: one subcarrier every 24 cycles with eight lanes
-[[goal]]
-figure = "bench_cycles_per_subcarrier"
-max = 24
-
-# outline fixed at RTL freeze: die 151.308 um x 129.6 um (core 142.668 um x 120.96 um, 1.18:1, 52% starting utilization)
-[[goal]]
-figure = "die_area_um2"
-max = 19610
