@@ -10,6 +10,8 @@ POWER_DEF ?= $(POWER_FLOW_DIR)/$(POWER_LAYOUT).def
 # placement, extract (the routed wires of the DEF) or a SPEF file
 POWER_PARASITICS ?= placement
 POWER_SDC ?= constraints/mud_func.sdc
+# the bench's clock period, the grade's
+POWER_PERIOD_NS ?= 0.889
 POWER_DIR ?= build/power
 POWER_LIMIT_PCT ?= 15
 
@@ -18,7 +20,7 @@ POWER_SIM_FILES = $(POWER_DIR)/sim/cells.v $(POWER_NETLIST) $(power_bench)
 
 # The netlist runs in four states from X, with the cells' functions and without their delays.
 power_sim = $(POWER_SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
-    --top mud_tb $(POWER_SIM_FILES) +test=workload
+    --top mud_tb $(POWER_SIM_FILES) +test=workload +period_ns=$(POWER_PERIOD_NS)
 
 .PHONY: check-power check-power-case
 

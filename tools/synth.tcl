@@ -28,7 +28,7 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top mud -parameter LANES=$lanes {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/mud_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Nets that reach eight or more register or macro pins get their buffer trees here, so that the reports time them as built.
 set_layout_estimate -figures {pin_trees 8}

@@ -25,7 +25,10 @@ liberty_of = $(foreach flavour,$(1),\
 
 SYNTH_LIBERTY := $(call liberty_of,$(SYNTH_FLAVOURS))
 
-synth_run = SYNTH_OUT=$(1) SYNTH_PLATFORM_DIR=$(SYNTH_PLATFORM_DIR) SYNTH_LANES=$(2) SYNTH_FLAVOURS="$(SYNTH_FLAVOURS)" SYNTH_LIBERTY="$(strip $(SYNTH_LIBERTY))" \
+# Synthesis meets the 1.25 GHz grade's functional constraints, which the layout is built against.
+SYNTH_SDC ?= constraints/mud_func_1250.sdc
+
+synth_run = SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) SYNTH_PLATFORM_DIR=$(SYNTH_PLATFORM_DIR) SYNTH_LANES=$(2) SYNTH_FLAVOURS="$(SYNTH_FLAVOURS)" SYNTH_LIBERTY="$(strip $(SYNTH_LIBERTY))" \
     $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl $(RTL_FILES) > $(1)/synth.log 2>&1 \
     || { rm -f $(1)/mud.v; tail -n 30 $(1)/synth.log; exit 1; }
 
@@ -34,7 +37,7 @@ synth_run = SYNTH_OUT=$(1) SYNTH_PLATFORM_DIR=$(SYNTH_PLATFORM_DIR) SYNTH_LANES=
 synth: build/synth/mud.v
 
 # Synthesis runs again only when the content of an input changes, as the layout stages do.
-SYNTH_INPUTS := $(RTL_FILES) constraints/mud_func.sdc tools/synth.tcl tools/tools.mk design.json
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk design.json
 
 build/synth.sum: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -47,7 +50,7 @@ build/synth/mud.v: build/synth.sum
 	$(call synth_run,build/synth,$(SYNTH_LANES))
 	cat build/synth/mix.txt
 
-synth-lanes4: $(RTL_FILES) constraints/mud_func.sdc tools/synth.tcl tools/tools.mk design.json
+synth-lanes4: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk design.json
 	rm -rf build/synth-lanes4
 	mkdir -p build/synth-lanes4
 	$(call synth_run,build/synth-lanes4,4)
