@@ -139,6 +139,23 @@ recurrence-report: $(FLOW)/place.odb
 	    || { tail -n 20 $(FLOW)/logs/recurrence_report.log; exit 1; }
 	cat $(FLOW)/reports/recurrence_place.txt
 
+# failing setup endpoints of a routed layout at SS under the 1.25 GHz grade's constraints, with
+# the parasitics extracted from that layout, sorted by unit and stage
+SPEED_FLOW ?= $(FLOW)
+SPEED_SPEF ?= $(SPEED_FLOW)/views/mud_slow.spef
+SPEED_SDC ?= constraints/mud_func_1250.sdc
+SPEED_OUT ?= build/speed_read/read
+
+.PHONY: speed-read
+
+speed-read:
+	@test -s $(SPEED_FLOW)/final.odb || { echo "FAIL $(SPEED_FLOW)/final.odb is missing"; exit 1; }
+	@test -s $(SPEED_SPEF) || { echo "FAIL $(SPEED_SPEF) is missing"; exit 1; }
+	@mkdir -p $(dir $(SPEED_OUT))
+	FLOW_DIR=$(SPEED_FLOW) SPEED_SPEF=$(SPEED_SPEF) SPEED_SDC=$(SPEED_SDC) SPEED_REPORT=$(SPEED_OUT).txt \
+	    SPEED_PATHS=$(SPEED_OUT)_paths.txt $(PNR) flow/speed_read.tcl > $(SPEED_OUT).log 2>&1 \
+	    || { rm -f $(SPEED_OUT).txt; tail -n 30 $(SPEED_OUT).log; exit 1; }
+
 # reset paths: no register is reached through an asynchronous clear but those of its own chain
 RESET_PATHS_NETLIST ?= $(NETLIST)
 

@@ -87,6 +87,7 @@ if {![llength $failing]} {
     puts "no failing endpoint"
 }
 set groups [dict create]
+set starts [dict create]
 foreach path $failing {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
@@ -111,6 +112,16 @@ foreach path $failing {
         set worst_start [get_full_name [get_property $path startpoint]]
     }
     dict set groups $key [list $count $worst $total $worst_pin $worst_start]
+
+    # the same endpoints by the register or port that starts their worst path
+    set start_pin [get_property $path startpoint]
+    set start_name [get_full_name $start_pin]
+    set start_key [list {*}$key [endpoint_register $start_name [get_property $start_pin is_port]]]
+    if {![dict exists $starts $start_key]} {
+        dict set starts $start_key [list 0 1e9]
+    }
+    lassign [dict get $starts $start_key] start_count start_worst
+    dict set starts $start_key [list [incr start_count] [expr {min($start_worst, $slack)}]]
 }
 
 # table, worst group first
@@ -129,6 +140,17 @@ puts $handle [format "%-14s %-58s %6s %9s %11s" unit stage count "worst ps" "TNS
 foreach row $rows {
     lassign $row unit stage count worst total
     puts $handle [format "%-14s %-58s %6d %9.1f %11.1f" $unit $stage $count $worst $total]
+}
+puts $handle ""
+puts $handle "each group by the start of its endpoints' worst paths"
+puts $handle [format "%-14s %-58s %-40s %6s %9s" unit stage start count "worst ps"]
+set start_rows {}
+dict for {key value} $starts {
+    lappend start_rows [list {*}$key {*}$value]
+}
+foreach row [lsort -real -index 4 $start_rows] {
+    lassign $row unit stage start count worst
+    puts $handle [format "%-14s %-58s %-40s %6d %9.1f" $unit $stage $start $count $worst]
 }
 puts $handle ""
 puts $handle "worst path of each group: endpoint <- startpoint"
