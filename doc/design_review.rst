@@ -308,3 +308,105 @@ Reset, scan shift, a configuration change, framing-flagged
 results and 4 lanes are unaffected, and hold at FF only lengthens paths into
 ``write_word[24]``. Setup at SS on the changed path had no record at the
 time of the review, so it is read before the edit is written.
+
+Findings of the release 1.3 review
+----------------------------------
+
+The 1.25 GHz speed grade of release 1.3 (design plan, Release 1.3: 1.25 GHz
+speed grade) was reviewed by one reviewer who had no part in the change. The
+reviewer read the requirements, the plan, release 1.2's run records, RTL,
+constraints, limits and settings, and worked the grade's constraints, the
+share of the drop, the recurrence stages at 800 ps, the power of both grades
+and the drain before the stall. The plan carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R23
+     - medium
+     - The grade's limits allow no ``set_max_delay`` above 800 ps. A
+       functional constraint file that changed only the period and the
+       crossing bounds would keep 889 ps on ``rst_n`` and ``ring_rst_n``,
+       and the shift constraints, which both grades read, would keep 889 ps
+       on both resets and both crossings. The grade's sdc check then fails
+       in both modes on any layout.
+     - Every ``set_max_delay`` that the grade reads, on the crossings and
+       the reset inputs in ``func`` and ``shift``, is at most 800 ps.
+       ``constraints/mud_func_1250.sdc`` differs from
+       ``constraints/mud_func.sdc`` in the period and the delay bounds
+       alone, and ``constraints/mud_shift.sdc`` takes 800 ps, which also
+       meets the 889 ps limits.
+     - The sdc, constrained and exceptions checks of ``signoff/mud.toml``
+       and ``signoff/mud_1250.toml`` in every whole run.
+   * - R24
+     - high
+     - At 800 ps the supply current rises by about 11%. The block's worst
+       drop rises to about 13.1 mV (1.87%), and the share that the
+       integration notes leave to the chip's grid at 889 ps (9.2 mV on VSS)
+       becomes about 10.2 mV. Together they reach 23.3 mV, above 3% of
+       0.70 V (21 mV).
+     - The integration notes give the chip's grid a smaller share of its
+       own in the 1.25 GHz grade, from the grade's drop measured at 800 ps
+       and the chip grid's drop scaled with the current.
+     - The ir check of ``signoff/mud_1250.toml``, and the drop table of
+       each grade in the integration notes.
+   * - R25
+     - medium
+     - With 89 ps taken off release 1.2's slacks at 889 ps, the worst path
+       runs from a lane's Gram operand into its first product register.
+       That register ends stage 2 of the recurrence, and the loop path from
+       the lane copy shares its multiplier (-56 and -44 ps). Stages 3, 4
+       and 6 to 8 fail as well (-12 to -42 ps). Registers outside the loop,
+       which the plan put first, gain at most the 12 ps between the two
+       paths into stage 2.
+     - SLVT cells on the failing cones come first. The loop's work is then
+       moved between its nine stages, and the slack of stage 1 (about
+       +435 ps) recodes the broadcast word and the Gram word before the
+       multipliers. Registers outside the loop come last.
+     - ``runs/speed_read.rst``, the 800 ps read of release 1.2's layout
+       sorted by unit and stage, and setup at SS of each stage in the
+       grade's whole run.
+   * - R26
+     - medium
+     - About 810 new registers on the paths that the plan named, at about
+       2.3 uW each at TT, take 1.9 mW of the 2.0 mW that release 1.2 leaves
+       under the 1.125 GHz grade's 97.0 mW goal. The one layout can then
+       miss the base grade's power, and with it the plan's fallback to that
+       grade.
+     - Registers come only after SLVT and the moves within the loop, and
+       each is judged with the power check at placement. A miss of 97.0 mW
+       at 889 ps is listed in ``signoff/pending``, and release 1.2 then stays the part for the
+       1.125 GHz grade.
+     - The ``power_mw`` goal of ``signoff/mud.toml`` and
+       ``signoff/mud_1250.toml``, and the project's idle and full-load
+       check at both clocks (``make own-checks`` runs ``check-power`` at
+       889 ps and at 800 ps).
+   * - R27
+     - medium
+     - The sequencer waits 15 cycles after the last slot empties before it
+       registers the stall and applies a pending change, 5 more than the
+       delay line and the output unit need. With six more output stages the
+       last result write arrives after the output unit's gate has closed,
+       so its entry never completes, and a pending change can alter the
+       noise variance while the output unit still reads it.
+     - The drain count is derived from the stage counts, and rises with
+       every stage added behind the last turn.
+     - ``test=idle`` and ``test=config`` after every change of output
+       latency, with 8 lanes and with 4 (``make bench-lanes4``).
+
+Several points were checked and held. The 55.9 ps that must come off the
+worst path at 889 ps is 7.0% of 800 ps. At 24 cycles per subcarrier,
+1.25 GHz gives 52.08 M subcarriers per second, 11.1% above 46.875 M. The
+power goal of 97.0 mW x 889 / 800 is 107.8 mW, and the register files'
+3.89 and 2.78 mW round up to 3.9 and 2.8 mW. The time left inside the block
+at 800 ps is 400 ps at the Gram port, 315 ps at the priors port and 445 ps at
+the results port before uncertainty, and the priors input path has to be
+restructured to fit. The skew at the port registers (29.9 ps against 40 ps),
+the stall's slack at the root gates (about +227 ps at 800 ps), the SLVT share
+and the utilization also hold.

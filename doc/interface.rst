@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - south
-     - compute clock, 889 ps
+     - compute clock, 889 ps (800 ps in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -178,7 +178,8 @@ Ports
 Port budgets outside the block are 400 ps on the Gram port, 485 ps on the
 priors port, 355 ps on the results port and 5 ns on the ring, in both
 directions, counted from the mean clock arrival at the port registers. The
-return signal of each stream gets the budget of its data.
+return signal of each stream gets the budget of its data. The budgets are
+the same in both speed grades.
 
 Streams
 -------
@@ -248,30 +249,15 @@ Results packet
 Result variance
   Bits 31:24 of each layer hold its variance VO, formed from the applied
   noise variance NV (ring bits 15:0) and the layer's reciprocal Q as the
-  plan defines them (Number formats). Releases 1.1 and 1.2 differ only for
-  an unflagged layer:
-
-  .. list-table::
-     :header-rows: 1
-
-     * - layer
-       - release 1.1
-       - release 1.2
-     * - diagonal flag set (``res_tuser`` bit 10)
-       - 255
-       - 255
-     * - diagonal flag clear
-       - usat_8((NV x Q + 2^17) >> 18)
-       - max(1, usat_8((NV x Q + 2^17) >> 18))
-
-  The demapper that reads the results scales each layer's LLRs by the
-  reciprocal of its variance, so a variance of 0 cannot be used. Release 1.1
-  returns 0 for an unflagged layer whenever NV x Q is below 2^17, which is
-  common at high SNR. With ring bits 15:0 at 0x0001 (a noise variance of
-  1/4096) it returns 0 on every unflagged layer, because Q has 16 bits.
-  Release 1.2 returns 1 in those cases. A saturated layer returns 255 in
-  both releases. Every other bit of the results packet and of ``res_tuser``,
-  and every other behaviour of the block, is the same in both releases.
+  plan defines them (Number formats). A layer whose diagonal flag is set
+  (``res_tuser`` bit 10) returns 255. Every other layer returns
+  VO = max(1, usat_8((NV x Q + 2^17) >> 18)), so a saturated layer returns
+  255 and no layer returns 0. The demapper that reads the results scales
+  each layer's LLRs by the reciprocal of its variance, and cannot use 0. The
+  floor of 1 applies whenever NV x Q is below 2^17, which is common at high
+  SNR. With ring bits 15:0 at 0x0001 (a noise variance of 1/4096) it applies
+  to every unflagged layer, because Q has 16 bits. The floor came with
+  release 1.2. Releases 1.0 and 1.1 return 0 where release 1.2 returns 1.
 
 Framing
   A packet ends at its TLAST or at its last beat (beat 15 for Gram, beat 3 for

@@ -7,7 +7,9 @@ variance on its diagonal, and the matched-filter vector b) and the decoder's
 priors (mean and variance per layer). It returns an estimate and a
 post-equalization variance for each layer. The detector is soft interference
 cancellation with Gauss-Seidel sweeps. The block runs at 1.125 GHz (889 ps) at
-the slow corner on ASAP7 and sustains one subcarrier every 24 cycles.
+the slow corner on ASAP7 and sustains one subcarrier every 24 cycles. From
+release 1.3 on, the same layout is also signed off as a 1.25 GHz (800 ps)
+speed grade (Release 1.3: 1.25 GHz speed grade).
 
 Ports, packets and registers are specified in the interface document
 (*mud: interface*). This document gives the arithmetic, the schedule, the
@@ -182,15 +184,15 @@ Output estimate
   taken as unsigned.
 
 Output variance
-  VO = 255 for a layer whose diagonal flag is set, in both releases.
-  Otherwise release 1.1 gives VO = usat_8((NV x Q + 2^17) >> 18), from the
-  applied noise variance and the layer's reciprocal, and release 1.2 gives
-  VO = max(1, usat_8((NV x Q + 2^17) >> 18)), so that an unflagged layer
-  never reports a variance of 0 (section Release 1.2: variance floor by
-  ECO). The product is 32 bits and never negative. The model's test draws
-  300 subcarriers of unit-energy QPSK on 8 layers and 32 antennas at a noise
-  variance of 0.1 and requires the mean squared error of the estimates to
-  lie within 0.85 to 1.3 times the mean result variance.
+  VO = 255 for a layer whose diagonal flag is set. Otherwise
+  VO = max(1, usat_8((NV x Q + 2^17) >> 18)), from the applied noise
+  variance and the layer's reciprocal. The product is 32 bits and never
+  negative. The floor of 1 keeps an unflagged layer from reporting a
+  variance of 0, which the demapper cannot use. It came with release 1.2,
+  and releases 1.0 and 1.1 give 0 where release 1.2 gives 1. The model's
+  test draws 300 subcarriers of unit-energy QPSK on 8 layers and 32 antennas
+  at a noise variance of 0.1 and requires the mean squared error of the
+  estimates to lie within 0.85 to 1.3 times the mean result variance.
 
 A layer whose diagonal flag is set keeps its prior mean, because its updates
 are always zero, and the other layers cancel it as usual.
@@ -459,18 +461,20 @@ Clocks and modes
      - shift
    * - ``clk``
      - ``clk``
-     - 889 ps
+     - 889 ps, or 800 ps in the 1.25 GHz grade
      - 10 ns
    * - ``ring_clk``
      - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
-Uncertainty is 27 ps for setup and 8 ps for hold in both modes. The two clocks
-are timed apart, and each crossing is bounded at 889 ps by a maximum delay
-with the hold check cut. The only crossings are the reset synchronizers, the
-handshake synchronizers and the offered configuration, which is held stable
-while the compute domain samples it.
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes and both
+grades. The two clocks are timed apart, and each crossing and each reset input
+is bounded by a maximum delay with the hold check cut. The bound is 889 ps in
+``func`` of the 1.125 GHz grade, and 800 ps in ``func`` of the 1.25 GHz grade
+and in ``shift``, whose constraints both grades share. The only crossings are
+the reset synchronizers, the handshake synchronizers and the offered
+configuration, which is held stable while the compute domain samples it.
 
 Test
 ----
@@ -629,9 +633,9 @@ Derived sizes and margins
      - 34-bit product
      - 18-bit residual x 16-bit reciprocal
    * - logic per stage
-     - about 737 ps
-     - 889 ps less 27 ps uncertainty, about 45 ps clock-to-output and setup
-       and 5% derate
+     - about 737 ps (about 650 ps in the 1.25 GHz grade)
+     - 889 ps (800 ps) less 27 ps uncertainty, about 45 ps clock-to-output
+       and setup and 5% derate
    * - input rate
      - 16 cycles per Gram packet
      - below the 24 cycles of compute, so the Gram port never limits the
@@ -659,96 +663,139 @@ Changes after the freeze, each with its reason:
 Release 1.2: variance floor by ECO
 ----------------------------------
 
-Release 1.2 puts a floor of 1 on the result variance of an unflagged layer
-(Output variance). The demapper that reads the results scales each layer's
-LLRs by the reciprocal of its variance, so it cannot use a variance of 0.
-Release 1.1 returns 0 whenever the product of noise variance and reciprocal
-is small, which is common at high SNR. The values that a verifier needs are
-in the interface document (Streams, Result variance). Every other
-result bit and every other behaviour stay as in release 1.1.
+Release 1.2 brought the floor of 1 on the result variance of an unflagged
+layer (Output variance). It was first made as an ECO on release 1.1's routed
+database, so that ``make`` still rebuilt release 1.1 exactly. A patch changed
+a copy of the RTL, the model and the testbench, and a script edited the
+database, adding four cells beside the results port's registers and
+rerouting thirteen nets (run record "Variance floor by ECO",
+``runs/eco_variance_floor.rst``). From release 1.3 on, the main line holds
+the floor in the RTL, the model, the case generator and ``tests/cases/``, and
+the ECO's patch and its sign-off configuration have left it. Releases 1.0,
+1.1 and 1.2 rebuild from their commits (a89f4ca, 9436804 and 0ec78db).
 
-The change is made as an ECO on release 1.1's routed database, because the
-block's placement, clock tree, pins and sign-off are already closed. The RTL,
-the testbench, the constraints, ``design.json``, the synthesis script, the
-flow scripts that build the database up to ``final.odb`` and the GDS, and the
-limits are locked, so ``make`` still rebuilds release 1.1 exactly.
+Release 1.3: 1.25 GHz speed grade
+---------------------------------
 
-The change itself lives in ``eco/variance_floor/``:
+Release 1.3 is a faster grade of the block. It has the function, outline,
+pins and memories of release 1.2, and is closed at 1.25 GHz (800 ps) at SS,
+0.63 V, 100 C. At one subcarrier every 24 cycles a slice then takes 52.1 M
+subcarriers per second, 11% more than the 46.9 M of the 1.125 GHz grade.
 
-* ``variance_floor.patch`` changes the RTL, the model and the testbench. Make
-  applies it to a copy in ``build/eco/variance_floor/``, and never to the
-  locked files.
-* ``cases/`` holds the ECO's own test cases, which the patched testbench and
-  model read and write. ``tests/cases/`` keeps release 1.1's expected
-  results, so that those cases, the model's checks and the locked testbench
-  stay valid for release 1.1. The case ``limits_alt`` there runs at a noise
-  variance of 1/4096 and expects a variance of 0 on its unflagged layers.
-* ``rules.mk`` holds the ECO's make rules and is included by the Makefile.
-
-Logic
-  The floor is one more term on bit 0 of the variance in the output unit.
-  Bit 0 is forced to 1 when bits 7 to 1 are all 0. A flagged or saturated
-  value of 255 has those bits set and passes unchanged. The term is placed
-  before the enable of the result write register ``write_word``, so a cycle
-  in which the register holds keeps its value, and the register's next
-  state equals the patched RTL's in every cycle. After the enable's
-  multiplexer and without the enable, the term would turn a held 0 into 1
-  and fail equivalence. With Dk the next-state input of ``write_word[k]``
-  (bits 31:24 are the variance), the netlist gains one term of four cells,
-  two four-input OR gates, a NOR gate and an OR gate, from the flow's
-  allowed cells::
-
-    D24' = D24 OR NOT (D25 OR ... OR D31 OR NOT half_valid)
-
-  Flip-flops, the clock tree, the scan chains and the clock gates do not
-  change. The term adds two or three gates to the path from the halves of
-  the variance product through the 34-bit add and the saturation, and that
-  path is read at SS on release 1.1's parasitics before the edit is
-  written.
-
-Layout
-  ``flow/eco_variance_floor.tcl`` reads ``build/flow/final.odb``, release
-  1.1's database after the routed hold repair, which is the one that
-  sign-off judged. It finds the variance bits and ``write_word`` by query,
-  adds the new cells and connects them, and places them in free sites with
-  every existing cell locked. Fillers are taken out where the new cells go.
-  Only the nets whose pins changed are routed. The router also moves the
-  wires of neighbouring nets and clock trunks, whatever their wire type, so
-  the changed nets are routed in a scratch session in which every other net
-  is held as special wiring, and their wiring is then spliced back into the
-  database. Setup and hold are read at SS and FF on the extracted
-  parasitics at every register that a changed net reaches. A miss stops the
-  script before it writes a database, since a repair would add cells and
-  nets that the frozen goals count. The script then fills the free sites
-  again and writes the database, the DEF and the GDS under
-  ``build/eco/variance_floor/``.
-
-Sign-off
-  ``signoff/mud_eco.toml`` includes ``signoff/mud_eco.limits.toml``, which is
-  locked and equal to the block's limits, and keeps every setting and goal
-  of release 1.1, the full-load power of at most 97.0 mW included. Its
-  ``[frozen]`` table starts from release 1.1's final layout and keeps the
-  ports, pins, pin order, outline, placement and clock tree. The frozen check
-  does not count filler cells, so the fillers that are taken out and put
-  back need no exception. It reads ``build/flow/final.def``, which the stage
-  that writes ``final.odb`` writes from the same database, because the
-  sign-off command cannot read the router's database format. The ECO's own goals are on the frozen
-  check's figures:
+Targets
+  Only the period of ``clk`` in ``func`` changes, and with it the budget of
+  the scan ports in that mode, which is 40% of the period (320 ps). The ring
+  clock, scan shift, uncertainty, derates and hold margins stay as they are,
+  and so do the skew within the compute domain (80 ps), the Vt mix (SLVT at
+  most 35% of cells), the static drop (3% per rail), the idle ratio (at most
+  15% of full-load power), the throughput (24 cycles per subcarrier) and the
+  die (at most 19,610 um2). The port budgets stay in absolute time, because they
+  stand for wires and logic outside the block that do not get faster with
+  it. The time left inside the block therefore shrinks by the whole 89 ps:
 
   .. list-table::
      :header-rows: 1
 
-     * - figure
-       - goal
-     * - ``cells_removed``
-       - 0
-     * - ``cells_moved``
-       - 0
-     * - ``cells_added``
-       - at most 12
-     * - ``nets_rerouted``
-       - at most 40
+     * - port
+       - budget outside
+       - left inside at 889 ps
+       - left inside at 800 ps
+     * - Gram input
+       - 400 ps
+       - 489 ps
+       - 400 ps
+     * - priors input
+       - 485 ps
+       - 404 ps
+       - 315 ps
+     * - results output
+       - 355 ps
+       - 534 ps
+       - 445 ps
 
-``make signoff`` builds release 1.1 and then the ECO, and runs both
-configurations. The hand-off views of release 1.2 come from the ECO's
-database, and its LEF must equal release 1.1's.
+  The times inside are before the 27 ps of uncertainty. The ring keeps its
+  5 ns.
+
+Power and supply
+  The register files' power for IR analysis scales with the clock, from the
+  specification's 3.5 mW per 128x64 and 2.5 mW per 64x64 at 1.125 GHz to
+  3.9 and 2.8 mW. The full-load power on the testbench's sustained workload
+  must stay at or below 107.8 mW, which is 97.0 mW x 889 / 800, the same
+  energy per subcarrier as the 1.125 GHz grade's goal. Both are the
+  project's own goals, not locked limits. The supply current rises by 11%
+  with the clock, in the block and in the chip's grid alike, so the
+  integration notes give the chip's grid a smaller share of the 3% drop for
+  this grade. That share comes from the grade's drop measured at 800 ps and
+  the chip grid's drop scaled with the current (R24).
+
+Sign-off configurations
+  One layout is built and signed off as both grades. ``signoff/mud.toml``
+  reads the locked block limits at 889 ps and keeps its power goal of at
+  most 97.0 mW. ``signoff/mud_1250.toml`` includes the locked
+  ``signoff/mud_1250.limits.toml``, which equals the block's limits but for
+  the 800 ps period of ``clk`` in ``func``, a longest ``set_max_delay`` of
+  800 ps and the register files' power above. It reads ``design_1250.json``,
+  which differs from ``design.json`` in the clock alone, and its goal is
+  ``power_mw`` at most 107.8 mW. Level, clock, mode and port names are the
+  block's in both. The LEF must equal release 1.2's, so the faster part can
+  take release 1.2's place in the chip's floorplan.
+
+Constraints
+  ``constraints/mud_func_1250.sdc`` differs from ``constraints/mud_func.sdc``
+  in the period and the delay bounds alone, and synthesis and the layout
+  optimize against it, so the one layout is built for the faster grade.
+  Every ``set_max_delay`` that the grade reads, on the crossings and on the
+  reset inputs, in ``func`` and in ``shift``, is at most 800 ps (R23). Both
+  grades read ``constraints/mud_shift.sdc``, so its bounds are 800 ps, which
+  also meet the 889 ps limits.
+
+Closure
+  The worst setup path of release 1.2 has +33.1 ps at 889 ps (the ECO's
+  whole sign-off run), so about 56 ps (7% of the 800 ps cycle) must come off
+  it, and most of the paths that then fail lie inside the recurrence (R25).
+  Closure starts from release 1.2's routed
+  layout timed at 800 ps with its own parasitics, with every failing
+  endpoint sorted by unit and recurrence stage, and every later change
+  names the path in that read that called for it. The remedies come in this
+  order, cheapest in power first:
+
+  1. SLVT cells on the failing cones only, within the 35% cap, and LVT
+     elsewhere. SLVT leakage is small against the full-load power (about
+     0.1 mW at the cap), while a new register clocked every cycle costs
+     about 2.3 uW at TT, so the cell library is tried at placement before
+     any register is added.
+  2. Work moved between the nine stages of the recurrence, which stays at
+     nine stages because the sequencer interleaves nine subcarriers. Stage 1
+     has time to spare, so the broadcast word can be recoded for the
+     multipliers before it is distributed, and the Gram word in its read
+     pipeline. The stage table (Schedule, Recurrence) follows every move. A
+     loop that cannot close in nine stages is a change of architecture, and
+     is reviewed before any RTL is written.
+  3. More register stages on paths outside the recurrence (the Gram,
+     matched-filter and priors read pipelines, the ports, and the output
+     unit's variance product and 34-bit add), only where 1 and 2 leave them
+     failing. Each new register costs power in both grades, and release 1.2
+     leaves about 2 mW under the 97.0 mW goal at 889 ps (94.96 mW in the
+     ECO's whole sign-off run), so every addition is judged with the project's
+     power check at placement (R26).
+
+  The sequencer waits a fixed drain count after the last slot empties
+  before it registers the stall and applies a pending configuration. The
+  count is derived from the stage counts. It covers the delay line and the
+  output unit's latency with 5 cycles to spare (15 cycles in release 1.2),
+  and rises with every stage added behind the last turn, so that no result
+  write meets a closed output gate and no configuration change meets a
+  result still in the output unit (R27). The latency at the ports may grow
+  within the bound of the interface document (Throughput and order).
+
+  Every RTL change is checked by the testbench, coverage, mutants,
+  equivalence, the scan shift, the four-state check and the reset paths,
+  with 8 and with 4 lanes. If 800 ps is not closed after three different,
+  well-founded attempts, the best period reached and its limiting paths are
+  recorded, the grade's misses stay in ``signoff/pending``, and the release
+  goes on with the 1.125 GHz grade signed off. If the layout misses 97.0 mW
+  at 889 ps, that miss is listed too, and release 1.2 stays the part for the
+  1.125 GHz grade.
+
+The closure and its figures are recorded in ``runs/speed_read.rst`` and
+``runs/release_1_3.rst``.
