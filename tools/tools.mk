@@ -1,4 +1,7 @@
 PNR_TOOL ?= laypnr
+# options of the router's own that the flow's settings take
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+export PNR_HOOKS
 SYNTH_TOOL ?= gatesyn
 EQCHECK_TOOL ?= eqcheck
 
