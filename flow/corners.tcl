@@ -36,14 +36,23 @@ proc free_scan_enable {} {
 # constraints after the clock tree
 # The port delays count from the tree's mean arrival.
 proc read_constraints {} {
-    global func_sdc platform signal_layers clock_layers dont_use_cells
+    global func_sdc platform signal_layers clock_layers dont_use_cells slvt_cells
     set ::clock_tree_built 1
     read_sdc $func_sdc
     free_scan_enable
     set_propagated_clock [all_clocks]
     source $platform/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use [concat $dont_use_cells $slvt_cells]
+}
+
+# setup repair, the one repair that may choose SLVT cells
+proc repair_setup {} {
+    global dont_use_cells slvt_cells setup_margin setup_repair_options
+    unset_dont_use [get_lib_cells $slvt_cells]
     set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+    set_dont_use [get_lib_cells $slvt_cells]
 }
 
 # timing figures of a stage

@@ -5,7 +5,7 @@ read_sdc $func_sdc
 free_scan_enable
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $slvt_cells]
 
 # The tree is estimated on the clock layers' own resistance instead of the platform's
 # conservative clock wire, which would otherwise overbuild it.
@@ -150,7 +150,7 @@ read_constraints
 estimate_parasitics -placement
 report_stage cts_tree
 
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]

@@ -4,7 +4,7 @@ read_db $flow_dir/scan_swap.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $slvt_cells]
 
 set_thread_count $placement_threads
 global_placement -timing_driven -density $placement_density

@@ -23,7 +23,7 @@ if {$antenna_violations > 0} {
 # repair on global-route parasitics
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]

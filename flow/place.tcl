@@ -4,12 +4,19 @@ read_db $flow_dir/global_place.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $slvt_cells]
 
 estimate_parasitics -placement
 
 # The functional constraints hold scan_en at 0, so -case_ports is needed for its buffer tree.
 repair_design -case_ports
+
+# setup repair, the one repair that may choose SLVT cells
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells $slvt_cells]
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+set_dont_use [get_lib_cells $slvt_cells]
 
 set_thread_count $placement_threads
 detailed_placement

@@ -88,6 +88,14 @@ set mesh_pitch_m8 10.8
 set mesh_pitch_m9 5.4
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
+# threshold voltage
+# Synthesis maps to LVT alone. Only setup repair may choose SLVT, from placement on, and it changes
+# only cells of paths that miss the setup margin, so SLVT stays on the failing cones.
+# Design-rule, clock tree and hold repairs take LVT cells.
+set slvt_cells {*_ASAP7_75t_SL}
+# The router's own options that hold setup repair to the cells of failing paths come from its hook.
+set setup_repair_options {}
+
 # corners after placement
 # Each corner reads the cells of its library. The register files have one view, read in both.
 set corners {slow SS fast FF}
@@ -109,14 +117,14 @@ set register_file_leaf_reach 20.0
 set register_file_buffer_offset 3.0
 
 # timing repair
-set setup_margin 10
+set setup_margin 20
 set hold_margin 5
 # The hold repair on the routed database keeps this much hold at every corner, for the few
 # picoseconds that timing across the chip's hierarchy takes from a block.
 set eco_hold_margin 8
 # Hold repair alone may use the delay cells, which the platform otherwise bars with the other
 # fractional-drive cells. A delay cell replaces a chain of buffers on a scan link for less power.
-set hold_delay_cells HB*xp67_ASAP7_75t_*
+set hold_delay_cells HB*xp67_ASAP7_75t_L
 
 # routing
 set route_threads 8
@@ -125,3 +133,8 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # stream
 set gds_empty_cells {fakeregfile_.*}
+
+# the router's hook
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
