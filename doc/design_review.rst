@@ -396,9 +396,15 @@ and the drain before the stall. The plan carries the fixes below.
        so its entry never completes, and a pending change can alter the
        noise variance while the output unit still reads it.
      - The drain count is derived from the stage counts, and rises with
-       every stage added behind the last turn.
+       every stage added behind the last turn. In the RTL the output line
+       holds a slot's last result for 1 cycle after its last turn and the
+       output unit commits it 6 cycles later, so the two add up to 7
+       cycles and not 10. The count keeps release 1.2's 15 with a spare of
+       8. On copies of the RTL the smallest count that passed was 6, so a
+       count of 15 fails only after about ten more output stages.
      - ``test=idle`` and ``test=config`` after every change of output
-       latency, with 8 lanes and with 4 (``make bench-lanes4``).
+       latency, with 8 lanes and with 4 (``make bench-lanes4``), and the
+       assertions ``output_write`` and ``output_commit`` in ``rtl/mud.sv``.
 
 Several points were checked and held. The 55.9 ps that must come off the
 worst path at 889 ps is 7.0% of 800 ps. At 24 cycles per subcarrier,

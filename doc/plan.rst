@@ -399,10 +399,39 @@ starts and never stops work in flight. Subcarriers start in the order of
 their packets, and their results leave in that order.
 
 When every slot is empty and the pipeline has drained, the sequencer registers
-the stall. The stall register drives, in the next cycle, the root clock gates
-of the lanes, the update unit and the output unit, the read clocks of the Gram,
-matched-filter and priors SRAMs, and the enables of the pipeline registers that
-are not gated. The stager, the ports, the sequencer, the ring handshake and the
+the stall. The drain count starts in the first cycle in which every slot is
+empty. A slot's last result turn comes nine cycles before its last turn
+(eighteen with four lanes), and the output line from the turn register to the
+output unit is ten stages long, so the line holds that result for one cycle
+after the last turn. The output unit writes it to the results SRAM and
+commits the entry six cycles after its control. The count is the sum of these
+1 and 6 cycles and a spare of 8 cycles, 15 cycles in all, so a stage added to
+the output line or to the output unit raises it. The first edge that the
+gates hold back comes two cycles after the count reaches zero, and the commit
+must fall before it, so 6 is the smallest count that works.
+
+The stall is registered in five copies, which load the same value and reset
+low, so that no single register drives every gate and enable. In the next
+cycle each copy drives its own part of the pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - drives
+   * - ``stall_lanes``
+     - root clock gate of the lanes
+   * - ``stall_update``
+     - root clock gate of the update unit
+   * - ``stall_output``
+     - root clock gate of the output unit
+   * - ``stall_read``
+     - root clock gate of the read clocks of the Gram, matched-filter and
+       priors SRAMs
+   * - ``stall``
+     - enables of the sequencer's pipeline registers, which are not gated
+
+The stager, the ports, the sequencer, the ring handshake and the
 read port of the results SRAM run on the ungated clock, each behind its own
 fine-grained gates, so inputs are taken and finished results leave while the
 pipeline sleeps. The stall is released in the cycle in which a start is
@@ -781,12 +810,15 @@ Closure
 
   The sequencer waits a fixed drain count after the last slot empties
   before it registers the stall and applies a pending configuration. The
-  count is derived from the stage counts. It covers the delay line and the
-  output unit's latency with 5 cycles to spare (15 cycles in release 1.2),
-  and rises with every stage added behind the last turn, so that no result
-  write meets a closed output gate and no configuration change meets a
-  result still in the output unit (R27). The latency at the ports may grow
-  within the bound of the interface document (Throughput and order).
+  count is derived from the length of the output line and the output unit's
+  latency (Flow control and stall) and rises with every stage added behind
+  the last turn, so that no result write meets a closed output gate and no
+  configuration change meets a result still in the output unit (R27). The
+  two add up to 7 cycles, and the spare of 8 cycles keeps the count at
+  release 1.2's 15. An assertion fails when the output unit writes a result
+  at another latency than the count assumes, or when the output gate is
+  closed while a write or a commit is pending. The latency at the ports may
+  grow within the bound of the interface document (Throughput and order).
 
   Every RTL change is checked by the testbench, coverage, mutants,
   equivalence, the scan shift, the four-state check and the reset paths,

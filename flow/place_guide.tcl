@@ -13,7 +13,7 @@ set guide_units {
     lanes_2_3 {^g_lane\\?\[[23]\\?\]\.}
     lanes_4_5 {^g_lane\\?\[[45]\\?\]\.}
     lanes_6_7 {^g_lane\\?\[[67]\\?\]\.}
-    stall {^u_sequencer\.stall\$}
+    stall {^u_sequencer\.stall(_lanes|_update|_output|_read)?\$}
     column {^u_update\.|^u_sequencer\.|^u_prior_in\.}
     stager {^u_stager\.}
     output {^u_output\.|^u_res_out\.}

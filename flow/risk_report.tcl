@@ -298,10 +298,11 @@ write_table broadcast_nets {net "wire (um)" loads lanes} $net_rows
 lappend summary "broadcast: [llength [dict keys $lanes]] lanes, worst slack into a lane copy [signed $all_worst] ps,\
     buffer depth $all_depth, [dict size $lengths] nets of [plain $total] um, longest [plain $longest] um, [verdict $all_worst]"
 
-# stall register to the clock gates and pipeline enables
-set stall [registers {^u_sequencer\.stall\$}]
-if {[llength $stall] != 1} {
-    fail "[llength $stall] registers are named as the stall register"
+# stall registers to the clock gates and pipeline enables
+# The sequencer keeps one copy of the stall for each root clock gate and one for its own enables.
+set stall [registers {^u_sequencer\.stall(_lanes|_update|_output|_read)?\$}]
+if {[llength $stall] != 5} {
+    fail "[llength $stall] registers are named as stall registers, against 5"
 }
 set endpoints [get_fanout -from [get_pins -of_objects $stall -filter "direction == output"] -endpoints_only]
 set groups {}
@@ -323,7 +324,7 @@ foreach pin $endpoints {
 }
 set gate_count [llength [lsearch -all [dict keys $groups] $root_clock_gates]]
 if {$gate_count == 0} {
-    fail "the stall register reaches no root clock gate ($root_clock_gates)"
+    fail "the stall registers reach no root clock gate ($root_clock_gates)"
 }
 set rows {}
 set stall_worst 1e9
@@ -338,7 +339,7 @@ foreach group $order {
     set pins [dict get $groups $group]
     set path_ends [worst_paths $stall $pins]
     if {[llength $path_ends] != [llength $pins]} {
-        fail "[llength $path_ends] of the [llength $pins] endpoints of $group have a timed path from the stall register"
+        fail "[llength $path_ends] of the [llength $pins] endpoints of $group have a timed path from a stall register"
     }
     set worst 1e9
     set depth 0

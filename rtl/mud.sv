@@ -86,7 +86,10 @@ module mud #(
   assign res_tvalid = res_out_tvalid && port_live;
 
   // root clock gates
-  logic stall;
+  logic stall_lanes;
+  logic stall_update;
+  logic stall_output;
+  logic stall_read;
   logic clk_lanes;
   logic clk_update;
   logic clk_output;
@@ -94,28 +97,28 @@ module mud #(
 
   mud_clock_gate u_gate_lanes (
     .clk(clk),
-    .enable(!stall),
+    .enable(!stall_lanes),
     .test_enable(scan_en),
     .gated_clk(clk_lanes)
   );
 
   mud_clock_gate u_gate_update (
     .clk(clk),
-    .enable(!stall),
+    .enable(!stall_update),
     .test_enable(scan_en),
     .gated_clk(clk_update)
   );
 
   mud_clock_gate u_gate_output (
     .clk(clk),
-    .enable(!stall),
+    .enable(!stall_output),
     .test_enable(scan_en),
     .gated_clk(clk_output)
   );
 
   mud_clock_gate u_gate_read (
     .clk(clk),
-    .enable(!stall),
+    .enable(!stall_read),
     .test_enable(scan_en),
     .gated_clk(clk_read)
   );
@@ -333,6 +336,10 @@ module mud #(
   );
 
   // sequencer
+  // The output unit writes a result six cycles after its control, and the sequencer's drain count
+  // before the stall follows that latency.
+  localparam int OUTPUT_LATENCY = 6;
+
   logic        lane_valid;
   logic [$clog2(72 / LANES)-1:0] lane_index;
   logic        lane_first;
@@ -352,7 +359,8 @@ module mud #(
   logic [3:0]  output_entry;
 
   mud_sequencer #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .OUTPUT_LATENCY(OUTPUT_LATENCY)
   ) u_sequencer (
     .clk(clk),
     .rst_n(compute_rst_n),
@@ -371,7 +379,10 @@ module mud #(
     .cfg_ready(cfg_ready),
     .cfg_pending(cfg_pending),
     .cfg_apply(cfg_apply),
-    .stall(stall),
+    .stall_lanes(stall_lanes),
+    .stall_update(stall_update),
+    .stall_output(stall_output),
+    .stall_read(stall_read),
     .gram_ren(gram_ren),
     .gram_raddr(gram_raddr),
     .mf_ren(mf_ren),
@@ -487,6 +498,12 @@ module mud #(
     .res_wmask(res_wmask),
     .res_commit(res_commit)
   );
+
+  // output latency
+  // The drain count rests on OUTPUT_LATENCY, so every write of the output unit must come exactly that
+  // many cycles after its control, and the write and the commit must each find the output gate open.
+  output_write : assert property (@(posedge clk) disable iff (compute_rst_n !== 1'b1) res_wen |-> $past(output_valid, OUTPUT_LATENCY - 1) && !stall_output);
+  output_commit : assert property (@(posedge clk) disable iff (compute_rst_n !== 1'b1) res_commit |-> !stall_output);
 
   // scan chains are stitched in the layout
   assign scan_out = 9'h000;

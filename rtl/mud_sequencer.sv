@@ -1,5 +1,6 @@
 module mud_sequencer #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int OUTPUT_LATENCY = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,7 +24,10 @@ module mud_sequencer #(
   input  logic        cfg_pending,
   output logic        cfg_apply,
 
-  output logic        stall,
+  output logic        stall_lanes,
+  output logic        stall_update,
+  output logic        stall_output,
+  output logic        stall_read,
 
   output logic [3:0]  gram_ren,
   output logic [6:0]  gram_raddr,
@@ -62,9 +66,15 @@ module mud_sequencer #(
   localparam int DECIDE_PASS = PASSES - 2;
   localparam int PASS_BITS = $clog2(PASSES);
 
-  // The delay line and the output unit go on for up to ten cycles after the last turn of a slot, so
-  // the stall waits fifteen cycles once every slot is empty.
-  localparam int DRAIN = 15;
+  // drain count
+  // A slot's last result turn comes nine cycles before its last turn (eighteen with four lanes), so
+  // the output line holds that result for one cycle after the last turn. The spare keeps the count
+  // of release 1.2.
+  localparam int OUTPUT_LINE = 10;
+  localparam int LINE_AFTER_LAST = OUTPUT_LINE - 9;
+  localparam int DRAIN_SPARE = 8;
+  localparam int DRAIN = LINE_AFTER_LAST + OUTPUT_LATENCY + DRAIN_SPARE;
+  localparam int DRAIN_BITS = $clog2(DRAIN + 1);
 
   // buffer queues
   logic [9:0]  gram_queue [16];
@@ -109,7 +119,9 @@ module mud_sequencer #(
   logic        start_ready;
   logic        start;
   logic        active;
-  logic [4:0]  drain;
+  logic [DRAIN_BITS-1:0] drain;
+  logic        stall;
+  logic        stall_next;
   logic [9:0]  gram_head;
   logic [8:0]  prior_head;
 
@@ -125,9 +137,9 @@ module mud_sequencer #(
   logic [INDEX_BITS-1:0] line_index [1:6];
   logic        line_mean [1:9];
   logic [5:0]  line_prior_address [1:8];
-  logic        line_output [1:10];
-  logic [2:0]  line_layer [1:10];
-  logic [3:0]  line_entry [1:10];
+  logic        line_output [1:OUTPUT_LINE];
+  logic [2:0]  line_layer [1:OUTPUT_LINE];
+  logic [3:0]  line_entry [1:OUTPUT_LINE];
   logic [6:0]  gram_address;
 
   // turn of the current slot
@@ -267,22 +279,36 @@ module mud_sequencer #(
 
   // drain, stall and configuration
   // The stall resets low so that the gated units see clock edges, and with them their synchronous
-  // resets, while the reset is held.
+  // resets, while the reset is held. Each root clock gate has its own copy of the stall, and the
+  // sequencer's enables another, so that no one register drives them all.
+  assign stall_next = !start && !active && drain == '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain <= 5'(DRAIN);
+      drain <= DRAIN_BITS'(DRAIN);
       stall <= 1'b0;
+      stall_lanes <= 1'b0;
+      stall_update <= 1'b0;
+      stall_output <= 1'b0;
+      stall_read <= 1'b0;
       cfg_apply <= 1'b0;
     end else begin
       if (active || start) begin
-        drain <= 5'(DRAIN);
-      end else if (drain != 5'd0) begin
-        drain <= drain - 5'd1;
+        drain <= DRAIN_BITS'(DRAIN);
+      end else if (drain != '0) begin
+        drain <= drain - DRAIN_BITS'(1);
       end
-      stall <= !start && !active && drain == 5'd0;
-      cfg_apply <= !cfg_apply && cfg_pending && !active && drain == 5'd0;
+      stall <= stall_next;
+      stall_lanes <= stall_next;
+      stall_update <= stall_next;
+      stall_output <= stall_next;
+      stall_read <= stall_next;
+      cfg_apply <= !cfg_apply && cfg_pending && !active && drain == '0;
     end
   end
+
+  // The copies must never differ, since a gate left open or shut alone shows at no port.
+  stall_copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {stall_lanes, stall_update, stall_output, stall_read} == {4{stall}});
 
   // Gram address
   assign gram_address = {current_gram[slot < 4'd9 ? slot : 4'd0], turn_step[2:0]};
@@ -319,7 +345,7 @@ module mud_sequencer #(
       for (int stage = 2; stage <= 9; stage++) begin
         line_mean[stage] <= line_mean[stage - 1];
       end
-      for (int stage = 2; stage <= 10; stage++) begin
+      for (int stage = 2; stage <= OUTPUT_LINE; stage++) begin
         line_output[stage] <= line_output[stage - 1];
       end
     end
@@ -346,7 +372,7 @@ module mud_sequencer #(
       for (int stage = 2; stage <= 8; stage++) begin
         line_prior_address[stage] <= line_prior_address[stage - 1];
       end
-      for (int stage = 2; stage <= 10; stage++) begin
+      for (int stage = 2; stage <= OUTPUT_LINE; stage++) begin
         line_layer[stage] <= line_layer[stage - 1];
         line_entry[stage] <= line_entry[stage - 1];
       end
@@ -395,9 +421,9 @@ module mud_sequencer #(
   assign prior_load = line_mean[9];
 
   // output control
-  assign output_valid = line_output[10];
-  assign output_layer = line_layer[10];
-  assign output_entry = line_entry[10];
+  assign output_valid = line_output[OUTPUT_LINE];
+  assign output_layer = line_layer[OUTPUT_LINE];
+  assign output_entry = line_entry[OUTPUT_LINE];
 
   // one read a cycle on the matched-filter SRAM
   // The lane's b and the update's reciprocal are wanted independently of each other, and one read

@@ -34,6 +34,8 @@ CLOCK_CHAINS = 8
 RING_CHAINS = 1
 # buffers and the delay cells that hold repair uses
 NON_INVERTING = ("BUF", "HB")
+# inverters, the clock inverters among them, which repair also uses on the scan enable
+INVERTING = ("INV", "CKINV")
 SCAN_ENABLE_FANOUT_MAX = 128
 DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -381,9 +383,9 @@ def check_scan(design, masters, settings):
             return found
         for instance, pin in loads.get(net, []):
             master = components[instance]["master"]
-            if pin == "A" and master.startswith(NON_INVERTING + ("INV",)):
+            if pin == "A" and master.startswith(NON_INVERTING + INVERTING):
                 output = pins_of[instance].get("Y")
-                inverted = odd != master.startswith("INV")
+                inverted = odd != master.startswith(INVERTING)
                 for load, load_pin in loads.get(output, []):
                     if load_pin == "SI":
                         if inverted:
@@ -496,7 +498,7 @@ def check_scan(design, masters, settings):
                 (inverted if odd else reached).add(instance)
             elif master.startswith(NON_INVERTING) and pin == "A":
                 pending.append((pins_of[instance].get("Y"), odd))
-            elif master.startswith("INV") and pin == "A":
+            elif master.startswith(INVERTING) and pin == "A":
                 pending.append((pins_of[instance].get("Y"), not odd))
     if inverted:
         fail("scan: %d scan enables see scan_en inverted, such as %s" % (len(inverted), sorted(inverted)[0]))
