@@ -142,6 +142,24 @@ foreach row $rows {
     puts $handle [format "%-14s %-58s %6d %9.1f %11.1f" $unit $stage $count $worst $total]
 }
 puts $handle ""
+puts $handle "worst setup slack of each stage of the recurrence"
+puts $handle [format "%-5s %-30s %9s %9s" stage work registers "worst ps"]
+foreach {number work patterns} $recurrence {
+    set pins {}
+    foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet $pattern/D]
+    }
+    if {![llength $pins]} {
+        puts "Error: no register of stage $number matches $patterns"
+        exit 1
+    }
+    set worst 1e9
+    foreach pin $pins {
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    puts $handle [format "%-5s %-30s %9d %9.1f" $number $work [llength $pins] $worst]
+}
+puts $handle ""
 puts $handle "each group by the start of its endpoints' worst paths"
 puts $handle [format "%-14s %-58s %-40s %6s %9s" unit stage start count "worst ps"]
 set start_rows {}

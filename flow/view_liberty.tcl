@@ -7,7 +7,7 @@ set mode $::env(VIEW_MODE)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $platform/lib/NLDM
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$flow_dir/views"}]
-set name [dict get {func mud shift mud_shift} $mode]_$corner
+set name [dict get {func mud func_1250 mud_1250 shift mud_shift} $mode]_$corner
 
 # libraries of the corner
 foreach flavour $cell_flavours {

@@ -1,47 +1,36 @@
-# hand-off views of a routed database
+# hand-off views of the routed layout
 VIEW_FLOW ?= $(FLOW)
 VIEWS_DIR ?= $(VIEW_FLOW)/views
 VIEWS := $(VIEWS_DIR)
 VIEW_LOGS ?= $(VIEW_FLOW)/logs
-VIEW_RELEASE ?=
 VIEW_CORNERS := slow typical fast
-VIEW_MODES := func shift
+VIEW_MODES := func func_1250 shift
 VIEW_WINDOWS := full_load idle
+
+# One layout is signed off as two grades, each by its own configuration. The functional views of the
+# 1.25 GHz grade carry 1250 in their names, and the shift views serve both grades.
+VIEW_CONFIGURATIONS := mud mud_1250
 
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mud_$(corner).spef)
 VIEW_FUNC_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mud_$(corner).lib)
+VIEW_FUNC_1250_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mud_1250_$(corner).lib)
 VIEW_SHIFT_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mud_shift_$(corner).lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/mud_$(mode).sdc)
 VIEW_POWER := $(foreach window,$(VIEW_WINDOWS),$(VIEWS)/mud_$(window)_power.txt $(VIEWS)/mud_$(window).saif)
+VIEW_POWER_1250 := $(foreach window,$(VIEW_WINDOWS),$(VIEWS)/mud_1250_$(window)_power.txt $(VIEWS)/mud_1250_$(window).saif)
 
-VIEW_FILES := $(VIEWS)/mud.gds $(VIEWS)/mud.lef $(VIEWS)/mud.v $(VIEW_SPEFS) $(VIEW_FUNC_LIBS) $(VIEW_SHIFT_LIBS) \
-    $(VIEW_SDCS) $(VIEW_POWER)
+VIEW_FILES := $(VIEWS)/mud.gds $(VIEWS)/mud.lef $(VIEWS)/mud.v $(VIEW_SPEFS) $(VIEW_FUNC_LIBS) $(VIEW_FUNC_1250_LIBS) \
+    $(VIEW_SHIFT_LIBS) $(VIEW_SDCS) $(VIEW_POWER) $(VIEW_POWER_1250)
 
-.PHONY: views views-1.1 views-1.2 view-set check-lef check-lef-case check-manifest-case check-model-arcs \
-    check-model-arcs-case view-slack
+.PHONY: views check-lef check-lef-case check-manifest-case check-model-arcs check-model-arcs-case view-slack \
+    release-1.2-lef
 
-# releases
-# Release 1.2 is the ECO on release 1.1's database. Its power runs take the patched copy's bench,
-# whose release 1.1 counterpart the flow's own runs read from design.json.
-RELEASE_1_1_VIEWS := $(FLOW)/views-1.1
-view_bench = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1)
-
-views: views-1.2
-
-views-1.2:
-	@test -s $(ECO_COPY)/design.json || { echo "FAIL $(ECO_COPY) holds no patched copy (make eco-copy)"; exit 1; }
-	bench="$$($(call view_bench,$(ECO_COPY)/design.json))" && test -n "$$bench" \
-	    && $(MAKE) --no-print-directory view-set VIEW_RELEASE=1.2 VIEW_FLOW=$(ECO_FLOW) power_bench="$$bench"
-
-views-1.1:
-	$(MAKE) --no-print-directory view-set VIEW_RELEASE=1.1 VIEW_FLOW=$(FLOW) VIEWS_DIR=$(RELEASE_1_1_VIEWS) \
-	    VIEW_POWER_DIR=$(FLOW)/power-1.1 VIEW_LOGS=$(FLOW)/logs-1.1
-
-view-set: $(VIEWS)/manifest.txt
+views: $(VIEWS)/manifest.txt
 
 # database stamp
 # The views depend on this stamp of the database's content and never on the database itself, so
 # make does not follow the stages that built it. It is rewritten only when the content changes.
+# The power runs of both grades read it at the same time, so each writes a file of its own first.
 VIEW_DATABASE := $(addprefix $(VIEW_FLOW)/,final.odb final.def final.v final.gds)
 VIEW_STAMP := $(VIEWS).sum
 
@@ -50,15 +39,14 @@ $(VIEW_STAMP): FORCE
 	    test -s $$file || { echo "FAIL $$file is missing; the views are built from a finished database"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
-	@sha256sum $(VIEW_DATABASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(VIEW_DATABASE) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # The manifest names the commit and the state of the tree, which change while the views stay
 # the same, so it is written on every run. A database rewritten during the build fails it.
 $(VIEWS)/manifest.txt: $(VIEW_FILES) scripts/view_manifest.py FORCE
 	@sha256sum --check --quiet $(VIEW_STAMP) \
 	    || { echo "FAIL the database changed while its views were built; build them again"; exit 1; }
-	$(PYTHON) scripts/view_manifest.py --out $@ $(if $(VIEW_RELEASE),--release $(VIEW_RELEASE)) \
+	$(PYTHON) scripts/view_manifest.py --out $@ $(addprefix --configuration ,$(VIEW_CONFIGURATIONS)) \
 	    --layout-gds $(VIEW_FLOW)/final.gds --layouts runs/layouts.csv --signoff-reports $(SIGNOFF_OUT) $(VIEW_FILES)
 
 # The parasitics of each corner are extracted by their own rule and kept for the hand-off.
@@ -89,23 +77,30 @@ $(VIEW_SPEFS) &: $(VIEW_STAMP) flow/spef.tcl flow/spef_extract.tcl flow/settings
 	@for view in $(VIEW_SPEFS); do test -s $$view || { echo "the extraction wrote no $$view"; exit 1; }; done
 endif
 
-# timing models, one session for each corner and mode
-$(VIEW_FUNC_LIBS): $(VIEWS)/mud_%.lib: $(VIEW_STAMP) $(VIEWS)/mud_%.spef constraints/mud_func.sdc \
-    flow/settings.tcl flow/view_liberty.tcl
+# timing models, one session for each mode and corner
+VIEW_MODEL_INPUTS := $(VIEW_STAMP) flow/settings.tcl flow/view_liberty.tcl
+
+view_liberty = FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(2) VIEW_MODE=$(1) $(PNR) flow/view_liberty.tcl \
+    > $(VIEW_LOGS)/view_liberty_$(1)_$(2).log 2>&1 || { rm -f $@; tail -n 30 $(VIEW_LOGS)/view_liberty_$(1)_$(2).log; exit 1; }
+
+$(VIEW_FUNC_LIBS): $(VIEWS)/mud_%.lib: $(VIEWS)/mud_%.spef constraints/mud_func.sdc $(VIEW_MODEL_INPUTS)
 	@test -n "$(PNR_TOOL)" || { echo "tools/tools.mk sets no PNR_TOOL"; exit 1; }
 	@mkdir -p $(VIEW_LOGS)
-	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_MODE=func $(PNR) flow/view_liberty.tcl \
-	    > $(VIEW_LOGS)/view_liberty_$*.log 2>&1 || { rm -f $@; tail -n 30 $(VIEW_LOGS)/view_liberty_$*.log; exit 1; }
+	$(call view_liberty,func,$*)
+
+$(VIEW_FUNC_1250_LIBS): $(VIEWS)/mud_1250_%.lib: $(VIEWS)/mud_%.spef constraints/mud_func_1250.sdc $(VIEW_MODEL_INPUTS)
+	@test -n "$(PNR_TOOL)" || { echo "tools/tools.mk sets no PNR_TOOL"; exit 1; }
+	@mkdir -p $(VIEW_LOGS)
+	$(call view_liberty,func_1250,$*)
 
 # A shift model without arcs at the scan ports is deleted, so that it never reaches the hand-off.
 MODEL_ARCS := --clock clk --clock ring_clk --setup "scan_in[0:8]" --setup scan_en --output "scan_out[0:8]"
 
-$(VIEW_SHIFT_LIBS): $(VIEWS)/mud_shift_%.lib: $(VIEW_STAMP) $(VIEWS)/mud_%.spef constraints/mud_shift.sdc \
-    flow/settings.tcl flow/view_liberty.tcl scripts/check_model_arcs.py
+$(VIEW_SHIFT_LIBS): $(VIEWS)/mud_shift_%.lib: $(VIEWS)/mud_%.spef constraints/mud_shift.sdc $(VIEW_MODEL_INPUTS) \
+    scripts/check_model_arcs.py
 	@test -n "$(PNR_TOOL)" || { echo "tools/tools.mk sets no PNR_TOOL"; exit 1; }
 	@mkdir -p $(VIEW_LOGS)
-	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_MODE=shift $(PNR) flow/view_liberty.tcl \
-	    > $(VIEW_LOGS)/view_liberty_shift_$*.log 2>&1 || { rm -f $@; tail -n 30 $(VIEW_LOGS)/view_liberty_shift_$*.log; exit 1; }
+	$(call view_liberty,shift,$*)
 	$(PYTHON) scripts/check_model_arcs.py $(MODEL_ARCS) $@ || { rm -f $@; exit 1; }
 
 check-model-arcs: $(VIEW_SHIFT_LIBS)
@@ -135,55 +130,84 @@ $(VIEW_SDCS): $(VIEWS)/mud_%.sdc: $(VIEW_STAMP) $(VIEW_SPEFS) constraints/mud_%.
 	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_MODE=$* $(PNR) flow/view_sdc.tcl > $(VIEW_LOGS)/view_sdc_$*.log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(VIEW_LOGS)/view_sdc_$*.log; exit 1; }
 
-# power and its activity
+# power and its activity at the clock of each grade
 # The power check's own rules make them, on the final layout with extracted wires as own-checks
-# runs it, in a folder of their own so that a run of the check on the placed layout is never taken.
+# runs it, in folders of their own so that a run of the check on the placed layout is never taken.
 VIEW_POWER_DIR ?= $(VIEW_FLOW)/power
-VIEW_POWER_SETTINGS := POWER_DIR=$(VIEW_POWER_DIR) POWER_LAYOUT=final POWER_PARASITICS=extract POWER_FLOW_DIR=$(VIEW_FLOW)
+VIEW_POWER_1250_DIR ?= $(VIEW_FLOW)/power-1250
+VIEW_POWER_SETTINGS := POWER_LAYOUT=final POWER_PARASITICS=extract POWER_FLOW_DIR=$(VIEW_FLOW)
 
 # The power rules read the database's netlist and DEF, so the sub-make holds those files old to
 # keep off the stages behind them, and the runs start again from the stamp instead.
-$(VIEW_POWER_DIR)/sim/windows.txt: $(VIEW_STAMP)
+$(VIEW_POWER_DIR)/sim/windows.txt $(VIEW_POWER_1250_DIR)/sim/windows.txt: $(VIEW_STAMP)
+
+view_power = $(MAKE) $(addprefix -o ,$(VIEW_DATABASE)) $(1)/full_load_power.txt $(1)/idle_power.txt \
+    $(VIEW_POWER_SETTINGS) $(2) POWER_DIR=$(1) \
+    && mkdir -p $(VIEWS) \
+    && for window in $(VIEW_WINDOWS); do \
+        for pair in "$${window}_power.txt $(3)_$${window}_power.txt" "$${window}.saif $(3)_$${window}.saif"; do \
+            set -- $$pair; cmp -s $(1)/$$1 $(VIEWS)/$$2 || cp $(1)/$$1 $(VIEWS)/$$2 || exit 1; \
+        done; \
+    done
 
 $(VIEW_POWER) &: $(VIEW_STAMP) FORCE
-	$(MAKE) $(addprefix -o ,$(VIEW_DATABASE)) $(VIEW_POWER_DIR)/full_load_power.txt $(VIEW_POWER_DIR)/idle_power.txt \
-	    $(VIEW_POWER_SETTINGS)
-	@mkdir -p $(VIEWS)
-	@for window in $(VIEW_WINDOWS); do \
-	    for pair in "$${window}_power.txt mud_$${window}_power.txt" "$${window}.saif mud_$${window}.saif"; do \
-	        set -- $$pair; cmp -s $(VIEW_POWER_DIR)/$$1 $(VIEWS)/$$2 || cp $(VIEW_POWER_DIR)/$$1 $(VIEWS)/$$2 || exit 1; \
-	    done; \
-	done
+	$(call view_power,$(VIEW_POWER_DIR),POWER_SDC=constraints/mud_func.sdc POWER_PERIOD_NS=0.889,mud)
+
+# The grade's settings are those that own-checks gives the power check, in a folder of the views.
+$(VIEW_POWER_1250) &: $(VIEW_STAMP) FORCE
+	$(call view_power,$(VIEW_POWER_1250_DIR),$(POWER_1250),mud_1250)
 
 # slack of the routed block with the hand-off parasitics, one session for each mode and corner
 VIEW_SLACK_DIR ?= $(VIEW_FLOW)/reports
-VIEW_SLACK := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_SLACK_DIR)/view_slack_$(mode)_$(corner).txt))
+view_slack_reports = $(foreach corner,$(VIEW_CORNERS),$(VIEW_SLACK_DIR)/view_slack_$(1)_$(corner).txt)
+VIEW_SLACK := $(foreach mode,$(VIEW_MODES),$(call view_slack_reports,$(mode)))
 
 view-slack: $(VIEW_SLACK)
 	@head -q -n 1 $(VIEW_SLACK)
 
-view_slack = FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_SLACK_REPORT=$(3) \
-    $(PNR) flow/view_slack.tcl > $(VIEW_LOGS)/view_slack_$(1)_$(2).log 2>&1 \
-    || { rm -f $(3); tail -n 30 $(VIEW_LOGS)/view_slack_$(1)_$(2).log; exit 1; }
-
-$(VIEW_SLACK_DIR)/view_slack_func_%.txt: $(VIEW_STAMP) $(VIEWS)/mud_%.spef constraints/mud_func.sdc flow/settings.tcl \
-    flow/view_slack.tcl
+define view_slack_rule
+$(call view_slack_reports,$(1)): $(VIEW_SLACK_DIR)/view_slack_$(1)_%.txt: $(VIEW_STAMP) $(VIEWS)/mud_%.spef \
+    constraints/mud_$(1).sdc flow/settings.tcl flow/view_slack.tcl
 	@mkdir -p $(VIEW_LOGS)
-	$(call view_slack,func,$*,$@)
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$* VIEW_MODE=$(1) VIEW_SLACK_REPORT=$$@ \
+	    $(PNR) flow/view_slack.tcl > $(VIEW_LOGS)/view_slack_$(1)_$$*.log 2>&1 \
+	    || { rm -f $$@; tail -n 30 $(VIEW_LOGS)/view_slack_$(1)_$$*.log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_slack_rule,$(mode))))
 
-$(VIEW_SLACK_DIR)/view_slack_shift_%.txt: $(VIEW_STAMP) $(VIEWS)/mud_%.spef constraints/mud_shift.sdc flow/settings.tcl \
-    flow/view_slack.tcl
-	@mkdir -p $(VIEW_LOGS)
-	$(call view_slack,shift,$*,$@)
+# abstract against release 1.2's
+# The faster grade takes release 1.2's place in the chip's floorplan, so its abstract must be the
+# same. Comment lines are left out of the comparison, since they carry the writer's name and version.
+RELEASE_1_2_COMMIT := 0ec78db
+RELEASE_1_2_DIR := build/release-1.2
+LEF_REFERENCE ?= $(RELEASE_1_2_DIR)/mud.lef
 
-# abstract of release 1.2 against release 1.1's
-# Comment lines are left out of the comparison, since they carry the writer's name and version.
-VIEW_CASES := build/view-cases
+check-lef: $(VIEWS)/mud.lef $(LEF_REFERENCE)
+	$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(VIEWS)/mud.lef
 
-check-lef:
-	$(PYTHON) scripts/compare_lef.py $(RELEASE_1_1_VIEWS)/mud.lef $(ECO_FLOW)/views/mud.lef
+# Release 1.2's abstract is built from its commit by that commit's own rules: release 1.1's layout,
+# the ECO on its database, and then the abstract alone. The sub-make gets none of this make's
+# flags or command-line variables, which would reach into the release's own folders.
+RELEASE_1_2_SOURCE := $(RELEASE_1_2_DIR)/source
+RELEASE_1_2_FLOW := build/eco/variance_floor/flow
+release_1_2_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+    $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable)))) \
+    $(MAKE) --no-print-directory -C $(RELEASE_1_2_SOURCE)
+
+release-1.2-lef: $(RELEASE_1_2_DIR)/mud.lef
+
+$(RELEASE_1_2_DIR)/mud.lef:
+	@mkdir -p $(RELEASE_1_2_SOURCE)
+	git archive --output=$(RELEASE_1_2_DIR)/source.tar $(RELEASE_1_2_COMMIT)
+	tar -x -f $(RELEASE_1_2_DIR)/source.tar -C $(RELEASE_1_2_SOURCE)
+	$(release_1_2_make) eco-layout > $(RELEASE_1_2_DIR)/layout.log 2>&1 \
+	    || { tail -n 30 $(RELEASE_1_2_DIR)/layout.log; exit 1; }
+	$(release_1_2_make) VIEW_FLOW=$(RELEASE_1_2_FLOW) $(RELEASE_1_2_FLOW)/views/mud.lef > $(RELEASE_1_2_DIR)/lef.log 2>&1 \
+	    || { tail -n 30 $(RELEASE_1_2_DIR)/lef.log; exit 1; }
+	cp $(RELEASE_1_2_SOURCE)/$(RELEASE_1_2_FLOW)/views/mud.lef $@
 
 # The case moves res_tvalid by 0.192 um, and a missing abstract must fail as well.
+VIEW_CASES := build/view-cases
 LEF_CASE := tests/cases/lef_pin_moved
 
 check-lef-case:
@@ -202,34 +226,50 @@ check-lef-case:
 	    || { echo "the LEF check failed on a missing file, but not because it cannot read it"; exit 1; }
 	@echo "the LEF check fails on the moved pin and on a missing file, as it must"
 
-# sign-off runs named by the manifest
+# sign-off runs named by the manifest, for each grade
 # The case's GDS is held by no row of runs/layouts.csv and by no report of this build, so the
-# manifest must name no run. The case's own tables check that a row holding it is named, and that
-# a row with a short checksum or a missing table stops the manifest.
+# manifest must name no run for either grade. The case's own tables and reports check that a row
+# holding it is named, that a run of one grade leaves the other unjudged, and that a row with a
+# short checksum or a missing table stops the manifest.
 MANIFEST_CASE := tests/cases/manifest_unjudged
-manifest_case = $(PYTHON) scripts/view_manifest.py --out $(VIEW_CASES)/manifest_$(1).txt --layout-gds $(MANIFEST_CASE)/mud.gds \
-    --layouts $(2) --signoff-reports $(SIGNOFF_OUT) $(MANIFEST_CASE)/mud.gds > $(VIEW_CASES)/manifest_$(1).log 2>&1
+manifest_case = $(PYTHON) scripts/view_manifest.py --out $(VIEW_CASES)/manifest_$(1).txt \
+    $(addprefix --configuration ,$(VIEW_CONFIGURATIONS)) --layout-gds $(MANIFEST_CASE)/mud.gds \
+    --layouts $(2) --signoff-reports $(3) $(MANIFEST_CASE)/mud.gds > $(VIEW_CASES)/manifest_$(1).log 2>&1
 
 check-manifest-case:
 	@mkdir -p $(VIEW_CASES)
 	@rm -f $(VIEW_CASES)/manifest_*
-	@$(call manifest_case,unjudged,runs/layouts.csv) || { cat $(VIEW_CASES)/manifest_unjudged.log; exit 1; }
+	@$(call manifest_case,unjudged,runs/layouts.csv,$(SIGNOFF_OUT)) || { cat $(VIEW_CASES)/manifest_unjudged.log; exit 1; }
 	@cat $(VIEW_CASES)/manifest_unjudged.txt
-	@grep -q "^no sign-off run on record has judged this layout" $(VIEW_CASES)/manifest_unjudged.txt \
-	    && grep -q "^no sign-off run in .* has judged this layout" $(VIEW_CASES)/manifest_unjudged.txt \
-	    && ! grep -q "^sign-off run \|^this build's sign-off run" $(VIEW_CASES)/manifest_unjudged.txt \
+	@for configuration in $(VIEW_CONFIGURATIONS); do \
+	    grep -q "^$$configuration: no sign-off run on record has judged this layout" $(VIEW_CASES)/manifest_unjudged.txt \
+	        && grep -q "^$$configuration: no sign-off run in .* has judged this layout" $(VIEW_CASES)/manifest_unjudged.txt \
+	        || { echo "the manifest did not say that no run of $$configuration has judged the layout"; exit 1; }; \
+	done
+	@! grep "^[a-z0-9_]*: sign-off run \|^[a-z0-9_]*: this build's sign-off run" $(VIEW_CASES)/manifest_unjudged.txt \
 	    || { echo "the manifest named a sign-off run for a layout that none has judged"; exit 1; }
-	@$(call manifest_case,judged,$(MANIFEST_CASE)/layouts_judged.csv) || { cat $(VIEW_CASES)/manifest_judged.log; exit 1; }
-	@grep "^sign-off run case-judged " $(VIEW_CASES)/manifest_judged.txt \
+	@$(call manifest_case,judged,$(MANIFEST_CASE)/layouts_judged.csv,$(SIGNOFF_OUT)) \
+	    || { cat $(VIEW_CASES)/manifest_judged.log; exit 1; }
+	@grep "^mud: sign-off run case-judged " $(VIEW_CASES)/manifest_judged.txt \
 	    || { echo "the manifest did not name the row that holds the case's layout"; exit 1; }
-	@if $(call manifest_case,bad,$(MANIFEST_CASE)/layouts_bad.csv); then \
+	@$(call manifest_case,one_grade,$(MANIFEST_CASE)/layouts_one_grade.csv,$(MANIFEST_CASE)/reports) \
+	    || { cat $(VIEW_CASES)/manifest_one_grade.log; exit 1; }
+	@cat $(VIEW_CASES)/manifest_one_grade.txt
+	@grep -q "^mud: sign-off run case-one-grade " $(VIEW_CASES)/manifest_one_grade.txt \
+	    && grep -q "^mud: this build's sign-off run in $(MANIFEST_CASE)/reports/mud (PASS)" $(VIEW_CASES)/manifest_one_grade.txt \
+	    || { echo "the manifest did not name the runs of the grade that judged the layout"; exit 1; }
+	@grep -q "^mud_1250: no sign-off run on record has judged this layout" $(VIEW_CASES)/manifest_one_grade.txt \
+	    && grep -q "^mud_1250: no sign-off run in .* has judged this layout" $(VIEW_CASES)/manifest_one_grade.txt \
+	    && ! grep -q "^mud_1250: sign-off run \|^mud_1250: this build's sign-off run" $(VIEW_CASES)/manifest_one_grade.txt \
+	    || { echo "the manifest named a run for mud_1250, whose runs judged another layout"; exit 1; }
+	@if $(call manifest_case,bad,$(MANIFEST_CASE)/layouts_bad.csv,$(SIGNOFF_OUT)); then \
 	    echo "the manifest read a table with a row that cannot be read"; exit 1; \
 	fi
 	@cat $(VIEW_CASES)/manifest_bad.log
 	@grep -q "line 3 cannot be read" $(VIEW_CASES)/manifest_bad.log \
 	    || { echo "the manifest stopped on the bad table, but not on its bad row"; exit 1; }
-	@if $(call manifest_case,missing,$(MANIFEST_CASE)/missing.csv); then \
+	@if $(call manifest_case,missing,$(MANIFEST_CASE)/missing.csv,$(SIGNOFF_OUT)); then \
 	    echo "the manifest ran without its table"; exit 1; \
 	fi
 	@cat $(VIEW_CASES)/manifest_missing.log
-	@echo "the manifest names no run for a layout that none has judged, and stops on a bad or missing table, as it must"
+	@echo "the manifest names no run for a layout that none has judged, keeps each grade's runs apart, and stops on a bad or missing table, as it must"
