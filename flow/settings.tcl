@@ -102,7 +102,9 @@ set corners {slow SS fast FF}
 
 # clock tree
 set clock_wire_layer M5
-set clock_max_skew 40
+# The builder spends skew on timing up to this bound. At 40 ps the output unit's gated branch came
+# out 50 ps early at SS against the register files' write clocks, 91 ps in all.
+set clock_max_skew 25
 # The builder aims below the specification's 60 ps, since sign-off measures the slew on extracted
 # wires, where the fine-grained clock gates' leaves came out at 60.4 ps.
 set clock_sink_slew 50
