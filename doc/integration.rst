@@ -3,82 +3,122 @@ mud: integration notes
 
 These notes are for the team that places ``mud`` in the chip. The ports,
 packets and timing of each interface are specified in the interface document,
-and the floorplan and clocking in the plan. Release 1.2 is release 1.1 with
-the variance floor added by an ECO: four cells and thirteen rerouted nets
-beside the results port's registers, with the ports, pins, outline,
-placement and clock tree unchanged (``runs/release_1_2.rst``). Figures are
-those of release 1.1, on the layout that ``make gds`` built at commit
-5b05fe1: the ninth whole sign-off run (``signoff run signoff/mud.toml
---record`` at that commit) and the project's own checks at the same commit
-(``runs/release_1_1.rst``). The ECO's whole run gave the same timing, skew,
-drop and power figures to the digits given here. The views, their
-parasitics and their timing come from ``make views``, ``make view-slack``
-and ``make check-model-arcs`` on release 1.1's layout.
+and the floorplan and clocking in the plan. Release 1.3 is one layout, signed
+off as two speed grades at SS (0.63 V, 100 C): 1.125 GHz (889 ps) by
+``signoff/mud.toml`` and 1.25 GHz (800 ps) by ``signoff/mud_1250.toml``.
+Synthesis and the layout are built against the faster grade's constraints,
+and the slower grade reads the same layout with a longer clock. The layout is
+the one that ``make gds`` built at commit 67eddf1. Figures are those of the
+whole run of ``signoff/mud.toml`` (``--record``, commit 67eddf1), the whole
+run of ``signoff/mud_1250.toml`` (``--record``, commit 67eddf1) and the
+project's own checks on the same layout (``make own-checks``).
 
-Release 1.2 for integration
----------------------------
+Speed grades
+------------
 
-A chip that holds release 1.1 takes release 1.2 as a new GDS, netlist, SPEF
-and timing model with the same abstract. ``make check-lef`` found release
-1.2's LEF equal to release 1.1's, statement for statement, and the frozen
-check of the ECO's sign-off found no change to the ports, pins, pin order or
-outline. The views of the two releases compare as follows (views built from
-the final databases, ``make views`` and ``make views-1.1``):
+The two grades share the GDS, the netlist, the abstract, the parasitics and
+the shift mode. They differ in the period of ``clk`` in the functional mode,
+and so in the functional timing models and constraints, in the power at
+full load and in the block's share of the static drop.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - release 1.2 against release 1.1
-   * - ``mud.lef``
-     - equal
-   * - ``mud_func.sdc``, ``mud_shift.sdc``
-     - equal
-   * - ``mud.gds``
-     - four cells and the wiring of thirteen nets
-   * - ``mud.v``
-     - four cells (``eco_floor_low``, ``eco_floor_high``, ``eco_floor_nor``,
-       ``eco_floor_or``), four nets, and the D pin of
-       ``u_output.write_word[24]`` on the new net
-   * - SPEF, each corner
-     - four new nets and 60 nets of another capacitance; 37.975 pF in all
-       becomes 37.980 pF
-   * - Liberty, each corner and mode
-     - area 9,548.545 um2 becomes 9,548.924 um2, and some arcs move by about
-       0.01 ps
+   * -
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - ``clk`` in ``func``
+     - 889 ps
+     - 800 ps
+   * - sign-off configuration
+     - ``signoff/mud.toml``
+     - ``signoff/mud_1250.toml``
+   * - subcarriers per second, one slice
+     - 46.9 M
+     - 52.1 M
+   * - functional constraints
+     - ``mud_func.sdc``
+     - ``mud_func_1250.sdc``
+   * - functional timing models
+     - ``mud_slow.lib``, ``mud_typical.lib``, ``mud_fast.lib``
+     - ``mud_1250_slow.lib``, ``mud_1250_typical.lib``,
+       ``mud_1250_fast.lib``
+   * - shift models and constraints
+     - ``mud_shift_slow.lib``, ``mud_shift_typical.lib``,
+       ``mud_shift_fast.lib``, ``mud_shift.sdc``
+     - the same files
    * - power reports and activity
-     - full load 72.354 mW becomes 72.355 mW; idle unchanged at 24.521 mW
+     - ``mud_full_load_power.txt``, ``mud_idle_power.txt``,
+       ``mud_full_load.saif``, ``mud_idle.saif``
+     - ``mud_1250_full_load_power.txt``, ``mud_1250_idle_power.txt``,
+       ``mud_1250_full_load.saif``, ``mud_1250_idle.saif``
+   * - register files' power for the drop, 128x64 and 64x64
+     - 3.5 and 2.5 mW
+     - 3.9 and 2.8 mW
+   * - full-load power goal
+     - at most 97.0 mW
+     - at most 107.8 mW
+
+The port budgets outside the block are the same absolute times in both
+grades (Gram input 400 ps, priors input 485 ps, results output 355 ps, ring
+5 ns), because they stand for the chip's wires and logic. The top therefore
+has the same time for its side of each port at 800 ps as at 889 ps, and the
+block keeps 89 ps less inside.
+
+Both whole runs judged the same GDS (SHA-256 6eb13a36…) and passed, goals
+included. Their main figures, with the idle ratio of ``make own-checks`` at
+each grade's clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - setup at SS, functional mode
+     - +119.9 ps
+     - +30.9 ps
+   * - hold at FF
+     - +6.8 ps
+     - +6.8 ps
+   * - full-load power at TT
+     - 96.12 mW
+     - 106.81 mW
+   * - worst static drop
+     - 1.69% (11.8 mV, VSS)
+     - 1.87% (13.1 mV, VSS)
+   * - idle against full-load standard-cell power
+     - 8.63%
+     - 8.60%
+
+The layout meets the 97.0 mW goal at 889 ps, so it serves the 1.125 GHz
+grade as well as the faster one.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+A chip that holds release 1.2 takes release 1.3 as a new GDS, netlist, SPEF,
+set of timing models and set of power reports, with the same abstract.
+``make check-lef`` finds the LEF equal to release 1.2's, which ``make
+release-1.2-lef`` builds from commit 0ec78db by that commit's own rules, so
+the outline (151.308 um by 129.6 um), the 320 signal pins and the supply
+pins are unchanged. The function at the ports is release 1.2's, the variance
+floor included, which the main line now holds in its RTL instead of an ECO.
+Inside, the block was synthesized and laid out again: 511
+cells (1.1%) are SLVT on the paths that failed at 800 ps, and the registered
+stall is held in five copies, one for each part of the pipeline that it
+stops (Clocks). The scan chains are new (Test). Full-load power at 889 ps
+is 96.12 mW against release 1.2's 94.96 mW (its release run of
+``signoff/mud_eco.toml``). The 1.25 GHz grade, its models and its power
+reports are new in this release.
 
 Views
 -----
 
-``make views`` writes the views of release 1.2 to
-``build/eco/variance_floor/flow/views/`` from the database of the
-variance-floor ECO, and ``make views-1.1`` writes those of release 1.1 to
-``build/flow/views-1.1/`` from the flow's own database. Neither target builds a
-database. Each fails when its ``final.odb``, ``final.def``, ``final.v`` or
-``final.gds`` is missing, and builds the views again when the content of one of
-them changes. The power reports of release 1.2 are simulated with the patched
-testbench of the ECO's copy.
-
-Each folder holds a generated ``manifest.txt``, which names the commit that
-wrote the views and whether the working tree held changes, the SHA-256 of the
-layout's GDS, the sign-off runs that judged that GDS, and the size and SHA-256
-of each file below. Views are handed on as the whole folder, and a file that
-the manifest does not list, or lists with another checksum, is not part of the
-set.
-
-The sign-off runs on record stand in ``runs/layouts.csv``, one row for each
-whole run whose layout is known: the run, the sign-off configuration, the
-commit, the SHA-256 of the GDS that the run judged, and its verdict. The
-manifest names every row that holds the layout's GDS, or states that no run on
-record has judged it. It also names each run under ``build/signoff/`` whose
-report lists that GDS among its inputs, which is how the views of a clean
-``make signoff`` point to the run of the same build. A table that cannot be
-read, or a row that cannot be parsed, stops the manifest (``make
-check-manifest-case``). ``make check-lef`` compares the abstract of release
-1.2 with that of release 1.1, comment lines aside, and fails on any difference
-or on a missing file (``make check-lef-case``).
+``make views`` writes the hand-off set of the one layout to
+``build/flow/views/``. It builds no database. It fails when ``final.odb``,
+``final.def``, ``final.v`` or ``final.gds`` is missing, and builds the views
+again when the content of one of them changes.
 
 .. list-table::
    :header-rows: 1
@@ -94,28 +134,74 @@ or on a missing file (``make check-lef-case``).
    * - ``mud.v``
      - the scan-inserted netlist, without fill and tap cells
    * - ``mud_slow.spef``, ``mud_typical.spef``, ``mud_fast.spef``
-     - parasitics of the routed wires, one file a corner
+     - parasitics of the routed wires, one file a corner, for both grades
    * - ``mud_slow.lib``, ``mud_typical.lib``, ``mud_fast.lib``
-     - timing models of the functional mode, one a corner
+     - timing models of the functional mode at 889 ps, one a corner
+   * - ``mud_1250_slow.lib``, ``mud_1250_typical.lib``,
+       ``mud_1250_fast.lib``
+     - timing models of the functional mode at 800 ps, one a corner
    * - ``mud_shift_slow.lib``, ``mud_shift_typical.lib``,
        ``mud_shift_fast.lib``
-     - timing models of the shift mode, one a corner
-   * - ``mud_func.sdc``, ``mud_shift.sdc``
-     - the constraints of each mode as the block was signed off, resolved
+     - timing models of the shift mode, one a corner, for both grades
+   * - ``mud_func.sdc``, ``mud_func_1250.sdc``, ``mud_shift.sdc``
+     - the constraints of each mode and grade as the block was signed off,
+       resolved
    * - ``mud_full_load_power.txt``, ``mud_idle_power.txt``
-     - power of the full-load and idle windows of the workload at TT
-   * - ``mud_full_load.saif``, ``mud_idle.saif``
+     - power of the full-load and idle windows of the workload at TT, with
+       ``clk`` at 889 ps
+   * - ``mud_1250_full_load_power.txt``, ``mud_1250_idle_power.txt``
+     - the same with ``clk`` at 800 ps
+   * - ``mud_full_load.saif``, ``mud_idle.saif``, ``mud_1250_full_load.saif``,
+       ``mud_1250_idle.saif``
      - the activity that each power report was computed from
 
-The power reports and their activity are made by the rules of
-``make check-power``, on the final layout with extracted wires as
-``make own-checks`` runs it, in a folder beside the views
-(``build/flow/power-1.1/`` for release 1.1). They give the register
-files' power from their Liberty alone (43.34 mW at full load), so their total
-of 72.35 mW is below sign-off's figure under Placement and supplies, which
-also counts the specification's estimates for the register files. Their
-standard-cell power is 29.01 mW at full load and 2.44 mW idle, the same as
-the power check of ``make own-checks`` at commit 5b05fe1.
+The folder holds a generated ``manifest.txt``, which names the commit that
+wrote the views and whether the working tree held changes, the SHA-256 of the
+layout's GDS, for each grade the sign-off runs that judged that GDS, and the
+size and SHA-256 of each file. Views are handed on as the whole folder, and a
+file that the manifest does not list, or lists with another checksum, is not
+part of the set.
+
+The sign-off runs on record stand in ``runs/layouts.csv``, one row for each
+whole run whose layout is known: the run, the sign-off configuration, the
+commit, the SHA-256 of the GDS that the run judged, and its verdict. For
+``mud`` and for ``mud_1250`` in turn, the manifest names every row of that
+configuration that holds the layout's GDS, and each run under
+``build/signoff/`` whose report lists that GDS among its inputs, or it states
+that no run has judged the layout in that grade. A table that cannot be read,
+or a row that cannot be parsed, stops the manifest (``make
+check-manifest-case``, which also holds a case judged in one grade only).
+``make check-lef`` compares the abstract with release 1.2's, comment lines
+aside, and fails on any difference or on a missing file (``make
+check-lef-case``).
+
+The power reports and their activity are made by the rules of ``make
+check-power``, on the final layout with extracted wires as ``make
+own-checks`` runs it, in ``build/flow/power/`` (889 ps) and
+``build/flow/power-1250/`` (800 ps) beside the views. They give the register
+files' power from their Liberty alone, so their totals are below sign-off's
+figures under Placement and supplies, which also count the grade's estimates
+for the register files. The power check of ``make own-checks`` on this
+layout, with the same rules, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - standard cells, full load
+     - standard cells, idle
+     - register files, full load
+     - total, full load
+   * - 889 ps
+     - 30.18 mW
+     - 2.61 mW
+     - 43.34 mW
+     - 73.52 mW
+   * - 800 ps
+     - 33.53 mW
+     - 2.88 mW
+     - 48.06 mW
+     - 81.60 mW
 
 Timing models
 -------------
@@ -134,11 +220,23 @@ count the driver of the clock port into every arc.
      - serve the top for
    * - ``mud_slow.lib``, ``mud_typical.lib``, ``mud_fast.lib``
      - functional: ``clk`` at 889 ps, ``scan_en`` held low
-     - functional timing; ``scan_en`` and ``scan_out`` have no arcs here
+     - functional timing of the 1.125 GHz grade; ``scan_en`` and
+       ``scan_out`` have no arcs here
+   * - ``mud_1250_slow.lib``, ``mud_1250_typical.lib``,
+       ``mud_1250_fast.lib``
+     - functional: ``clk`` at 800 ps, ``scan_en`` held low
+     - functional timing of the 1.25 GHz grade, likewise
    * - ``mud_shift_slow.lib``, ``mud_shift_typical.lib``,
        ``mud_shift_fast.lib``
      - shift: both clocks at 10 ns
-     - scan shift and capture at 100 MHz
+     - scan shift and capture at 100 MHz, in both grades
+
+The two functional sets come from the same netlist and parasitics, and
+differ in the constraints read with them (the period of ``clk`` and the
+delay bounds), so the top is timed with the set of the grade that it runs
+at. The shift constraints are shared because every delay bound in them is
+800 ps, the longest that the faster grade allows, which also meets the slower
+grade's 889 ps.
 
 The shift constraints hold ``scan_en`` at 1, which would leave it without
 arcs. The shift models are written with ``scan_en`` free, so they carry its
@@ -147,9 +245,8 @@ and clock gate) and its path to each ``scan_out``. The capture cycles are
 then timed at 10 ns as well. ``make views`` deletes a shift model in which a
 ``scan_in`` or ``scan_en`` lacks a setup or a hold arc, or a ``scan_out``
 lacks its clock-to-output arc (``scripts/check_model_arcs.py``, seen failing
-on the case of ``make check-model-arcs-case``). Every one of the 29 arcs is
-present in each of the three shift models of release 1.1 (``make
-check-model-arcs``).
+on the case of ``make check-model-arcs-case``), so a shift model in the set
+carries all 29 arcs.
 
 Parasitics
 ----------
@@ -158,9 +255,8 @@ The parasitics are extracted by OpenROAD from the routed DEF, with the
 settings of sign-off's own extraction: the platform's rules (model 0, the only
 one), a coupling threshold of 0.1 fF, and 17.2 ohm a via on V1 to V3, 11.8 on
 V4 and V5 and 8.2 on V6 and V7, as the routed database holds them. The three
-files are the same, since the platform has one set of rules, and each equals
-that of the ninth whole run but for its date line. Totals at the slow corner,
-coupling counted at both of its nets:
+files are the same, since the platform has one set of rules, and both grades
+read them. Totals at the slow corner, coupling counted at both of its nets:
 
 .. list-table::
    :header-rows: 1
@@ -170,91 +266,55 @@ coupling counted at both of its nets:
      - total
      - to ground
      - coupling
-   * - the views
-     - 50,927
+   * - the views of release 1.3
+     - 51,736
+     - 37.95 pF
+     - 21.95 pF
+     - 16.00 pF
+   * - sign-off's, release 1.2's release run
+     - 50,931
      - 37.98 pF
      - 21.85 pF
      - 16.13 pF
-   * - sign-off's (ninth whole run)
-     - 50,927
-     - 37.98 pF
-     - 21.85 pF
-     - 16.13 pF
-   * - the views of release 1.0
-     - 57,509
-     - 40.83 pF
-     - 23.36 pF
-     - 17.47 pF
 
-The block has fewer nets and less wire than in release 1.0, because the
-entry clock gates took the register files' feedback multiplexers out of the
-netlist. The router's own extractor is not used. On release 1.0's DEF, with
-the same rules and via resistance, it read 11.4% more capacitance than
-OpenROAD's, mostly to ground and most on short nets, and giving it sign-off's
-settings explicitly changed none of its figures.
+The views' slow file equals the slow file of each grade's whole run but for
+its date line. The layout has 805 more nets than release 1.2's and about the
+same capacitance. The router's own extractor is not used. On release 1.0's
+DEF, with the same rules and via resistance, it read 11.4% more capacitance
+than OpenROAD's, mostly to ground and most on short nets.
 
 ``make view-slack`` times the routed block with these parasitics in the
-router's timer, one session for each mode and corner, with the constraints as
-signed off. Its worst slack in the functional mode, beside that of the ninth
-whole run on the same layout, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - setup, views
-     - setup, sign-off
-     - hold, views
-     - hold, sign-off
-   * - SS
-     - +33.06
-     - +33.15
-     - +20.18
-     - +20.12
-   * - TT
-     - +141.18
-     - +141.58
-     - +13.50
-     - +13.45
-   * - FF
-     - +197.24
-     - +197.50
-     - +7.73
-     - +7.73
-
-In the shift mode setup is +525.33, +641.22 and +703.12 ps against sign-off's
-+525.43, +641.36 and +703.20 ps, and hold equals the functional mode's. Both
-timers end the worst setup path at the same register, a lane 5 Gram operand
-into its first product stage at SS and ``prior_tvalid`` into the priors
-port's ready register at TT and FF. The remaining difference, up to 0.4 ps of
-setup and 0.06 ps of hold, lies between the two timers, since they read the
-same parasitics.
+router's timer, one session for each mode, grade and corner, with the
+constraints as signed off. It has not been run on this layout, so its
+figures are not given here. Sign-off's own timing on the same parasitics is
+given under Speed grades and Clocks.
 
 Placement and supplies
 ----------------------
 
 The Gram port is on the west edge, the priors port on the north edge, the
 results port on the east edge, and the clocks, resets, ring and scan ports on
-the south edge. Every signal pin stands exactly where release 1.0 put it, so
-the top keeps the block's abstract pin positions. The floorplan places each
-signal pin from a list frozen from release 1.0's routed layout
+the south edge. Every signal pin stands where release 1.0 put it, so the top
+keeps the block's abstract pin positions. The floorplan places each signal pin
+from a list frozen from release 1.0's routed layout
 (``flow/pins_release_1_0.tcl``), and ``make check-pins`` passes on the final
-layout with all 320 pins as frozen (``make own-checks`` at commit 5b05fe1).
-The 320 signal pin shapes of the views' ``mud.lef`` were also compared with
-that list and with the LEF that ``make views`` wrote from release 1.0's
-layout, and every one is equal, as are the VDD and VSS shapes. The abstract
-closes every layer over the block, so the top routes around it. Signals inside
-use M2 to M7. VDD and VSS are pins on the block's M9 straps, 26 for each rail
-at a pitch of 5.4 um, and the top's grid must land on them.
+layout with all 320 pins as frozen (``make own-checks``). The abstract closes
+every layer over the block, so the top routes around it. Signals inside use M2
+to M7. VDD and VSS are pins on the block's M9 straps, 26 for each rail at a
+pitch of 5.4 um, and the top's grid must land on them.
 
-The specification allows a static drop of 3% on each rail, counted from the
-chip's supply to the cells, so the block's own drop and the levels above share
-it. Sign-off computes the block's drop at the typical corner (0.70 V, 25 C)
-from the average current of the workload's full-load window, with every one of
-the 78 M9 pin shapes of each rail held at an ideal supply. The register files
-draw their current at their own pins, from their Liberty power and the
-specification's estimates of 3.5 mW for each 128x64 register file and 2.5 mW
-for each 64x64 one. The figures are those of the ninth whole run.
+The specification allows a static drop of 3% of 0.70 V (21.0 mV) on each
+rail, counted from the chip's supply to the cells, so the block's own drop
+and the chip's grid share it. Sign-off computes the block's drop at the
+typical corner (0.70 V, 25 C) from the average current of the workload's
+full-load window at the grade's clock, with every one of the 78 M9 pin
+shapes of each rail held at an ideal supply. The register files draw their
+current at their own pins, from their Liberty power and the grade's estimate
+for each register file (3.5 and 2.5 mW at 889 ps, 3.9 and 2.8 mW at 800 ps),
+so the figures rest on estimates for the register files. The share left for
+the chip's grid is 21.0 mV less the block's worst drop on that rail.
+
+1.125 GHz grade, whole run of ``signoff/mud.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -263,48 +323,88 @@ for each 64x64 one. The figures are those of the ninth whole run.
      - block's worst static drop
      - where
      - average drop
-     - left of 3% for the levels above
+     - left of 3% for the chip's grid
    * - VDD
      - 1.64% (11.5 mV)
      - the results register file
-     - 1.88 mV
+     - 1.95 mV
      - 1.36% (9.5 mV)
    * - VSS
      - 1.69% (11.8 mV)
      - the Gram 1 register file at the south-west corner
-     - 2.13 mV
+     - 2.19 mV
      - 1.31% (9.2 mV)
 
-The block draws 94.96 mW on the full-load window (135.7 mA at 0.70 V), of
-which 65.99 mW is in the register files and 28.97 mW in the standard cells
-(102.6 mW in release 1.0). Over the die of 19,609.5 um2 that is 4.84 W/mm2 on
-average, and the standard cells alone give 1.68 W/mm2 over the core of
-17,257.1 um2. The top's grid should land on every M9 strap of both rails,
-since the block's drop was found with all of them fed, and its own drop to
-those straps must stay within the figures in the last column.
+1.25 GHz grade, whole run of ``signoff/mud_1250.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's worst static drop
+     - where
+     - average drop
+     - left of 3% for the chip's grid
+   * - VDD
+     - 1.83% (12.8 mV)
+     - the results register file
+     - 2.17 mV
+     - 1.17% (8.2 mV)
+   * - VSS
+     - 1.87% (13.1 mV)
+     - the Gram 1 register file at the south-west corner
+     - 2.44 mV
+     - 1.13% (7.9 mV)
+
+The block draws 96.12 mW on the full-load window at 889 ps (137.3 mA at
+0.70 V) and 106.81 mW at 800 ps (152.6 mA). The current at 800 ps is 1.111
+times that at 889 ps, and the chip's grid carries the same 11% more current
+to the block's straps, so its drop rises in the same proportion. A chip grid
+built to the 889 ps share would drop 9.5 x 1.111 = 10.6 mV on VDD and
+9.2 x 1.111 = 10.2 mV on VSS at 800 ps, above the 8.2 and 7.9 mV left to it,
+and each rail would reach 23.3 mV in all against 21.0 mV. A chip that runs
+the block at 1.25 GHz must therefore hold its grid's drop within the 800 ps
+share at the 800 ps current. At the 889 ps current that is at most
+8.2 / 1.111 = 7.4 mV on VDD and 7.9 / 1.111 = 7.1 mV on VSS, and a grid that
+meets it serves both grades.
+
+Of the full-load power, 66.02 mW at 889 ps and 73.36 mW at 800 ps are in the
+register files and 30.10 and 33.45 mW in the standard cells. Over the die of
+19,609.5 um2 that is 4.90 and 5.45 W/mm2 on average, and the standard cells
+alone give 1.74 and 1.94 W/mm2 over the core of 17,257.1 um2. The top's grid
+should land on every M9 strap of both rails, since the block's drop was found
+with all of them fed.
 
 Clocks
 ------
 
-``clk`` runs at 889 ps and ``ring_clk`` at 10 ns, asynchronous to each other.
-The tree inside the block inserts about 226 ps at SS (the ninth whole run's
-latency, 206 ps in release 1.0). The port budgets were judged from the tree's
-mean arrival, so the timing models carry that insertion: an input such as
-``gram_tdata[0]`` shows a negative setup time (about -24 ps at SS for a
-rising input with 5 ps edges) and a hold time of about 90 ps. The top's tree
-should deliver ``clk`` to the block's pin early enough for its own registers
-that face these ports.
+``clk`` runs at 889 ps in the 1.125 GHz grade and at 800 ps in the 1.25 GHz
+grade. ``ring_clk`` runs at 10 ns in both, asynchronous to ``clk``. The tree
+is the same in both grades. It inserts about 236 ps at SS, 174 ps at TT and
+140 ps at FF, and its skew within the compute domain is 52.4 ps in sign-off's
+measure. The project's own check, which also counts the register files' clock
+pins, reads 63.9, 52.0 and 46.3 ps at SS, TT and FF against the
+specification's 80 ps (``make own-checks``). The clocks of the port registers
+lie within 25.9 ps of each other. The port budgets were judged from the tree's
+mean arrival, and the models' arcs start at the block's ``clk`` pin, so they
+carry that insertion. The top's tree should deliver ``clk`` to the block's pin
+early enough for its own registers that face these ports.
+
+The block's margins alone are +119.9 ps of setup at SS at 889 ps, +30.9 ps at
+800 ps, and +6.8 ps of hold at FF in both grades. In the shift mode setup
+is +450.7, +558.5 and +620.1 ps at SS, TT and FF. Timing across the chip's
+hierarchy can take a few picoseconds of hold from a block. The hold repair on
+the routed database aims at 8 ps of hold at every corner for this, and
+sign-off's extraction leaves +6.8 ps at FF.
 
 Each residual-file entry of each lane and each estimate-file entry has a clock
 gate of its own (144 in all), placed behind its unit's root gate and enabled
 by the entry's write. These gates are leaves of the block's tree and need
-nothing from the top.
-
-The block's margins alone are +33.1 ps of setup at SS and +7.7 ps of hold at
-FF (ninth whole run). Timing across the chip's hierarchy can take a few
-picoseconds of hold from a block. The hold repair on the routed database aims
-at 8 ps of hold at every corner for this, and sign-off's extraction leaves
-+7.7 ps at FF.
+nothing from the top. The registered stall is held in five copies that load
+the same value: one for each of the four root clock gates (lanes, update
+unit, output unit, and the read clocks of the Gram, matched-filter and priors
+register files) and one for the sequencer's own enables. No register
+therefore drives the whole block in one cycle, at either grade.
 
 Resets and configuration
 ------------------------
@@ -314,25 +414,30 @@ and must be held for at least three edges of their clock. ``gram_tready``,
 ``prior_tready`` and ``res_tvalid`` fall as soon as ``rst_n`` falls. After
 ``ring_rst_n`` rises, the ring's master keeps ``ring_shift`` and
 ``ring_update`` low for three ``ring_clk`` edges. No subcarrier starts after a
-compute reset until the ring's configuration has been applied.
+compute reset until the ring's configuration has been applied. Each reset
+pin reaches its synchronizer within one period of ``clk`` of the grade (889
+or 800 ps) in the functional mode, and within 800 ps in the shift mode.
 
 The noise variance and output gain come through the ring. The requirements
 (Function) fix the result variance from the diagonal with the first Neumann
 term, the noise variance over the diagonal of the Gram matrix, so the block
 does not use the prior variances of the priors packet. A decoder that wants
 the prior variances to weight the filter scales the Gram matrix before it
-reaches the block.
+reaches the block. An unflagged layer's result variance is at least 1.
 
 Test
 ----
 
-Nine scan chains are stitched in the layout: eight on ``clk`` of 1,283
-flip-flops (one of 1,282) and one of 77 on ``ring_clk``. ``scan_en`` is held
-low in functional mode, and each ``scan_out`` is then low. Each clock gate's
-test enable is ``scan_en``, the entry gates' included, so the shift opens
-every gate. The shift mode runs both clocks at 10 ns. The two flip-flops of
-the port reset synchronizer have an asynchronous clear and are not on a
-chain.
+Nine scan chains are stitched in the layout: eight on ``clk`` (two of 1,284
+flip-flops and six of 1,283) and one of 77 on ``ring_clk``, 10,343 scan
+flip-flops in all. The shift simulation of the routed netlist through every
+chain passes (``make own-checks``). The chains differ from release 1.2's, so
+test patterns are generated again for this netlist. ``scan_en`` is held low
+in functional mode, and each ``scan_out`` is then low. Each clock gate's test
+enable is ``scan_en``, the entry gates' included, so the shift opens every
+gate. The shift mode runs both clocks at 10 ns in both grades. The two
+flip-flops of the port reset synchronizer have an asynchronous clear and are
+not on a chain.
 
 Limits of the views
 -------------------
