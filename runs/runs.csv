@@ -67,3 +67,13 @@ drc-eco-seed4,33d8b18,sign-off drc,,,,,0,,,"--only drc --seed 4 on the ECO's GDS
 signoff-release-1.2,0ec78db,sign-off,33.1,0,7.7,0,0,7714,47329,"signoff run signoff/mud_eco.toml --release on the ECO's layout of the whole run; SIGNOFF PASS, 30 checks, goals 7 of 7, record 21 of 21, nothing open; runs/release_1_2.rst"
 release-1.2-clean,0ec78db,sign-off,33.1,0,7.7,0,0,7714,47329,"release 1.2: make signoff from a fresh clone in 90 min beside other runs; both layouts rebuilt byte for byte; SIGNOFF PASS for mud (28 checks) and mud_eco (29 checks, goals 7 of 7) with the recorded figures; runs/release_1_2.rst"
 release-1.1-rebuilt-release,0ec78db,sign-off,33.1,0,7.7,0,0,7714,47325,"signoff run signoff/mud.toml --release on release 1.1's layout as the fresh clone of 0ec78db rebuilt it; SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21; runs/release_1_2.rst"
+speed-read-1.2,35408d1,timing read,-55.9,-11474.5,,,,,,"make speed-read on release 1.2's routed layout (0ec78db) at SS under constraints/mud_func_1250.sdc with its own extracted parasitics; 481 failing endpoints, 343 in stage 2; runs/speed_read.rst"
+trial-a0-800,01154d6,global route,21.7,0,7.1,0,,9705,,"synthesis and layout against the 1.25 GHz grade, every repair free to choose SLVT; 4.3% SLVT routed; sign-off --only slack,electrical at 800 ps passed; runs/speed_read.rst"
+trial-a1-800,01154d6,global route,18.3,0,6.9,0,,,,"working tree after 01154d6: SLVT for setup repair alone, margin 10 ps; 1.3% SLVT; sign-off --only slack at 800 ps: setup +26.7, hold FF +8.4; --only power at 889 ps 95.42 mW; runs/speed_read.rst"
+trial-a2-800,01154d6,global route,17.4,0,7.2,0,,,,"working tree after 01154d6: a1 with setup repair held to the cells of failing paths, RTL with the stall copies; 0.6% SLVT; sign-off --only slack at 800 ps: setup +10.1, hold FF +8.6; runs/speed_read.rst"
+trial-a3-800,01154d6,global route,23.2,0,7.2,0,,,,"working tree after 01154d6: a2 with a 20 ps setup margin; 1.1% SLVT; own skew check 91.1 ps at SS failed; runs/speed_read.rst"
+flow-1.3,67eddf1,routed,23.4,0,8.2,0,,9780,48122,"release 1.3's layout: clock tree skew bound 25 ps; own skew 63.9/52.0/46.3 ps; flow's own figures after the routed hold repair; GDS sha256 6eb13a36"
+signoff-1.3-record,67eddf1,sign-off,119.9,0,6.8,0,0,7841,48122,"signoff run signoff/mud.toml --record; SIGNOFF PASS, 28 checks, goals 3 of 3; 96.12 mW; drop 1.64/1.69%; runs/release_1_3.rst"
+signoff-1.3-record-1250,67eddf1,sign-off,30.9,0,6.8,0,0,7841,48122,"signoff run signoff/mud_1250.toml --record; SIGNOFF PASS, 28 checks, goals 3 of 3; 106.81 mW; drop 1.83/1.87%; runs/release_1_3.rst"
+own-checks-1.3,67eddf1,own checks,,,,,,,,"make own-checks: all pass; skew 63.9/52.0/46.3 ps; SLVT 1.1%; utilization 51.44% routed with taps; idle 8.63% at 889 ps and 8.60% at 800 ps"
+ci-1.3,67eddf1,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed, beside two whole sign-off runs"
