@@ -285,9 +285,25 @@ than OpenROAD's, mostly to ground and most on short nets.
 
 ``make view-slack`` times the routed block with these parasitics in the
 router's timer, one session for each mode, grade and corner, with the
-constraints as signed off. It has not been run on this layout, so its
-figures are not given here. Sign-off's own timing on the same parasitics is
-given under Speed grades and Clocks.
+constraints as signed off. At commit 285032a it read, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - ``func``, 889 ps
+     - +119.84 / +196.77 / +235.41
+     - +20.89 / +12.28 / +6.79
+   * - ``func``, 800 ps
+     - +30.84 / +107.77 / +146.41
+     - +20.89 / +12.28 / +6.79
+   * - ``shift``
+     - +450.62 / +558.41 / +620.05
+     - +20.89 / +12.28 / +6.79
+
+Each figure lies within 0.2 ps of sign-off's on the same layout.
 
 Placement and supplies
 ----------------------

@@ -829,5 +829,9 @@ Closure
   at 889 ps, that miss is listed too, and release 1.2 stays the part for the
   1.125 GHz grade.
 
-The closure and its figures are recorded in ``runs/speed_read.rst`` and
-``runs/release_1_3.rst``.
+The first remedy closed the grade: synthesis and the layout built against
+the grade's constraints, with SLVT only where setup repair finds a path that
+misses its margin (1.1% of the cells). The recurrence keeps the stage table
+above unchanged, no register was added outside it, and the latency at the
+ports is that of release 1.2. The closure and its figures are recorded in
+``runs/speed_read.rst`` and ``runs/release_1_3.rst``.

@@ -9,3 +9,5 @@ release-1.2-clean,mud,0ec78db,4e7dbd1d96f1a2feeb3947c7bf1d8448679d56ee9f0fd0a0d9
 release-1.1-rebuilt-release,mud,0ec78db,4e7dbd1d96f1a2feeb3947c7bf1d8448679d56ee9f0fd0a0d978f44d192fe2ff,SIGNOFF PASS
 signoff-1.3-record,mud,67eddf1,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS
 signoff-1.3-record-1250,mud_1250,67eddf1,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS
+signoff-1.3-release,mud,f99ed09,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS
+signoff-1.3-release-1250,mud_1250,f99ed09,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS

@@ -77,3 +77,9 @@ signoff-1.3-record,67eddf1,sign-off,119.9,0,6.8,0,0,7841,48122,"signoff run sign
 signoff-1.3-record-1250,67eddf1,sign-off,30.9,0,6.8,0,0,7841,48122,"signoff run signoff/mud_1250.toml --record; SIGNOFF PASS, 28 checks, goals 3 of 3; 106.81 mW; drop 1.83/1.87%; runs/release_1_3.rst"
 own-checks-1.3,67eddf1,own checks,,,,,,,,"make own-checks: all pass; skew 63.9/52.0/46.3 ps; SLVT 1.1%; utilization 51.44% routed with taps; idle 8.63% at 889 ps and 8.60% at 800 ps"
 ci-1.3,67eddf1,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed, beside two whole sign-off runs"
+signoff-1.3-release,f99ed09,sign-off,119.9,0,6.8,0,0,7841,48122,"signoff run signoff/mud.toml --release on the layout of the whole run; SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21, nothing open; runs/release_1_3.rst"
+signoff-1.3-release-1250,f99ed09,sign-off,30.9,0,6.8,0,0,7841,48122,"signoff run signoff/mud_1250.toml --release on the same layout; SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21, nothing open; runs/release_1_3.rst"
+drc-1.3-seed1,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 1 on release 1.3's GDS (sha256 6eb13a36); no judged marker; 19012 stock markers"
+drc-1.3-seed2,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 2 on release 1.3's GDS; no judged marker; 17902 stock markers"
+drc-1.3-seed3,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 3 on release 1.3's GDS; no judged marker; 18237 stock markers"
+drc-1.3-seed4,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 4 on release 1.3's GDS; no judged marker; 17114 stock markers; with the whole run, 124 of 208 windows, 65.1% of the core"

@@ -180,6 +180,14 @@ of that run.
 Closing 800 ps
 --------------
 
+Each change below answers the table above. Synthesis and the layout against
+the grade's constraints, with SLVT on the failing cones, answer every group of
+it, first stage 2 (``gram_q[1]`` of lane 5 into ``product_qi[21]``, -55.9 ps),
+and were judged on the worst path and the total negative slack at global
+route. The skew bound answers the project's skew check on the new layout,
+not a path of this table. The stall copies and the derived drain count
+follow the plan's remedy list and finding R27, and change no stage.
+
 The plan's first remedy closed the grade, so the recurrence keeps its nine
 stages with their work as in release 1.2, no register was added outside the
 loop, and the stage table of the plan is unchanged. Synthesis now maps the
