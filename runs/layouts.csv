@@ -11,3 +11,5 @@ signoff-1.3-record,mud,67eddf1,6eb13a36447357a78ba3d403dece8488b233f85e3833530ef
 signoff-1.3-record-1250,mud_1250,67eddf1,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS
 signoff-1.3-release,mud,f99ed09,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS
 signoff-1.3-release-1250,mud_1250,f99ed09,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS
+release-1.3-clean,mud,6240b48,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS
+release-1.3-clean-1250,mud_1250,6240b48,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS

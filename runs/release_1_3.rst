@@ -60,8 +60,30 @@ All on the layout of commit 67eddf1 (GDS sha256 6eb13a36…, DEF dad1eb3b…):
      - pass: floorplan and scan targets, pins, utilization, skew, scan shift
        of all nine chains, four-state reset, reset paths, Vt mix, idle
        against full load at 889 and at 800 ps
+   * - ``signoff run signoff/mud.toml --release`` (commit f99ed09)
+     - SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21, nothing open
+   * - ``signoff run signoff/mud_1250.toml --release`` (commit f99ed09)
+     - SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21, nothing open
+   * - ``signoff run signoff/mud.toml --only drc --seed 1`` to ``--seed 4``
+     - no marker of the judged rules in any draw
+   * - ``make check-lef``, ``make views``, ``make view-slack``
+     - LEF equal to release 1.2's (2,816 statement lines), views of both
+       grades, slack within 0.2 ps of sign-off's
+   * - ``make bench-lanes4`` on the RTL of 67eddf1
+     - 12 of 12 runs pass, 48.000 cycles per subcarrier
    * - CI on a fresh clone of commit 67eddf1, empty HOME
      - 11 passed, 0 failed
+   * - ``make signoff`` on a fresh clone of commit 6240b48 in the project's
+       folder, empty build folder and HOME
+     - 64 min beside CI; GDS and DEF byte-equal to the record's; own checks
+       pass; SIGNOFF PASS for both configurations, 29 checks each, lock
+       judged, record 21 of 21, every figure equal to the record
+   * - ``make views`` and ``make check-lef`` on that clone
+     - 26 files, byte-equal to this build's but for the SPEF date line and
+       the manifest's commit; release 1.2's LEF rebuilt there from 0ec78db
+       and equal
+   * - CI on a fresh clone of commit 55408d7, empty HOME
+     - 11 passed, 0 failed, in 13 min 53 s beside the clone's sign-off
 
 Before and after
 ----------------
@@ -156,6 +178,25 @@ the specification's scaling (3.9 and 2.8 mW at 1.25 GHz for IR analysis) and
 the standard cells by 11%. At 889 ps the new layout draws 1.16 mW more than
 release 1.2, 0.88 mW under the goal, mostly from the larger netlist that
 synthesis at 800 ps gives (40,109 cells against 39,266).
+
+DRC windows
+-----------
+
+The whole run and four more draws cover 124 of the 208 windows of 10 um,
+65.1% of the core (``make drc-windows``), against 120 and 63.2% on release
+1.2's layout. None found a marker of the judged rules. The stock markers
+that the deck does not judge number 17,114 to 19,012 a draw, in 11 or 12
+rules.
+
+.. code-block:: text
+
+   run                                       windows      new  core so far
+   build/signoff/mud/drc                          42       42        22.7%
+   build/signoff/drc-seed1/drc                    42       31        38.9%
+   build/signoff/drc-seed2/drc                    42       23        51.2%
+   build/signoff/drc-seed3/drc                    42       15        58.9%
+   build/signoff/drc-seed4/drc                    42       13        65.1%
+   windows drawn 124 of 208
 
 Worst paths
 -----------

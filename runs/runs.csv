@@ -83,3 +83,5 @@ drc-1.3-seed1,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 1 on release 1.3's
 drc-1.3-seed2,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 2 on release 1.3's GDS; no judged marker; 17902 stock markers"
 drc-1.3-seed3,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 3 on release 1.3's GDS; no judged marker; 18237 stock markers"
 drc-1.3-seed4,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 4 on release 1.3's GDS; no judged marker; 17114 stock markers; with the whole run, 124 of 208 windows, 65.1% of the core"
+release-1.3-clean,6240b48,sign-off,119.9,0,6.8,0,0,7841,48122,"make signoff from a fresh clone with empty build folder and HOME in 64 min; layout byte for byte (GDS 6eb13a36); own checks pass; SIGNOFF PASS for mud and mud_1250, 29 checks each, record 21 of 21; make views equal but for the SPEF date; runs/release_1_3.rst"
+ci-1.3-final,55408d7,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 13 min 53 s"
