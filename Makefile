@@ -14,9 +14,10 @@ floorplan_inputs := $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flo
 power_grid_inputs := $(FLOW)/floorplan.odb $(FLOW_COMMON) flow/power_grid.tcl
 scan_swap_inputs := $(FLOW)/power_grid.odb $(FLOW_COMMON) flow/scan_swap.tcl
 global_place_inputs := $(FLOW)/scan_swap.odb $(FUNC_SDC) $(FLOW_COMMON) flow/global_place.tcl flow/scan_chains.tcl
-place_inputs := $(FLOW)/global_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/place.tcl
+spares_inputs := $(FLOW)/global_place.odb $(FLOW_COMMON) flow/spares.tcl flow/spare_clip_sketch.v scripts/spare_sizing.py
+place_inputs := $(FLOW)/spares.odb $(FUNC_SDC) $(FLOW_COMMON) flow/place.tcl
 
-STAGES := floorplan power_grid scan_swap global_place place
+STAGES := floorplan power_grid scan_swap global_place spares place
 
 # Each stage has a stamp that holds the checksums of its inputs and is rewritten only when
 # they change, so a stage runs again only when the content of an input has changed.
@@ -50,9 +51,11 @@ place: $(FLOW)/place.odb
 PLACED_DEF ?= $(FLOW)/place.def
 FLOORPLAN_DEF ?= $(FLOW)/floorplan.def
 
-check-floorplan: $(FLOW)/floorplan.odb
+# The spare cells are held to the plan in the same step, at the places the spare stage gave them.
+check-floorplan: $(FLOW)/floorplan.odb $(FLOW)/spares.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+	$(MAKE) check-spares SPARES_DEF=$(PLACED_DEF) SPARES_REFERENCE=$(FLOW)/spares.def
 
 # The case breaks several of the plan's rules, so the check must fail on it.
 FLOORPLAN_CASE := tests/cases/floorplan_bad
@@ -78,14 +81,17 @@ doc/floorplan.png: $(FLOW)/place.odb scripts/picture.tcl
 	test -s $(FLOW)/place.png
 	convert $(FLOW)/place.png -colors 16 $@
 
-# continuous integration: synthesis through global placement with the scan chains stitched
-ci-flow: $(FLOW)/global_place.odb
+# continuous integration: synthesis through global placement with the scan chains stitched and the
+# spare cells in place
+ci-flow: $(FLOW)/spares.odb
 	@mkdir -p $(FLOW)/logs
 	FLOW_DIR=$(FLOW) $(PNR) flow/ci_checks.tcl > $(FLOW)/logs/ci_checks.log 2>&1 \
 	    || { grep -i "^error" $(FLOW)/logs/ci_checks.log | head -n 40; tail -n 5 $(FLOW)/logs/ci_checks.log; exit 1; }
-	$(MAKE) check-floorplan PLACED_DEF=$(FLOW)/global_place.def
+	grep "^check_setup\|^spare clock" $(FLOW)/logs/ci_checks.log
+	$(MAKE) check-floorplan PLACED_DEF=$(FLOW)/spares.def
 	$(MAKE) check-floorplan-case
-	$(MAKE) check-pins PINS_DEF=$(FLOW)/global_place.def
+	$(MAKE) check-spares-case
+	$(MAKE) check-pins PINS_DEF=$(FLOW)/spares.def
 	$(MAKE) check-pins-case
 
 # the steps of continuous integration, in order
@@ -120,18 +126,18 @@ ci-grade:
 bench-lanes4:
 	$(MAKE) -f tools/sim.mk bench-lanes4
 
-# the project's own checks on the globally placed design, and on their bad cases
+# the project's own checks on the globally placed design with its spare cells, and on their bad cases
 CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v SCAN_REPORT=$(FLOW)/reports/scan_chains.txt \
-    RESET_NETLIST=$(FLOW)/global_place.v VT_DESIGN=$(FLOW)/global_place.def \
+    RESET_NETLIST=$(FLOW)/global_place.v VT_DESIGN=$(FLOW)/spares.def \
     RESET_PATHS_NETLIST=$(FLOW)/global_place.v
 
-ci-checks: $(FLOW)/global_place.odb
+ci-checks: $(FLOW)/spares.odb
 	$(MAKE) check-scan check-reset check-vt check-reset-paths $(CI_NETLISTS)
 	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case check-skew-case \
 	    check-utilization-case drc-windows-case check-lef-case check-manifest-case $(CI_NETLISTS)
 
-ci-early: $(FLOW)/global_place.odb
-	signoff run signoff/mud.toml --early $(FLOW)/global_place.def --out $(SIGNOFF_OUT)/ci-early
+ci-early: $(FLOW)/spares.odb
+	signoff run signoff/mud.toml --early $(FLOW)/spares.def --out $(SIGNOFF_OUT)/ci-early
 
 # worst setup slack of each stage of the recurrence after placement
 recurrence-report: $(FLOW)/place.odb

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $flow_dir/global_place.odb
+read_db $flow_dir/spares.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -96,6 +96,42 @@ set slvt_cells {*_ASAP7_75t_SL}
 # The router's own options that hold setup repair to the cells of failing paths come from its hook.
 set setup_repair_options {}
 
+# spare cells
+# Groups of spare cells serve a later change that is wired in metal alone. A group stands in
+# every tile of the core whose rows cover at least half of it, and a second one in each tile
+# that holds registers of the units where late changes are likeliest. The last column and row of
+# tiles take the remainder of the core.
+set spare_prefix spare
+set spare_tile 20.0
+set spare_row_cover 0.5
+set spare_units {u_output u_res_out u_sequencer u_stager u_prior_in u_ring u_update}
+# A tile holds a unit's registers when global placement puts at least this many there, so that
+# a few registers pulled away from their unit add no group.
+set spare_unit_registers 16
+# kind, master and count of a group's cells, LVT masters that the flow allows
+set spare_mix {
+    inv   INVx1_ASAP7_75t_L   2
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  1
+    nand3 NAND3x1_ASAP7_75t_L 1
+    nor3  NOR3x1_ASAP7_75t_L  1
+    and4  AND4x1_ASAP7_75t_L  1
+    or4   OR4x1_ASAP7_75t_L   1
+    ao21  AO21x1_ASAP7_75t_L  1
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    xor2  XOR2x1_ASAP7_75t_L  1
+    buf   BUFx2_ASAP7_75t_L   1
+    flop  SDFHx1_ASAP7_75t_L  1
+}
+set spare_tie_lo TIELOx1_ASAP7_75t_L
+set spare_tie_hi TIEHIx1_ASAP7_75t_L
+# sizing case: the groups within this reach of the named units' registers hold the gate sketch,
+# repeated once for each field, or groups are added there until they do
+set spare_sizing_units {u_output u_res_out}
+set spare_sizing_reach 25.0
+set spare_sizing_sketch flow/spare_clip_sketch.v
+set spare_sizing_copies 4
+
 # corners after placement
 # Each corner reads the cells of its library. The register files have one view, read in both.
 set corners {slow SS fast FF}
