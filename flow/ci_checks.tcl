@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $flow_dir/global_place.odb
+# the spare stage's database, or another stage's by name
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "spares"}]
+read_db $flow_dir/$check_stage.odb
 
 # An object query in the constraints that finds nothing leaves a constraint without effect.
 set unmatched 0
@@ -26,28 +28,78 @@ if {$unmatched} {
 
 # constraints
 file mkdir $report_dir
+set check_report $report_dir/check_setup_$check_stage.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
-    > $report_dir/ci_check_setup.txt
+    > $check_report
 
 # check_setup lists the first stages of the reset synchronizers, whose only path comes from an
 # asynchronous input and is timed by set_max_delay alone. An endpoint counts as a gap only when
 # no path to it is timed.
-set channel [open $report_dir/ci_check_setup.txt]
+# It also lists the clock pins of the spare flip-flops as unclocked. Each holds its clock low on
+# its own group's tie cell until a later change wires it in, so such a pin is accepted by this
+# entry, and only when it is tied so.
+proc spare_clock_tied {pin} {
+    if {![regexp {^(spare_x[0-9]+_y[0-9]+_[a-z])_flop/CLK$} $pin -> group]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst ${group}_flop]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getName] ne "${group}_lo"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {[[$iterm getInst] getName] eq "${group}_tielo"}]
+        }
+    }
+    return 0
+}
+
+set channel [open $check_report]
+set check_text [read $channel]
+close $channel
 set gaps {}
-foreach line [split [read $channel] "\n"] {
-    if {$line eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} {
+set header ""
+set accepted_spare_clocks 0
+set reported [dict create]
+foreach line [split $check_text "\n"] {
+    if {$line eq ""} {
         continue
     }
-    if {[regexp {^\s+(\S+)$} $line -> pin] && [llength [get_pins -quiet $pin]]
-        && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
-        puts "timed by an exception alone: $pin"
+    if {[regexp {^Warning: There (?:are|is) [0-9]+ (.*)\.$} $line -> header]} {
+        continue
+    }
+    if {[regexp {^\s+(\S+)$} $line -> pin] && $header ne ""} {
+        dict lappend reported $header $pin
+        if {$header eq "unconstrained endpoints" && [llength [get_pins -quiet $pin]]
+            && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
+            puts "timed by an exception alone: $pin"
+            continue
+        }
+        if {$header eq "unclocked register/latch pins" && [spare_clock_tied $pin]} {
+            incr accepted_spare_clocks
+            continue
+        }
+        lappend gaps "$header: $pin"
         continue
     }
     lappend gaps $line
 }
-close $channel
+
+# spare pins in the report
+dict for {what pins} $reported {
+    set spare_pins [llength [lsearch -all -regexp $pins {^spare_x[0-9]+_y[0-9]+_}]]
+    puts "check_setup on $check_stage.odb: [llength $pins] $what, $spare_pins of them on spare cells"
+}
+if {![dict exists $reported "unconstrained endpoints"]} {
+    puts "check_setup on $check_stage.odb: 0 unconstrained endpoints"
+}
+puts "spare clock pins tied low and accepted by the entry: $accepted_spare_clocks"
 if {[llength $gaps]} {
-    puts "Error: the constraints leave gaps, listed in $report_dir/ci_check_setup.txt"
+    puts "Error: the constraints leave gaps, listed in $check_report"
     foreach line [lrange $gaps 0 9] {
         puts "  $line"
     }

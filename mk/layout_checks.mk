@@ -127,3 +127,35 @@ check-pins-case:
 	@grep -q "^FAIL pin clk stands at" $(FLOW)/check_pins_case.txt \
 	    || { echo "the pin comparison failed the case, but not on the moved clock pin"; exit 1; }
 	@echo "the pin comparison fails on the bad case, as it must"
+
+# spare cells of a layout against the plan
+SPARES_DEF ?= $(FLOW)/spares.def
+# the spare stage's DEF, whose places a later layout must keep; empty compares none
+SPARES_REFERENCE ?=
+SPARES_CASE := $(FLOW)/spares_case
+spares_check = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --floorplan $(FLOW)/floorplan.def \
+    --global $(FLOW)/global_place.def
+
+.PHONY: check-spares check-spares-case
+
+check-spares:
+	$(spares_check) --layout $(SPARES_DEF) $(if $(strip $(SPARES_REFERENCE)),--reference $(SPARES_REFERENCE))
+
+# The cases are cut from the spare stage's layout: one lacks a group's NAND3 and one has an
+# inverter's input on a functional net.
+check-spares-case:
+	@mkdir -p $(SPARES_CASE)
+	$(PYTHON) tests/cases/spares_bad/make_case.py $(FLOW)/spares.def $(SPARES_CASE)
+	@if $(spares_check) --layout $(SPARES_CASE)/missing.def > $(SPARES_CASE)/missing.txt 2>&1; then \
+	    cat $(SPARES_CASE)/missing.txt; echo "the spare check passed a layout with a spare missing"; exit 1; \
+	fi
+	@cat $(SPARES_CASE)/missing.txt
+	@grep -q "^FAIL group spare_x[0-9]*_y[0-9]*_[a-z] lacks nand3$$" $(SPARES_CASE)/missing.txt \
+	    || { echo "the spare check failed the missing case, but not on the missing NAND3"; exit 1; }
+	@if $(spares_check) --layout $(SPARES_CASE)/wired.def > $(SPARES_CASE)/wired.txt 2>&1; then \
+	    cat $(SPARES_CASE)/wired.txt; echo "the spare check passed a spare wired to a functional net"; exit 1; \
+	fi
+	@cat $(SPARES_CASE)/wired.txt
+	@grep -q "^FAIL input A of spare_x[0-9]*_y[0-9]*_[a-z]_inv_0 is on .*, not on its group's tie nets$$" $(SPARES_CASE)/wired.txt \
+	    || { echo "the spare check failed the wired case, but not on the wired inverter input"; exit 1; }
+	@echo "the spare check fails on a missing spare and on a wired spare, as it must"

@@ -369,6 +369,19 @@ def check_scan(design, masters, settings):
         return None
 
     flops = [name for name, component in components.items() if component["master"].startswith("SDFH")]
+
+    # Spare flip-flops whose clock, scan-in and scan-enable are held by tie cells belong to no
+    # chain. A spare that a metal change has wired in counts as any other flip-flop.
+    def tied(name):
+        sources = [driver.get(pins_of[name].get(pin)) for pin in ("CLK", "SE", "SI")]
+        return all(source and source[0] != "PIN" and components[source[0]]["master"].startswith(("TIELO", "TIEHI"))
+                   for source in sources)
+
+    prefix = settings.get("spare_prefix")
+    spares = {name for name in flops if prefix and name.startswith(prefix + "_") and tied(name)}
+    flops = [name for name in flops if name not in spares]
+    if spares:
+        note("spare flip-flops %d, tied off and in no chain" % len(spares))
     domain = {name: clock_domain(pins_of[name].get("CLK")) for name in flops}
     resets = [name for name, component in components.items() if re.match(r"DFF", component["master"])]
     for name in resets:

@@ -132,10 +132,29 @@ def scan_flops_of(netlist_path):
         text = open(netlist_path).read()
     except OSError as error:
         sys.exit("scan check: cannot read the netlist %s: %s" % (netlist_path, error))
-    names = re.findall(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\\\S+|\w+)\s*\(", text, re.MULTILINE)
-    if not names:
+    instances = re.findall(r"^\s*(SDFH\w+|TIE\w+)_ASAP7_75t_\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL)
+    if not any(master.startswith("SDFH") for master, name, pins in instances):
         sys.exit("scan check: no scan flip-flop in %s" % netlist_path)
-    return {name.lstrip("\\") for name in names}
+
+    # Spare flip-flops hold their clock, scan-in and scan-enable on tie cells and are in no chain.
+    ties = set()
+    for master, name, pins in instances:
+        if master.startswith("TIE"):
+            ties.update(net.strip() for net in re.findall(r"\.[LH]\(([^()]*)\)", pins))
+    flops = set()
+    spares = set()
+    for master, name, pins in instances:
+        if not master.startswith("SDFH"):
+            continue
+        nets = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins))
+        name = name.lstrip("\\")
+        if re.match(r"spare_x\d+_y\d+_[a-z]_flop$", name) and all(nets.get(pin) in ties for pin in ("CLK", "SE", "SI")):
+            spares.add(name)
+        else:
+            flops.add(name)
+    if spares:
+        print("     spare flip-flops %d, tied off and in no chain" % len(spares))
+    return flops
 
 
 def write_bench(args):
