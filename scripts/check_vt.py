@@ -11,6 +11,9 @@ FLAVOURS = [("L", "LVT"), ("SL", "SLVT"), ("R", "RVT"), ("SRAM", "SRAM")]
 CELL = re.compile(r"^\w+_ASAP7_75t_(L|SL|R|SRAM)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 MACRO = re.compile(r"^fakeregfile_\w+$")
+# Spare cells serve no function until a later change wires them in, so they are left out too and
+# cannot loosen the cap.
+SPARE = re.compile(r"^spare_x\d+_y\d+_[a-z]_\w+$")
 
 
 def masters_of_verilog(text, path):
@@ -32,7 +35,7 @@ def masters_of_verilog(text, path):
             instance = re.fullmatch(r"([A-Za-z_]\w*) (\\\S+|[A-Za-z_]\w*) ?\(.*\)", statement)
             if not instance:
                 sys.exit("Vt check: cannot read this statement of %s: %s" % (path, statement[:160]))
-            masters.append(instance.group(1))
+            masters.append((instance.group(2).lstrip("\\"), instance.group(1)))
     if modules != 1:
         sys.exit("Vt check: %s holds %d modules, and only a flat netlist of one can be counted" % (path, modules))
     return masters
@@ -50,7 +53,7 @@ def masters_of_def(text, path):
         component = re.match(r"- (\S+) (\S+)( \+ .*)?$", statement)
         if not component:
             sys.exit("Vt check: cannot read this component of %s: %s" % (path, statement[:160]))
-        masters.append(component.group(2))
+        masters.append((component.group(1).replace("\\", ""), component.group(2)))
     if len(masters) != int(section.group(1)):
         sys.exit("Vt check: %s announces %s components and lists %d" % (path, section.group(1), len(masters)))
     return masters
@@ -74,8 +77,11 @@ def main():
     flavours = Counter()
     excluded = Counter()
     unknown = Counter()
-    for master in masters:
-        if PHYSICAL_ONLY.match(master) or MACRO.match(master):
+    spares = 0
+    for name, master in masters:
+        if SPARE.match(name):
+            spares += 1
+        elif PHYSICAL_ONLY.match(master) or MACRO.match(master):
             excluded[master] += 1
         elif CELL.match(master):
             flavours[CELL.match(master).group(1)] += 1
@@ -94,7 +100,8 @@ def main():
     for suffix, name in FLAVOURS:
         print("%-8s %8d %7.1f%%" % (name, flavours[suffix], 100.0 * flavours[suffix] / cells))
     print("%-8s %8d %7.1f%%" % ("total", cells, 100.0))
-    print("left out: " + (", ".join("%s %d" % item for item in sorted(excluded.items())) or "nothing"))
+    print("left out: " + (", ".join("%s %d" % item for item in sorted(excluded.items())) or "no physical cell or macro"))
+    print("left out: spare cells %d" % spares)
 
     slvt = 100.0 * flavours["SL"] / cells
     if slvt > args.max_slvt_pct:

@@ -2,7 +2,9 @@
 """Writes the bad case of the Vt check (mud.v): a small flat netlist with too many SLVT cells.
 
 Eight of its twenty logic cells are SLVT, which is 40%. With its six tap cells counted the share
-would be 31%, under the limit, so the case also shows that taps are left out.
+would be 31%, under the limit, so the case also shows that taps are left out. A group of sixteen
+LVT spare cells, tied and with open outputs, would bring the share to 22%, so it also shows that
+spare cells are left out.
 """
 
 import os
@@ -26,4 +28,12 @@ with open(os.path.join(HERE, "mud.v"), "w") as out:
         out.write(" %s cell_%d (%s);\n" % (master, index, pins))
     for index in range(6):
         out.write(" TAPCELL_ASAP7_75t_L tap_%d ();\n" % index)
+    spares = (["INVx1", "INVx1", "NAND2x1", "NAND2x1", "NOR2x1", "NAND3x1", "NOR3x1", "AND4x1", "OR4x1",
+               "AO21x1", "AOI22x1", "XOR2x1", "BUFx2", "SDFHx1"])
+    out.write(" wire spare_lo;\n")
+    out.write(" TIELOx1_ASAP7_75t_L spare_x0_y0_a_tielo (.L(spare_lo));\n")
+    out.write(" TIEHIx1_ASAP7_75t_L spare_x0_y0_a_tiehi ();\n")
+    for index, master in enumerate(spares):
+        pin = "CLK" if master == "SDFHx1" else "A"
+        out.write(" %s_ASAP7_75t_L spare_x0_y0_a_cell_%d (.%s(spare_lo));\n" % (master, index, pin))
     out.write(" assign y = n%d;\nendmodule\n" % len(cells))
