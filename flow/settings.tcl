@@ -157,9 +157,10 @@ set register_file_buffer_offset 3.0
 # timing repair
 set setup_margin 20
 set hold_margin 5
-# The hold repair on the routed database keeps this much hold at every corner, for the few
-# picoseconds that timing across the chip's hierarchy takes from a block.
-set eco_hold_margin 8
+# The hold repair on the routed database keeps this much hold at every corner on the flow's own
+# extraction. Sign-off read 1.8 ps less at FF with 8 ps here, so 10 ps leaves it at least 8 ps, for
+# the 4 to 6 ps that flat timing across the chip takes from a block.
+set eco_hold_margin 10
 # Hold repair alone may use the delay cells, which the platform otherwise bars with the other
 # fractional-drive cells. A delay cell replaces a chain of buffers on a scan link for less power.
 set hold_delay_cells HB*xp67_ASAP7_75t_L
