@@ -19,11 +19,11 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/mud_$(mode).sdc)
 VIEW_POWER := $(foreach window,$(VIEW_WINDOWS),$(VIEWS)/mud_$(window)_power.txt $(VIEWS)/mud_$(window).saif)
 VIEW_POWER_1250 := $(foreach window,$(VIEW_WINDOWS),$(VIEWS)/mud_1250_$(window)_power.txt $(VIEWS)/mud_1250_$(window).saif)
 
-VIEW_FILES := $(VIEWS)/mud.gds $(VIEWS)/mud.lef $(VIEWS)/mud.v $(VIEW_SPEFS) $(VIEW_FUNC_LIBS) $(VIEW_FUNC_1250_LIBS) \
+VIEW_FILES := $(VIEWS)/mud.gds $(VIEWS)/mud.lef $(VIEWS)/mud.v $(VIEWS)/mud_spares.csv $(VIEW_SPEFS) $(VIEW_FUNC_LIBS) $(VIEW_FUNC_1250_LIBS) \
     $(VIEW_SHIFT_LIBS) $(VIEW_SDCS) $(VIEW_POWER) $(VIEW_POWER_1250)
 
 .PHONY: views check-lef check-lef-case check-manifest-case check-model-arcs check-model-arcs-case view-slack \
-    release-1.2-lef
+    release-1.3-lef
 
 views: $(VIEWS)/manifest.txt
 
@@ -62,6 +62,13 @@ $(VIEWS)/mud.lef $(VIEWS)/mud.v &: $(VIEW_STAMP) flow/settings.tcl flow/view_lay
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) $(PNR) flow/view_layout.tcl > $(VIEW_LOGS)/view_layout.log 2>&1 \
 	    || { rm -f $(VIEWS)/mud.lef $(VIEWS)/mud.v; tail -n 30 $(VIEW_LOGS)/view_layout.log; exit 1; }
+
+# spare cell inventory, with the router's pin access to each spare's inputs
+$(VIEWS)/mud_spares.csv: $(VIEW_STAMP) flow/settings.tcl flow/view_spares.tcl
+	@test -n "$(PNR_TOOL)" || { echo "tools/tools.mk sets no PNR_TOOL"; exit 1; }
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) $(PNR) flow/view_spares.tcl > $(VIEW_LOGS)/view_spares.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(VIEW_LOGS)/view_spares.log; exit 1; }
 
 # parasitics
 # The default folder is that of the skew check, whose rule extracts them. Another folder gets its own run.
@@ -175,36 +182,35 @@ $(call view_slack_reports,$(1)): $(VIEW_SLACK_DIR)/view_slack_$(1)_%.txt: $(VIEW
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_slack_rule,$(mode))))
 
-# abstract against release 1.2's
-# The faster grade takes release 1.2's place in the chip's floorplan, so its abstract must be the
-# same. Comment lines are left out of the comparison, since they carry the writer's name and version.
-RELEASE_1_2_COMMIT := 0ec78db
-RELEASE_1_2_DIR := build/release-1.2
-LEF_REFERENCE ?= $(RELEASE_1_2_DIR)/mud.lef
+# abstract against release 1.3's
+# Release 1.4 takes release 1.3's place in the chip's floorplan, so its abstract must be the same.
+# Comment lines are left out of the comparison, since they carry the writer's name and version.
+RELEASE_1_3_COMMIT := f99ed09
+RELEASE_1_3_DIR := build/release-1.3
+LEF_REFERENCE ?= $(RELEASE_1_3_DIR)/mud.lef
 
 check-lef: $(VIEWS)/mud.lef $(LEF_REFERENCE)
 	$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(VIEWS)/mud.lef
 
-# Release 1.2's abstract is built from its commit by that commit's own rules: release 1.1's layout,
-# the ECO on its database, and then the abstract alone. The sub-make gets none of this make's
-# flags or command-line variables, which would reach into the release's own folders.
-RELEASE_1_2_SOURCE := $(RELEASE_1_2_DIR)/source
-RELEASE_1_2_FLOW := build/eco/variance_floor/flow
-release_1_2_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+# Release 1.3's abstract is built from its commit by that commit's own rules: its layout, and then
+# the abstract alone. The sub-make gets none of this make's flags or command-line variables, which
+# would reach into the release's own folders.
+RELEASE_1_3_SOURCE := $(RELEASE_1_3_DIR)/source
+release_1_3_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
     $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable)))) \
-    $(MAKE) --no-print-directory -C $(RELEASE_1_2_SOURCE)
+    $(MAKE) --no-print-directory -C $(RELEASE_1_3_SOURCE)
 
-release-1.2-lef: $(RELEASE_1_2_DIR)/mud.lef
+release-1.3-lef: $(RELEASE_1_3_DIR)/mud.lef
 
-$(RELEASE_1_2_DIR)/mud.lef:
-	@mkdir -p $(RELEASE_1_2_SOURCE)
-	git archive --output=$(RELEASE_1_2_DIR)/source.tar $(RELEASE_1_2_COMMIT)
-	tar -x -f $(RELEASE_1_2_DIR)/source.tar -C $(RELEASE_1_2_SOURCE)
-	$(release_1_2_make) eco-layout > $(RELEASE_1_2_DIR)/layout.log 2>&1 \
-	    || { tail -n 30 $(RELEASE_1_2_DIR)/layout.log; exit 1; }
-	$(release_1_2_make) VIEW_FLOW=$(RELEASE_1_2_FLOW) $(RELEASE_1_2_FLOW)/views/mud.lef > $(RELEASE_1_2_DIR)/lef.log 2>&1 \
-	    || { tail -n 30 $(RELEASE_1_2_DIR)/lef.log; exit 1; }
-	cp $(RELEASE_1_2_SOURCE)/$(RELEASE_1_2_FLOW)/views/mud.lef $@
+$(RELEASE_1_3_DIR)/mud.lef:
+	@mkdir -p $(RELEASE_1_3_SOURCE)
+	git archive --output=$(RELEASE_1_3_DIR)/source.tar $(RELEASE_1_3_COMMIT)
+	tar -x -f $(RELEASE_1_3_DIR)/source.tar -C $(RELEASE_1_3_SOURCE)
+	$(release_1_3_make) gds > $(RELEASE_1_3_DIR)/layout.log 2>&1 \
+	    || { tail -n 30 $(RELEASE_1_3_DIR)/layout.log; exit 1; }
+	$(release_1_3_make) build/flow/views/mud.lef > $(RELEASE_1_3_DIR)/lef.log 2>&1 \
+	    || { tail -n 30 $(RELEASE_1_3_DIR)/lef.log; exit 1; }
+	cp $(RELEASE_1_3_SOURCE)/build/flow/views/mud.lef $@
 
 # The case moves res_tvalid by 0.192 um, and a missing abstract must fail as well.
 VIEW_CASES := build/view-cases
