@@ -37,4 +37,7 @@ foreach {group patterns} $unit_groups {
 }
 gui::clear_selections
 
+# spare cells, in the selection's colour
+select -type Inst -name spare_*
+
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
