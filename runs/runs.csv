@@ -85,3 +85,11 @@ drc-1.3-seed3,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 3 on release 1.3's
 drc-1.3-seed4,f99ed09,sign-off drc,,,,,0,,,"--only drc --seed 4 on release 1.3's GDS; no judged marker; 17114 stock markers; with the whole run, 124 of 208 windows, 65.1% of the core"
 release-1.3-clean,6240b48,sign-off,119.9,0,6.8,0,0,7841,48122,"make signoff from a fresh clone with empty build folder and HOME in 64 min; layout byte for byte (GDS 6eb13a36); own checks pass; SIGNOFF PASS for mud and mud_1250, 29 checks each, record 21 of 21; make views equal but for the SPEF date; runs/release_1_3.rst"
 ci-1.3-final,55408d7,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 13 min 53 s"
+trial-h8,1f76878,sign-off slack,28.7,0,7.0,0,,,,"release 1.4's layout with the spares and the routed hold repair at 8 ps (working tree at 1f76878); flow's own figures setup +21.9 ps at 800 ps, hold FF +8.8 ps, 1164 hold buffers in the routed repair; sign-off --only slack of mud_1250.toml: setup +28.7, hold FF +7.0 ps; runs/release_1_4.rst"
+trial-h10,1f76878,sign-off slack power,28.7,0,9.5,0,,,,"as trial-h8 with the routed hold repair at 10 ps (build/h10); flow's own hold FF +10.1 ps, 2028 hold buffers; sign-off --only slack of mud_1250.toml: setup +28.7, hold FF +9.5 ps; --only power of mud.toml 96.06 mW; adopted; runs/release_1_4.rst"
+flow-1.4,3a3c87a,routed,21.9,0,10.1,0,,9968,50245,"release 1.4's layout: 69 spare groups (1104 cells), routed hold repair 10 ps; flow's own figures after the routed hold repair; GDS sha256 ccd1990e, DEF fefc91fa"
+signoff-1.4-record,3a3c87a,sign-off,117.7,0,9.5,0,0,8023,50245,"signoff run signoff/mud.toml --record; SIGNOFF PASS, 28 checks, goals 3 of 3; 96.06 mW; drop 1.64/1.69%; runs/release_1_4.rst"
+signoff-1.4-record-1250,3a3c87a,sign-off,28.7,0,9.5,0,0,8023,50245,"signoff run signoff/mud_1250.toml --record; SIGNOFF PASS, 28 checks, goals 3 of 3; 106.74 mW; drop 1.83/1.87%; runs/release_1_4.rst"
+endpoints-1.4-place,3a3c87a,placement,,,,,,,,"flow/ci_checks.tcl with CHECK_STAGE=place: 2 unconstrained endpoints (reset synchronizers' first stages, timed by set_max_delay), none on a spare; 69 unclocked register pins, all spare flip-flop clocks tied low by their group, accepted; runs/release_1_4.rst"
+own-checks-1.4,3a3c87a,own checks,,,,,,,,"make own-checks: all pass; spare check 69 groups at their places; skew 67.7/50.5/41.2 ps; SLVT 1.0% (spares left out); utilization 52.62% routed with taps; idle 9.02% at 889 ps and 8.99% at 800 ps"
+ci-1.4,3a3c87a,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 10 min 2 s"
