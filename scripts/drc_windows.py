@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--core", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         default=(4.32, 4.32, 146.988, 125.28))
     parser.add_argument("--changes", help="places that the draws must cover, a line each: KIND NAME X0 Y0 X1 Y1 (um)")
+    parser.add_argument("--undrawn", action="store_true", help="list each window that no run drew, with its place")
     args = parser.parse_args()
     changes = read_changes(args.changes) if args.changes else []
 
@@ -110,6 +111,18 @@ def main():
         covered = sum((box & core).area() for box in seen.values() if not (box & core).empty())
         print("%-40s %8d %8d %11.1f%%" % (run, len(windows), len(new), 100.0 * covered / core.area()))
     print("windows drawn %d of %d" % (len(seen), args.columns * args.rows))
+    if args.undrawn:
+        width = die.width() / args.columns
+        height = die.height() / args.rows
+        for row in range(args.rows):
+            for column in range(args.columns):
+                if (column, row) in seen:
+                    continue
+                box = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+                inside = box & core
+                share = 0.0 if inside.empty() else 100.0 * inside.area() / box.area()
+                print("undrawn window %d,%d at %.2f %.2f %.2f %.2f um, %.0f%% of it in the core"
+                      % (column, row, box.left, box.bottom, box.right, box.top, share))
     if changes:
         missed = cover_changes(changes, seen, die, args.columns, args.rows)
         if missed:
