@@ -416,3 +416,88 @@ the results port before uncertainty, and the priors input path has to be
 restructured to fit. The skew at the port registers (29.9 ps against 40 ps),
 the stall's slack at the root gates (about +227 ps at 800 ps), the SLVT share
 and the utilization also hold.
+
+Findings of the release 1.4 review
+----------------------------------
+
+The spare cells of release 1.4 (design plan, Release 1.4: spare cells for
+metal-only changes) were reviewed by one reviewer who had no part in the
+change. The reviewer read the requirements, the plan with that section, the
+sign-off command's notes and the kit's cell views, and worked each stage of
+the flow, each sign-off check, scan, the clock tree, the sizing case at
+800 ps and the frozen base of the next release through it. The plan carries
+the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R28
+     - high
+     - The plan allowed an exception that named the spare flip-flops. A
+       tied flip-flop starts and ends no timing path, so the exception
+       matches nothing and fails the exceptions check in every run of both
+       grades. Before global placement it names no cell, which the flow's
+       constraint check in CI rejects.
+     - No constraint names a spare. The flow's check of unconstrained
+       endpoints stays strict and is read once on the placed database to
+       show that no spare pin is reported.
+     - The sdc, constrained and exceptions checks of both configurations,
+       the flow's endpoint check in CI (``flow/ci_checks.tcl`` on the spare
+       stage's database), and its read on the placed database in the
+       release 1.4 record.
+   * - R29
+     - medium
+     - The spare flip-flop was a DFFHQNx1, which has no scan pins. A later
+       change that needs a register would leave it outside the chains, or
+       build a scan multiplexer from the group's only AOI22, about 68 ps
+       at SS on the data path.
+     - The spare flip-flop is SDFHx1, the design's scan flip-flop, with
+       clock, data, scan-in and scan-enable tied low, so that a change can
+       splice it into the nearest chain in metal.
+     - The spare check (``make check-spares``: master, tied pins, open
+       output, in no chain), and the scan shift of the final netlist.
+   * - R30
+     - medium
+     - Eight of the fourteen spare logic masters were ``xp`` cells, which
+       the flow's dont-use list bars for poor pin access, and the block has
+       never routed one. With the base layers frozen, a spare whose pin has
+       no access point is lost for the change.
+     - The mix uses only masters that the flow allows: x1 two-, three- and
+       four-input gates, AO21, AOI22, XOR2 and BUFx2. The sizing case is
+       counted again with this mix (six gates a field, 24 in all), and
+       groups are added near the output unit and the results port until
+       the count holds.
+     - ``scripts/spare_sizing.py`` against the gate sketch
+       ``flow/spare_clip_sketch.v``, in the spare stage and in the spare
+       check, and the router's pin access on the routed database for every
+       spare input pin (``make views``, ``mud_spares.csv``).
+   * - R31
+     - low
+     - The Vt-mix check divided SLVT by all cells, so about 770 LVT spares
+       would have raised the 35% cap by about 270 SLVT cells with no
+       function behind them.
+     - SLVT is counted against every cell but the spares.
+     - The Vt-mix check (``make check-vt``) and its bad case, in which a
+       spare group would have brought 40% under the cap.
+   * - R32
+     - low
+     - Holding whole groups, flip-flops included, with ``dont_touch``
+       stops the clock tree builder.
+     - ``dont_touch`` is set on the combinational spares and the tie cells
+       only. Every spare is held by its placement status, and the check
+       counts all spare flip-flops after repair.
+     - The spare check on the final layout, against the places of the
+       spare stage, and the clock tree stage.
+
+Several points were checked and held. The leakage of all groups is about
+0.3 uW at TT, well under the power headroom of both grades. The clip fits at
+800 ps with three levels of spare gates and hops of 10 to 25 um on the read
+path of the results port, with about +150 ps left. A hold buffer takes about
+0.2 uW, and about 24 seeded DRC runs cover all 208 windows. The spares add no
+pin to the abstract.

@@ -3,15 +3,16 @@ mud: integration notes
 
 These notes are for the team that places ``mud`` in the chip. The ports,
 packets and timing of each interface are specified in the interface document,
-and the floorplan and clocking in the plan. Release 1.3 is one layout, signed
+and the floorplan and clocking in the plan. Release 1.4 is one layout, signed
 off as two speed grades at SS (0.63 V, 100 C): 1.125 GHz (889 ps) by
 ``signoff/mud.toml`` and 1.25 GHz (800 ps) by ``signoff/mud_1250.toml``.
 Synthesis and the layout are built against the faster grade's constraints,
-and the slower grade reads the same layout with a longer clock. The layout is
-the one that ``make gds`` built at commit 67eddf1. Figures are those of the
-whole run of ``signoff/mud.toml`` (``--record``, commit 67eddf1), the whole
-run of ``signoff/mud_1250.toml`` (``--record``, commit 67eddf1) and the
-project's own checks on the same layout (``make own-checks``).
+and the slower grade reads the same layout with a longer clock. The layout
+carries spare cells for changes in metal alone (Spare cells), and is the one
+that ``make gds`` built at commit 3a3c87a. Figures are those of the whole run
+of ``signoff/mud.toml`` (``--record``, commit 3a3c87a), the whole run of
+``signoff/mud_1250.toml`` (``--record``, commit 3a3c87a) and the project's
+own checks on the same layout (``make own-checks`` at commit 3a3c87a).
 
 Speed grades
 ------------
@@ -65,9 +66,9 @@ grades (Gram input 400 ps, priors input 485 ps, results output 355 ps, ring
 has the same time for its side of each port at 800 ps as at 889 ps, and the
 block keeps 89 ps less inside.
 
-Both whole runs judged the same GDS (SHA-256 6eb13a36…) and passed, goals
-included. Their main figures, with the idle ratio of ``make own-checks`` at
-each grade's clock:
+Both whole runs judged the same GDS (SHA-256 ccd1990e…) and passed their 28
+checks, goals included. Their main figures, with the idle ratio of ``make
+own-checks`` at each grade's clock:
 
 .. list-table::
    :header-rows: 1
@@ -76,41 +77,47 @@ each grade's clock:
      - 1.125 GHz grade
      - 1.25 GHz grade
    * - setup at SS, functional mode
-     - +119.9 ps
-     - +30.9 ps
+     - +117.7 ps
+     - +28.7 ps
    * - hold at FF
-     - +6.8 ps
-     - +6.8 ps
+     - +9.5 ps
+     - +9.5 ps
    * - full-load power at TT
-     - 96.12 mW
-     - 106.81 mW
+     - 96.06 mW
+     - 106.74 mW
    * - worst static drop
      - 1.69% (11.8 mV, VSS)
      - 1.87% (13.1 mV, VSS)
    * - idle against full-load standard-cell power
-     - 8.63%
-     - 8.60%
+     - 9.02%
+     - 8.99%
 
 The layout meets the 97.0 mW goal at 889 ps, so it serves the 1.125 GHz
 grade as well as the faster one.
 
-Release 1.3 against release 1.2
+Release 1.4 against release 1.3
 -------------------------------
 
-A chip that holds release 1.2 takes release 1.3 as a new GDS, netlist, SPEF,
-set of timing models and set of power reports, with the same abstract.
-``make check-lef`` finds the LEF equal to release 1.2's, which ``make
-release-1.2-lef`` builds from commit 0ec78db by that commit's own rules, so
-the outline (151.308 um by 129.6 um), the 320 signal pins and the supply
-pins are unchanged. The function at the ports is release 1.2's, the variance
-floor included, which the main line now holds in its RTL instead of an ECO.
-Inside, the block was synthesized and laid out again: 511
-cells (1.1%) are SLVT on the paths that failed at 800 ps, and the registered
-stall is held in five copies, one for each part of the pipeline that it
-stops (Clocks). The scan chains are new (Test). Full-load power at 889 ps
-is 96.12 mW against release 1.2's 94.96 mW (its release run of
-``signoff/mud_eco.toml``). The 1.25 GHz grade, its models and its power
-reports are new in this release.
+A chip that holds release 1.3 takes release 1.4 as a new GDS, netlist, SPEF,
+set of timing models and set of power reports, with the same abstract. The
+LEF that ``make views`` writes equals release 1.3's, comment lines aside, in
+the comparison that ``make check-lef`` runs (``scripts/compare_lef.py``),
+against the abstract that ``make release-1.3-lef`` builds from commit f99ed09
+by that commit's own rules. The outline (151.308 um by 129.6 um), the 320
+signal pins and the supply pins are therefore unchanged, and the spares add
+no pin. The function at the ports, the register files, the clocks, the modes
+and both grades are release 1.3's, and so is the synthesized netlist.
+
+Inside, the layout was built again with 69 groups of spare cells, 1,104 cells
+in all, placed after global placement (Spare cells). The hold repair on the
+routed database now keeps 10 ps of hold instead of 8 ps (Clocks) and inserts
+2,028 hold buffers. The whole runs count 50,245 standard cells with
+8,022.6 um2 of cell area, where release 1.3's release runs counted 48,122
+cells and 7,840.9 um2. Without the spares the layout holds 49,141 cells, of
+which 507 (1.0%) are SLVT, and the routed utilization is 52.62% of the core
+less the macros, taps included (``make own-checks``). Full-load power is 96.06 mW at 889 ps and 106.74 mW at 800 ps,
+against release 1.3's 96.12 and 106.81 mW (its release runs of
+``signoff/mud.toml`` and ``signoff/mud_1250.toml``).
 
 Views
 -----
@@ -132,7 +139,10 @@ again when the content of one of them changes.
      - abstract of 151.308 um by 129.6 um with 320 signal pins on M4 and M5
        and the supply pins on M9
    * - ``mud.v``
-     - the scan-inserted netlist, without fill and tap cells
+     - the scan-inserted netlist with the spare cells, without fill and tap
+       cells
+   * - ``mud_spares.csv``
+     - the inventory of the spare cells, one line a cell (Spare cells)
    * - ``mud_slow.spef``, ``mud_typical.spef``, ``mud_fast.spef``
      - parasitics of the routed wires, one file a corner, for both grades
    * - ``mud_slow.lib``, ``mud_typical.lib``, ``mud_fast.lib``
@@ -171,9 +181,9 @@ configuration that holds the layout's GDS, and each run under
 that no run has judged the layout in that grade. A table that cannot be read,
 or a row that cannot be parsed, stops the manifest (``make
 check-manifest-case``, which also holds a case judged in one grade only).
-``make check-lef`` compares the abstract with release 1.2's, comment lines
-aside, and fails on any difference or on a missing file (``make
-check-lef-case``).
+``make check-lef`` compares the abstract with release 1.3's, which ``make
+release-1.3-lef`` builds from commit f99ed09, comment lines aside, and fails
+on any difference or on a missing file (``make check-lef-case``).
 
 The power reports and their activity are made by the rules of ``make
 check-power``, on the final layout with extracted wires as ``make
@@ -193,15 +203,15 @@ layout, with the same rules, gives:
      - register files, full load
      - total, full load
    * - 889 ps
-     - 30.18 mW
-     - 2.61 mW
+     - 30.13 mW
+     - 2.72 mW
      - 43.34 mW
-     - 73.52 mW
+     - 73.47 mW
    * - 800 ps
-     - 33.53 mW
-     - 2.88 mW
+     - 33.48 mW
+     - 3.01 mW
      - 48.06 mW
-     - 81.60 mW
+     - 81.54 mW
 
 Timing models
 -------------
@@ -266,26 +276,28 @@ read them. Totals at the slow corner, coupling counted at both of its nets:
      - total
      - to ground
      - coupling
-   * - the views of release 1.3
+   * - the views of release 1.4
+     - 52,893
+     - 37.99 pF
+     - 22.03 pF
+     - 15.96 pF
+   * - sign-off's, release 1.3's release run
      - 51,736
      - 37.95 pF
      - 21.95 pF
      - 16.00 pF
-   * - sign-off's, release 1.2's release run
-     - 50,931
-     - 37.98 pF
-     - 21.85 pF
-     - 16.13 pF
 
 The views' slow file equals the slow file of each grade's whole run but for
-its date line. The layout has 805 more nets than release 1.2's and about the
-same capacitance. The router's own extractor is not used. On release 1.0's
-DEF, with the same rules and via resistance, it read 11.4% more capacitance
-than OpenROAD's, mostly to ground and most on short nets.
+its date line. The layout has 1,157 more nets than release 1.3's, as many as
+the spares' 138 tie nets and the 1,019 cells that the flow inserted beyond
+release 1.3's, and about the same capacitance. The router's own extractor is
+not used. On release 1.0's DEF, with the same rules and via resistance, it
+read 11.4% more capacitance than OpenROAD's, mostly to ground and most on
+short nets.
 
 ``make view-slack`` times the routed block with these parasitics in the
 router's timer, one session for each mode, grade and corner, with the
-constraints as signed off. At commit 285032a it read, in ps:
+constraints as signed off. At commit f45b510 it read, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -294,16 +306,18 @@ constraints as signed off. At commit 285032a it read, in ps:
      - setup SS / TT / FF
      - hold SS / TT / FF
    * - ``func``, 889 ps
-     - +119.84 / +196.77 / +235.41
-     - +20.89 / +12.28 / +6.79
+     - +116.92 / +195.18 / +232.07
+     - +23.98 / +15.78 / +9.46
    * - ``func``, 800 ps
-     - +30.84 / +107.77 / +146.41
-     - +20.89 / +12.28 / +6.79
+     - +27.92 / +106.18 / +143.07
+     - +23.98 / +15.78 / +9.46
    * - ``shift``
-     - +450.62 / +558.41 / +620.05
-     - +20.89 / +12.28 / +6.79
+     - +452.50 / +559.96 / +620.90
+     - +23.98 / +15.78 / +9.46
 
-Each figure lies within 0.2 ps of sign-off's on the same layout.
+Hold and the shift mode lie within 0.1 ps of sign-off's on the same layout.
+Setup in the functional mode reads 0.4 to 0.8 ps less than sign-off's, so the
+models are slightly pessimistic there.
 
 Placement and supplies
 ----------------------
@@ -348,7 +362,7 @@ the chip's grid is 21.0 mV less the block's worst drop on that rail.
    * - VSS
      - 1.69% (11.8 mV)
      - the Gram 1 register file at the south-west corner
-     - 2.19 mV
+     - 2.20 mV
      - 1.31% (9.2 mV)
 
 1.25 GHz grade, whole run of ``signoff/mud_1250.toml``:
@@ -364,7 +378,7 @@ the chip's grid is 21.0 mV less the block's worst drop on that rail.
    * - VDD
      - 1.83% (12.8 mV)
      - the results register file
-     - 2.17 mV
+     - 2.16 mV
      - 1.17% (8.2 mV)
    * - VSS
      - 1.87% (13.1 mV)
@@ -372,8 +386,8 @@ the chip's grid is 21.0 mV less the block's worst drop on that rail.
      - 2.44 mV
      - 1.13% (7.9 mV)
 
-The block draws 96.12 mW on the full-load window at 889 ps (137.3 mA at
-0.70 V) and 106.81 mW at 800 ps (152.6 mA). The current at 800 ps is 1.111
+The block draws 96.06 mW on the full-load window at 889 ps (137.2 mA at
+0.70 V) and 106.74 mW at 800 ps (152.5 mA). The current at 800 ps is 1.111
 times that at 889 ps, and the chip's grid carries the same 11% more current
 to the block's straps, so its drop rises in the same proportion. A chip grid
 built to the 889 ps share would drop 9.5 x 1.111 = 10.6 mV on VDD and
@@ -385,9 +399,11 @@ share at the 800 ps current. At the 889 ps current that is at most
 meets it serves both grades.
 
 Of the full-load power, 66.02 mW at 889 ps and 73.36 mW at 800 ps are in the
-register files and 30.10 and 33.45 mW in the standard cells. Over the die of
-19,609.5 um2 that is 4.90 and 5.45 W/mm2 on average, and the standard cells
-alone give 1.74 and 1.94 W/mm2 over the core of 17,257.1 um2. The top's grid
+register files (43.52 and 48.26 mW from their Liberty, 22.5 and 25.1 mW from
+the grade's estimates) and 30.04 and 33.38 mW in the standard cells, as the
+power reports of the two whole runs give them cell by cell. Over the die of
+19,609.5 um2 that is 4.90 and 5.44 W/mm2 on average, and the standard cells
+alone give 1.74 and 1.93 W/mm2 over the core of 17,257.1 um2. The top's grid
 should land on every M9 strap of both rails, since the block's drop was found
 with all of them fed.
 
@@ -396,22 +412,28 @@ Clocks
 
 ``clk`` runs at 889 ps in the 1.125 GHz grade and at 800 ps in the 1.25 GHz
 grade. ``ring_clk`` runs at 10 ns in both, asynchronous to ``clk``. The tree
-is the same in both grades. It inserts about 236 ps at SS, 174 ps at TT and
-140 ps at FF, and its skew within the compute domain is 52.4 ps in sign-off's
-measure. The project's own check, which also counts the register files' clock
-pins, reads 63.9, 52.0 and 46.3 ps at SS, TT and FF against the
-specification's 80 ps (``make own-checks``). The clocks of the port registers
-lie within 25.9 ps of each other. The port budgets were judged from the tree's
-mean arrival, and the models' arcs start at the block's ``clk`` pin, so they
-carry that insertion. The top's tree should deliver ``clk`` to the block's pin
+is the same in both grades. In sign-off's measure it brings ``clk`` to the
+port registers 245 ps after the block's pin at SS, 182 ps at TT and 146 ps at
+FF on average, and every port register's clock lies within 25.8 ps of that
+mean at SS. Its skew within the compute domain is 52.1 ps, and its slew is at
+most 43.0 ps at TT. The project's own check (``make own-checks``), which
+also counts the register files' clock pins, finds the registers' clock pins
+at 238.1 to 295.2 ps at SS, 171.1 to 214.8 ps at TT and 132.6 to 169.0 ps at
+FF, and reads a skew of 67.7, 50.5 and 41.2 ps at SS, TT and FF against the
+specification's 80 ps. The port budgets were judged from the tree's mean
+arrival, and the models' arcs start at the block's ``clk`` pin, so they carry
+that insertion. The top's tree should deliver ``clk`` to the block's pin
 early enough for its own registers that face these ports.
 
-The block's margins alone are +119.9 ps of setup at SS at 889 ps, +30.9 ps at
-800 ps, and +6.8 ps of hold at FF in both grades. In the shift mode setup
-is +450.7, +558.5 and +620.1 ps at SS, TT and FF. Timing across the chip's
-hierarchy can take a few picoseconds of hold from a block. The hold repair on
-the routed database aims at 8 ps of hold at every corner for this, and
-sign-off's extraction leaves +6.8 ps at FF.
+The block's margins alone are +117.7 ps of setup at SS at 889 ps, +28.7 ps at
+800 ps, and +9.5 ps of hold at FF in both grades (+23.9 ps at SS, +15.8 ps at
+TT). In the shift mode setup is +452.6, +560.0 and +620.9 ps at SS, TT and FF,
+and hold is the same as in the functional mode. The hold repair on the routed
+database keeps 10 ps of hold at every corner on the flow's own extraction, and
+sign-off's extraction reads +9.5 ps at FF in both grades. Chip-level flat
+timing reads hold inside a block 4 to 6 ps worse than the block alone. The
+hold margin that chip-level flat timing can use is the block's 9.5 ps at FF,
+which covers that difference.
 
 Each residual-file entry of each lane and each estimate-file entry has a clock
 gate of its own (144 in all), placed behind its unit's root gate and enabled
@@ -447,13 +469,152 @@ Test
 Nine scan chains are stitched in the layout: eight on ``clk`` (two of 1,284
 flip-flops and six of 1,283) and one of 77 on ``ring_clk``, 10,343 scan
 flip-flops in all. The shift simulation of the routed netlist through every
-chain passes (``make own-checks``). The chains differ from release 1.2's, so
-test patterns are generated again for this netlist. ``scan_en`` is held low
-in functional mode, and each ``scan_out`` is then low. Each clock gate's test
-enable is ``scan_en``, the entry gates' included, so the shift opens every
-gate. The shift mode runs both clocks at 10 ns in both grades. The two
-flip-flops of the port reset synchronizer have an asynchronous clear and are
-not on a chain.
+chain passes (``make own-checks``). The chains are stitched at global
+placement, before the spares are placed, and hold the same flip-flops in the
+same order as release 1.3's: the chain report of this layout equals the one
+of release 1.3's layout as ``make release-1.3-lef`` builds it again (GDS
+SHA-256 6eb13a36…). The netlist around the chains holds new buffers and the
+spares, so test patterns are generated again for it. The 69 spare
+flip-flops are on no chain. The spares' inputs are tied and their outputs
+open, so their faults cannot be tested and a fault count should leave them
+out. ``scan_en`` is held low in functional mode, and each ``scan_out`` is
+then low. Each clock gate's test enable is ``scan_en``, the entry gates'
+included, so the shift opens every gate. The shift mode runs both clocks at
+10 ns in both grades. The two flip-flops of the port reset synchronizer have
+an asynchronous clear and are not on a chain.
+
+Spare cells
+-----------
+
+Once the chip's base layers are made, a late change to the block can only be
+wired in metal, with cells that are already placed. The layout carries spare
+cells for such a change. A change that uses them keeps the base layers, that
+is the front-end layers and the place of every cell, and alters metal and
+vias only.
+
+The spares stand in 69 groups of 16 LVT cells, 1,104 cells in all. Each
+group holds the cells below, its own tie cells hold all of its inputs, and
+every output is open. The 69 groups have 2,484 input pins on 138 tie nets
+and 966 open outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - cells in a group
+     - inputs tied
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - high
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``NAND3x1_ASAP7_75t_L``
+     - 1
+     - high
+   * - ``NOR3x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``AND4x1_ASAP7_75t_L``
+     - 1
+     - high
+   * - ``OR4x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - low (``CLK``, ``D``, ``SI`` and ``SE``)
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - drives the group's low tie net
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - drives the group's high tie net
+
+A spare is named by its tile, its group within the tile and its kind, with
+an index where a group holds two cells of a kind (``spare_x3_y2_a_nand2_0``,
+``spare_x3_y2_a_flop``). The tie nets are named by group
+(``spare_x3_y2_a_lo`` and ``spare_x3_y2_a_hi``), so a change script finds
+every spare and tie net by query.
+
+The core is divided into 20 um tiles from its lower-left corner, and the last
+column and row take the remainder, which gives 7 by 6 tiles (``x0`` to
+``x6``, ``y0`` to ``y5``). A group is placed in each of the 41 tiles whose
+rows cover at least half of the tile, and another in each of the 28 tiles
+where global placement put at least 16 registers of the output unit, the
+results port, the sequencer, the stager, the priors port, the ring or the
+update unit, because control and result formatting are where late changes
+are likeliest. Each group stands in three abutted rows on the legal sites
+nearest the centre of its tile (the second group 6 um down and left of it),
+clear of taps and macros. The 13 groups within 25 um of the centre of the
+output unit's registers or of the results port's hold the 24 gates of a
+symmetric clip on four 12-bit estimate fields of the results port.
+
+The combinational spares and the tie cells are ``dont_touch``, and every
+spare has the placement status FIRM (FIXED in the DEF). The spare flip-flops
+are not ``dont_touch``, because that would stop the clock tree builder. The
+spare check of ``make own-checks`` finds all 1,104 spares at the place and
+orientation that the spare stage gave them, and all 69 flip-flops present
+after repair. A chip flow that reads the block's netlist must keep the spares
+as they are, although nothing reads their outputs.
+
+``make views`` writes the inventory ``mud_spares.csv`` from the routed
+database (``flow/view_spares.tcl``), with a comment line that names its
+generator and then one line for each spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``instance``
+     - the cell's name
+   * - ``master``
+     - its master
+   * - ``x_um``, ``y_um``
+     - its place in um, as in the DEF
+   * - ``orientation``
+     - its orientation in the database's names (``MX`` for the DEF's ``FS``)
+   * - ``status``
+     - its placement status (FIRM)
+   * - ``tile``, ``group``
+     - its tile (``x3_y2``) and its group within the tile (``a``, ``b``)
+   * - ``tie_net``
+     - the tie nets on its inputs, or the net that a tie cell drives
+   * - ``input_pins``
+     - the number of its input pins
+   * - ``input_pins_reached``
+     - how many of them have an access point in the router's pin access
+
+The inventory is written after the router's pin access analysis of the routed
+database, and each of the 2,484 spare input pins has an access point in it
+(``make views`` on the layout of commit 3a3c87a). The output pins are on no
+net, so the analysis leaves them out, and their access is known only once a
+change connects them.
+
+In the netlist and in the chip's timing the spares are tied cells with open
+outputs. They load no functional net, no constraint names them, and they
+start and end no timing path. The clock pins of the 69 spare flip-flops are
+tied low and unclocked by design, so a chip-level check of unclocked
+registers lists these 69 ``CLK`` pins (``spare_*_flop/CLK``). Each spare flip-flop is ``SDFHx1``, the block's own scan
+flip-flop, so a change that uses one can also splice it into the nearest scan
+chain in metal. In the power reports of both whole runs the spares draw
+1.4 uW, their leakage.
 
 Limits of the views
 -------------------
@@ -464,3 +625,5 @@ Limits of the views
 * The platform has one set of extraction rules, so the three parasitics files
   are the same and hold no spread of wire RC between the corners, as
   sign-off's do not.
+* The spare inventory gives the router's access to the spares' input pins
+  only. The access of their output pins is not known.

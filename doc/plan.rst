@@ -835,3 +835,92 @@ misses its margin (1.1% of the cells). The recurrence keeps the stage table
 above unchanged, no register was added outside it, and the latency at the
 ports is that of release 1.2. The closure and its figures are recorded in
 ``runs/speed_read.rst`` and ``runs/release_1_3.rst``.
+
+Release 1.4: spare cells for metal-only changes
+-----------------------------------------------
+
+Once a chip's base layers are made, a late change to the block must be wired
+in metal alone. Release 1.4 carries spare cells for such changes and is
+otherwise release 1.3: the same RTL, function, pins, outline, register files,
+clocks and modes, signed off as both grades with their limits and power
+goals (at most 97.0 mW at 889 ps and 107.8 mW at 800 ps). The layout is built
+again with the spares in place, and its abstract must equal release 1.3's.
+
+Groups
+  Spares come in groups of 16 LVT cells, all of masters that the flow allows
+  (R30): two INVx1, two NAND2x1, one each of NOR2x1, NAND3x1, NOR3x1, AND4x1,
+  OR4x1, AO21x1, AOI22x1, XOR2x1 and BUFx2, one SDFHx1, and one TIELOx1 and
+  one TIEHIx1 that hold the group's inputs. The flip-flop is the design's
+  own scan flip-flop, with clock, data, scan-in and scan-enable tied low, so
+  that it is no sink of the clock tree, sits in no chain, and can be spliced
+  into the nearest chain in metal (R29). Inputs of the NAND and AND gates
+  are tied high and all other inputs low, and every output is left open.
+  Cells are named by tile, group and kind (``spare_x3_y2_a_nand2_0``), and
+  the tie nets by group (``spare_x3_y2_a_lo``, ``spare_x3_y2_a_hi``), so that
+  a change script finds them by query. A group stands in three abutted rows
+  of about 2.3 um and takes 1.81 um2.
+
+Placement
+  The core is divided into 20 um tiles from its lower-left corner, and the
+  last column and row take the remainder (7 by 6 tiles). One group is placed
+  in every tile whose rows cover at least half of it, and a second one in
+  every tile where global placement puts at least 16 registers of the output
+  unit, the results port, the sequencer, the stager, the priors port, the
+  ring or the update unit, because control and result formatting are where
+  late changes are likeliest. The threshold keeps a few registers pulled
+  away from their unit from adding a group. The stage ``flow/spares.tcl``
+  runs after global placement and puts each group on the legal sites inside
+  its tile that lie nearest to the tile's centre (the second group 6 um
+  down and left of it), clear of taps and macros. The combinational spares
+  and the tie cells are ``dont_touch``. A ``dont_touch`` flip-flop would stop
+  the clock tree builder, so every spare is held by its placement status
+  (FIRM) instead, through detailed placement, the clock tree, the repairs
+  and routing (R32).
+
+Sizing
+  The spares are sized for a change between the size of release 1.2's
+  variance floor (four gates) and a clip or decode on every estimate field
+  of the results port. The gate sketch ``flow/spare_clip_sketch.v`` sends a
+  12-bit field of -2048 out as -2047 and every other value unchanged, with
+  two OR4, one NOR3, one NOR2, one AND4 and one AO21. Four fields take 24
+  gates, eight of them OR4. ``scripts/spare_sizing.py`` evaluates the sketch
+  over all 4,096 inputs of a field and counts its gates against the groups
+  whose centre lies within 25 um of the centre of the output unit's
+  registers or of the results port's. The spare stage adds groups in the
+  nearest tiles until the count holds, and the spare check counts again on
+  every layout.
+
+Timing and checks
+  Spares load no functional net, so they change timing only through the
+  sites that they take, and both grades are closed again and judged at
+  placement first. No constraint names a spare (R28): a tied spare starts
+  and ends no timing path. The flow's check of unconstrained endpoints
+  stays strict. It lists the spare flip-flops' clock pins as unclocked, and
+  accepts them only while each is tied low by its own group's tie cell. The
+  Vt-mix check counts SLVT against every cell but the spares (R31). The
+  spare check (``make check-spares``, run with the floorplan check in CI
+  and on the final layout) holds the group count of each tile to the rules
+  above, each input to its own group's tie nets, every output open, no
+  spare in a chain or on the clock tree, each cell at the place that the
+  spare stage gave it and every spare flip-flop present after repair.
+  ``make views`` writes the spare inventory from the routed database, with
+  the input pins that the router's pin access reaches.
+
+Hold
+  Release 1.3 signs off hold at FF at +6.8 ps, while the routed hold repair
+  aimed at 8 ps on the flow's own extraction. Chip-level flat timing reads
+  hold inside a block 4 to 6 ps worse than the block alone, so the repair
+  margin is raised until sign-off reads at least +8 ps at FF in both grades,
+  with the power goals still met.
+
+As built, the rules give 69 groups (1,104 cells): 41 tiles have rows over at
+least half of them and 28 hold 16 or more of the named units' registers. The
+13 groups within reach of the output unit and the results port hold the
+sketch's 24 gates, so no group was added for it. With the routed hold repair
+at 10 ps, sign-off reads +9.5 ps of hold at FF in both grades, and full-load
+power is 96.06 mW at 889 ps and 106.74 mW at 800 ps. The runs and figures
+are recorded in ``runs/release_1_4.rst``.
+
+Release 1.5, which follows, is the first metal-only change on this base. Its
+frozen base layers, ports, pins and outline are those of release 1.4's
+database.
