@@ -15,3 +15,5 @@ release-1.3-clean,mud,6240b48,6eb13a36447357a78ba3d403dece8488b233f85e3833530eff
 release-1.3-clean-1250,mud_1250,6240b48,6eb13a36447357a78ba3d403dece8488b233f85e3833530effeaf477a4613821,SIGNOFF PASS
 signoff-1.4-record,mud,3a3c87a,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
 signoff-1.4-record-1250,mud_1250,3a3c87a,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
+signoff-1.4-release,mud,f45b510,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
+signoff-1.4-release-1250,mud_1250,f45b510,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS

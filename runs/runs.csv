@@ -93,3 +93,6 @@ signoff-1.4-record-1250,3a3c87a,sign-off,28.7,0,9.5,0,0,8023,50245,"signoff run 
 endpoints-1.4-place,3a3c87a,placement,,,,,,,,"flow/ci_checks.tcl with CHECK_STAGE=place: 2 unconstrained endpoints (reset synchronizers' first stages, timed by set_max_delay), none on a spare; 69 unclocked register pins, all spare flip-flop clocks tied low by their group, accepted; runs/release_1_4.rst"
 own-checks-1.4,3a3c87a,own checks,,,,,,,,"make own-checks: all pass; spare check 69 groups at their places; skew 67.7/50.5/41.2 ps; SLVT 1.0% (spares left out); utilization 52.62% routed with taps; idle 9.02% at 889 ps and 8.99% at 800 ps"
 ci-1.4,3a3c87a,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 10 min 2 s"
+signoff-1.4-release,f45b510,sign-off,117.7,0,9.5,0,0,8023,50245,"signoff run signoff/mud.toml --release on release 1.4's layout; SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21, nothing open; runs/release_1_4.rst"
+signoff-1.4-release-1250,f45b510,sign-off,28.7,0,9.5,0,0,8023,50245,"signoff run signoff/mud_1250.toml --release on release 1.4's layout; SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21, nothing open; runs/release_1_4.rst"
+views-1.4,f45b510,views,,,,,,,,"make views: 27 files with the spare inventory (1104 cells, 2484 input pins, all with an access point); make check-lef equal to release 1.3's (2816 statement lines); make view-slack within 0.8 ps of sign-off"
