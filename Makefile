@@ -91,6 +91,7 @@ ci-flow: $(FLOW)/spares.odb
 	$(MAKE) check-floorplan PLACED_DEF=$(FLOW)/spares.def
 	$(MAKE) check-floorplan-case
 	$(MAKE) check-spares-case
+	$(MAKE) check-spare-sizing-case
 	$(MAKE) check-pins PINS_DEF=$(FLOW)/spares.def
 	$(MAKE) check-pins-case
 

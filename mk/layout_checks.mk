@@ -159,3 +159,17 @@ check-spares-case:
 	@grep -q "^FAIL input A of spare_x[0-9]*_y[0-9]*_[a-z]_inv_0 is on .*, not on its group's tie nets$$" $(SPARES_CASE)/wired.txt \
 	    || { echo "the spare check failed the wired case, but not on the wired inverter input"; exit 1; }
 	@echo "the spare check fails on a missing spare and on a wired spare, as it must"
+
+# The case's sketch takes bit 10 for the sign, so it sends -2048 out unchanged and must fail.
+SPARE_SKETCH_CASE := tests/cases/spare_sketch_bad/spare_clip_sketch.v
+
+.PHONY: check-spare-sizing-case
+check-spare-sizing-case:
+	@mkdir -p $(FLOW)
+	@if $(PYTHON) scripts/spare_sizing.py need --sketch $(SPARE_SKETCH_CASE) > $(FLOW)/spare_sizing_case.txt 2>&1; then \
+	    cat $(FLOW)/spare_sizing_case.txt; echo "the sizing sketch's evaluation passed a sketch that is no clip"; exit 1; \
+	fi
+	@cat $(FLOW)/spare_sizing_case.txt
+	@grep -q "^FAIL the sketch is no symmetric clip: 1 of 4096 inputs differ, the first 0x800$$" $(FLOW)/spare_sizing_case.txt \
+	    || { echo "the sizing evaluation failed the case, but not on input 0x800"; exit 1; }
+	@echo "the sizing sketch's evaluation fails on the bad case, as it must"
