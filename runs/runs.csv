@@ -96,3 +96,28 @@ ci-1.4,3a3c87a,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed 
 signoff-1.4-release,f45b510,sign-off,117.7,0,9.5,0,0,8023,50245,"signoff run signoff/mud.toml --release on release 1.4's layout; SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21, nothing open; runs/release_1_4.rst"
 signoff-1.4-release-1250,f45b510,sign-off,28.7,0,9.5,0,0,8023,50245,"signoff run signoff/mud_1250.toml --release on release 1.4's layout; SIGNOFF PASS, 29 checks, goals 3 of 3, record 21 of 21, nothing open; runs/release_1_4.rst"
 views-1.4,f45b510,views,,,,,,,,"make views: 27 files with the spare inventory (1104 cells, 2484 input pins, all with an access point); make check-lef equal to release 1.3's (2816 statement lines); make view-slack within 0.8 ps of sign-off"
+release-1.4-clean,f45b510,sign-off,117.7,0,9.5,0,0,8023,50245,"make signoff from a fresh clone in the project's folder with empty build folder and HOME in 71 min beside seeded DRC runs; layout byte for byte (GDS ccd1990e, DEF fefc91fa); own checks pass; SIGNOFF PASS for mud and mud_1250, 29 checks each, lock judged, record 21 of 21, every figure equal to the record but the RTL simulation time; runs/release_1_4.rst"
+ci-1.4-final,1c14f0f,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 14 min 8 s beside seeded DRC runs"
+drc-1.4-seed37,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 37 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 19007 stock markers"
+drc-1.4-seed41,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 41 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 20331 stock markers"
+drc-1.4-seed12,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 12 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17917 stock markers"
+drc-1.4-seed54,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 54 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 18458 stock markers"
+drc-1.4-seed55,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 55 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 18584 stock markers"
+drc-1.4-seed22,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 22 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17934 stock markers"
+drc-1.4-seed34,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 34 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17557 stock markers"
+drc-1.4-seed2,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 2 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 18472 stock markers"
+drc-1.4-seed25,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 25 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17922 stock markers"
+drc-1.4-seed4,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 4 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17255 stock markers"
+drc-1.4-seed13,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 13 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 18277 stock markers"
+drc-1.4-seed43,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 43 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 18603 stock markers"
+drc-1.4-seed59,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 59 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17252 stock markers"
+drc-1.4-seed24,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 24 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 18060 stock markers"
+drc-1.4-seed27,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 27 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 18079 stock markers"
+drc-1.4-seed38,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 38 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17748 stock markers"
+drc-1.4-seed40,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 40 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17094 stock markers"
+drc-1.4-seed47,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 47 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 18672 stock markers"
+drc-1.4-seed51,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 51 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17651 stock markers"
+drc-1.4-seed52,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 52 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17691 stock markers"
+drc-1.4-seed56,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 56 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17406 stock markers"
+drc-1.4-union,f45b510,sign-off drc,,,,,0,,,"make drc-windows over the whole run of mud.toml and the 21 seeds above: 184 of 208 windows, 92.1% of the core; the 24 undrawn windows were drawn by none of seeds 1 to 60 and are listed in runs/release_1_4.rst"
+ci-1.4-cases,cc22aed,CI,,,,,,,,"fresh clone, empty HOME, .ci/run with the sizing sketch case: 11 passed, 0 failed in 12 min 20 s beside seeded DRC runs"
