@@ -17,3 +17,5 @@ signoff-1.4-record,mud,3a3c87a,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68
 signoff-1.4-record-1250,mud_1250,3a3c87a,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
 signoff-1.4-release,mud,f45b510,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
 signoff-1.4-release-1250,mud_1250,f45b510,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
+release-1.4-clean,mud,f45b510,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
+release-1.4-clean-1250,mud_1250,f45b510,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
