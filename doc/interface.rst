@@ -246,6 +246,16 @@ Results packet
      * - 11
        - the Gram and priors tags differ
 
+Result estimates
+  Bits 11:0 and 23:12 of each layer hold its estimates I and Q in two's
+  complement. Each is the final estimate X times the applied gain G (ring
+  bits 23:16), limited to the symmetric range -2047 to 2047:
+  EO = max(-2047, sat_12(rnd_6(X x G))). The code 0x800 (-2048) therefore
+  never appears in an estimate field, and the demapper can negate every
+  estimate in 12 bits when it forms conjugates and distances. The symmetric
+  range came with release 1.5. Releases 1.4 and earlier return -2048 where
+  release 1.5 returns -2047, and every other estimate is the same in both.
+
 Result variance
   Bits 31:24 of each layer hold its variance VO, formed from the applied
   noise variance NV (ring bits 15:0) and the layer's reciprocal Q as the
