@@ -97,9 +97,10 @@ ci-flow: $(FLOW)/spares.odb
 
 # the steps of continuous integration, in order
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-model ci-cases ci-function ci-grade sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early
+CI_STEPS := ci-model ci-cases ci-function ci-grade sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early \
+    ci-clip
 
-.PHONY: ci-steps ci-model ci-cases ci-function ci-grade ci-checks ci-early sim-four-state
+.PHONY: ci-steps ci-model ci-cases ci-function ci-grade ci-checks ci-early ci-clip sim-four-state
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -122,6 +123,13 @@ sim-four-state:
 ci-grade:
 	signoff run signoff/mud_1250.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-grade
 
+# the estimate-clip ECO: its patch applies cleanly, its model and cases hold, its bench passes on the
+# patched RTL and fails on release 1.4's
+ci-clip: eco-copy
+	$(MAKE) eco-model eco-cases-check
+	signoff run signoff/mud_clip.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-clip
+	$(MAKE) eco-bench-release-1-4
+
 # the 4-lane count, outside CI
 .PHONY: bench-lanes4
 bench-lanes4:
@@ -136,6 +144,7 @@ ci-checks: $(FLOW)/spares.odb
 	$(MAKE) check-scan check-reset check-vt check-reset-paths $(CI_NETLISTS)
 	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case check-skew-case \
 	    check-utilization-case drc-windows-case check-lef-case check-manifest-case $(CI_NETLISTS)
+	$(MAKE) clip-forms clip-form-case eco-check-spares-case
 
 ci-early: $(FLOW)/spares.odb
 	signoff run signoff/mud.toml --early $(FLOW)/spares.def --out $(SIGNOFF_OUT)/ci-early
@@ -274,3 +283,6 @@ signoff: $(FLOW)/final.gds
 	signoff run signoff/mud.toml --out $(SIGNOFF_OUT)/mud || failed=1; \
 	signoff run signoff/mud_1250.toml --out $(SIGNOFF_OUT)/mud_1250 || failed=1; \
 	exit $$failed
+
+# release 1.5: the estimate clip, a metal-only ECO on release 1.4's final database
+include eco/estimate_clip/rules.mk tools/eco.mk eco/estimate_clip/layout.mk eco/estimate_clip/timing.mk

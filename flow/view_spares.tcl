@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # Spare cell inventory of the routed database, for the engineer of a metal-only change.
 # The router's pin access analysis runs on the routed database first, so that the inventory shows
-# for each spare how many of its input pins the router can reach. Output pins are on no net and
-# are left out of that analysis.
+# for each spare how many of its input pins the router can reach. A spare that a change uses has
+# its inputs on signals and its output on a net, and the analysis then covers its output too;
+# the output of an unused spare is on no net and is left out.
 
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$flow_dir/views"}]
 read_db $flow_dir/final.odb
@@ -24,6 +25,9 @@ foreach inst [$block getInsts] {
     set tie_nets {}
     set inputs 0
     set reached 0
+    set use free
+    set outputs 0
+    set outputs_reached 0
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
             continue
@@ -38,15 +42,28 @@ foreach inst [$block getInsts] {
                 incr without_access
             }
         }
-        if {$net ne "NULL" && ([$iterm isInputSignal] || [string match tie* $kind])} {
+        set tie_net [expr {$net ne "NULL" && [string match "${spare_prefix}_${tile}_${group}_*" [$net getName]]}]
+        if {$tie_net && ([$iterm isInputSignal] || [string match tie* $kind])} {
             lappend tie_nets [$net getName]
+        }
+        if {[$iterm isInputSignal] && $net ne "NULL" && !$tie_net} {
+            set use used
+        }
+        if {[$iterm isOutputSignal] && ![string match tie* $kind] && $net ne "NULL"} {
+            incr outputs
+            if {[llength [$iterm getAccessPoints]]} {
+                incr outputs_reached
+            } else {
+                puts "Error: used spare output pin [$inst getName]/[[$iterm getMTerm] getName] has no access point"
+                incr without_access
+            }
         }
     }
     incr inputs_total $inputs
     lassign [$inst getLocation] x y
     lappend rows [list [$inst getName] [[$inst getMaster] getName] [format %.3f [expr {double($x) / $dbu}]] \
         [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient] [$inst getPlacementStatus] $tile $group \
-        [join [lsort -unique $tie_nets] " "] $inputs $reached]
+        [join [lsort -unique $tie_nets] " "] $use $inputs $reached $outputs $outputs_reached]
 }
 if {![llength $rows]} {
     puts "Error: the database holds no spare cell"
@@ -55,13 +72,14 @@ if {![llength $rows]} {
 
 file mkdir $views_dir
 set handle [open $views_dir/mud_spares.csv w]
-puts $handle "# spare cells of the routed database, written by flow/view_spares.tcl; input pins reached: router's pin access on the routed database"
-puts $handle "instance,master,x_um,y_um,orientation,status,tile,group,tie_net,input_pins,input_pins_reached"
+puts $handle "# spare cells of the routed database, written by flow/view_spares.tcl; pins reached: router's pin access on the routed database; use: used when a change wires the spare"
+puts $handle "instance,master,x_um,y_um,orientation,status,tile,group,tie_net,use,input_pins,input_pins_reached,output_pins_wired,output_pins_reached"
 foreach row [lsort -index 0 $rows] {
     puts $handle [join $row ,]
 }
 close $handle
-puts "spare inventory: [llength $rows] cells, $inputs_total input pins, $without_access without an access point"
+set used [llength [lsearch -all -index 9 $rows used]]
+puts "spare inventory: [llength $rows] cells, $used used, $inputs_total input pins, $without_access pins without an access point"
 if {$without_access} {
     exit 1
 }

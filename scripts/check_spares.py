@@ -188,6 +188,7 @@ def main():
                         help="DEF of global placement, before the spares, for the registers")
     parser.add_argument("--layout", required=True, help="DEF whose spares are checked")
     parser.add_argument("--reference", help="DEF of the spare stage, whose places the spares must keep")
+    parser.add_argument("--used", help="an ECO's list of the spares that it wires, a line each: FIELD GROUP GATE INSTANCE MASTER")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -293,6 +294,28 @@ def main():
         print("FAIL %s holds no spare cell" % arguments.layout)
         return 1
 
+    # spares that a change wires
+    used = {}
+    if arguments.used:
+        try:
+            lines = open(arguments.used).read().splitlines()
+        except OSError as error:
+            sys.exit("FAIL cannot read %s: %s" % (arguments.used, error))
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 5:
+                sys.exit("FAIL %s:%d: cannot read %r" % (arguments.used, number, line))
+            if words[3] not in spares:
+                fail("%s, listed as used, is no spare of %s" % (words[3], arguments.layout), "used unknown")
+                continue
+            if words[3] in used:
+                fail("%s is listed twice as used" % words[3], "used twice")
+            used[words[3]] = words
+        if not used:
+            sys.exit("FAIL %s lists no spare" % arguments.used)
+
     # cells and masters of each group
     for key, cells in sorted(groups.items()):
         group = "%s_x%d_y%d_%s" % (prefix, *key)
@@ -387,12 +410,31 @@ def main():
     outputs = 0
     flop_low = Counter()
     flop_open = 0
+    tie_names = set("%s_%s" % (group, level) for group, kind in spares.values() for level in ("lo", "hi"))
+    wired_inputs = 0
+    wired_outputs = 0
     for name, (group, kind) in sorted(spares.items()):
         master = masters[layout["components"][name]["master"]]
         for pin, (direction, use) in sorted(master["pins"].items()):
             if use in ("POWER", "GROUND"):
                 continue
             net = pins_of[name].get(pin)
+            if name in used:
+                # A used spare takes a signal on every input and drives a net with other pins.
+                if direction == "INPUT":
+                    if net is None:
+                        fail("input %s of the used spare %s is on no net" % (pin, name), "used input open")
+                    elif net in tie_names:
+                        fail("input %s of the used spare %s is still on tie net %s" % (pin, name, net), "used input tied")
+                    else:
+                        wired_inputs += 1
+                elif direction == "OUTPUT":
+                    others = [connection for connection in layout["nets"].get(net, []) if connection != (name, pin)]
+                    if not others:
+                        fail("output %s of the used spare %s drives nothing" % (pin, name), "used output open")
+                    else:
+                        wired_outputs += 1
+                continue
             if direction == "INPUT":
                 if net is None:
                     fail("input %s of %s is on no net" % (pin, name), "input open")
@@ -447,6 +489,9 @@ def main():
     note("inputs %d on their own group's tie nets; tie nets %d driven by their group's tie cell and holding its pins only"
          % (inputs, tie_nets))
     note("outputs %d open" % outputs)
+    if arguments.used:
+        note("used spares %d as listed in %s: %d inputs on signals, %d outputs driving other pins"
+             % (len(used), arguments.used, wired_inputs, wired_outputs))
     flops = sorted(name for name, (group, kind) in spares.items() if kind == "flop")
     note("spare flops %d for %d groups" % (len(flops), len(groups)))
     if len(flops) != len(groups):

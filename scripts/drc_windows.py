@@ -68,7 +68,9 @@ def cover_changes(changes, seen, die, columns, rows):
     for kind, name, box in changes:
         for column in range(int(box.left // width), int(box.right // width) + 1):
             for row in range(int(box.bottom // height), int(box.top // height) + 1):
-                holders.setdefault((column, row), []).append("%s %s" % (kind, name))
+                named = "%s %s" % (kind, name)
+                if named not in holders.setdefault((column, row), []):
+                    holders[(column, row)].append(named)
     missed = 0
     for key in sorted(holders):
         drawn = key in seen
@@ -88,12 +90,14 @@ def main():
                         default=(4.32, 4.32, 146.988, 125.28))
     parser.add_argument("--changes", help="places that the draws must cover, a line each: KIND NAME X0 Y0 X1 Y1 (um)")
     parser.add_argument("--undrawn", action="store_true", help="list each window that no run drew, with its place")
+    parser.add_argument("--map", help="write each run's windows to this file, a line each: RUN COLUMN,ROW X0 Y0 X1 Y1 (um)")
     args = parser.parse_args()
     changes = read_changes(args.changes) if args.changes else []
 
     core = db.DBox(*args.core)
     seen = {}
     die = None
+    drawn = []
     print("%-40s %8s %8s %12s" % ("run", "windows", "new", "core so far"))
     for run in args.runs:
         clips = sorted(glob.glob(os.path.join(run, "window*.gds")))
@@ -105,12 +109,22 @@ def main():
             if key in windows:
                 sys.exit("%s and %s fall in one window %s" % (windows[key][0], clip, key))
             windows[key] = (clip, box)
+        for key in sorted(windows):
+            box = windows[key][1]
+            drawn.append("%s %d,%d %.2f %.2f %.2f %.2f" % (run.rstrip("/"), key[0], key[1], box.left, box.bottom,
+                                                           box.right, box.top))
         new = [key for key in windows if key not in seen]
         for key in new:
             seen[key] = windows[key][1]
         covered = sum((box & core).area() for box in seen.values() if not (box & core).empty())
         print("%-40s %8d %8d %11.1f%%" % (run, len(windows), len(new), 100.0 * covered / core.area()))
     print("windows drawn %d of %d" % (len(seen), args.columns * args.rows))
+    if args.map:
+        with open(args.map, "w") as handle:
+            handle.write("# DRC windows that each sign-off run drew, written by scripts/drc_windows.py --map\n")
+            handle.write("# run column,row x0 y0 x1 y1 (um); a window of no line was drawn by none of the runs\n")
+            handle.write("# die %d columns x %d rows, %.3f x %.3f um\n" % (args.columns, args.rows, die.width(), die.height()))
+            handle.write("\n".join(drawn) + "\n")
     if args.undrawn:
         width = die.width() / args.columns
         height = die.height() / args.rows
