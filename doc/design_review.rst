@@ -501,3 +501,92 @@ Several points were checked and held. The leakage of all groups is about
 path of the results port, with about +150 ps left. A hold buffer takes about
 0.2 uW, and about 24 seeded DRC runs cover all 208 windows. The spares add no
 pin to the abstract.
+
+Findings of the release 1.5 review
+----------------------------------
+
+The estimate clip of release 1.5 (design plan, Release 1.5: symmetric
+estimate clip by metal-only ECO) was reviewed by one reviewer who had no part
+in the change. The reviewer read the requirements, the plan with that
+section, release 1.4's records, the output unit's RTL, the spare stage and
+release 1.2's ECO record, and worked the clip's bit patterns, the polarity
+of the registers, the spares' ties, the database's rule on ``dont_touch``,
+the DRC window map and the case folders through it. The plan carries the
+fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R33
+     - medium
+     - Every combinational spare of release 1.4's final database is
+       ``dont_touch``, and the database refuses to connect or disconnect a
+       pin of such an instance, so the ECO script would stop at its first
+       reconnection and write no database.
+     - The ECO stage clears ``dont_touch`` on each spare that it uses; the
+       tie cells and the unused spares keep it.
+     - The ECO stage's log and database, and the spare check on the ECO's
+       layout against the stage's list of used spares
+       (``make eco-check-spares``, with its bad case in CI).
+   * - R34
+     - medium
+     - The gate sketch holds the AO21's A2 at the high tie, but release 1.4
+       ties every input low except those of NAND and AND gates. Left tied,
+       A2 = 0 makes the AO21 pass d0 and -2048 leaves unchanged; moved to
+       the high tie, that net gains a pin that the changed-net list does
+       not count.
+     - Every input of a used gate takes a signal, doubled where the function
+       needs fewer inputs, so no input changes tie level and tie nets only
+       lose pins, each of them listed and counted.
+     - The form check (every input a field bit or a gate output), the ECO's
+       bench in gate simulation on the ECO layout's netlist in both
+       configurations, and ``nets_rerouted`` against the listed count.
+   * - R35
+     - medium
+     - The registers keep only QN, so the tapped ``half_i``/``half_q`` nets
+       carry ~d. The true-polarity sketch on them fires on n = 0x800, which
+       is +2047, and a complement multiplexer pin then turns +2047 into
+       +2046 while -2048 passes unchanged. True inputs would need 24 more
+       inverters, 12 groups.
+     - The clip is written in the polarity of the tapped nets and of the
+       driven pin, one group a field, and the form used is evaluated over
+       all 4,096 values.
+     - ``eco/estimate_clip/clip_form.py`` on both forms and on its bad case
+       (``make clip-form-case``, failing on +2047 and -2048), the ECO's
+       bench on RTL and netlist, and ``equiv`` and ``rtl``.
+   * - R36
+     - low
+     - Window 13,6, which none of seeds 1 to 60 draws, holds cells of the
+       group ``spare_x6_y3_b`` about 15 um from the output unit's centre, so
+       the nearest spares could put changed wires where DRC never looks.
+     - The spare query skips every group with a cell in a window that no
+       seed of release 1.4's window map draws.
+     - The DRC windows of the changed wires in the release record, each
+       drawn by a seeded run (``make eco-drc-windows``).
+   * - R37
+     - low
+     - The plan put the ECO's cases under ``eco/``, while the project keeps
+       the test inputs that it writes in ``tests/cases/``.
+     - The cases go in ``tests/cases/estimate_clip/``, which the locked
+       bench (it opens cases by name) and the case check (top level only)
+       do not read.
+     - Release 1.4's bench and case check pass unchanged in CI, and the
+       ECO's bench reads its own folder.
+
+Several points were checked and held. Over all 4,096 values only 0x800
+changes. The clip stands in front of the ``half_valid`` multiplexer, so held
+values stay and next states match from any matching start state, and the
+output unit has no synthesized clock gate. No spare flip-flop is used, so
+scan chains, clock tree, ports and port registers stay. The new path has
+most of an 800 ps cycle, and the added gates and load only lengthen hold
+paths. The power margins of 0.94 and 1.06 mW cover the clip. The frozen cell
+figures stay 0 and the tie nets that lose pins are counted. Routing on M2
+to M5 touches nothing from V5 up, and the results register file blocks only
+M1 to M4. The lock accepts a configuration that includes the block's locked
+limits.

@@ -181,7 +181,10 @@ Broadcast
 
 Output estimate
   E = sat_12(rnd_6(X x G)), with X the final estimate and G the applied gain
-  taken as unsigned.
+  taken as unsigned. From release 1.5 on, the result is limited to the
+  symmetric range, E = max(-2047, sat_12(rnd_6(X x G))), so that every
+  estimate has a 12-bit negation (Release 1.5: symmetric estimate clip by
+  metal-only ECO); releases 1.4 and earlier return -2048.
 
 Output variance
   VO = 255 for a layer whose diagonal flag is set. Otherwise
@@ -924,3 +927,85 @@ are recorded in ``runs/release_1_4.rst``.
 Release 1.5, which follows, is the first metal-only change on this base. Its
 frozen base layers, ports, pins and outline are those of release 1.4's
 database.
+
+Release 1.5: symmetric estimate clip by metal-only ECO
+------------------------------------------------------
+
+The demapper that reads the results negates estimates when it forms
+conjugates and distances, and a 12-bit -2048 has no negation. Release 1.5
+limits every estimate field of the results (I and Q of each layer, bits 11:0
+and 23:12 of each 32-bit half-word) to -2047 to 2047: a field that release
+1.4 returns as -2048 is returned as -2047 (0x800 becomes 0x801), and every
+other value, the variances, flags, tags, beat order and timing are release
+1.4's (Results port). The change is made as a metal-only ECO on release
+1.4's final database, as it would be once the chip's base layers are made:
+no cell is added, removed, moved or resized, the flow's repairs do not run,
+and the clip is wired in metal to release 1.4's spare cells.
+
+Place of the clip
+  The clip sits between the output unit's half-word registers (``half_i``,
+  ``half_q``) and the result write register (``write_word`` bits 11:0 and
+  23:12), in front of the write register's enable multiplexer:
+  ``write_word <= {variance, clip(half_q), clip(half_i)}`` while
+  ``half_valid`` is high. The register loads only while ``half_valid`` is
+  high and otherwise holds its own value through the multiplexer, so the
+  clip acts only on a value as it is loaded, a held value never changes,
+  and the next state equals the patched RTL's in every cycle. Equivalence
+  therefore compares register by register, as for release 1.2's floor. The
+  path is register to register through the multiplexer alone and has most
+  of a cycle at 800 ps; ports and port registers are untouched. Only bit 0
+  of a field can change, so the clip drives one multiplexer input a field.
+
+The clip in the netlist's polarity (R35)
+  Bit 0 of a field is forced to 1 when bit 11 is 1 and bits 10 to 1 are 0.
+  The half-word registers keep only QN, so the nets that the clip taps carry
+  n = ~d. In release 1.4's layout the enable multiplexer of ``write_word[0]``
+  and of ``write_word[12]`` is an AO32 whose A2 and A3 pins read bit 0 through
+  an inverter of the register's QN: a true-polarity pin. The form wired to
+  each field, in one spare group, is an AND4 of n1 to n4 (a), a NAND3 of n5
+  to n7, a NAND2 of n8 and n9 and a NAND2 of n10 and a, a NOR3 of those
+  three (bits 10 to 1 all 0), an inverter of it, a NOR2 with n11 (the
+  minimum), an inverter of n0 (d0), and an OR4 of d0 and the minimum on its
+  other three inputs. ``eco/estimate_clip/clip_form.py`` evaluates the form
+  of each pin polarity over all 4,096 values of a field before any wiring; a
+  true-polarity sketch on the QN nets and a complement pin fails it on
+  exactly +2047 and -2048. The form that the plan gave for a true pin ends
+  in an AO21 with the minimum on both AND inputs; in release 1.4's layout
+  two held nets cross that AO21 on M2 and leave one free track over its
+  pins, so the router left M2 end-of-line errors between d0 and the minimum
+  with either pin order, and the group's OR4 takes that place
+  (``runs/release_1_5.rst``).
+
+Spares and ties (R33, R34, R36)
+  The ECO stage (``eco/estimate_clip/edit.tcl``) finds the registers, the
+  multiplexer pins and the spare groups by query and by the spare names.
+  Each field takes the nearest group that has its gates free and no cell in
+  a DRC window that no seed of release 1.4's window map draws. It clears
+  ``dont_touch`` on the spares that it uses only, since the database refuses
+  to reconnect such an instance; the tie cells and every other spare keep
+  it. Every input of a used gate takes a signal, doubled where the gate has
+  more inputs than the function needs, so no input moves from one tie level
+  to another and the tie nets only lose pins. No spare flip-flop is used, so
+  the clock tree and the scan chains are release 1.4's. The stage lists the
+  used spares and every changed net before routing: the tapped QN nets, the
+  new gate outputs, the multiplexer inputs' old and new nets and the tie
+  nets that lose pins.
+
+Routing
+  Only the changed nets are routed, in a scratch session in which every other
+  net is held as special wiring, on M2 to M5, and their wiring is spliced
+  into the database. The masks from V5 and M6 up are release 1.4's. The
+  sign-off configurations ``signoff/mud_clip.toml`` (889 ps, at most
+  97.0 mW) and ``signoff/mud_clip_1250.toml`` (800 ps, at most 107.8 mW)
+  include the block's limits, keep the hold aim of +8 ps at FF, and freeze
+  base layers, placement, ports, pins, pin order, outline, clock tree and
+  the layers M6 to M9 and V5 to V9 against release 1.4's final layout, with
+  goals of no added, removed, moved or resized cell and no more rerouted
+  nets than the stage lists.
+
+Release 1.4's RTL, constraints, design files, synthesis script, router hook
+and flow stages stay as they are, so ``make`` still rebuilds release 1.4
+byte for byte. The change lives in ``eco/estimate_clip/``: the patch to the
+RTL, the model and the testbench that make applies to a copy, the ECO stage
+and its make rules. Its test cases are in ``tests/cases/estimate_clip/``,
+which release 1.4's bench and case check do not read.
