@@ -119,6 +119,41 @@ less the macros, taps included (``make own-checks``). Full-load power is 96.06 m
 against release 1.3's 96.12 and 106.81 mW (its release runs of
 ``signoff/mud.toml`` and ``signoff/mud_1250.toml``).
 
+Release 1.5 against release 1.4
+-------------------------------
+
+Release 1.5 changes one function of release 1.4: every estimate field of the
+results (I and Q of each layer, bits 11:0 and 23:12 of each 32-bit
+half-word) is limited to -2047 to 2047, so a field that release 1.4 returns
+as -2048 (0x800) is returned as -2047 (0x801). The demapper can then negate
+every estimate in 12 bits. Every other value, the variances, flags, tags,
+beat order and timing at the ports are release 1.4's (interface document,
+Result estimates). A chip test or model that expects -2048 in an estimate
+field holds release 1.4 or earlier.
+
+The change is wired in metal to release 1.4's spare cells on its final
+database. Every cell, its master, its place and the fill are release 1.4's,
+and so are the clock tree, the scan chains, the ports, the pins and the
+outline. Only metal and vias up to M5 and V4 differ: 48 nets were routed
+again, on M2 to M5, and the masks from V5 and M6 up are release 1.4's. The
+sign-off configurations ``signoff/mud_clip.toml`` (889 ps) and
+``signoff/mud_clip_1250.toml`` (800 ps) hold the layout to release 1.4's
+final layout with the frozen check: no cell added, removed, moved or resized,
+base layers, placement, ports, pins, pin order, outline, clock tree and the
+layers M6 to M9 and V5 to V9 unchanged, and 48 nets rerouted, the count that
+the ECO stage lists. The LEF that the views of release 1.5 hold equals
+release 1.4's (``make eco-check-lef``), so the chip's floorplan keeps its
+place for the block.
+
+The netlist changes by 18 spare cells that now carry the clip, and by the
+connections of 48 nets: the 24 QN nets of the half-word registers
+``u_output.half_i`` and ``u_output.half_q``, which the clip taps; 18 new nets
+between the spare gates (``eco_clip_i_*``, ``eco_clip_q_*``); the two nets
+that fed bit 0 of each field to the write register's multiplexer; and the
+four tie nets of the two groups used, which lose pins. A chip flow that reads
+the block's netlist takes release 1.5's netlist as a whole; it must not
+resynthesize or resize the spare cells that the clip uses.
+
 Views
 -----
 
@@ -596,16 +631,40 @@ generator and then one line for each spare:
      - its tile (``x3_y2``) and its group within the tile (``a``, ``b``)
    * - ``tie_net``
      - the tie nets on its inputs, or the net that a tie cell drives
+   * - ``use``
+     - ``used`` when a change wires the spare (its inputs leave the tie
+       nets), ``free`` otherwise
    * - ``input_pins``
      - the number of its input pins
    * - ``input_pins_reached``
      - how many of them have an access point in the router's pin access
+   * - ``output_pins_wired``, ``output_pins_reached``
+     - for a used spare, its output pins on a net and how many of them have
+       an access point
 
 The inventory is written after the router's pin access analysis of the routed
-database, and each of the 2,484 spare input pins has an access point in it
-(``make views`` on the layout of commit 3a3c87a). The output pins are on no
-net, so the analysis leaves them out, and their access is known only once a
-change connects them.
+database. On release 1.4's layout each of the 2,484 spare input pins has an
+access point (``make views`` on the layout of commit 3a3c87a); the output
+pins were on no net, so the analysis left them out. On release 1.5's layout
+the 18 spares that the clip uses have their outputs on nets, and all 18
+output pins and all 44 of their input pins have an access point, as do the
+2,440 input pins of the spares still tied (``flow/view_spares.tcl`` on the
+ECO's database).
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 uses 18 spares in two groups next to the output unit, nine a
+field: ``spare_x6_y2_b`` for the I field (1.5 um from its registers and
+multiplexer) and ``spare_x6_y2_a`` for the Q field (4.6 um). In each group it
+uses the AND4, the NAND3, both NAND2, the NOR3, both inverters, the NOR2 and
+the OR4, and it no longer holds their ``dont_touch``. Every input of a used
+gate takes a signal, so the tie nets of the two groups only lost pins: each
+``_hi`` net now drives nothing, and each ``_lo`` net holds the AO21, AOI22,
+XOR2, BUFx2 and flip-flop inputs that are still tied. The two groups keep
+their AO21, AOI22, XOR2, BUFx2, SDFHx1 and tie cells, and the other 67 groups
+are whole, so 1,086 spares are left for a later change: 948 gates and
+flip-flops and the 138 tie cells. ``mud_spares.csv`` marks each used spare.
 
 In the netlist and in the chip's timing the spares are tied cells with open
 outputs. They load no functional net, no constraint names them, and they

@@ -141,3 +141,20 @@ eco-signoff: $(ECO_FLOW)/final.gds eco-copy
 	signoff run signoff/mud_clip.toml --out $(SIGNOFF_OUT)/mud_clip || failed=1; \
 	signoff run signoff/mud_clip_1250.toml --out $(SIGNOFF_OUT)/mud_clip_1250 || failed=1; \
 	exit $$failed
+
+# hand-off views of the ECO's database, with the patched bench's activity for power; the abstract
+# must equal release 1.4's
+ECO_VIEWS = VIEW_FLOW=$(ECO_FLOW) VIEW_CONFIGURATIONS="mud_clip mud_clip_1250" \
+    power_bench="$(call eco_design," ".join(d["bench"]["files"]))"
+
+.PHONY: eco-views eco-check-lef eco-view-slack
+eco-views: $(ECO_FLOW)/final.gds eco-copy
+	$(MAKE) views $(ECO_VIEWS)
+	$(MAKE) eco-check-lef
+
+eco-check-lef: $(ECO_FLOW)/final.gds
+	$(MAKE) $(FLOW)/views/mud.lef
+	$(MAKE) check-lef $(ECO_VIEWS) LEF_REFERENCE=$(FLOW)/views/mud.lef
+
+eco-view-slack: $(ECO_FLOW)/final.gds
+	$(MAKE) view-slack $(ECO_VIEWS)
