@@ -3,16 +3,24 @@ mud: integration notes
 
 These notes are for the team that places ``mud`` in the chip. The ports,
 packets and timing of each interface are specified in the interface document,
-and the floorplan and clocking in the plan. Release 1.4 is one layout, signed
-off as two speed grades at SS (0.63 V, 100 C): 1.125 GHz (889 ps) by
-``signoff/mud.toml`` and 1.25 GHz (800 ps) by ``signoff/mud_1250.toml``.
-Synthesis and the layout are built against the faster grade's constraints,
-and the slower grade reads the same layout with a longer clock. The layout
-carries spare cells for changes in metal alone (Spare cells), and is the one
-that ``make gds`` built at commit 3a3c87a. Figures are those of the whole run
-of ``signoff/mud.toml`` (``--record``, commit 3a3c87a), the whole run of
-``signoff/mud_1250.toml`` (``--record``, commit 3a3c87a) and the project's
-own checks on the same layout (``make own-checks`` at commit 3a3c87a).
+and the floorplan and clocking in the plan. Release 1.5 is release 1.4's
+layout with the symmetric estimate clip wired in metal to its spare cells
+(Release 1.5 against release 1.4). It is one layout, signed off as two speed
+grades at SS (0.63 V, 100 C): 1.125 GHz (889 ps) by
+``signoff/mud_clip.toml`` and 1.25 GHz (800 ps) by
+``signoff/mud_clip_1250.toml``, and it is the one that ``make eco-layout``
+built at commit 42bfa3f on release 1.4's final database (built by ``make
+gds`` at commit 3a3c87a). Synthesis and release 1.4's layout were built
+against the faster grade's constraints, and the slower grade reads the same
+layout with a longer clock. Figures of release 1.5 are those of the whole
+runs of ``signoff/mud_clip.toml`` and ``signoff/mud_clip_1250.toml``
+(``--record``, commit 42bfa3f) and of ``make eco-own-checks`` and ``make
+eco-views`` on the same layout. The cells, places, clock tree, register
+files and supplies are release 1.4's, so the sections below that give
+release 1.4's figures for them (whole runs of ``signoff/mud.toml`` and
+``signoff/mud_1250.toml`` with ``--record`` and ``make own-checks``, all at
+commit 3a3c87a) hold for release 1.5 as well; where release 1.5 differs,
+its figure is given.
 
 Speed grades
 ------------
@@ -158,7 +166,12 @@ Views
 -----
 
 ``make views`` writes the hand-off set of the one layout to
-``build/flow/views/``. It builds no database. It fails when ``final.odb``,
+``build/flow/views/``, and ``make eco-views`` writes release 1.5's, from the
+ECO's database, to ``build/eco/estimate_clip/flow/views/`` with the same
+files; its manifest names the runs of ``mud_clip`` and ``mud_clip_1250``,
+and ``make eco-check-lef`` compares its abstract with release 1.4's. The
+power reports of release 1.5 come from the patched bench's workload. It
+builds no database. It fails when ``final.odb``,
 ``final.def``, ``final.v`` or ``final.gds`` is missing, and builds the views
 again when the content of one of them changes.
 
@@ -350,9 +363,26 @@ constraints as signed off. At commit f45b510 it read, in ps:
      - +452.50 / +559.96 / +620.90
      - +23.98 / +15.78 / +9.46
 
-Hold and the shift mode lie within 0.1 ps of sign-off's on the same layout.
-Setup in the functional mode reads 0.4 to 0.8 ps less than sign-off's, so the
-models are slightly pessimistic there.
+Hold and the shift mode lie within 0.1 ps of sign-off's on the same layout,
+and setup in the functional mode reads 0.4 to 0.8 ps less. The parasitics
+equal sign-off's but for their date line, and the constraints and corners
+are the same, so the difference lies between the two timers. The router's
+timer times the inputs of one gate that carry one signal, directly or
+through an inverter, as switching together, and adds delay and output slew
+for it; sign-off's timer takes one input at a time. The worst path at SS,
+from ``g_lane[7].u_lane.gram_i[3]`` into ``product_ii[21]``, ends in an
+AO331 with A1 and B1 on one net and loses 0.75 ps this way, mostly through
+the slew at the register's D pin. The worst path at TT and FF, from
+``prior_tvalid`` into ``u_prior_in.held[4]``, loses 0.4 ps. With that
+setting of the router's timer turned off, in a diagnostic run that is not
+part of the flow, every figure above lies within 0.07 ps of sign-off's
+(+117.63 / +195.56 / +232.39 ps at 889 ps). Release 1.3 carried the same
+0.4 ps on its ``held[4]`` path, but there the two timers also took reference
+registers 0.5 ps apart for the port delays at TT, and the two differences
+cancelled. The timing models carry the same pessimism at such gates, and so
+does the router's flat timing at the chip level, so the setting is left as
+it is. Release 1.5's clip doubles signals onto its OR4's inputs, which the
+router's timer reads the same way.
 
 Placement and supplies
 ----------------------

@@ -121,3 +121,11 @@ drc-1.4-seed52,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 52 on release 1.4
 drc-1.4-seed56,f45b510,sign-off drc,,,,,0,,,"--only drc --seed 56 on release 1.4's GDS (sha256 ccd1990e); no judged marker; 17406 stock markers"
 drc-1.4-union,f45b510,sign-off drc,,,,,0,,,"make drc-windows over the whole run of mud.toml and the 21 seeds above: 184 of 208 windows, 92.1% of the core; the 24 undrawn windows were drawn by none of seeds 1 to 60 and are listed in runs/release_1_4.rst"
 ci-1.4-cases,cc22aed,CI,,,,,,,,"fresh clone, empty HOME, .ci/run with the sizing sketch case: 11 passed, 0 failed in 12 min 20 s beside seeded DRC runs"
+eco-1.5-ao21,1ed78fa,ECO route,,,,,3,,,"working tree after 1ed78fa: clip form ending in an AO21 (minimum on A1 and A2, then d0 on A1 and A2), scratch route of the 48 changed nets on M2 to M5: 3 M2 markers (Lef58EolKeepOut, Lef58SpacingEndOfLine) between eco_clip_i_d0 and eco_clip_i_minimum on the AO21 of spare_x6_y2_b, both pin orders; runs/release_1_5.rst"
+eco-1.5-or4,1ed78fa,ECO route,,,,,0,,,"working tree after 1ed78fa, committed as e30f06a: OR4 ending; 48 changed nets routed with no marker in 37 s; antenna 0, router DRC check 0; changed paths SS setup +436.8 ps at 800 ps, FF hold +15.5 ps (router's extraction); runs/release_1_5.rst"
+drc-1.5-seed2,e30f06a,sign-off drc,,,,,0,,,"--only drc --seed 2 of mud_clip.toml on the ECO's GDS (sha256 f65c344c); windows 13,4 14,4 14,5 of the change; no judged marker; 18478 stock markers"
+drc-1.5-seed43,e30f06a,sign-off drc,,,,,0,,,"--only drc --seed 43 of mud_clip.toml on the ECO's GDS (sha256 f65c344c); windows 13,4 13,5 of the change; no judged marker; 18605 stock markers"
+drc-1.5-seed4,e30f06a,sign-off drc,,,,,0,,,"--only drc --seed 4 of mud_clip.toml on the ECO's GDS (sha256 f65c344c); window 14,6 of the change; no judged marker; 17255 stock markers"
+signoff-1.5-record,42bfa3f,sign-off,117.7,0,9.5,0,0,8022.6,50245,"signoff run signoff/mud_clip.toml --record: SIGNOFF PASS, 29 checks, goals 9 of 9; frozen 0 cells added, removed, moved, resized; 48 nets rerouted; 96.066 mW; runs/release_1_5.rst"
+signoff-1.5-record-1250,42bfa3f,sign-off,28.7,0,9.5,0,0,8022.6,50245,"signoff run signoff/mud_clip_1250.toml --record: SIGNOFF PASS, 29 checks, goals 9 of 9; frozen as above; 106.744 mW; runs/release_1_5.rst"
+eco-own-checks-1.5,42bfa3f,own checks,,,,,,,,"make eco-own-checks on the ECO layout: all pass; spare check with 18 used spares; skew 67.9/50.6/41.2 ps; idle 9.02% and 8.99%; runs/release_1_5.rst"
