@@ -384,6 +384,44 @@ does the router's flat timing at the chip level, so the setting is left as
 it is. Release 1.5's clip doubles signals onto its OR4's inputs, which the
 router's timer reads the same way.
 
+On release 1.5's views (``make eco-view-slack`` on the ECO's database, commit
+c580767) the router reads, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - ``func``, 889 ps
+     - +116.92 / +194.25 / +232.07
+     - +23.98 / +15.78 / +9.46
+   * - ``func``, 800 ps
+     - +27.92 / +105.25 / +143.07
+     - +23.98 / +15.78 / +9.46
+   * - ``shift``
+     - +452.50 / +559.96 / +620.90
+     - +23.98 / +15.78 / +9.46
+
+against sign-off's +117.67 / +195.58 / +232.20 ps at 889 ps. At SS the gap is
+the joint inputs alone (0.75 ps). At TT it is 1.33 ps: 0.38 ps from joint
+inputs and 0.96 ps from the reference of the port delays. The constraints
+take as that reference the clock register whose arrival is nearest the mean
+over about 10,270 registers. Several registers lie within 0.001 ps of the
+mean while their latest arrivals differ by up to 1.5 ps, and the router
+counts the seven register file read clocks among them where sign-off does
+not. The ECO's new wires couple to 16 clock nets (at most 0.25 fF) and move
+649 clock arrivals by up to 0.14 ps, and the mean by about 0.002 ps, which
+is enough to change the nearest register: in the router at TT
+(``u_sequencer.next_gram[6][0]``, 0.96 ps later than sign-off's
+``g_lane[6].u_lane.old_i[15]``), and in sign-off at FF, which is why sign-off's
+FF setup fell from +232.45 to +232.20 ps. With joint inputs off and
+sign-off's reference register given, the router reads every corner within
+0.05 ps of sign-off (diagnostic runs, not part of the flow). A port budget
+referenced this way can move by about 1 ps between layouts or tools with no
+real change, so sub-picosecond differences of port-referenced slack between
+the views and sign-off are noise of the reference choice.
+
 Placement and supplies
 ----------------------
 

@@ -937,10 +937,11 @@ limits every estimate field of the results (I and Q of each layer, bits 11:0
 and 23:12 of each 32-bit half-word) to -2047 to 2047: a field that release
 1.4 returns as -2048 is returned as -2047 (0x800 becomes 0x801), and every
 other value, the variances, flags, tags, beat order and timing are release
-1.4's (Results port). The change is made as a metal-only ECO on release
-1.4's final database, as it would be once the chip's base layers are made:
-no cell is added, removed, moved or resized, the flow's repairs do not run,
-and the clip is wired in metal to release 1.4's spare cells.
+1.4's (interface document, Result estimates). The change is made as a
+metal-only ECO on release 1.4's final database, as it would be once the
+chip's base layers are made: no cell is added, removed, moved or resized, the
+flow's repairs do not run, and the clip is wired in metal to release 1.4's
+spare cells.
 
 Place of the clip
   The clip sits between the output unit's half-word registers (``half_i``,

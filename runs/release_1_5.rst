@@ -183,10 +183,10 @@ Sign-off
      - SIGNOFF PASS, 29 passed, goals 9 of 9, 19 figures recorded
    * - ``signoff run signoff/mud_clip.toml --release -j 6``
      - 6c3463a
-     - see Release runs
+     - SIGNOFF PASS, 30 passed, goals 9 of 9, record 21 of 21, nothing open
    * - ``signoff run signoff/mud_clip_1250.toml --release -j 6``
      - 6c3463a
-     - see Release runs
+     - SIGNOFF PASS, 30 passed, goals 9 of 9, record 21 of 21, nothing open
    * - ``signoff run signoff/mud_clip.toml --only drc --seed N`` for N = 2,
        43 and 4, each in ``build/signoff/clip-drc-seedN``
      - the ECO layout as committed at e30f06a (the same GDS, f65c344c…)
@@ -382,6 +382,28 @@ No changed wire or used spare lies in any of the 24 windows that release
 1.4's map leaves undrawn, and each of the five windows was checked with no
 marker of the judged rules.
 
+Views
+-----
+
+``make eco-views`` (working tree of commit c580767 with the run tables'
+new rows) wrote the 27 files of the hand-off set from the ECO's database to
+``build/eco/estimate_clip/flow/views/``. The manifest names the record runs
+of ``mud_clip`` and ``mud_clip_1250`` as the runs that judged the GDS
+(f65c344c…). ``make eco-check-lef``: the abstract equals release 1.4's,
+2,816 statement lines. The spare inventory marks 18 spares ``used``; the
+router's pin access gives all 18 of their outputs and all 44 of their inputs
+an access point, and all 2,440 inputs of the tied spares.
+
+``make eco-view-slack`` reads functional setup +116.92 / +194.25 / +232.07 ps
+at SS / TT / FF (889 ps), against sign-off's +117.67 / +195.58 / +232.20, and
+hold and shift within 0.1 ps. The gap at TT, 1.33 ps, is 0.38 ps of the
+router's joint-input timing and 0.96 ps of another reference register for
+the port delays, which the constraints take as the register nearest the
+mean clock arrival; the ECO's wires couple to 16 clock nets and move the
+mean by about 0.002 ps, enough to change that register. Diagnostic runs with
+joint inputs off and sign-off's reference register read every corner within
+0.05 ps (integration notes, Parasitics).
+
 Not met or not run
 ------------------
 
@@ -403,3 +425,6 @@ Not met or not run
 * The five surviving mutants of release 1.4 survive again.
 * The 24 DRC windows that no draw reaches stay unchecked, as in release 1.4;
   none holds a change.
+* The views' setup at TT reads 1.33 ps below sign-off's (above); the port
+  delays' reference, the register nearest the mean clock arrival, is
+  fragile to sub-picosecond changes of the clock arrivals.

@@ -129,3 +129,6 @@ drc-1.5-seed4,e30f06a,sign-off drc,,,,,0,,,"--only drc --seed 4 of mud_clip.toml
 signoff-1.5-record,42bfa3f,sign-off,117.7,0,9.5,0,0,8022.6,50245,"signoff run signoff/mud_clip.toml --record: SIGNOFF PASS, 29 checks, goals 9 of 9; frozen 0 cells added, removed, moved, resized; 48 nets rerouted; 96.066 mW; runs/release_1_5.rst"
 signoff-1.5-record-1250,42bfa3f,sign-off,28.7,0,9.5,0,0,8022.6,50245,"signoff run signoff/mud_clip_1250.toml --record: SIGNOFF PASS, 29 checks, goals 9 of 9; frozen as above; 106.744 mW; runs/release_1_5.rst"
 eco-own-checks-1.5,42bfa3f,own checks,,,,,,,,"make eco-own-checks on the ECO layout: all pass; spare check with 18 used spares; skew 67.9/50.6/41.2 ps; idle 9.02% and 8.99%; runs/release_1_5.rst"
+signoff-1.5-release,6c3463a,sign-off,117.7,0,9.5,0,0,8022.6,50245,"signoff run signoff/mud_clip.toml --release: SIGNOFF PASS, 30 checks, goals 9 of 9, record 21 of 21, nothing open; runs/release_1_5.rst"
+signoff-1.5-release-1250,6c3463a,sign-off,28.7,0,9.5,0,0,8022.6,50245,"signoff run signoff/mud_clip_1250.toml --release: SIGNOFF PASS, 30 checks, goals 9 of 9, record 21 of 21, nothing open; runs/release_1_5.rst"
+eco-views-1.5,c580767,views,,,,,,,,"make eco-views: 27 files; LEF equal to release 1.4's (2816 statement lines); 18 used spares, all outputs and inputs with access points; make eco-view-slack func setup 116.92/194.25/232.07 ps; runs/release_1_5.rst"
