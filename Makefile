@@ -275,13 +275,15 @@ own-checks: $(FLOW)/final.gds
 # the idle and full-load power of the 1.25 GHz grade, at its clock
 POWER_1250 = POWER_SDC=constraints/mud_func_1250.sdc POWER_PERIOD_NS=0.8 POWER_DIR=build/power-1250
 
-# One layout, signed off as both grades. Every part runs even when an earlier one fails, and the
-# target fails when any does.
+# Release 1.4's layout, signed off as both grades, then release 1.5's ECO on it, signed off as the
+# same two grades. Every part runs even when an earlier one fails, and the target fails when any
+# does.
 signoff: $(FLOW)/final.gds
 	@failed=0; \
 	$(MAKE) own-checks || failed=1; \
 	signoff run signoff/mud.toml --out $(SIGNOFF_OUT)/mud || failed=1; \
 	signoff run signoff/mud_1250.toml --out $(SIGNOFF_OUT)/mud_1250 || failed=1; \
+	$(MAKE) eco-signoff || failed=1; \
 	exit $$failed
 
 # release 1.5: the estimate clip, a metal-only ECO on release 1.4's final database
