@@ -23,3 +23,7 @@ signoff-1.5-record,mud_clip,42bfa3f,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe85
 signoff-1.5-record-1250,mud_clip_1250,42bfa3f,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe857298f775d420404acc09,SIGNOFF PASS
 signoff-1.5-release,mud_clip,6c3463a,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe857298f775d420404acc09,SIGNOFF PASS
 signoff-1.5-release-1250,mud_clip_1250,6c3463a,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe857298f775d420404acc09,SIGNOFF PASS
+release-1.5-clean-1.4,mud,6db7ed1,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
+release-1.5-clean-1.4-1250,mud_1250,6db7ed1,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
+release-1.5-clean,mud_clip,6db7ed1,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe857298f775d420404acc09,SIGNOFF PASS
+release-1.5-clean-1250,mud_clip_1250,6db7ed1,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe857298f775d420404acc09,SIGNOFF PASS

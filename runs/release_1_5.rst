@@ -192,6 +192,20 @@ Sign-off
      - the ECO layout as committed at e30f06a (the same GDS, f65c344c…)
      - PASS, no judged marker; 18,478, 18,605 and 17,255 stock markers
 
+``make signoff`` from a fresh clone of commit 6db7ed1, with an empty build
+folder and an empty HOME, ran for 111 minutes and ended with exit 0. It
+rebuilt release 1.4 byte for byte (GDS ccd1990e…, DEF fefc91fa…) and passed
+``own-checks``, and ``signoff/mud.toml`` and ``signoff/mud_1250.toml`` ended
+SIGNOFF PASS with 29 checks each and the record compared 21 of 21. It then
+built the ECO byte for byte (GDS f65c344c…, DEF 1d47421b…) and passed
+``eco-own-checks``, and ``signoff/mud_clip.toml`` and
+``signoff/mud_clip_1250.toml`` ended SIGNOFF PASS with 30 checks each, goals
+9 of 9 and the record compared 21 of 21. Every figure of the four runs
+equals the whole runs above but ``rtl_simulation_s``. A first fresh clone, of
+commit 6c3463a, ran release 1.4's part alone (both configurations passed, GDS
+and DEF byte-equal), because its ``make signoff`` did not yet call the ECO's
+steps; commit 6db7ed1 added them.
+
 Frozen figures, both whole runs: base layers, placement, ports, pins, pin
 order, outline, clock tree and layers M6 to M9 and V5 to V9 with 0 changes;
 cells added, removed, moved and resized 0; nets rerouted 48, the count that
