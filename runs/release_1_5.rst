@@ -164,7 +164,7 @@ and 12 pass five levels of spare gates and take 145 to 153 ps more, which
 leaves +468.9 ps at 800 ps. The other bits gain hold from the added load on
 their QN nets. These figures come from the router's timer, which reads a
 gate whose inputs carry one signal a few ps slower than sign-off's timer
-(Views of the integration notes); sign-off's own worst paths are below.
+(Parasitics in the integration notes); sign-off's own worst paths are below.
 
 Sign-off
 --------
