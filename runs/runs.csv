@@ -135,3 +135,4 @@ eco-views-1.5,c580767,views,,,,,,,,"make eco-views: 27 files; LEF equal to relea
 ci-1.5,f424b28,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 18 min 54 s (ci-clip 361 s) beside the fresh clone's make signoff"
 release-1.5-clean-first,6c3463a,sign-off,117.7,0,9.5,0,0,8022.6,50245,"fresh clone, empty build folder and HOME, make signoff: release 1.4 rebuilt byte for byte, own checks and mud, mud_1250 SIGNOFF PASS; the target did not yet run the ECO's steps (added in 6db7ed1), so the ECO was not built there"
 release-1.5-clean,6db7ed1,sign-off,28.7,0,9.5,0,0,8022.6,50245,"fresh clone, empty build folder and HOME, make signoff in 111 min, exit 0: release 1.4 and the ECO rebuilt byte for byte (GDS ccd1990e, f65c344c), own checks and eco-own-checks pass, mud and mud_1250 SIGNOFF PASS 29 checks, mud_clip and mud_clip_1250 SIGNOFF PASS 30 checks, record 21 of 21 in each; figures equal the whole runs but the RTL simulation time"
+ci-1.5-final,c4077b9,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 13 min 45 s (ci-clip 232 s); the later head changes two cross-references in README and the record"
