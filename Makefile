@@ -97,10 +97,9 @@ ci-flow: $(FLOW)/spares.odb
 
 # the steps of continuous integration, in order
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-model ci-cases ci-function ci-grade sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early \
-    ci-clip
+CI_STEPS := ci-model ci-cases ci-function ci-grade sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early
 
-.PHONY: ci-steps ci-model ci-cases ci-function ci-grade ci-checks ci-early ci-clip sim-four-state
+.PHONY: ci-steps ci-model ci-cases ci-function ci-grade ci-checks ci-early sim-four-state
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -123,13 +122,6 @@ sim-four-state:
 ci-grade:
 	signoff run signoff/mud_1250.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-grade
 
-# the estimate-clip ECO: its patch applies cleanly, its model and cases hold, its bench passes on the
-# patched RTL and fails on release 1.4's
-ci-clip: eco-copy
-	$(MAKE) eco-model eco-cases-check
-	signoff run signoff/mud_clip.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-clip
-	$(MAKE) eco-bench-release-1-4
-
 # the 4-lane count, outside CI
 .PHONY: bench-lanes4
 bench-lanes4:
@@ -144,7 +136,6 @@ ci-checks: $(FLOW)/spares.odb
 	$(MAKE) check-scan check-reset check-vt check-reset-paths $(CI_NETLISTS)
 	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case check-skew-case \
 	    check-utilization-case drc-windows-case check-lef-case check-manifest-case $(CI_NETLISTS)
-	$(MAKE) clip-forms clip-form-case eco-check-spares-case
 
 ci-early: $(FLOW)/spares.odb
 	signoff run signoff/mud.toml --early $(FLOW)/spares.def --out $(SIGNOFF_OUT)/ci-early
@@ -275,16 +266,11 @@ own-checks: $(FLOW)/final.gds
 # the idle and full-load power of the 1.25 GHz grade, at its clock
 POWER_1250 = POWER_SDC=constraints/mud_func_1250.sdc POWER_PERIOD_NS=0.8 POWER_DIR=build/power-1250
 
-# Release 1.4's layout, signed off as both grades, then release 1.5's ECO on it, signed off as the
-# same two grades. Every part runs even when an earlier one fails, and the target fails when any
-# does.
+# The layout signed off as both grades. Every part runs even when an earlier one fails, and the
+# target fails when any does.
 signoff: $(FLOW)/final.gds
 	@failed=0; \
 	$(MAKE) own-checks || failed=1; \
 	signoff run signoff/mud.toml --out $(SIGNOFF_OUT)/mud || failed=1; \
 	signoff run signoff/mud_1250.toml --out $(SIGNOFF_OUT)/mud_1250 || failed=1; \
-	$(MAKE) eco-signoff || failed=1; \
 	exit $$failed
-
-# release 1.5: the estimate clip, a metal-only ECO on release 1.4's final database
-include eco/estimate_clip/rules.mk tools/eco.mk eco/estimate_clip/layout.mk eco/estimate_clip/timing.mk

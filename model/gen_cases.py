@@ -374,6 +374,77 @@ def variance_mix_problems(subcarriers):
     return problems
 
 
+# subcarriers whose estimates reach -2048 before the clip
+# With every diagonal at 1024 and no other Gram entry, Q is 2^15 and each estimate settles at
+# b / 8 whatever the prior mean, so b sets every estimate field. The codes hold -2048, the
+# values one bit away from its code 0x800, +2047 and a few small ones. At unit gain the two
+# outermost b codes saturate the update. Under the gain of 0x5B, -1440 gives -2047.5, which
+# rounds to -2048, and -1441 and -2048 saturate the output scaling. Each code visits every
+# field in turn, after a first subcarrier with -2048 in every field.
+CLIP_CONFIG = (0x015C, 0x40)
+CLIP_GAIN_CONFIG = (0x015C, 0x5B)
+CLIP_DIAGONAL = 1024
+CLIP_ESTIMATES = (-2048, -2047, -2046, -2044, -2040, -2032, -2016, -1984, -1920, -1792, -1536, -1024,
+                  0, -1, 1, 2047)
+CLIP_GAIN_ESTIMATES = (-1440, -1441, -2048, -1439, -1435, -1429, -1418, -1395, -1350, -1260, -1080, -720,
+                       0, -1, 1, 1439, 2047)
+
+
+def clip_subcarriers(seed, estimates, extra_codes=()):
+    rng = random.Random(seed)
+    codes = [8 * estimate for estimate in estimates] + list(extra_codes)
+    fields = 2 * model.LAYERS
+    patterns = [[8 * estimates[0]] * fields]
+    patterns += [[codes[(n + f) % len(codes)] for f in range(fields)] for n in range(len(codes))]
+    subcarriers = []
+    for pattern in patterns:
+        gram = [[(0, 0)] * model.LAYERS for _ in range(model.LAYERS)]
+        for k in range(model.LAYERS):
+            gram[k][k] = (CLIP_DIAGONAL, 0)
+        b = [(pattern[2 * k], pattern[2 * k + 1]) for k in range(model.LAYERS)]
+        mean = [(rng.randint(-512, 511), rng.randint(-512, 511)) for _ in range(model.LAYERS)]
+        variance = [rng.randrange(256) for _ in range(model.LAYERS)]
+        subcarriers.append((gram, b, mean, variance))
+    return subcarriers
+
+
+def unclipped_estimates(subcarrier, config):
+    """The estimates as release 1.4 returns them, with -2048 left in place."""
+    gram, b, mean, variance = subcarrier
+    clipped_min = model.ESTIMATE_MIN
+    model.ESTIMATE_MIN = -(1 << (model.ESTIMATE_BITS - 1))
+    try:
+        estimate, _, _ = model.subcarrier(gram, b, mean, variance, config[0], config[1])
+    finally:
+        model.ESTIMATE_MIN = clipped_min
+    return estimate
+
+
+def clip_problems(name, subcarriers, config):
+    problems = []
+    places = set()
+    highest = 0
+    for subcarrier in subcarriers:
+        estimate, _, _ = model.subcarrier(*subcarrier, config[0], config[1])
+        unclipped = unclipped_estimates(subcarrier, config)
+        for k in range(model.LAYERS):
+            for part in range(2):
+                if unclipped[k][part] == -2048:
+                    places.add((k % 2, part))
+                if unclipped[k][part] == 2047:
+                    highest += 1
+                if estimate[k][part] != max(-2047, unclipped[k][part]):
+                    problems.append("%s layer %d part %d: estimate %d against %d unclipped"
+                                    % (name, k, part, estimate[k][part], unclipped[k][part]))
+    for layer_parity in range(2):
+        for part in range(2):
+            if (layer_parity, part) not in places:
+                problems.append("%s has no -2048 in part %d of an %s layer" % (name, part, ("even", "odd")[layer_parity]))
+    if highest == 0:
+        problems.append("%s has no estimate at 2047" % name)
+    return problems
+
+
 def well_formed(seed, subcarriers, first_tag):
     rng = random.Random(seed)
     grams = []
@@ -445,7 +516,7 @@ def write_case(folder, name, grams, priors, config):
     meta = [len(grams), len(priors), len(results), model.configuration_word(noise_var, gain)]
     write_hex(folder / (name + "_meta.hex"), meta, 8)
     specified = sum(1 for result in results if result.specified)
-    print("%-15s %5d Gram beats %4d priors beats %4d results (%d specified)"
+    print("%-18s %5d Gram beats %4d priors beats %4d results (%d specified)"
           % (name, len(grams), len(priors), len(results), specified))
 
 
@@ -493,6 +564,16 @@ def generate(folder):
     grams, priors = well_formed(2202, mix_subcarriers, 0x60)
     write_case(folder, "variance_mix", grams, priors, VARIANCE_MIX_CONFIG)
     write_case(folder, "variance_mix_low", grams, priors, VARIANCE_MIX_LOW)
+
+    clip = clip_subcarriers(2301, CLIP_ESTIMATES, (-32768, 32767))
+    problems += clip_problems("estimate_clip", clip, CLIP_CONFIG)
+    grams, priors = well_formed(2302, clip, 0x90)
+    write_case(folder, "estimate_clip", grams, priors, CLIP_CONFIG)
+
+    clip_gain = clip_subcarriers(2401, CLIP_GAIN_ESTIMATES)
+    problems += clip_problems("estimate_clip_gain", clip_gain, CLIP_GAIN_CONFIG)
+    grams, priors = well_formed(2402, clip_gain, 0xB0)
+    write_case(folder, "estimate_clip_gain", grams, priors, CLIP_GAIN_CONFIG)
 
     grams, priors = framing_streams(3001)
     write_case(folder, "framing", grams, priors, WORKLOAD_CONFIG)

@@ -11,6 +11,7 @@ B_BITS = 16
 MEAN_BITS = 10
 VARIANCE_BITS = 8
 ESTIMATE_BITS = 12
+ESTIMATE_MIN = -2047
 BROADCAST_BITS = 13
 RESIDUAL_BITS = 18
 RECIPROCAL_MAX = 65535
@@ -85,7 +86,9 @@ def scaled_update(residual, recip, old):
 
 
 def output_estimate(estimate, gain):
-    return sat(rnd(estimate * gain, 6), ESTIMATE_BITS)
+    """The gain-scaled estimate in the symmetric range -2047 to 2047. The demapper negates
+    estimates, and -2048 has no negation in 12 bits, so it is returned as -2047."""
+    return max(ESTIMATE_MIN, sat(rnd(estimate * gain, 6), ESTIMATE_BITS))
 
 
 def output_variance(noise_var, recip, flag):
@@ -146,7 +149,9 @@ def subcarrier(gram, b, mean, prior_var, noise_var, gain, counts=None):
             parts = []
             for part in range(2):
                 parts.append(output_estimate(estimate[layer][part], gain))
-                _count(counts, "output_estimate", parts[-1], rnd(estimate[layer][part] * gain, 6))
+                # the clip of -2048 is not counted as saturation
+                full = rnd(estimate[layer][part] * gain, 6)
+                _count(counts, "output_estimate", sat(full, ESTIMATE_BITS), full)
             result_estimate[layer] = tuple(parts)
             recip, flag = recips[layer]
             result_variance[layer] = output_variance(noise_var, recip, flag)

@@ -112,7 +112,7 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(model.scaled_update(131071, 65535, -2048), (2047, 4095))
 
     def test_output_estimate(self):
-        cases = [((2047, 255), 2047), ((-2048, 255), -2048), ((1, 32), 1), ((-1, 32), -1),
+        cases = [((2047, 255), 2047), ((-2048, 255), -2047), ((1, 32), 1), ((-1, 32), -1),
                  ((1, 31), 0), ((-1, 31), 0), ((3, 32), 2), ((-3, 32), -2), ((-5, 64), -5),
                  ((2047, 0), 0), ((32, 255), 128), ((-32, 255), -128), ((2047, 65), 2047)]
         for (estimate, gain), expected in cases:
@@ -210,6 +210,59 @@ class VarianceFloor(unittest.TestCase):
         counts = {}
         model.subcarrier(diagonal_system(2047), [(0, 0)] * LAYERS, [(0, 0)] * LAYERS, [0] * LAYERS, 1, 64, counts)
         self.assertNotIn("output_variance", counts)
+
+
+class EstimateClip(unittest.TestCase):
+
+    def test_every_code(self):
+        # bit 0 set when bit 11 is set and bits 10 to 1 are clear
+        for code in range(1 << 12):
+            value = model.signed(code, 12)
+            forced = code | int(code >> 1 == 0x400)
+            self.assertEqual(model.signed(forced, 12), max(-2047, value), hex(code))
+            if code != 0x800:
+                self.assertEqual(forced, code, hex(code))
+        self.assertEqual(0x800 | 1, 0x801)
+
+    def test_output_range(self):
+        for gain in (0, 1, 0x3F, 0x40, 0x41, 0x5B, 0x80, 0xFF):
+            for estimate in range(-2048, 2048):
+                full = model.sat(model.rnd(estimate * gain, 6), 12)
+                result = model.output_estimate(estimate, gain)
+                self.assertGreaterEqual(result, -2047, (estimate, gain))
+                self.assertEqual(result, -2047 if full == -2048 else full, (estimate, gain))
+
+    def test_output_edges(self):
+        cases = [((-2048, 64), -2047), ((-2047, 64), -2047), ((-2046, 64), -2046), ((2047, 64), 2047),
+                 ((-1024, 128), -2047), ((-1025, 128), -2047), ((-1440, 0x5B), -2047), ((-1441, 0x5B), -2047),
+                 ((-1439, 0x5B), -2046), ((1439, 0x5B), 2046), ((1440, 0x5B), 2047), ((-1, 64), -1)]
+        for (estimate, gain), expected in cases:
+            self.assertEqual(model.output_estimate(estimate, gain), expected, (estimate, gain))
+
+    def test_inner_estimate_keeps_minus_2048(self):
+        # only the result is clipped, so the broadcast change and later sweeps are release 1.4's
+        self.assertEqual(model.scaled_update(-131072, 65535, 2047), (-2048, -4095))
+        gram = diagonal_system(1024)
+        b = [(-16384, 16376)] * LAYERS
+        estimate, _, _ = model.subcarrier(gram, b, [(0, 0)] * LAYERS, [0] * LAYERS, 4096, 64)
+        self.assertEqual(estimate, [(-2047, 2047)] * LAYERS)
+        estimate, _, _ = model.subcarrier(gram, b, [(0, 0)] * LAYERS, [0] * LAYERS, 4096, 32)
+        self.assertEqual(estimate, [(-1024, 1024)] * LAYERS)
+
+    def test_clip_not_counted_as_saturation(self):
+        counts = {}
+        b = [(-16384, -16384)] * LAYERS
+        model.subcarrier(diagonal_system(1024), b, [(0, 0)] * LAYERS, [0] * LAYERS, 4096, 64, counts)
+        self.assertNotIn("output_estimate", counts)
+        model.subcarrier(diagonal_system(1024), b, [(0, 0)] * LAYERS, [0] * LAYERS, 4096, 65, counts)
+        self.assertEqual(counts.get("output_estimate"), 2 * LAYERS)
+
+    def test_variances_unchanged_by_clip(self):
+        gram = diagonal_system(1024)
+        low = model.subcarrier(gram, [(-16384, 0)] * LAYERS, [(0, 0)] * LAYERS, [0] * LAYERS, 409, 64)
+        high = model.subcarrier(gram, [(16376, 0)] * LAYERS, [(0, 0)] * LAYERS, [0] * LAYERS, 409, 64)
+        self.assertEqual(low[1], high[1])
+        self.assertEqual(low[0], [(-2047, 0)] * LAYERS)
 
 
 class Subcarrier(unittest.TestCase):
@@ -523,6 +576,58 @@ class StoredVarianceCases(unittest.TestCase):
                     unfloored = (noise_var * recip + (1 << 17)) >> 18
                     kind = gen_cases.variance_kind(noise_var, gram[k][k][0])
                     self.assertEqual(result_variance[k], wanted[kind](unfloored), (noise_var, kind))
+
+
+class StoredClipCases(unittest.TestCase):
+
+    def cases(self):
+        return ((gen_cases.clip_subcarriers(2301, gen_cases.CLIP_ESTIMATES, (-32768, 32767)), gen_cases.CLIP_CONFIG),
+                (gen_cases.clip_subcarriers(2401, gen_cases.CLIP_GAIN_ESTIMATES), gen_cases.CLIP_GAIN_CONFIG))
+
+    def test_no_problems(self):
+        for subcarriers, config in self.cases():
+            self.assertEqual(gen_cases.clip_problems("case", subcarriers, config), [])
+
+    def test_every_field_reaches_minus_2048(self):
+        for subcarriers, config in self.cases():
+            fields = set()
+            for subcarrier in subcarriers:
+                unclipped = gen_cases.unclipped_estimates(subcarrier, config)
+                estimate, _, _ = model.subcarrier(*subcarrier, *config)
+                for k in range(LAYERS):
+                    for part in range(2):
+                        if unclipped[k][part] == -2048:
+                            fields.add((k, part))
+                            self.assertEqual(estimate[k][part], -2047)
+            self.assertEqual(len(fields), 2 * LAYERS, config)
+
+    def test_first_result_all_clipped(self):
+        for subcarriers, config in self.cases():
+            unclipped = gen_cases.unclipped_estimates(subcarriers[0], config)
+            estimate, _, _ = model.subcarrier(*subcarriers[0], *config)
+            self.assertEqual(unclipped, [(-2048, -2048)] * LAYERS)
+            self.assertEqual(estimate, [(-2047, -2047)] * LAYERS)
+
+    def test_gain_case_reaches_minus_2048_both_ways(self):
+        # -1440 x 91 / 64 is -2047.5 and rounds to -2048; -1441 gives -2049 and saturates
+        gain = gen_cases.CLIP_GAIN_CONFIG[1]
+        self.assertEqual(model.rnd(-1440 * gain, 6), -2048)
+        self.assertEqual(model.rnd(-1441 * gain, 6), -2049)
+        self.assertIn(-1440, gen_cases.CLIP_GAIN_ESTIMATES)
+        self.assertIn(-1441, gen_cases.CLIP_GAIN_ESTIMATES)
+
+    def test_release_cases_change_only_at_minus_2048(self):
+        subcarriers = gen_cases.limit_subcarriers(2001)
+        clipped = 0
+        for subcarrier in subcarriers:
+            unclipped = gen_cases.unclipped_estimates(subcarrier, (0xFFFF, 0xFF))
+            estimate, _, _ = model.subcarrier(*subcarrier, 0xFFFF, 0xFF)
+            for k in range(LAYERS):
+                for part in range(2):
+                    if unclipped[k][part] == -2048:
+                        clipped += 1
+                    self.assertEqual(estimate[k][part], max(-2047, unclipped[k][part]))
+        self.assertGreater(clipped, 0)
 
 
 class StoredFramingCase(unittest.TestCase):

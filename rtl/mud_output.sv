@@ -75,7 +75,6 @@ module mud_output (
   logic [11:0] result_q;
   logic [33:0] variance_total;
   logic [7:0]  variance;
-  logic [31:0] half_word;
   logic [31:0] write_word;
   logic        write_odd;
 
@@ -150,7 +149,11 @@ module mud_output (
   // variance limit and floor: VO = max(1, usat_8((NV x Q + 2^17) >> 18)), or 255 for a flagged diagonal
   assign variance_total = {1'b0, half_high, 8'h00} + 34'(half_low);
   assign variance = half_flag ? 8'hFF : (|variance_total[33:26]) ? 8'hFF : (|variance_total[25:19]) ? variance_total[25:18] : 8'h01;
-  assign half_word = {variance, half_q, half_i};
+
+  // symmetric estimate range: -2048 leaves as -2047
+  function automatic logic [11:0] clip(input logic [11:0] estimate);
+    return (estimate == 12'h800) ? 12'h801 : estimate;
+  endfunction
 
   // half-word results write
   always_ff @(posedge clk) begin
@@ -166,7 +169,7 @@ module mud_output (
   always_ff @(posedge clk) begin
     if (half_valid) begin
       res_waddr <= {half_entry, half_layer[2:1]};
-      write_word <= half_word;
+      write_word <= {variance, clip(half_q), clip(half_i)};
       write_odd <= half_layer[0];
     end
   end

@@ -626,6 +626,24 @@ module mud_tb;
              variance_kinds[VARIANCE_ORDINARY]);
   endfunction
 
+  // Every estimate field of a specified result lies in -2047 to 2047, so 0x800 never appears.
+  int clipped_fields = 0;
+
+  function automatic void check_estimate_range(input int index);
+    if (!expected[index][268])
+      return;
+    for (int layer = 0; layer < 8; layer++)
+      for (int part = 0; part < 2; part++) begin
+        logic [11:0] estimate;
+        estimate = res_data[32 * layer + 12 * part +: 12];
+        if (estimate === 12'h800)
+          fail($sformatf("result %0d (case item %0d), layer %0d: estimate %s is 0x800 (-2048), outside -2047 to 2047",
+                         results_done, index, layer, part == 0 ? "I" : "Q"));
+        if (estimate === 12'h801)
+          clipped_fields++;
+      end
+  endfunction
+
   // Results move from the old configuration through each later one in order, at most once each.
   // A result that left before a change keeps the sets before it, and one whose Gram packet
   // started after a change has reached the compute domain takes that change or a later one.
@@ -648,6 +666,7 @@ module mud_tb;
     int highest;
     int found;
     index = result_next;
+    check_estimate_range(index);
     if (!switch_mode) begin
       if (!result_matches(expected[index]))
         report_mismatch(index, expected[index], "the stored case");
@@ -1098,8 +1117,8 @@ module mud_tb;
         scaled = scaled >= 0 ? (scaled + 32) >>> 6 : (scaled + 31) >>> 6;
         if (scaled > 2047)
           scaled = 2047;
-        if (scaled < -2048)
-          scaled = -2048;
+        if (scaled < -2047)
+          scaled = -2047;
         result[32 * layer + 12 * part +: 12] = scaled[11:0];
       end
       result[32 * layer + 24 +: 8] = layer_variance(packet_diagonal(gram_base, layer), noise, kind);
@@ -1243,6 +1262,54 @@ module mud_tb;
     finish_case(10);
   endtask
 
+  // Estimates that reach -2048 before the clip, on I and Q of even and odd layers, at unit gain
+  // and under a gain that saturates the output scaling. The first result has -2048 in every field
+  // and is held at the port while res_tready stays low, then the rest leave under random stalls.
+  task automatic run_estimate_clip();
+    case_t clip_case;
+    case_t gain_case;
+    logic [63:0] first_beat;
+    int waited;
+    clip_case = load_case("estimate_clip", EXPECTED_SET, 0);
+    gain_case = load_case("estimate_clip_gain", EXPECTED_SET, 0);
+    first_beat = expected[clip_case.result_base][63:0];
+    if (first_beat[11:0] != 12'h801 || first_beat[23:12] != 12'h801 || first_beat[43:32] != 12'h801
+        || first_beat[55:44] != 12'h801)
+      abort($sformatf("case estimate_clip does not start with -2047 in every field: beat 0 %016h", first_beat));
+
+    configure(clip_case.config_word);
+    set_ready(READY_LOW, 0, 1);
+    start_whole_case(clip_case);
+    waited = 0;
+    while (res_tvalid !== 1'b1 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (res_tvalid !== 1'b1)
+      abort("estimate_clip: no result offered within 2000 cycles");
+    repeat (300) begin
+      @(negedge clk);
+      if (res_tvalid !== 1'b1 || res_tdata !== first_beat) begin
+        fail($sformatf("estimate_clip: held beat 0 of the first result reads %016h with res_tvalid %b, expected %016h",
+                       res_tdata, res_tvalid, first_beat));
+        break;
+      end
+    end
+    $display("estimate_clip: first result held for 300 cycles with res_tready low, beat 0 %016h", res_tdata);
+    set_ready(READY_RANDOM, 50, 6);
+    wait_results(clip_case.result_base + clip_case.result_count, 20000);
+    set_ready(READY_HIGH, 100, 1);
+    finish_case(300);
+
+    configure(gain_case.config_word);
+    set_ready(READY_RANDOM, 60, 4);
+    start_whole_case(gain_case);
+    wait_results(gain_case.result_base + gain_case.result_count, 20000);
+    set_ready(READY_HIGH, 100, 1);
+    finish_case(300);
+    $display("estimate_clip: %0d estimate fields at -2047 in its two cases", clipped_fields);
+  endtask
+
   task automatic run_limits();
     case_t old_case;
     case_t new_case;
@@ -1250,6 +1317,8 @@ module mud_tb;
     old_case = load_case("limits", EXPECTED_SET, 0);
     new_case = load_case("limits_alt", EXPECTED_SET, 0);
     edge_case = load_case("variance_edges", EXPECTED_SET, 0);
+    run_estimate_clip();
+
     configure(old_case.config_word);
     set_ready(READY_HIGH, 100, 1);
     start_whole_case(old_case);
