@@ -9,7 +9,8 @@ PYTHON ?= python3
 PNR = $(PNR_TOOL) -exit -no_splash
 
 # stage inputs
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(PNR_HOOKS)
+# A trial file of settings (TRIAL_SETTINGS) counts among the inputs of every stage.
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(TRIAL_SETTINGS)
 floorplan_inputs := $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/pins_release_1_0.tcl
 power_grid_inputs := $(FLOW)/floorplan.odb $(FLOW_COMMON) flow/power_grid.tcl
 scan_swap_inputs := $(FLOW)/power_grid.odb $(FLOW_COMMON) flow/scan_swap.tcl
@@ -204,7 +205,7 @@ check-vt-case:
 	fi
 
 # stages after placement
-ROUTE_COMMON := flow/settings.tcl flow/corners.tcl $(PNR_HOOKS)
+ROUTE_COMMON := flow/settings.tcl flow/corners.tcl $(PNR_HOOKS) $(TRIAL_SETTINGS)
 cts_inputs := $(FLOW)/place.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/cts.tcl
 global_route_inputs := $(FLOW)/cts.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/global_route.tcl
 detail_route_inputs := $(FLOW)/global_route.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/detail_route.tcl

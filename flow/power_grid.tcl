@@ -15,14 +15,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -spacing [expr {$strap_pitch_m5 / 2 - $strap_width_m5}] \
-    -pitch $strap_pitch_m5 -offset 2.7
+    -pitch $strap_pitch_m5 -offset $strap_offset_m5
 add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -spacing [expr {$strap_pitch_m6 / 2 - $strap_width_m6}] \
-    -pitch $strap_pitch_m6 -offset 1.35
+    -pitch $strap_pitch_m6 -offset $strap_offset_m6
 # The M8 straps lie between the M6 straps, clear of the via stacks from M6 to M9.
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch_m8 / 2 - $mesh_width}] \
-    -pitch $mesh_pitch_m8 -offset 4.05 -extend_to_boundary
+    -pitch $mesh_pitch_m8 -offset $mesh_offset_m8 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch_m9 / 2 - $mesh_width}] \
-    -pitch $mesh_pitch_m9 -offset 2.7 -extend_to_boundary
+    -pitch $mesh_pitch_m9 -offset $mesh_offset_m9 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -6,12 +6,15 @@ set tap_cell TAPCELL_ASAP7_75t_L
 
 # outline
 # Starting utilization counts cells and macros of the synthesized netlist over the core.
-set core_utilization 0.52
+set core_utilization 0.596
 set core_aspect 1.2
 # The outline is frozen by giving core_width and core_height in microns; zero sizes it from the netlist.
-# Frozen at RTL freeze from the netlist of the RTL of 8d088d4, at 52% and 1.18:1.
-set core_width 142.668
-set core_height 120.96
+# Release 2.0 sets it from the die goal of 16,000 um2: 49 rows of 2.16 um and 2,380 sites give a
+# core of 128.52 um by 108.0 um (1.19:1, 13,880 um2) in a die of 137.16 um by 116.64 um,
+# 15,998 um2. The synthesized netlist fills 59.6% of this core (floorplan log).
+# Releases 1.0 to 1.5 had 142.668 um by 120.96 um, frozen at RTL freeze at 52%.
+set core_width 128.52
+set core_height 108.0
 # The core's height is a multiple of 2.16 um, the common step of rows (0.27) and M4 tracks
 # (0.048), so that macros flush with either edge have their pins on track.
 set core_step 2.16
@@ -37,8 +40,8 @@ set macro_halo_y 0.54
 set tap_distance 25
 
 # pins
-# The signal pins of release 1.0, frozen for later releases; empty places them by the rules below.
-set frozen_pins flow/pins_release_1_0.tcl
+# The signal pins of a frozen layout; empty places them by the rules below.
+set frozen_pins ""
 set pin_sides {
     west {gram_*}
     north {prior_*}
@@ -78,14 +81,20 @@ set report_dir $flow_dir/reports
 
 # power grid
 # M5 takes only widths of 0.024 um plus a multiple of 0.096 um.
+# Pitches are those of one rail; the other rail's strap lies half a pitch further. Offsets count
+# from the core's edge to the first strap's edge.
 set strap_width_m5 0.216
 set strap_pitch_m5 10.8
+set strap_offset_m5 2.7
 set strap_width_m6 0.576
 set strap_pitch_m6 10.8
+set strap_offset_m6 1.35
 set macro_strap_pitch 2.16
 set mesh_width 1.6
 set mesh_pitch_m8 10.8
+set mesh_offset_m8 4.05
 set mesh_pitch_m9 5.4
+set mesh_offset_m9 2.7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
 # threshold voltage
@@ -172,6 +181,11 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # stream
 set gds_empty_cells {fakeregfile_.*}
+
+# A trial may override settings from a file of its own, in a flow folder of its own.
+if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {
+    source $::env(TRIAL_SETTINGS)
+}
 
 # the router's hook
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {

@@ -384,8 +384,8 @@ proc fits {near} {
 set added 0
 while {![fits [near_groups]]} {
     set placed 0
-    foreach tile $near_tiles {
-        lassign $tile i j
+    foreach near_tile $near_tiles {
+        lassign $near_tile i j
         set k [dict get $count [list $i $j]]
         if {$k >= [llength $letters]} {
             continue
