@@ -3,6 +3,8 @@ include tools/tools.mk
 FLOW := build/flow
 NETLIST := build/synth/mud.v
 FUNC_SDC := constraints/mud_func_1250.sdc
+# the frozen signal pins (flow/settings.tcl, frozen_pins)
+PINS_FROZEN_LIST := flow/pins_release_2_0.tcl
 PYTHON ?= python3
 
 # The router takes OpenROAD's command line.
@@ -11,7 +13,7 @@ PNR = $(PNR_TOOL) -exit -no_splash
 # stage inputs
 # A trial file of settings (TRIAL_SETTINGS) counts among the inputs of every stage.
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(TRIAL_SETTINGS)
-floorplan_inputs := $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/pins_release_1_0.tcl
+floorplan_inputs := $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl $(PINS_FROZEN_LIST)
 power_grid_inputs := $(FLOW)/floorplan.odb $(FLOW_COMMON) flow/power_grid.tcl
 scan_swap_inputs := $(FLOW)/power_grid.odb $(FLOW_COMMON) flow/scan_swap.tcl
 global_place_inputs := $(FLOW)/scan_swap.odb $(FUNC_SDC) $(FLOW_COMMON) flow/global_place.tcl flow/scan_chains.tcl
@@ -69,6 +71,12 @@ check-floorplan-case:
 	else \
 	    cat $(FLOW)/check_floorplan_case.txt; echo "the floorplan check fails on the bad case, as it must"; \
 	fi
+	@grep -q "^FAIL outline: die area 16250.3 um2, over 16000 um2" $(FLOW)/check_floorplan_case.txt \
+	    && grep -q "^FAIL outline: core 130.680 x 108.000 um differs from the frozen" $(FLOW)/check_floorplan_case.txt \
+	    && grep -q "^FAIL outline: starting utilization .* lies outside 55% to 70%" $(FLOW)/check_floorplan_case.txt \
+	    && grep -q "^FAIL macro mf: 10.80 um from the west edge" $(FLOW)/check_floorplan_case.txt \
+	    && grep -q "^FAIL macro res: 9.40 um inside the east edge" $(FLOW)/check_floorplan_case.txt \
+	    || { echo "the floorplan check failed the case, but not on each of its outline and macro faults"; exit 1; }
 
 # picture of the placed design
 picture: doc/floorplan.png
@@ -136,7 +144,7 @@ CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v SCAN_REPORT=$(FLOW)/reports/sc
 ci-checks: $(FLOW)/spares.odb
 	$(MAKE) check-scan check-reset check-vt check-reset-paths $(CI_NETLISTS)
 	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case check-skew-case \
-	    check-utilization-case drc-windows-case check-lef-case check-manifest-case $(CI_NETLISTS)
+	    check-utilization-case drc-windows-case check-lef-case check-manifest-case check-drop-case $(CI_NETLISTS)
 
 ci-early: $(FLOW)/spares.odb
 	signoff run signoff/mud.toml --early $(FLOW)/spares.def --out $(SIGNOFF_OUT)/ci-early
@@ -274,4 +282,5 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) own-checks || failed=1; \
 	signoff run signoff/mud.toml --out $(SIGNOFF_OUT)/mud || failed=1; \
 	signoff run signoff/mud_1250.toml --out $(SIGNOFF_OUT)/mud_1250 || failed=1; \
+	$(MAKE) check-drop || failed=1; \
 	exit $$failed

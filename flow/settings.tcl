@@ -40,8 +40,9 @@ set macro_halo_y 0.54
 set tap_distance 25
 
 # pins
-# The signal pins of a frozen layout; empty places them by the rules below.
-set frozen_pins ""
+# The signal pins of release 2.0, frozen from its first layout that met both grades at global
+# route; empty places them by the rules below.
+set frozen_pins flow/pins_release_2_0.tcl
 set pin_sides {
     west {gram_*}
     north {prior_*}

@@ -109,17 +109,33 @@ drc-windows-case:
 
 # signal pins of a layout against the frozen set
 PINS_DEF ?= $(FLOW)/final.def
-PINS_FROZEN := flow/pins_release_1_0.tcl
+PINS_FROZEN := flow/pins_release_2_0.tcl
 
-.PHONY: check-pins check-pins-case
+.PHONY: check-pins check-pins-case freeze-pins
 
-check-pins: $(PINS_FROZEN)
+check-pins:
+	@test -s $(PINS_FROZEN) || { echo "FAIL $(PINS_FROZEN) is missing"; exit 1; }
 	$(PYTHON) scripts/freeze_pins.py compare $(PINS_DEF) $(PINS_FROZEN)
 
-# The case moves the clock pin and lacks all but one other pin, so the comparison must fail.
+# The pin list is frozen once, from the first layout that meets both grades at global route, and
+# a list already frozen is never written over. FREEZE_SOURCE names that layout and its commit.
+FREEZE_DEF ?= $(FLOW)/global_route.def
+FREEZE_SOURCE ?=
+
+freeze-pins:
+	@test -n "$(FREEZE_SOURCE)" || { echo "FAIL FREEZE_SOURCE must name the layout and its commit"; exit 1; }
+	@test ! -e $(PINS_FROZEN) || { echo "FAIL $(PINS_FROZEN) is frozen already"; exit 1; }
+	@test -s $(FREEZE_DEF) || { echo "FAIL $(FREEZE_DEF) is missing"; exit 1; }
+	$(PYTHON) scripts/freeze_pins.py freeze $(FREEZE_DEF) $(PINS_FROZEN) "$(FREEZE_SOURCE)"
+
+# The case is written from the frozen list on every run, so that it follows the list. It moves the
+# clock pin and lacks all but one other pin, so the comparison must fail.
+PINS_CASE := $(FLOW)/pins_case.def
+
 check-pins-case:
 	@mkdir -p $(FLOW)
-	@if $(PYTHON) scripts/freeze_pins.py compare tests/cases/pins_bad/layout.def $(PINS_FROZEN) \
+	$(PYTHON) tests/cases/pins_bad/make_case.py $(PINS_FROZEN) $(PINS_CASE)
+	@if $(PYTHON) scripts/freeze_pins.py compare $(PINS_CASE) $(PINS_FROZEN) \
 	    > $(FLOW)/check_pins_case.txt 2>&1; then \
 	    cat $(FLOW)/check_pins_case.txt; echo "the pin comparison passed a moved pin"; exit 1; \
 	fi
@@ -173,3 +189,50 @@ check-spare-sizing-case:
 	@grep -q "^FAIL the sketch is no symmetric clip: 1 of 4096 inputs differ, the first 0x800$$" $(FLOW)/spare_sizing_case.txt \
 	    || { echo "the sizing evaluation failed the case, but not on input 0x800"; exit 1; }
 	@echo "the sizing sketch's evaluation fails on the bad case, as it must"
+
+# static drop of each rail in both grades' sign-off runs
+# The block keeps release 1.5's drop on each rail, so that the chip grid keeps the rest of the 3%.
+DROP_REPORT_889 ?= $(SIGNOFF_OUT)/mud/report.json
+DROP_REPORT_800 ?= $(SIGNOFF_OUT)/mud_1250/report.json
+DROP_BUDGET_889 := VDD=1.6433 VSS=1.6863
+DROP_BUDGET_800 := VDD=1.8276 VSS=1.8731
+
+.PHONY: check-drop check-drop-case
+
+check-drop:
+	@failed=0; \
+	$(PYTHON) scripts/check_drop.py $(DROP_REPORT_889) --budget $(DROP_BUDGET_889) || failed=1; \
+	$(PYTHON) scripts/check_drop.py $(DROP_REPORT_800) --budget $(DROP_BUDGET_800) || failed=1; \
+	exit $$failed
+
+# The case's VDD is 0.0001% over the budget and its VSS equals it, so the check must fail on VDD
+# alone. The other reports lack a figure, a rail or the ir check, or carry a failed status.
+DROP_CASE := tests/cases/drop_over
+drop_case = $(PYTHON) scripts/check_drop.py $(DROP_CASE)/$(1).json --budget $(DROP_BUDGET_889) > $(FLOW)/check_drop_$(1).txt 2>&1
+
+check-drop-case:
+	@mkdir -p $(FLOW)
+	@if $(call drop_case,report); then cat $(FLOW)/check_drop_report.txt; echo "the drop check passed a rail over its budget"; exit 1; fi
+	@cat $(FLOW)/check_drop_report.txt
+	@grep -q "^FAIL drop/VDD: 1.6434 % over the budget of 1.6433 %" $(FLOW)/check_drop_report.txt \
+	    && test "$$(grep -c "^FAIL" $(FLOW)/check_drop_report.txt)" = 1 \
+	    || { echo "the drop check failed the case, but not on VDD alone"; exit 1; }
+	@if $(call drop_case,unread); then cat $(FLOW)/check_drop_unread.txt; echo "the drop check passed a failed run"; exit 1; fi
+	@cat $(FLOW)/check_drop_unread.txt
+	@grep -q "^FAIL the ir check's status is fail" $(FLOW)/check_drop_unread.txt \
+	    && grep -q "^FAIL drop/VDD: cannot read a figure" $(FLOW)/check_drop_unread.txt \
+	    && grep -q "^FAIL drop/VSS: status fail" $(FLOW)/check_drop_unread.txt \
+	    || { echo "the drop check failed the failed run, but not on each of its three faults"; exit 1; }
+	@if $(call drop_case,one_rail); then cat $(FLOW)/check_drop_one_rail.txt; echo "the drop check passed a missing rail"; exit 1; fi
+	@cat $(FLOW)/check_drop_one_rail.txt
+	@grep -q "^FAIL drop/VSS: no such item" $(FLOW)/check_drop_one_rail.txt \
+	    || { echo "the drop check failed the case, but not on the missing rail"; exit 1; }
+	@if $(call drop_case,no_ir); then cat $(FLOW)/check_drop_no_ir.txt; echo "the drop check passed a run without the ir check"; exit 1; fi
+	@cat $(FLOW)/check_drop_no_ir.txt
+	@grep -q "holds no ir check" $(FLOW)/check_drop_no_ir.txt \
+	    || { echo "the drop check failed the case, but not on the missing ir check"; exit 1; }
+	@if $(call drop_case,missing); then cat $(FLOW)/check_drop_missing.txt; echo "the drop check passed a missing report"; exit 1; fi
+	@cat $(FLOW)/check_drop_missing.txt
+	@grep -q "^FAIL cannot read" $(FLOW)/check_drop_missing.txt \
+	    || { echo "the drop check failed on a missing report, but not because it cannot read it"; exit 1; }
+	@echo "the drop check fails on a rail over its budget and on each report that it cannot judge, as it must"

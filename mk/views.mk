@@ -22,8 +22,7 @@ VIEW_POWER_1250 := $(foreach window,$(VIEW_WINDOWS),$(VIEWS)/mud_1250_$(window)_
 VIEW_FILES := $(VIEWS)/mud.gds $(VIEWS)/mud.lef $(VIEWS)/mud.v $(VIEWS)/mud_spares.csv $(VIEW_SPEFS) $(VIEW_FUNC_LIBS) $(VIEW_FUNC_1250_LIBS) \
     $(VIEW_SHIFT_LIBS) $(VIEW_SDCS) $(VIEW_POWER) $(VIEW_POWER_1250)
 
-.PHONY: views check-lef check-lef-case check-manifest-case check-model-arcs check-model-arcs-case view-slack \
-    release-1.3-lef
+.PHONY: views check-lef check-lef-case check-manifest-case check-model-arcs check-model-arcs-case view-slack
 
 views: $(VIEWS)/manifest.txt
 
@@ -182,55 +181,41 @@ $(call view_slack_reports,$(1)): $(VIEW_SLACK_DIR)/view_slack_$(1)_%.txt: $(VIEW
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_slack_rule,$(mode))))
 
-# abstract against release 1.3's
-# Release 1.4 takes release 1.3's place in the chip's floorplan, so its abstract must be the same.
-# Comment lines are left out of the comparison, since they carry the writer's name and version.
-RELEASE_1_3_COMMIT := f99ed09
-RELEASE_1_3_DIR := build/release-1.3
-LEF_REFERENCE ?= $(RELEASE_1_3_DIR)/mud.lef
+# abstract against the frozen pins and the floorplan's die
+LEF_FLOORPLAN ?= $(VIEW_FLOW)/floorplan.def
 
-check-lef: $(VIEWS)/mud.lef $(LEF_REFERENCE)
-	$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(VIEWS)/mud.lef
+check-lef: $(VIEWS)/mud.lef
+	$(PYTHON) scripts/compare_lef.py --pins $(PINS_FROZEN) --floorplan $(LEF_FLOORPLAN) $(VIEWS)/mud.lef
 
-# Release 1.3's abstract is built from its commit by that commit's own rules: its layout, and then
-# the abstract alone. The sub-make gets none of this make's flags or command-line variables, which
-# would reach into the release's own folders.
-RELEASE_1_3_SOURCE := $(RELEASE_1_3_DIR)/source
-release_1_3_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
-    $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable)))) \
-    $(MAKE) --no-print-directory -C $(RELEASE_1_3_SOURCE)
-
-release-1.3-lef: $(RELEASE_1_3_DIR)/mud.lef
-
-$(RELEASE_1_3_DIR)/mud.lef:
-	@mkdir -p $(RELEASE_1_3_SOURCE)
-	git archive --output=$(RELEASE_1_3_DIR)/source.tar $(RELEASE_1_3_COMMIT)
-	tar -x -f $(RELEASE_1_3_DIR)/source.tar -C $(RELEASE_1_3_SOURCE)
-	$(release_1_3_make) gds > $(RELEASE_1_3_DIR)/layout.log 2>&1 \
-	    || { tail -n 30 $(RELEASE_1_3_DIR)/layout.log; exit 1; }
-	$(release_1_3_make) build/flow/views/mud.lef > $(RELEASE_1_3_DIR)/lef.log 2>&1 \
-	    || { tail -n 30 $(RELEASE_1_3_DIR)/lef.log; exit 1; }
-	cp $(RELEASE_1_3_SOURCE)/build/flow/views/mud.lef $@
-
-# The case moves res_tvalid by 0.192 um, and a missing abstract must fail as well.
+# The case's abstract as frozen must pass. Its first copy moves res_tvalid by 0.192 um, and its
+# second lacks a pin, has a pin that is not frozen, gives a pin a second shape and is taller than
+# the die. Each copy must fail on its own faults, and a missing abstract must fail as well.
 VIEW_CASES := build/view-cases
 LEF_CASE := tests/cases/lef_pin_moved
+lef_case = $(PYTHON) scripts/compare_lef.py --pins $(LEF_CASE)/pins.tcl --floorplan $(LEF_CASE)/floorplan.def \
+    $(LEF_CASE)/$(1).lef > $(VIEW_CASES)/lef_$(1).txt 2>&1
 
 check-lef-case:
 	@mkdir -p $(VIEW_CASES)
-	@if $(PYTHON) scripts/compare_lef.py $(LEF_CASE)/release_1_1.lef $(LEF_CASE)/mud.lef > $(VIEW_CASES)/lef_moved.txt 2>&1; then \
-	    cat $(VIEW_CASES)/lef_moved.txt; echo "the LEF check passed a moved pin"; exit 1; \
-	fi
-	@cat $(VIEW_CASES)/lef_moved.txt
-	@grep -q "^FAIL .* the first in PIN res_tvalid" $(VIEW_CASES)/lef_moved.txt \
-	    || { echo "the LEF check failed the case, but not on the moved pin"; exit 1; }
-	@if $(PYTHON) scripts/compare_lef.py $(LEF_CASE)/release_1_1.lef $(LEF_CASE)/missing.lef > $(VIEW_CASES)/lef_missing.txt 2>&1; then \
-	    cat $(VIEW_CASES)/lef_missing.txt; echo "the LEF check passed a missing file"; exit 1; \
-	fi
+	@$(call lef_case,as_frozen) || { cat $(VIEW_CASES)/lef_as_frozen.txt; echo "the LEF check failed the abstract as frozen"; exit 1; }
+	@cat $(VIEW_CASES)/lef_as_frozen.txt
+	@if $(call lef_case,mud); then cat $(VIEW_CASES)/lef_mud.txt; echo "the LEF check passed a moved pin"; exit 1; fi
+	@cat $(VIEW_CASES)/lef_mud.txt
+	@grep -q "^FAIL pin res_tvalid stands at" $(VIEW_CASES)/lef_mud.txt \
+	    && test "$$(grep -c "^FAIL" $(VIEW_CASES)/lef_mud.txt)" = 1 \
+	    || { echo "the LEF check failed the case, but not on the moved pin alone"; exit 1; }
+	@if $(call lef_case,outline); then cat $(VIEW_CASES)/lef_outline.txt; echo "the LEF check passed a changed outline"; exit 1; fi
+	@cat $(VIEW_CASES)/lef_outline.txt
+	@grep -q "^FAIL size 137.160 117.180 um differs" $(VIEW_CASES)/lef_outline.txt \
+	    && grep -q "^FAIL pin res_tlast is missing" $(VIEW_CASES)/lef_outline.txt \
+	    && grep -q "^FAIL pin res_tdebug is not in the frozen list" $(VIEW_CASES)/lef_outline.txt \
+	    && grep -q "^FAIL pin gram_tvalid has 2 shapes" $(VIEW_CASES)/lef_outline.txt \
+	    || { echo "the LEF check failed the changed outline, but not on each of its four faults"; exit 1; }
+	@if $(call lef_case,missing); then cat $(VIEW_CASES)/lef_missing.txt; echo "the LEF check passed a missing file"; exit 1; fi
 	@cat $(VIEW_CASES)/lef_missing.txt
 	@grep -q "^FAIL cannot read" $(VIEW_CASES)/lef_missing.txt \
 	    || { echo "the LEF check failed on a missing file, but not because it cannot read it"; exit 1; }
-	@echo "the LEF check fails on the moved pin and on a missing file, as it must"
+	@echo "the LEF check fails on a moved pin, on a changed outline and on a missing file, as it must"
 
 # sign-off runs named by the manifest, for each grade
 # The case's GDS is held by no row of runs/layouts.csv and by no report of this build, so the

@@ -9,8 +9,9 @@ import sys
 from collections import defaultdict
 
 # targets of the plan
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.01
+DIE_AREA_MAX_UM2 = 16000.0
+# The starting utilization is recorded, not a target. The range only catches a wrong netlist or outline.
+UTILIZATION_RANGE = (0.55, 0.70)
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.05
 CHANNEL_MIN_UM = 14.0
@@ -183,8 +184,6 @@ def main():
     dbu = placed["dbu"]
 
     # settings
-    if abs(float(settings["core_utilization"]) - UTILIZATION) > 1e-9:
-        fail("settings: starting utilization %s, the plan's is %s" % (settings["core_utilization"], UTILIZATION))
     if abs(float(settings["core_aspect"]) - ASPECT) > 1e-9:
         fail("settings: aspect %s, the plan's is %s" % (settings["core_aspect"], ASPECT))
     if settings["signal_layers"] != SIGNAL_LAYERS:
@@ -211,16 +210,28 @@ def main():
             max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + round(ROW_HEIGHT_UM * dbu))
     if placed["die"] != floorplan["die"]:
         fail("outline: the placed die %s differs from the floorplan's %s" % (placed["die"], floorplan["die"]))
+    die = floorplan["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu ** 2
+    note("die %.3f x %.3f um, %.1f um2" % ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu, die_area))
+    if die_area > DIE_AREA_MAX_UM2:
+        fail("outline: die area %.1f um2, over %.0f um2" % (die_area, DIE_AREA_MAX_UM2))
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
+    frozen = (round(float(settings["core_width"]) * dbu), round(float(settings["core_height"]) * dbu))
+    if (core[2] - core[0], core[3] - core[1]) != frozen:
+        fail("outline: core %.3f x %.3f um differs from the frozen %.3f x %.3f um" % (
+            width, height, frozen[0] / dbu, frozen[1] / dbu))
     macro_area = area_of(floorplan, masters, lambda name, master: master["class"].startswith("BLOCK"))
     cell_area = area_of(floorplan, masters, lambda name, master: master["class"] == "CORE")
     utilization = (cell_area + macro_area) / (width * height)
-    note("core %.2f x %.2f um, aspect %.3f, starting utilization %.1f%%" % (width, height, width / height, 100 * utilization))
+    note("core %.2f x %.2f um, aspect %.3f" % (width, height, width / height))
+    note("starting utilization %.1f%%: cells %.1f um2 and macros %.1f um2 of the netlist over the core" % (
+        100 * utilization, cell_area, macro_area))
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         fail("outline: aspect %.3f, the plan's is %.1f" % (width / height, ASPECT))
-    if float(settings["core_width"]) == 0 and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail("outline: starting utilization %.1f%%, the plan's is %.0f%%" % (100 * utilization, 100 * UTILIZATION))
+    if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
+        fail("outline: starting utilization %.1f%% lies outside %.0f%% to %.0f%%" % (
+            100 * utilization, 100 * UTILIZATION_RANGE[0], 100 * UTILIZATION_RANGE[1]))
     placed_cells = area_of(placed, masters, lambda name, master: master["class"] in ("CORE", "CORE WELLTAP"))
     note("placed utilization %.1f%% with taps and repairs" % (100 * (placed_cells + macro_area) / (width * height)))
 
@@ -265,6 +276,15 @@ def main():
         fail("macro mf is not in the west half")
     if "res" in boxes and boxes["res"][0] < (core[0] + core[2]) / 2:
         fail("macro res is not in the east half")
+
+    # The stager stands west of the matched-filter file, and the output unit and results port east of
+    # the results file, each in a channel of its own.
+    if "mf" in boxes and boxes["mf"][0] - core[0] < CHANNEL_MIN_UM * dbu:
+        fail("macro mf: %.2f um from the west edge, which leaves the stager less than %.0f um" % (
+            (boxes["mf"][0] - core[0]) / dbu, CHANNEL_MIN_UM))
+    if "res" in boxes and core[2] - boxes["res"][2] < CHANNEL_MIN_UM * dbu:
+        fail("macro res: %.2f um inside the east edge, less than %.0f um" % (
+            (core[2] - boxes["res"][2]) / dbu, CHANNEL_MIN_UM))
 
     # channels
     # A channel is the gap from a macro's side to the core edge or to the next macro across it.

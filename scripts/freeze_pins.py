@@ -9,8 +9,17 @@ import re
 import sys
 
 
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        print("FAIL cannot read %s: %s" % (path, error))
+        sys.exit(1)
+
+
 def read_pins(path):
-    text = open(path).read()
+    text = read_text(path)
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
     if not section:
@@ -44,18 +53,23 @@ def freeze(definition, out, source):
     print("%d signal pins frozen in %s" % (len(pins), out))
 
 
-def compare(definition, frozen):
-    units, pins = read_pins(definition)
+def read_frozen(path, units):
     wanted = {}
-    for line in open(frozen):
+    for line in read_text(path).splitlines():
         if line.startswith("#") or not line.strip():
             continue
         match = re.match(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$", line)
         if not match:
-            sys.exit("%s: cannot read the line %r" % (frozen, line))
+            sys.exit("%s: cannot read the line %r" % (path, line))
         name, layer = match.group(1, 2)
         x, y, width, height = (round(float(value) * units) for value in match.group(3, 4, 5, 6))
         wanted[name] = (layer, x, y, width, height)
+    return wanted
+
+
+def compare(definition, frozen):
+    units, pins = read_pins(definition)
+    wanted = read_frozen(frozen, units)
     moved = sorted(name for name in wanted if pins.get(name) != wanted[name])
     extra = sorted(set(pins) - set(wanted))
     for name in moved[:10]:

@@ -1,28 +1,30 @@
 #!/usr/bin/env python3
 """Writes the bad floorplan case for scripts/check_floorplan.py (settings.tcl, floorplan.def, placed.def).
 
-Against the plan, the results SRAM stands 9.4 um inside the east edge, Gram 2 faces its pins to
-the edge, gram_tvalid sits on the south edge, chain 0 is longer than the others, chain 8 holds a
-flip-flop of the compute clock, one scan enable sees scan_en through a single inverter, a link of
-chain 4 passes a single inverter, and the settings let signals onto M8. Its few cells give a far
-lower utilization than the plan's, and its rows run through the corner macros' keep-outs.
+Against the plan, the core is 2.16 um wider than the frozen one, so the die comes to 16,250 um2.
+The matched-filter SRAM stands 10.8 um from the west edge and the results SRAM 9.4 um inside the
+east edge, Gram 2 faces its pins to the edge, gram_tvalid sits on the south edge, chain 0 is
+longer than the others, chain 8 holds a flip-flop of the compute clock, one scan enable sees
+scan_en through a single inverter, a link of chain 4 passes a single inverter, and the settings
+let signals onto M8. Its few cells give a far lower utilization than any netlist of the design,
+and its rows run through the corner macros' keep-outs.
 """
 
 import os
 import re
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-DIE = (0, 0, 151416, 129600)
-CORE = (4320, 4320, 147096, 125280)
+DIE = (0, 0, 139320, 116640)
+CORE = (4320, 4320, 135000, 112320)
 
 macros = [
-    ("u_sram_gram0.u_macro", "fakeregfile_128x64", 4320, 91680, "FN"),
+    ("u_sram_gram0.u_macro", "fakeregfile_128x64", 4320, 78720, "FN"),
     ("u_sram_gram1.u_macro", "fakeregfile_128x64", 4320, 4320, "FN"),
-    ("u_sram_gram2.u_macro", "fakeregfile_128x64", 138736, 91680, "FN"),
-    ("u_sram_gram3.u_macro", "fakeregfile_128x64", 138736, 4320, "N"),
-    ("u_sram_mf.u_macro", "fakeregfile_128x64", 20520, 48000, "FN"),
-    ("u_sram_prior.u_macro", "fakeregfile_64x64", 71540, 97248, "FN"),
-    ("u_sram_res.u_macro", "fakeregfile_64x64", 129336, 50784, "FN"),
+    ("u_sram_gram2.u_macro", "fakeregfile_128x64", 126640, 78720, "FN"),
+    ("u_sram_gram3.u_macro", "fakeregfile_128x64", 126640, 4320, "N"),
+    ("u_sram_mf.u_macro", "fakeregfile_128x64", 15120, 41520, "FN"),
+    ("u_sram_prior.u_macro", "fakeregfile_64x64", 65480, 84288, "FN"),
+    ("u_sram_res.u_macro", "fakeregfile_64x64", 117240, 44304, "FN"),
 ]
 
 components = [(name, master, x, y, orient) for name, master, x, y, orient in macros]
@@ -60,7 +62,7 @@ components.append(("link_inverter", "INVx1_ASAP7_75t_L", 63000, 30000, "N"))
 nets["chain4_flop0_qn"].append(("link_inverter", "A"))
 nets["link_inverter_out"] = [("link_inverter", "Y"), ("chain4_flop1", "SI")]
 
-pins = [("clk", "INPUT", "M5", 75600, 0), ("scan_en", "INPUT", "M5", 70000, 0),
+pins = [("clk", "INPUT", "M5", 69660, 0), ("scan_en", "INPUT", "M5", 70000, 0),
         ("gram_tvalid", "INPUT", "M5", 60000, 0)]
 for chain in range(len(chain_lengths)):
     pins.append(("scan_in[%d]" % chain, "INPUT", "M5", 50000 + 960 * chain, 0))
@@ -89,8 +91,8 @@ def write_def(path):
             out.write("        + LAYER %s ( -12 -42 ) ( 12 42 )\n        + PLACED ( %d %d ) N ;\n" % (layer, x, y))
         out.write("END PINS\n")
         out.write("SPECIALNETS 2 ;\n")
-        out.write("    - VDD + ROUTED M8 1600 + SHAPE STRIPE ( 4320 8370 ) ( 147096 8370 )\n      NEW M9 1600 + SHAPE STRIPE ( 7020 4320 ) ( 7020 125280 ) + USE POWER ;\n")
-        out.write("    - VSS + ROUTED M8 1600 + SHAPE STRIPE ( 4320 13770 ) ( 147096 13770 )\n      NEW M9 1600 + SHAPE STRIPE ( 12420 4320 ) ( 12420 125280 ) + USE GROUND ;\n")
+        out.write("    - VDD + ROUTED M8 1600 + SHAPE STRIPE ( 4320 8370 ) ( 135000 8370 )\n      NEW M9 1600 + SHAPE STRIPE ( 7020 4320 ) ( 7020 112320 ) + USE POWER ;\n")
+        out.write("    - VSS + ROUTED M8 1600 + SHAPE STRIPE ( 4320 13770 ) ( 135000 13770 )\n      NEW M9 1600 + SHAPE STRIPE ( 12420 4320 ) ( 12420 112320 ) + USE GROUND ;\n")
         out.write("END SPECIALNETS\n")
         out.write("NETS %d ;\n" % len(nets))
         for name, connections in nets.items():
