@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and received only the requirements and the plan. Each finding below came with
 a failing case, and the plan already carries its fix. The last column names
 the bench run or flow run that covers the finding. Bench runs are named by
-their plusargs (``test=NAME``) and are described in the testbench section of
-the README. The status of each run is in ``tb/pending`` and ``signoff/pending``
+their plusargs (``test=NAME``) and are described in *mud: verification*,
+section Testbench. The status of each run is in ``tb/pending`` and ``signoff/pending``
 while it is open.
 
 Findings of the review
@@ -590,3 +590,65 @@ figures stay 0 and the tie nets that lose pins are counted. Routing on M2
 to M5 touches nothing from V5 up, and the results register file blocks only
 M1 to M4. The lock accepts a configuration that includes the block's locked
 limits.
+
+Findings of the release 2.0 review
+----------------------------------
+
+The compact outline of release 2.0 (design plan, Release 2.0: compact
+outline) was reviewed by one reviewer who had no part in it. The reviewer read
+the requirements and the whole plan, and worked the section's outline,
+floorplan, pins, grid, spares, hold and rebuild through in numbers. The plan
+carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R38
+     - medium
+     - Release 1.5's netlist was about 8,973 um2 of cells and macros, 52% of
+       a 17,256 um2 core. Sized at 64%, the same netlist needs a core of
+       about 14,020 um2 (129.7 by 108.1 um) in a die of 138.3 by 116.7 um,
+       16,150 um2: 150 um2 over the goal before anything is placed.
+     - The outline is set from the goal, not from a utilization figure: a
+       core of at most about 13,880 um2 with the 4.32 um margin at 1.2:1,
+       and the floorplan records the starting utilization that the netlist
+       gives in it.
+     - ``make check-floorplan`` (die at most 16,000 um2, core as frozen,
+       starting utilization recorded), ``make check-utilization``, and
+       ``die_area_um2`` in both whole runs.
+   * - R39
+     - medium
+     - The same power in a core 21% smaller, with rows 23% shorter: at
+       release 1.5's pitches the block's drop at 800 ps rises from 1.87%
+       to about 2.4%. That passes a 3% limit, but the chip grid was given
+       the rest of the 3% (about 1.13% at 800 ps), so the sum is about 3.5%.
+     - The block's drop stays at or below release 1.5's on each rail at each
+       grade (1.64% and 1.69% at 889 ps, 1.83% and 1.87% at 800 ps), and the
+       pitches are derived for that budget, the M8 and M9 mesh first.
+     - The drop of both whole runs against those figures in
+       ``make check-drop`` (with its bad case in CI) and in the release
+       record.
+   * - R40
+     - low
+     - "6db7ed1 or later" names every release 2.0 commit too, where the
+       ECO's folder is gone and the flow builds the new outline, so
+       release 1.4's database and the ECO's frozen start no longer rebuild.
+     - Release 1.5 rebuilds from exactly one commit, 6db7ed1, whose
+       fresh-clone ``make signoff`` built release 1.4 and then the ECO;
+       6c3463a, where its release runs were made, does not.
+     - The README's table of releases names 6db7ed1 for release 1.5.
+
+Several points were checked and held. The seven register files come to
+1,872.6 um2. Two Gram files of 33.6 um on each side edge leave a window of
+about 40 um, which holds the matched-filter file (33.6 um) and the results
+file (28 um) with the 14 um channel rule met. The 139 Gram pins fit the west
+window at about six M4 tracks each, and the north, east and south windows fit.
+The power goals, the register files' share of them and the port budgets at
+800 ps recompute. The spare rule gives about 30 full tiles. The hold aim, the
+modes, scan, throughput and the locked bench and models are unchanged.

@@ -19,9 +19,9 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -spacing [expr {$stra
 add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -spacing [expr {$strap_pitch_m6 / 2 - $strap_width_m6}] \
     -pitch $strap_pitch_m6 -offset $strap_offset_m6
 # The M8 straps lie between the M6 straps, clear of the via stacks from M6 to M9.
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch_m8 / 2 - $mesh_width}] \
+add_pdn_stripe -grid core -layer M8 -width $mesh_width_m8 -spacing [expr {$mesh_pitch_m8 / 2 - $mesh_width_m8}] \
     -pitch $mesh_pitch_m8 -offset $mesh_offset_m8 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch_m9 / 2 - $mesh_width}] \
+add_pdn_stripe -grid core -layer M9 -width $mesh_width_m9 -spacing [expr {$mesh_pitch_m9 / 2 - $mesh_width_m9}] \
     -pitch $mesh_pitch_m9 -offset $mesh_offset_m9 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

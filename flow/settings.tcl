@@ -91,9 +91,10 @@ set strap_width_m6 0.576
 set strap_pitch_m6 10.8
 set strap_offset_m6 1.35
 set macro_strap_pitch 2.16
-set mesh_width 1.6
+set mesh_width_m8 1.6
 set mesh_pitch_m8 10.8
 set mesh_offset_m8 4.05
+set mesh_width_m9 1.6
 set mesh_pitch_m9 5.4
 set mesh_offset_m9 2.7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Writes the bad case of the utilization check (floorplan.def, final.def).
 
-The core is 16.2 um wide and 29.16 um tall, so its aspect is 0.56. Its register file and 136
-synthesized flip-flops fill 58% of it at the floorplan. The routed layout adds 272 large buffers,
-which bring the cells and taps to 72% of the core less the register file. The routed layout's 40
+The core is 16.2 um wide and 29.16 um tall, so its aspect is 0.56. Its register file and 420
+synthesized flip-flops fill 76% of it at the floorplan. The routed layout adds 272 large buffers,
+which bring the cells and taps far above 70% of the core less the register file. The routed layout's 40
 fillers are left out of the count.
 """
 
@@ -38,7 +38,7 @@ def placed(index):
 macro = [("u_sram_prior.u_macro", "fakeregfile_64x64", " + FIXED ( %d %d ) N" % (CORE_X, CORE_Y))]
 taps = [("TAP_%d" % row, "TAPCELL_ASAP7_75t_L", " + FIXED ( %d %d ) N" % (CORE_X + 8640, CORE_Y + row * ROW_HEIGHT))
         for row in range(ROWS)]
-flops = ["u_lane.residual_%d" % index for index in range(136)]
+flops = ["u_lane.residual_%d" % index for index in range(420)]
 
 write_def(os.path.join(HERE, "floorplan.def"),
           macro + taps + [(name, "DFFHQNx1_ASAP7_75t_L", "") for name in flops])

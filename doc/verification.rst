@@ -1,0 +1,238 @@
+mud: verification
+=================
+
+The RTL is checked against the bit-exact reference model in ``model/`` by a
+self-checking testbench, which the sign-off command runs on the RTL and on the
+netlists with line and branch coverage and mutants. The project's own checks
+measure the targets that sign-off does not, and each of them has a stored bad
+case on which it must fail.
+
+Testbench
+---------
+
+The bench (``tb/mud_tb.sv``) was written from the specification alone. It
+drives the ports, reads the stored cases of the reference model
+(``tests/cases/``), and checks every result bit for bit together with the
+stream protocol. A run is chosen by its plusarg (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``test=workload``
+     - full rate on both inputs with the ring offering continuously, all nine
+       slots busy, throughput figure and the full-load and idle windows for
+       power
+   * - ``test=gaps`` (seeds 1 and 2)
+     - random valid and ready gaps
+   * - ``test=backpressure``
+     - long stretches of ``res_tready`` low, full buffers, and a burst that
+       ends with ``res_tready`` low
+   * - ``test=framing``
+     - early, missing and late TLAST, a dropped priors packet, tag mismatch
+   * - ``test=limits``
+     - the estimate clip's cases, every format at its limits, non-positive
+       diagonals, exact rounding ties, two configurations, then result
+       variances within a few units of their rounding edges
+   * - ``test=reset_compute``
+     - compute reset alone in mid-traffic, both streams driven in the first
+       cycle after it, the ring holding the value applied before it
+   * - ``test=reset_ring``
+     - ring reset alone in mid-traffic, the ring output's default from the
+       third edge, ring accesses at the first two edges after it lost
+   * - ``test=reset_both``
+     - both resets in mid-traffic and off the clock edges, the ring released
+       200 ps before an edge and shifted from the fourth edge
+   * - ``test=reset_minimum``
+     - each reset alone for exactly three edges of its own clock in
+       mid-traffic: the compute reset with a result held and both inputs half
+       taken, then again while a new ring word crosses, each followed by beats
+       taken at the fifth edge, and the ring reset followed by a shift at the
+       fourth edge, the defaults and then a new word reaching the results
+   * - ``test=config``
+     - a configuration change through the ring in mid-traffic
+   * - ``test=idle``
+     - a long idle with the pipeline stalled, then a restart
+
+Every run checks that the stream handshake outputs fall within 1 ps of
+``rst_n`` and are first taken at the fifth edge after it rises.
+
+Since release 1.2 the bench also checks the variance floor. In
+``test=limits`` every unflagged layer at a noise variance of 1/4096 must read
+1 and every flagged one 255. In ``test=config`` a second case switches from a
+high to a low noise variance in mid-traffic, and every layer is checked by its
+kind: flagged, saturated, floored or ordinary. No single packet can hold both
+a saturated and a floored layer, since the floor needs NV x Q below 2^17 and
+saturation at least 2^26 - 2^17, while Q spans only 16,392 to 65,535, so the
+run mixes the four kinds across its packets.
+
+Since release 2.0 the bench of the main line checks the symmetric estimate
+clip, as release 1.5's patched bench did. No estimate field of a specified
+result may read 0x800 (-2048). ``test=limits`` starts with the cases
+``estimate_clip`` and ``estimate_clip_gain``, which reach -2048 before the clip
+on I and Q of even and odd layers, at unit gain and under a gain that
+saturates the output scaling. The first result of ``estimate_clip`` has -2047
+in every field and is held at the port for 300 cycles with ``res_tready`` low.
+
+Coverage and mutants
+--------------------
+
+The bars are 90% of lines and of branches, and sign-off's 85% of a draw of
+mutants and 70% of the control mutants. Release 1.5's whole runs
+(``--record`` at commit 42bfa3f) reached 100% of lines and of branches, 93.3%
+of the draw (28 of 30) and 85% of the control mutants (17 of 20), with the
+same survivors as release 1.4.
+
+Surviving mutants (as of release 1.5)
+-------------------------------------
+
+The mutants check left five survivors in release 1.4's whole runs (commit
+3a3c87a), two of the 30 mutants of the draw and three of the 20 control
+mutants, and the same five in release 1.5's. The first four survived every
+whole run since the sixth. Each changes the block only in a state that it
+never reaches, inside a reset shorter than the three edges that the interface
+requires, or in its power alone, so no port can show it. They are listed here
+and not proved equivalent.
+
+* ``held_grow[2]`` stuck at 0 in the stager's ``held_grow != 16``, which
+  then also takes 20 for 16. A buffer is allocated only while ready is high,
+  which is while fewer than 16 are held, so ``held_grow`` never exceeds 16.
+* The lost reset of lane 0's ``copy_valid``. At the first reset edge it can
+  take a valid from before the reset and keep it for one cycle. The product
+  stage's valid is held low at the second reset edge, so that valid goes no
+  further. After a reset of one edge it would only write a residual entry
+  that step 0 of the next subcarrier in that slot overwrites before reading
+  it.
+* The lost reset of the output unit's ``res_commit``. At the first reset edge
+  it can take the commit of an entry written just before the reset. The
+  results port's commit pointer is still held in reset at the second edge,
+  when that commit arrives, and ``res_commit`` is low from then on. Only a
+  reset of one edge lets the commit through.
+* The lost reset of the stager's ``beat_valid``. The stager's own ready takes
+  the compute reset two cycles late, so a beat that the source holds can
+  still be taken inside the stager at the first two reset edges, although
+  ``gram_tready`` is already low at the port. Without its reset,
+  ``beat_valid`` carries that beat to the third reset edge, where every
+  register that it steers is still held in reset or is rewritten before it is
+  read. A reset of exactly three edges is therefore just long enough, and
+  ``test=reset_minimum`` holds that minimum with beats offered throughout.
+* ``stall_update`` stuck at 0 in the sequencer. The update unit's root clock
+  gate then stays open while the block idles, which costs power and changes
+  no output. The RTL's assertion ``stall_copies``, which holds the five stall
+  copies equal, fails on it at once in simulation (a copy of the RTL with the
+  register held at 0 fails ``test=idle``), but the mutants check simulates a
+  netlist model of the RTL without its assertions.
+
+``make -f tools/sim.mk reset-survivors`` repeats the reasons of the three
+reset mutants. Each is a patch in ``tests/cases/reset_minimum/`` that takes
+the register's reset away as the mutant did, and is applied to a copy of the
+RTL in ``build/reset-survivors/``. A patch to a copy of the bench runs
+``test=reset_minimum`` with its compute reset shortened to one, two or three
+edges, and does not time the handshake's release after a reset shorter than
+three edges, since the interface does not allow one. The outcomes that
+``expected.txt`` there requires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - 1 edge
+     - 2 edges
+     - 3 edges
+   * - unchanged
+     - pass
+     - pass
+     - pass
+   * - ``beat_valid`` without reset
+     - fail
+     - fail
+     - pass
+   * - ``res_commit`` without reset
+     - fail
+     - pass
+     - pass
+   * - ``copy_valid`` of lane 0 without reset
+     - pass
+     - pass
+     - pass
+
+The ``res_commit`` mutant offers a result with no packets behind it after a
+reset of one edge, and the ``beat_valid`` mutant flags the first result after
+a reset of one or two edges with a Gram framing error and a non-positive
+diagonal. The target fails when a patch no longer applies or an outcome
+differs, as on ``tests/cases/reset_minimum/bad/``. It is not part of ``make
+ci``, and it last passed at commit 1e88b4e, all 12 runs in 5 seconds. The
+``held_grow`` mutant changes no reset and has no run there.
+
+Four lanes (as of release 1.5)
+------------------------------
+
+``make bench-lanes4`` runs every bench run on the block with ``LANES`` at 4,
+which the configuration in ``tb/mud_tb_lanes4.sv`` sets for this target alone.
+The runs get ``+lanes=4``, which doubles the bench's bounds that follow from
+the schedule (throughput, latency from idle, the backpressure stretches).
+Every stored case must match bit for bit and the workload must print ``FIGURE
+cycles_per_subcarrier 48``, or the target fails. It is not part of ``make
+ci``. It last passed on release 1.3's RTL (commit 67eddf1), all 12 runs in 12
+seconds, with 48.000 cycles per subcarrier, and release 1.4's RTL is the same.
+Release 1.5's patched copy of the RTL and bench also passed all 12 runs with
+48 cycles per subcarrier (working tree before commit 1ed78fa, with the patch
+as committed there).
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command. ``.ci/run`` runs the same steps one at a
+time, in the order that ``make ci-steps`` prints, goes on after a failed step
+and reports how many passed and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``ci-model``
+     - unit tests of the reference model
+   * - ``ci-cases``
+     - regenerates the stored cases and compares them with the committed files
+   * - ``ci-function``
+     - sign-off checks lock, design, bench, coverage and mutants of the
+       1.125 GHz grade (``signoff/mud.toml``)
+   * - ``ci-grade``
+     - sign-off checks lock, design and bench of the 1.25 GHz grade
+       (``signoff/mud_1250.toml``), whose bench runs at 800 ps
+   * - ``sim-four-state``
+     - every bench run again in the four-state simulator
+   * - ``synth``
+     - synthesis of the full block
+   * - ``equiv-synth``
+     - equivalence of the synthesized netlist with the RTL
+   * - ``ci-flow``
+     - floorplan, power grid, scan swap, global placement with the chains
+       stitched and the spare cells, then the flow's checks (unconstrained
+       endpoints, constraints that match nothing, illegal macros,
+       unconnected supplies), the floorplan and scan check with the spares
+       and the pin check, each of which must also fail on a stored bad case
+   * - ``equiv-layout``
+     - equivalence of the globally placed netlist with the synthesized one
+   * - ``ci-checks``
+     - the project's own checks on the globally placed design: scan shift
+       through every chain, four-state reset on the RTL and the netlist,
+       reset paths, Vt mix, each also on its stored bad case, where it must
+       fail, and the skew, utilization, DRC window, LEF and manifest checks on
+       their bad cases
+   * - ``ci-early``
+     - the early sign-off on the globally placed design
+
+The project's own checks
+------------------------
+
+``make own-checks`` runs on the routed layout. It holds the floorplan and
+scan targets and the spare cells to the plan, compares the signal pins with
+the frozen set, and measures utilization, the skew within the compute domain
+at each corner, the scan shift through every chain, the four-state reset,
+the reset paths, the Vt mix, and idle against full-load power at each grade's
+clock. The power reports and their activity are written to ``build/power/``
+for 889 ps and to ``build/power-1250/`` for 800 ps. ``make signoff`` runs
+these checks before the whole sign-off of both grades.
