@@ -524,14 +524,16 @@ Cells are LVT, with SLVT kept to 35% of the cells at most.
 Floorplan
 ---------
 
-The block is laid out flat. Its outline is a rectangle of about 1.2:1 at 52%
-starting utilization, and is fixed at RTL freeze from the measured netlist.
+The block is laid out flat. Its outline is a rectangle of about 1.2:1. Up to
+release 1.5 it was fixed at RTL freeze at 52% starting utilization; release
+2.0 sets it from the die goal of 16,000 um2 (Release 2.0: compact outline).
 Pins: the Gram port on the west edge, the priors port on the north edge, the
 results port on the east edge, and the ring, clocks, resets and scan ports on
-the south edge. From release 1.1 on, every signal pin stands exactly where
-release 1.0 put it, so that the chip keeps the block's abstract; the
-floorplan places them from a list frozen from release 1.0's layout, and the
-pin check compares each layout with that list.
+the south edge. From release 1.1 to release 1.5 every signal pin stood
+exactly where release 1.0 put it, so that the chip kept the block's abstract.
+Release 2.0 places them anew in its smaller outline and freezes them in its
+own list; the floorplan places them from that list, and the pin check
+compares each layout with it.
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +588,9 @@ global route, so the block keeps the unguided placement. The trial and its
 figures are in the run record "Placement guided by the floorplan's data flow".
 
 Signals route on M2 to M7. M8 and M9 carry only power. The grid has M1 and M2
-followpins, sparse M5 and M6 straps over the standard cells and a dense M8 and
-M9 mesh, joined by via stacks through M7. The block's VDD and VSS pins are its
+followpins, M5 and M6 straps over the standard cells (5.4 um a rail from
+release 2.0 on, 10.8 um before) and an M8 and M9 mesh, joined by via stacks
+through M7. The block's VDD and VSS pins are its
 M9 straps, where the chip grid joins the slice.
 
 Clocking
@@ -1010,3 +1013,134 @@ byte for byte. The change lives in ``eco/estimate_clip/``: the patch to the
 RTL, the model and the testbench that make applies to a copy, the ECO stage
 and its make rules. Its test cases are in ``tests/cases/estimate_clip/``,
 which release 1.4's bench and case check do not read.
+
+Release 2.0: compact outline
+----------------------------
+
+Sixteen slices sit on the chip, so the slice's area is the main lever on its
+cost. Release 2.0 keeps release 1.5's function, with the symmetric estimate
+clip now in the RTL (``write_word <= {variance, clip(half_q),
+clip(half_i)}``, the RTL equal to release 1.5's patched RTL file for file),
+its ports and pin edges, the seven register files, clocks, modes, scan, spare
+rule, both grades on one layout and every target, in a die of at most
+16,000 um2 (release 1.5: 19,610 um2).
+
+Outline (R38)
+  The outline is set from the goal, not from a utilization figure. With the
+  4.32 um margin of earlier releases, 49 rows of 2.16 um and 2,380 sites
+  give a core of 128.52 um by 108.0 um (1.19:1, 13,880 um2) in a die of
+  137.16 um by 116.64 um, 15,998 um2. The synthesized netlist (40,138 cells,
+  6,401 um2, and 1,872.6 um2 of register files) fills 59.6% of that core, as
+  the floorplan stage records; the reckoning of about 65% from release 1.5's
+  8,970 um2 counted cells after scan and repair. Routed, the standard cells
+  and taps fill about 67% of the core less the register files, against
+  52.6% in release 1.5.
+
+Floorplan
+  The data flow of release 1.0 stays, and every file moves toward the centre
+  with the smaller core.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - macro
+       - lower left corner (um)
+       - orientation
+       - place
+     * - Gram 0
+       - 4.320, 78.720
+       - MY
+       - north-west corner, flush with the west and north edges
+     * - Gram 1
+       - 4.320, 4.320
+       - MY
+       - south-west corner
+     * - Gram 2
+       - 124.480, 78.720
+       - R0
+       - north-east corner
+     * - Gram 3
+       - 124.480, 4.320
+       - R0
+       - south-east corner
+     * - matched filter
+       - 20.544, 41.520
+       - MY
+       - 16.2 um inside the west edge, east of the stager, in the middle
+     * - priors
+       - 64.416, 84.288
+       - MY
+       - flush with the north edge at the centre
+     * - results
+       - 108.288, 44.304
+       - MY
+       - 16.2 um inside the east edge, west of the output unit and the port
+
+  Each file moves along x by less than one M5 pitch to bring an M5 track
+  beside its pin edge, as before. The two Gram files on each side edge leave
+  a window of 40.8 um, which holds the matched-filter file (33.6 um) and the
+  results file (28 um); their channels to the side edges are 16.2 um, and
+  every channel beside a macro is zero or at least 14 um.
+
+Pins
+  Pins stay on release 1.5's edges and layers: the Gram port on the west
+  edge and the results port on the east edge on M4, the priors port on the
+  north edge and the ring, clocks, resets and scan on the south edge on M5.
+  The floorplan stage places them inside each edge's window, 2 um clear of
+  the corner files: west and east from 39.92 to 76.72 um, north and south
+  from 14.68 to 122.48 um, the north edge clear of the priors file (62.42
+  to 74.78 um). The compute clock enters on the M5 track nearest the
+  core's middle (x = 68.556 um). The abstract therefore changes, and
+  release 2.0 has its own LEF. The pin list ``flow/pins_release_2_0.tcl``
+  was frozen from the first layout that met both grades at global route
+  (``make freeze-pins``, named in the file), the floorplan places the pins
+  from it, and the pin check and the LEF check compare every later layout
+  and abstract with it.
+
+Power grid (R39)
+  The block's static drop is held at or below release 1.5's on each rail at
+  each grade: 1.64% on VDD and 1.69% on VSS at 889 ps, 1.83% and 1.87% at
+  800 ps, so the chip grid keeps its share of the 3%. The layers and
+  structure stay (M1 and M2 followpins, M5 and M6 straps, the M8 and M9
+  mesh, the block's supply pins on the M9 straps, M6 joined to M9 by via
+  stacks through M7). Sign-off feeds each rail over its whole M9 pins, so
+  M9 adds no drop, and the M8 straps, which join only M9, carry almost no
+  current: the mesh sets the drop only through the number of M6 to M9
+  stacks, one at each crossing of an M9 strap with an M6 strap of its rail.
+  On the new floorplan sign-off's ir check gave, with release 1.5's grid,
+  1.72% on VDD at the priors file and 1.77% on VSS at the results file, both
+  over the budget. The mesh first: M9 at 2.7 um a rail (0.8 um wide)
+  doubles the stacks; VSS fell to 1.54%, but VDD rose to 1.85% in the cells
+  just east of the matched-filter file. There the M5 strap of one rail falls
+  inside the file's halo and is dropped, so those rows reach the next strap
+  of that rail about 9 um away on M1 and M2. M5 at 5.4 um a rail alone
+  left the files at 1.72% and 1.77%; M6 at 5.4 um alone gave 1.67% and
+  1.40%; M5 and M6 both at 5.4 um a rail gave 0.79% and 1.39%. The grid of
+  release 2.0 therefore has M5 (0.216 um) and M6 (0.576 um) straps at
+  5.4 um a rail, and M8 straps narrowed to 0.8 um, centred between the M6
+  straps at 10.8 um, since 1.6 um no longer clears the stacks' landings
+  there and the grid generator rejects it. M9 stays at 1.6 um and 5.4 um.
+  The denser straps take about 8% of M5 and 21% of M6 over the cells, and
+  global routing used 20.2% of the capacity, against 19.2% with release
+  1.5's grid. The figures of each trial are in the release record.
+
+Placement
+  The target density rises from 0.65 to 0.82. At 0.75 the first trial met
+  both grades at global route as well (+105.0 ps at 889 ps and +17.5 ps at
+  800 ps), but 0.82 gave 3% less wire and +109.0 and +20.8 ps. Congestion
+  was judged on the global router's map: no overflow in any trial.
+
+Spares
+  The spare rule of release 1.4 stays: one group in each 20 um tile whose
+  rows cover at least half of it, and a second in each tile that global
+  placement gives at least 16 registers of the output unit, results port,
+  sequencer, stager, priors port, ring or update unit. The core has 6 by 5
+  tiles, the last column and row taking the rest (28.52 um and 28 um), and
+  all 30 tiles qualify, so there are 30 first groups and 21 second ones, 51
+  in all (816 cells), against 69 in release 1.5. The sizing count was run
+  again on the new tiles: 10 groups lie within 25 um of the output unit's
+  and results port's registers and hold the clip sketch four times over, so
+  no group was added. The spare stage's loop that adds groups for the sizing
+  count had reused the name of the tile size, and failed at once when a group
+  had to be added; it was mended when a trial at density 0.65 first needed
+  one.
