@@ -27,3 +27,5 @@ release-1.5-clean-1.4,mud,6db7ed1,ccd1990e6df45610b1e43dad90e4351907143596ca0551
 release-1.5-clean-1.4-1250,mud_1250,6db7ed1,ccd1990e6df45610b1e43dad90e4351907143596ca0551c68e1473e1e34493ee,SIGNOFF PASS
 release-1.5-clean,mud_clip,6db7ed1,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe857298f775d420404acc09,SIGNOFF PASS
 release-1.5-clean-1250,mud_clip_1250,6db7ed1,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe857298f775d420404acc09,SIGNOFF PASS
+release-2.0-record,mud,9666bbc,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054b2f52885cfaea0,SIGNOFF PASS
+release-2.0-record-1250,mud_1250,9666bbc,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054b2f52885cfaea0,SIGNOFF PASS

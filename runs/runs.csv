@@ -136,3 +136,13 @@ ci-1.5,f424b28,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed 
 release-1.5-clean-first,6c3463a,sign-off,117.7,0,9.5,0,0,8022.6,50245,"fresh clone, empty build folder and HOME, make signoff: release 1.4 rebuilt byte for byte, own checks and mud, mud_1250 SIGNOFF PASS; the target did not yet run the ECO's steps (added in 6db7ed1), so the ECO was not built there"
 release-1.5-clean,6db7ed1,sign-off,28.7,0,9.5,0,0,8022.6,50245,"fresh clone, empty build folder and HOME, make signoff in 111 min, exit 0: release 1.4 and the ECO rebuilt byte for byte (GDS ccd1990e, f65c344c), own checks and eco-own-checks pass, mud and mud_1250 SIGNOFF PASS 29 checks, mud_clip and mud_clip_1250 SIGNOFF PASS 30 checks, record 21 of 21 in each; figures equal the whole runs but the RTL simulation time"
 ci-1.5-final,c4077b9,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 13 min 45 s (ci-clip 232 s); the later head changes two cross-references in README and the record"
+synth-2.0,47a5284,synthesis,,,,,,8274,40138,"release 2.0's first synthesis: 6401.3 um2 of cells and 1872.6 um2 of register files, 59.6% of the 128.52 x 108.0 um core"
+trial-2.0-a,b21fb66,global route,17.5,0,5.8,0,,,,"density 0.75, release 1.5's grid; 889 ps +105.0; 19.87% of capacity; 327726 um; first layout to meet both grades at global route"
+trial-2.0-b,b21fb66,global route,20.8,0,5.3,0,0,,,"density 0.82, release 1.5's grid; 889 ps +109.0; 19.23%; pins frozen from its DEF; drop 1.72/1.77% at 889 ps (--only ir)"
+trial-2.0-e,2dfb9dd,global route,22.2,0,5.7,0,0,,,"b with M9 at 2.7 um 0.8 wide; 889 ps +111.1; drop 1.85/1.54%"
+trial-2.0-f,2dfb9dd,global route,19.2,0,5.7,0,0,,,"b with M6 at 5.4 um and M8 0.8 um; 889 ps +105.9; drop 1.67/1.40%"
+trial-2.0-h,2dfb9dd,global route,19.5,0,5.4,0,0,,,"b with M5 at 5.4 um; 889 ps +108.2; drop 1.72/1.77%"
+trial-2.0-g,2dfb9dd,global route,18.7,0,3.9,0,0,,,"f with M5 at 5.4 um, the release's grid; 889 ps +108.2; 20.23%; drop 0.79/1.39%"
+release-2.0-layout,9666bbc,sign-off,23.8,0,9.0,0,0,7953.4,50032,"make gds in 4 min 6 s; mud and mud_1250 --record SIGNOFF PASS 28 checks each; 889 ps +112.8; power 95.45/106.06 mW; drop 0.79/1.39% and 0.88/1.54%; runs/release_2_0.rst"
+own-2.0,9666bbc,own checks,,,,,,,,"make own-checks in 17 min 30 s: all pass; skew 65.2/46.2/35.6 ps, SLVT 1.2%, utilization 66.76%, idle 8.69/8.65%"
+ci-2.0,1e0c53a,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 9 min 40 s, beside make views"
