@@ -128,12 +128,14 @@ Other targets
    * - ``make drc-windows``
      - the windows that sign-off's DRC runs drew
 
-What the verdict does not judge (as of releases 1.4 and 1.5)
-------------------------------------------------------------
+What the verdict does not judge
+-------------------------------
 
 SIGNOFF PASS counts a check that had nothing to judge as not applicable, with
-the reason that the report gives. In release 1.4's whole runs of both
-configurations (commit 3a3c87a) these were as below.
+the reason that the report gives. In release 2.0's whole runs of both
+configurations (``--record``, commit 9666bbc) these were as below, the same
+six checks for the same reasons as in release 1.4's whole runs (commit
+3a3c87a).
 
 .. list-table::
    :header-rows: 1

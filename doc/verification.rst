@@ -84,12 +84,15 @@ mutants and 70% of the control mutants. Release 1.5's whole runs
 of the draw (28 of 30) and 85% of the control mutants (17 of 20), with the
 same survivors as release 1.4.
 
-Surviving mutants (as of release 1.5)
--------------------------------------
+Surviving mutants
+-----------------
 
 The mutants check left five survivors in release 1.4's whole runs (commit
 3a3c87a), two of the 30 mutants of the draw and three of the 20 control
-mutants, and the same five in release 1.5's. The first four survived every
+mutants, the same five in release 1.5's, and the same five again in release
+2.0's whole runs (commit 9666bbc, 28 of 30 and 17 of 20), where only the
+line of the ``res_commit`` mutant moved, by the clip's function above it in
+``rtl/mud_output.sv``. The first four survived every
 whole run since the sixth. Each changes the block only in a state that it
 never reaches, inside a reset shorter than the three edges that the interface
 requires, or in its power alone, so no port can show it. They are listed here

@@ -8,11 +8,19 @@ window. Run with a Python that has the klayout module.
 
 import argparse
 import glob
+import math
 import os
 import statistics
 import sys
 
 import klayout.db as db
+
+WINDOW_UM = 10.0
+
+
+def grid_of(die):
+    """Sign-off checks windows of 10 um: as many columns and rows as the die needs."""
+    return math.ceil(die.width() / WINDOW_UM - 1e-9), math.ceil(die.height() / WINDOW_UM - 1e-9)
 
 
 def window_of(path, columns, rows):
@@ -20,6 +28,8 @@ def window_of(path, columns, rows):
     layout.read(path)
     top = layout.top_cell()
     die = top.dbbox()
+    if columns is None or rows is None:
+        columns, rows = grid_of(die)
     width = die.width() / columns
     height = die.height() / rows
     centres = []
@@ -84,10 +94,10 @@ def cover_changes(changes, seen, die, columns, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
-    parser.add_argument("--columns", type=int, default=16)
-    parser.add_argument("--rows", type=int, default=13)
+    parser.add_argument("--columns", type=int, help="columns of windows; by default as many 10 um windows as the die needs")
+    parser.add_argument("--rows", type=int, help="rows of windows; by default as for the columns")
     parser.add_argument("--core", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
-                        default=(4.32, 4.32, 146.988, 125.28))
+                        default=(4.32, 4.32, 132.84, 112.32), help="the core, by default release 2.0's")
     parser.add_argument("--changes", help="places that the draws must cover, a line each: KIND NAME X0 Y0 X1 Y1 (um)")
     parser.add_argument("--undrawn", action="store_true", help="list each window that no run drew, with its place")
     parser.add_argument("--map", help="write each run's windows to this file, a line each: RUN COLUMN,ROW X0 Y0 X1 Y1 (um)")
@@ -106,6 +116,8 @@ def main():
         windows = {}
         for clip in clips:
             key, box, die = window_of(clip, args.columns, args.rows)
+            if args.columns is None or args.rows is None:
+                args.columns, args.rows = grid_of(die)
             if key in windows:
                 sys.exit("%s and %s fall in one window %s" % (windows[key][0], clip, key))
             windows[key] = (clip, box)
