@@ -3,24 +3,18 @@ mud: integration notes
 
 These notes are for the team that places ``mud`` in the chip. The ports,
 packets and timing of each interface are specified in the interface document,
-and the floorplan and clocking in the plan. Release 1.5 is release 1.4's
-layout with the symmetric estimate clip wired in metal to its spare cells
-(Release 1.5 against release 1.4). It is one layout, signed off as two speed
-grades at SS (0.63 V, 100 C): 1.125 GHz (889 ps) by
-``signoff/mud_clip.toml`` and 1.25 GHz (800 ps) by
-``signoff/mud_clip_1250.toml``, and it is the one that ``make eco-layout``
-built at commit 42bfa3f on release 1.4's final database (built by ``make
-gds`` at commit 3a3c87a). Synthesis and release 1.4's layout were built
-against the faster grade's constraints, and the slower grade reads the same
-layout with a longer clock. Figures of release 1.5 are those of the whole
-runs of ``signoff/mud_clip.toml`` and ``signoff/mud_clip_1250.toml``
-(``--record``, commit 42bfa3f) and of ``make eco-own-checks`` and ``make
-eco-views`` on the same layout. The cells, places, clock tree, register
-files and supplies are release 1.4's, so the sections below that give
-release 1.4's figures for them (whole runs of ``signoff/mud.toml`` and
-``signoff/mud_1250.toml`` with ``--record`` and ``make own-checks``, all at
-commit 3a3c87a) hold for release 1.5 as well; where release 1.5 differs,
-its figure is given.
+and the floorplan and clocking in the plan. Release 2.0 has release 1.5's
+function, with the symmetric estimate clip now part of the RTL, in a smaller
+outline, a die of 137.16 um by 116.64 um (15,998.3 um2) against release 1.5's
+151.308 um by 129.6 um (19,609.5 um2). It is one layout, built by ``make gds``
+at commit 9666bbc, and signed off as two speed grades at SS (0.63 V, 100 C):
+1.125 GHz (889 ps) by ``signoff/mud.toml`` and 1.25 GHz (800 ps) by
+``signoff/mud_1250.toml``. Synthesis and the layout are built against the
+faster grade's constraints, and the slower grade reads the same layout with a
+longer clock. Figures of release 2.0 are those of the whole runs of both
+configurations (``--record``, commit 9666bbc) and of ``make own-checks`` at
+the same commit. Those of the views come from ``make views`` at commit
+1e0c53a, on the same layout, and from ``make view-slack`` on those views.
 
 Speed grades
 ------------
@@ -74,9 +68,10 @@ grades (Gram input 400 ps, priors input 485 ps, results output 355 ps, ring
 has the same time for its side of each port at 800 ps as at 889 ps, and the
 block keeps 89 ps less inside.
 
-Both whole runs judged the same GDS (SHA-256 ccd1990e…) and passed their 28
-checks, goals included. Their main figures, with the idle ratio of ``make
-own-checks`` at each grade's clock:
+Both whole runs judged the same GDS (SHA-256 5c9d2f5f…) and gave SIGNOFF
+PASS. Each passed 28 checks, goals included, and six checks do not apply to
+them (frozen, antenna, rebuilt, levels, faults and record). Their main
+figures, with the idle ratio of ``make own-checks`` at each grade's clock:
 
 .. list-table::
    :header-rows: 1
@@ -85,95 +80,177 @@ own-checks`` at each grade's clock:
      - 1.125 GHz grade
      - 1.25 GHz grade
    * - setup at SS, functional mode
-     - +117.7 ps
-     - +28.7 ps
+     - +112.8 ps
+     - +23.8 ps
    * - hold at FF
-     - +9.5 ps
-     - +9.5 ps
+     - +9.0 ps
+     - +9.0 ps
    * - full-load power at TT
-     - 96.06 mW
-     - 106.74 mW
+     - 95.45 mW
+     - 106.06 mW
    * - worst static drop
-     - 1.69% (11.8 mV, VSS)
-     - 1.87% (13.1 mV, VSS)
+     - 1.39% (9.7 mV, VSS)
+     - 1.54% (10.8 mV, VSS)
    * - idle against full-load standard-cell power
-     - 9.02%
-     - 8.99%
+     - 8.69%
+     - 8.65%
 
-The layout meets the 97.0 mW goal at 889 ps, so it serves the 1.125 GHz
-grade as well as the faster one.
-
-Release 1.4 against release 1.3
+Release 2.0 against release 1.5
 -------------------------------
 
-A chip that holds release 1.3 takes release 1.4 as a new GDS, netlist, SPEF,
-set of timing models and set of power reports, with the same abstract. The
-LEF that ``make views`` writes equals release 1.3's, comment lines aside, in
-the comparison that ``make check-lef`` runs (``scripts/compare_lef.py``),
-against the abstract that ``make release-1.3-lef`` builds from commit f99ed09
-by that commit's own rules. The outline (151.308 um by 129.6 um), the 320
-signal pins and the supply pins are therefore unchanged, and the spares add
-no pin. The function at the ports, the register files, the clocks, the modes
-and both grades are release 1.3's, and so is the synthesized netlist.
+A chip that holds release 1.5 takes release 2.0 as a new block: a new GDS,
+LEF, netlist, SPEF, set of timing models and set of power reports, and a new
+place in the chip's floorplan. The function at the ports is release 1.5's,
+the symmetric estimate range included (interface document, Result
+estimates), and so are the ports, their edges and layers, the register
+files, the clocks, the modes, the scan ports and both grades with their power
+goals. The clip is now synthesized in the output unit, so the netlist is new
+and no spare cell carries logic.
 
-Inside, the layout was built again with 69 groups of spare cells, 1,104 cells
-in all, placed after global placement (Spare cells). The hold repair on the
-routed database now keeps 10 ps of hold instead of 8 ps (Clocks) and inserts
-2,028 hold buffers. The whole runs count 50,245 standard cells with
-8,022.6 um2 of cell area, where release 1.3's release runs counted 48,122
-cells and 7,840.9 um2. Without the spares the layout holds 49,141 cells, of
-which 507 (1.0%) are SLVT, and the routed utilization is 52.62% of the core
-less the macros, taps included (``make own-checks``). Full-load power is 96.06 mW at 889 ps and 106.74 mW at 800 ps,
-against release 1.3's 96.12 and 106.81 mW (its release runs of
-``signoff/mud.toml`` and ``signoff/mud_1250.toml``).
+Release 1.4 had added the spare cells to release 1.3's layout with the same
+abstract, and release 1.5 had wired the clip in metal to 18 of them on
+release 1.4's database. Their figures and their comparisons with the release
+before them are in the run records "Release 1.4: spare cells for metal-only
+changes" and "Release 1.5: symmetric estimate clip by metal-only ECO".
 
-Release 1.5 against release 1.4
--------------------------------
+Outline
+~~~~~~~
 
-Release 1.5 changes one function of release 1.4: every estimate field of the
-results (I and Q of each layer, bits 11:0 and 23:12 of each 32-bit
-half-word) is limited to -2047 to 2047, so a field that release 1.4 returns
-as -2048 (0x800) is returned as -2047 (0x801). The demapper can then negate
-every estimate in 12 bits. Every other value, the variances, flags, tags,
-beat order and timing at the ports are release 1.4's (interface document,
-Result estimates). A chip test or model that expects -2048 in an estimate
-field holds release 1.4 or earlier.
+The outline was set from the die goal of 16,000 um2 with the margin of 4.32 um
+around the core that earlier releases had, and the die is 18.4% smaller.
 
-The change is wired in metal to release 1.4's spare cells on its final
-database. Every cell, its master, its place and the fill are release 1.4's,
-and so are the clock tree, the scan chains, the ports, the pins and the
-outline. Only metal and vias up to M5 and V4 differ: 48 nets were routed
-again, on M2 to M5, and the masks from V5 and M6 up are release 1.4's. The
-sign-off configurations ``signoff/mud_clip.toml`` (889 ps) and
-``signoff/mud_clip_1250.toml`` (800 ps) hold the layout to release 1.4's
-final layout with the frozen check: no cell added, removed, moved or resized,
-base layers, placement, ports, pins, pin order, outline, clock tree and the
-layers M6 to M9 and V5 to V9 unchanged, and 48 nets rerouted, the count that
-the ECO stage lists. The LEF that the views of release 1.5 hold equals
-release 1.4's (``make eco-check-lef``), so the chip's floorplan keeps its
-place for the block.
+.. list-table::
+   :header-rows: 1
 
-The netlist changes by 18 spare cells that now carry the clip, and by the
-connections of 48 nets: the 24 QN nets of the half-word registers
-``u_output.half_i`` and ``u_output.half_q``, which the clip taps; 18 new nets
-between the spare gates (``eco_clip_i_*``, ``eco_clip_q_*``); the two nets
-that fed bit 0 of each field to the write register's multiplexer; and the
-four tie nets of the two groups used, which lose pins. A chip flow that reads
-the block's netlist takes release 1.5's netlist as a whole; it must not
-resynthesize or resize the spare cells that the clip uses.
+   * -
+     - release 1.5
+     - release 2.0
+   * - die
+     - 151.308 um by 129.6 um, 19,609.5 um2
+     - 137.16 um by 116.64 um, 15,998.3 um2
+   * - core
+     - 142.668 um by 120.96 um, 17,257.1 um2
+     - 128.52 um by 108.0 um, 13,880.2 um2
+   * - starting utilization (cells and register files over the core)
+     - 52% at RTL freeze, from which the outline was set
+     - 59.6%, which the die goal gives
+   * - routed utilization (standard cells over the core less the register
+       files, taps included, ``make own-checks``)
+     - 52.62%
+     - 66.76%
+
+The register files keep their corners and edges and their orientation, and
+move toward the centre with the smaller core. The Gram files stay flush with
+the west and east edges at the corners, the priors file flush with the north
+edge at the centre, and the matched-filter and results files about 16.2 um
+inside the west and east edges. Lower-left corners in um, from the
+floorplan of release 2.0 and the final layout of release 1.5:
+
+========================================  ===========  ================  ================
+register file                             orientation  release 1.5       release 2.0
+========================================  ===========  ================  ================
+Gram 0, ``fakeregfile_128x64``            MY           4.320, 91.680     4.320, 78.720
+Gram 1, ``fakeregfile_128x64``            MY           4.320, 4.320      4.320, 4.320
+Gram 2, ``fakeregfile_128x64``            R0           138.592, 91.680   124.480, 78.720
+Gram 3, ``fakeregfile_128x64``            R0           138.592, 4.320    124.480, 4.320
+matched filter, ``fakeregfile_128x64``    MY           20.544, 48.000    20.544, 41.520
+priors, ``fakeregfile_64x64``             MY           71.520, 97.248    64.416, 84.288
+results, ``fakeregfile_64x64``            MY           122.448, 50.784   108.288, 44.304
+========================================  ===========  ================  ================
+
+Abstract and pins
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 has its own LEF, of 137.16 um by 116.64 um. It holds the same 320
+signal pins as release 1.5 on the same edges and layers: 218 on M4 on the west
+and east edges and 102 on M5 on the north and south edges. The supply pins
+are the M9 straps, at the same width and pitch as before. The floorplan
+places each pin inside its edge's window, 2 um clear of the corner Gram
+files, and the places are frozen in ``flow/pins_release_2_0.tcl`` from the
+first layout that met both grades at global route. Releases 1.0 to 1.5 kept
+release 1.0's places.
+
+The table gives pin centres along each edge in um from the die's lower-left
+corner (y on the west and east edges, x on the north and south edges), as the
+two frozen lists hold them.
+
+=====  =====================================================  =====  ===================  ===================
+edge   pins                                                   layer  release 1.5          release 2.0
+=====  =====================================================  =====  ===================  ===================
+west   ``gram_`` (139)                                        M4     39.948 to 89.676     39.948 to 76.716
+north  ``prior_`` (75)                                        M5     14.700 to 136.524    14.700 to 122.412
+east   ``res_`` (79)                                          M4     49.932 to 89.388     44.364 to 74.892
+south  ``clk``, ``rst_n``, ``ring_`` (6), ``scan_`` (19)      M5     14.700 to 136.524    14.700 to 122.316
+south  ``clk``                                                M5     75.660               68.556
+south  ``rst_n``                                              M5     69.996               120.780
+south  ``ring_``                                              M5     117.036 to 119.628   109.644 to 115.980
+=====  =====================================================  =====  ===================  ===================
+
+The compute clock enters on the M5 track nearest the core's middle, below the
+root clock gates, and its pin is 0.4 um long where the others are 0.084 um.
+On the north edge no pin stands over the priors file (62.412 to 74.796 um).
+``rst_n`` no longer stands beside ``clk``, and is now placed east of the ring
+pins.
+
+Supplies
+~~~~~~~~
+
+The grid keeps its layers and structure, and its straps are denser over the
+smaller core: M5 and M6 at 5.4 um a rail (10.8 um before), M8 0.8 um wide at
+10.8 um a rail with the first strap centred 2.588 um from the core's edge
+(1.6 um wide and 4.05 um before), and M9 unchanged at 1.6 um and 5.4 um a
+rail. The block has 24 VDD and 23 VSS straps on M9, where release 1.5 had 26
+of each.
+
+The block's static drop must stay at or below release 1.5's on each rail in
+each grade, so that the chip's grid keeps the share of the 3% that release 1.5
+left it (Placement and supplies). ``make check-drop`` holds both whole runs to
+these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade, rail
+     - budget (release 1.5's drop)
+     - release 2.0
+     - left for the chip's grid
+   * - 889 ps, VDD
+     - 1.64% (11.5 mV)
+     - 0.79% (5.6 mV)
+     - 9.5 mV
+   * - 889 ps, VSS
+     - 1.69% (11.8 mV)
+     - 1.39% (9.7 mV)
+     - 9.2 mV
+   * - 800 ps, VDD
+     - 1.83% (12.8 mV)
+     - 0.88% (6.2 mV)
+     - 8.2 mV
+   * - 800 ps, VSS
+     - 1.87% (13.1 mV)
+     - 1.54% (10.8 mV)
+     - 7.9 mV
+
+Hold and spares
+~~~~~~~~~~~~~~~
+
+Hold at FF is +9.0 ps in both grades, against release 1.5's +9.5 ps. It is
+aimed at +8 ps or more, because chip-level flat timing reads hold inside a
+block 4 to 6 ps worse than the block alone.
+
+The smaller core holds 51 spare groups (816 cells) where release 1.5 held 69
+(1,104 cells), by the same rule and mix (Spare cells). Release 2.0 uses none
+of them.
 
 Views
 -----
 
-``make views`` writes the hand-off set of the one layout to
-``build/flow/views/``, and ``make eco-views`` writes release 1.5's, from the
-ECO's database, to ``build/eco/estimate_clip/flow/views/`` with the same
-files; its manifest names the runs of ``mud_clip`` and ``mud_clip_1250``,
-and ``make eco-check-lef`` compares its abstract with release 1.4's. The
-power reports of release 1.5 come from the patched bench's workload. It
-builds no database. It fails when ``final.odb``,
-``final.def``, ``final.v`` or ``final.gds`` is missing, and builds the views
-again when the content of one of them changes.
+``make views`` writes the hand-off set of release 2.0 from its database
+(``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` in
+``build/flow/``) to ``build/flow/views/``. The timing models are written one
+corner and one mode to a session (Timing models). The target builds no
+database. It fails when one of the four files is missing, and builds the
+views again when the content of one of them changes.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +261,7 @@ again when the content of one of them changes.
      - the routed layout; the seven register files are black boxes with the
        platform's cell names, to be merged with their layouts at the top
    * - ``mud.lef``
-     - abstract of 151.308 um by 129.6 um with 320 signal pins on M4 and M5
+     - abstract of 137.16 um by 116.64 um with 320 signal pins on M4 and M5
        and the supply pins on M9
    * - ``mud.v``
      - the scan-inserted netlist with the spare cells, without fill and tap
@@ -229,18 +306,19 @@ configuration that holds the layout's GDS, and each run under
 that no run has judged the layout in that grade. A table that cannot be read,
 or a row that cannot be parsed, stops the manifest (``make
 check-manifest-case``, which also holds a case judged in one grade only).
-``make check-lef`` compares the abstract with release 1.3's, which ``make
-release-1.3-lef`` builds from commit f99ed09, comment lines aside, and fails
-on any difference or on a missing file (``make check-lef-case``).
+``make check-lef`` compares the abstract with the frozen pin list (name,
+layer, place and size of each signal pin) and with the floorplan's die, and
+fails on a moved, missing or extra pin, on another size and on a missing file
+(``make check-lef-case``).
 
 The power reports and their activity are made by the rules of ``make
 check-power``, on the final layout with extracted wires as ``make
 own-checks`` runs it, in ``build/flow/power/`` (889 ps) and
 ``build/flow/power-1250/`` (800 ps) beside the views. They give the register
 files' power from their Liberty alone, so their totals are below sign-off's
-figures under Placement and supplies, which also count the grade's estimates
-for the register files. The power check of ``make own-checks`` on this
-layout, with the same rules, gives:
+figures, which also count the grade's estimates for the register files. The
+power check of ``make own-checks`` on this layout (commit 9666bbc), with the
+same rules, gives:
 
 .. list-table::
    :header-rows: 1
@@ -251,15 +329,15 @@ layout, with the same rules, gives:
      - register files, full load
      - total, full load
    * - 889 ps
-     - 30.13 mW
-     - 2.72 mW
+     - 29.52 mW
+     - 2.56 mW
      - 43.34 mW
-     - 73.47 mW
+     - 72.86 mW
    * - 800 ps
-     - 33.48 mW
-     - 3.01 mW
+     - 32.80 mW
+     - 2.84 mW
      - 48.06 mW
-     - 81.54 mW
+     - 80.86 mW
 
 Timing models
 -------------
@@ -314,38 +392,19 @@ settings of sign-off's own extraction: the platform's rules (model 0, the only
 one), a coupling threshold of 0.1 fF, and 17.2 ohm a via on V1 to V3, 11.8 on
 V4 and V5 and 8.2 on V6 and V7, as the routed database holds them. The three
 files are the same, since the platform has one set of rules, and both grades
-read them. Totals at the slow corner, coupling counted at both of its nets:
-
-.. list-table::
-   :header-rows: 1
-
-   * - extraction
-     - nets
-     - total
-     - to ground
-     - coupling
-   * - the views of release 1.4
-     - 52,893
-     - 37.99 pF
-     - 22.03 pF
-     - 15.96 pF
-   * - sign-off's, release 1.3's release run
-     - 51,736
-     - 37.95 pF
-     - 21.95 pF
-     - 16.00 pF
-
-The views' slow file equals the slow file of each grade's whole run but for
-its date line. The layout has 1,157 more nets than release 1.3's, as many as
-the spares' 138 tie nets and the 1,019 cells that the flow inserted beyond
-release 1.3's, and about the same capacitance. The router's own extractor is
-not used. On release 1.0's DEF, with the same rules and via resistance, it
-read 11.4% more capacitance than OpenROAD's, mostly to ground and most on
-short nets.
+read them. The router's own extractor is not used. On release 1.0's DEF, with
+the same rules and via resistance, it read 11.4% more capacitance than
+OpenROAD's, mostly to ground and most on short nets. At the slow corner, with
+coupling counted at both of its nets, the views' file holds 52,922 nets and
+36.13 pF (20.40 pF to ground and 15.72 pF coupling), against 36.13 pF in
+sign-off's extraction of the whole run of ``signoff/mud.toml``. The views'
+slow file equals the slow file of each grade's whole run but for its date
+line.
 
 ``make view-slack`` times the routed block with these parasitics in the
 router's timer, one session for each mode, grade and corner, with the
-constraints as signed off. At commit f45b510 it read, in ps:
+constraints as signed off. On release 2.0's views (``make views`` at commit
+1e0c53a) it reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -354,161 +413,76 @@ constraints as signed off. At commit f45b510 it read, in ps:
      - setup SS / TT / FF
      - hold SS / TT / FF
    * - ``func``, 889 ps
-     - +116.92 / +195.18 / +232.07
-     - +23.98 / +15.78 / +9.46
+     - +112.78 / +187.74 / +226.65
+     - +22.11 / +15.21 / +8.99
    * - ``func``, 800 ps
-     - +27.92 / +106.18 / +143.07
-     - +23.98 / +15.78 / +9.46
+     - +23.78 / +98.74 / +137.65
+     - +22.11 / +15.21 / +8.99
    * - ``shift``
-     - +452.50 / +559.96 / +620.90
-     - +23.98 / +15.78 / +9.46
+     - +422.91 / +541.34 / +605.53
+     - +22.11 / +15.21 / +8.99
 
-Hold and the shift mode lie within 0.1 ps of sign-off's on the same layout,
-and setup in the functional mode reads 0.4 to 0.8 ps less. The parasitics
-equal sign-off's but for their date line, and the constraints and corners
-are the same, so the difference lies between the two timers. The router's
-timer times the inputs of one gate that carry one signal, directly or
-through an inverter, as switching together, and adds delay and output slew
-for it; sign-off's timer takes one input at a time. The worst path at SS,
-from ``g_lane[7].u_lane.gram_i[3]`` into ``product_ii[21]``, ends in an
-AO331 with A1 and B1 on one net and loses 0.75 ps this way, mostly through
-the slew at the register's D pin. The worst path at TT and FF, from
-``prior_tvalid`` into ``u_prior_in.held[4]``, loses 0.4 ps. With that
-setting of the router's timer turned off, in a diagnostic run that is not
-part of the flow, every figure above lies within 0.07 ps of sign-off's
-(+117.63 / +195.56 / +232.39 ps at 889 ps). Release 1.3 carried the same
-0.4 ps on its ``held[4]`` path, but there the two timers also took reference
-registers 0.5 ps apart for the port delays at TT, and the two differences
-cancelled. The timing models carry the same pessimism at such gates, and so
-does the router's flat timing at the chip level, so the setting is left as
-it is. Release 1.5's clip doubles signals onto its OR4's inputs, which the
-router's timer reads the same way.
+Against the whole runs on the same layout, setup reads 0.01 to 0.17 ps less
+at SS and TT and 1.18 ps less at FF in the functional mode, and 0.02 to
+0.03 ps less in the shift mode. Hold agrees within 0.05 ps. The worst setup
+path at every corner runs from the port ``prior_tvalid`` into
+``u_prior_in.ready``, so its slack is port-referenced. The cause of the
+1.18 ps at FF was not traced on this layout.
 
-On release 1.5's views (``make eco-view-slack`` on the ECO's database, commit
-c580767) the router reads, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - setup SS / TT / FF
-     - hold SS / TT / FF
-   * - ``func``, 889 ps
-     - +116.92 / +194.25 / +232.07
-     - +23.98 / +15.78 / +9.46
-   * - ``func``, 800 ps
-     - +27.92 / +105.25 / +143.07
-     - +23.98 / +15.78 / +9.46
-   * - ``shift``
-     - +452.50 / +559.96 / +620.90
-     - +23.98 / +15.78 / +9.46
-
-against sign-off's +117.67 / +195.58 / +232.20 ps at 889 ps. At SS the gap is
-the joint inputs alone (0.75 ps). At TT it is 1.33 ps: 0.38 ps from joint
-inputs and 0.96 ps from the reference of the port delays. The constraints
-take as that reference the clock register whose arrival is nearest the mean
-over about 10,270 registers. Several registers lie within 0.001 ps of the
-mean while their latest arrivals differ by up to 1.5 ps, and the router
-counts the seven register file read clocks among them where sign-off does
-not. The ECO's new wires couple to 16 clock nets (at most 0.25 fF) and move
-649 clock arrivals by up to 0.14 ps, and the mean by about 0.002 ps, which
-is enough to change the nearest register: in the router at TT
-(``u_sequencer.next_gram[6][0]``, 0.96 ps later than sign-off's
-``g_lane[6].u_lane.old_i[15]``), and in sign-off at FF, which is why sign-off's
-FF setup fell from +232.45 to +232.20 ps. With joint inputs off and
-sign-off's reference register given, the router reads every corner within
-0.05 ps of sign-off (diagnostic runs, not part of the flow). A port budget
-referenced this way can move by about 1 ps between layouts or tools with no
-real change, so sub-picosecond differences of port-referenced slack between
-the views and sign-off are noise of the reference choice.
+Two differences between the router's timer and sign-off's were measured on
+releases 1.4 and 1.5, where setup read 0.4 to 1.3 ps less in the router and
+hold agreed within 0.1 ps. The router's timer times the inputs of one gate
+that carry one signal, directly or through an inverter, as switching
+together, and adds delay and output slew for it, while sign-off's timer takes
+one input at a time. The timing models and the router's flat timing at the
+chip level carry the same pessimism. The port delays are referenced to the
+clock register whose arrival is nearest the mean over the block's
+registers, and several registers lie within 0.001 ps of that mean, so the two
+timers or two layouts can take different registers and move a
+port-referenced slack by about 1 ps with no real change. Sub-picosecond
+differences between the views and sign-off are therefore noise.
 
 Placement and supplies
 ----------------------
 
-The Gram port is on the west edge, the priors port on the north edge, the
-results port on the east edge, and the clocks, resets, ring and scan ports on
-the south edge. Every signal pin stands where release 1.0 put it, so the top
-keeps the block's abstract pin positions. The floorplan places each signal pin
-from a list frozen from release 1.0's routed layout
-(``flow/pins_release_1_0.tcl``), and ``make check-pins`` passes on the final
-layout with all 320 pins as frozen (``make own-checks``). The abstract closes
-every layer over the block, so the top routes around it. Signals inside use M2
-to M7. VDD and VSS are pins on the block's M9 straps, 26 for each rail at a
-pitch of 5.4 um, and the top's grid must land on them.
+The signal pins stand on the edges and at the places under Abstract and
+pins. The floorplan places them from ``flow/pins_release_2_0.tcl``, and ``make
+check-pins`` (part of ``make own-checks``) compares the final layout with that
+list. The abstract closes every layer over the block, so the top routes
+around it. Signals inside use M2 to M7. VDD and VSS are pins on the block's
+M9 straps, the VDD straps centred at x = 7.02 to 131.22 um and the VSS straps
+at 9.72 to 128.52 um (Supplies). The top's grid must land on them.
 
 The specification allows a static drop of 3% of 0.70 V (21.0 mV) on each
 rail, counted from the chip's supply to the cells, so the block's own drop
 and the chip's grid share it. Sign-off computes the block's drop at the
 typical corner (0.70 V, 25 C) from the average current of the workload's
-full-load window at the grade's clock, with every one of the 78 M9 pin
-shapes of each rail held at an ideal supply. The register files draw their
-current at their own pins, from their Liberty power and the grade's estimate
-for each register file (3.5 and 2.5 mW at 889 ps, 3.9 and 2.8 mW at 800 ps),
-so the figures rest on estimates for the register files. The share left for
-the chip's grid is 21.0 mV less the block's worst drop on that rail.
+full-load window at the grade's clock, with every M9 pin shape of each rail
+held at an ideal supply. The register files draw their current at their own
+pins, from their Liberty power and the grade's estimate for each register
+file, so the figures rest on estimates for the register files. The block's
+budget on each rail is release 1.5's drop, and the chip's grid has the rest
+(table under Supplies). In both grades the worst drop on VDD is in the
+results register file (``u_sram_res``, at 112.468, 58.224 um), and on VSS at
+the clock leaf buffer ``clkbuf_leaf_4_clock_free2391`` (118.26, 66.96 um),
+just east of that register file.
 
-1.125 GHz grade, whole run of ``signoff/mud.toml``:
+The chip's grid carries more current to the block in the faster grade, and
+its drop rises in the same proportion. A chip that runs the block at
+1.25 GHz must hold its grid's drop within the 800 ps share (8.2 mV on VDD and
+7.9 mV on VSS) at the 800 ps current. Divided by the ratio of the two grades'
+currents, that gives the drop that the grid may have at the 889 ps current,
+and a grid that meets it serves both grades. The ratio is 1.111 in release
+2.0 (106.06 against 95.45 mW), as in release 1.5, which gives
+8.2 / 1.111 = 7.4 mV on VDD and 7.9 / 1.111 = 7.1 mV on VSS.
 
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - block's worst static drop
-     - where
-     - average drop
-     - left of 3% for the chip's grid
-   * - VDD
-     - 1.64% (11.5 mV)
-     - the results register file
-     - 1.95 mV
-     - 1.36% (9.5 mV)
-   * - VSS
-     - 1.69% (11.8 mV)
-     - the Gram 1 register file at the south-west corner
-     - 2.20 mV
-     - 1.31% (9.2 mV)
-
-1.25 GHz grade, whole run of ``signoff/mud_1250.toml``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - block's worst static drop
-     - where
-     - average drop
-     - left of 3% for the chip's grid
-   * - VDD
-     - 1.83% (12.8 mV)
-     - the results register file
-     - 2.16 mV
-     - 1.17% (8.2 mV)
-   * - VSS
-     - 1.87% (13.1 mV)
-     - the Gram 1 register file at the south-west corner
-     - 2.44 mV
-     - 1.13% (7.9 mV)
-
-The block draws 96.06 mW on the full-load window at 889 ps (137.2 mA at
-0.70 V) and 106.74 mW at 800 ps (152.5 mA). The current at 800 ps is 1.111
-times that at 889 ps, and the chip's grid carries the same 11% more current
-to the block's straps, so its drop rises in the same proportion. A chip grid
-built to the 889 ps share would drop 9.5 x 1.111 = 10.6 mV on VDD and
-9.2 x 1.111 = 10.2 mV on VSS at 800 ps, above the 8.2 and 7.9 mV left to it,
-and each rail would reach 23.3 mV in all against 21.0 mV. A chip that runs
-the block at 1.25 GHz must therefore hold its grid's drop within the 800 ps
-share at the 800 ps current. At the 889 ps current that is at most
-8.2 / 1.111 = 7.4 mV on VDD and 7.9 / 1.111 = 7.1 mV on VSS, and a grid that
-meets it serves both grades.
-
-Of the full-load power, 66.02 mW at 889 ps and 73.36 mW at 800 ps are in the
-register files (43.52 and 48.26 mW from their Liberty, 22.5 and 25.1 mW from
-the grade's estimates) and 30.04 and 33.38 mW in the standard cells, as the
-power reports of the two whole runs give them cell by cell. Over the die of
-19,609.5 um2 that is 4.90 and 5.44 W/mm2 on average, and the standard cells
-alone give 1.74 and 1.93 W/mm2 over the core of 17,257.1 um2. The top's grid
-should land on every M9 strap of both rails, since the block's drop was found
-with all of them fed.
+The block draws 95.45 mW on the full-load window at 889 ps (136.4 mA at
+0.70 V) and 106.06 mW at 800 ps (151.5 mA), of which the register files take
+65.99 and 73.33 mW (their Liberty power and the grade's estimates) and the
+standard cells the rest. Over the die of 15,998.3 um2 that is 5.97 and
+6.63 W/mm2 on average. The
+top's grid should land on every M9 strap of both rails, since the block's
+drop was found with all of them fed.
 
 Clocks
 ------
@@ -516,27 +490,23 @@ Clocks
 ``clk`` runs at 889 ps in the 1.125 GHz grade and at 800 ps in the 1.25 GHz
 grade. ``ring_clk`` runs at 10 ns in both, asynchronous to ``clk``. The tree
 is the same in both grades. In sign-off's measure it brings ``clk`` to the
-port registers 245 ps after the block's pin at SS, 182 ps at TT and 146 ps at
-FF on average, and every port register's clock lies within 25.8 ps of that
-mean at SS. Its skew within the compute domain is 52.1 ps, and its slew is at
-most 43.0 ps at TT. The project's own check (``make own-checks``), which
-also counts the register files' clock pins, finds the registers' clock pins
-at 238.1 to 295.2 ps at SS, 171.1 to 214.8 ps at TT and 132.6 to 169.0 ps at
-FF, and reads a skew of 67.7, 50.5 and 41.2 ps at SS, TT and FF against the
-specification's 80 ps. The port budgets were judged from the tree's mean
-arrival, and the models' arcs start at the block's ``clk`` pin, so they carry
-that insertion. The top's tree should deliver ``clk`` to the block's pin
-early enough for its own registers that face these ports.
+port registers 217 ps after the block's pin at SS, 160 ps at TT and 127 ps at
+FF on average, and every port register's clock lies within 24.3 ps of that
+mean at SS. Its skew within the compute domain is 45.1 ps, and its slew is at
+most 49.2 ps at TT. The project's own check (``make own-checks``), which also
+counts the register files' clock pins, reads a skew of 65.2, 46.2 and 35.6 ps
+at SS, TT and FF against the specification's 80 ps. The port budgets were
+judged from the tree's mean arrival, and the models' arcs start at the
+block's ``clk`` pin, so they carry that insertion. The top's tree should
+deliver ``clk`` to the block's pin early enough for its own registers that
+face these ports.
 
-The block's margins alone are +117.7 ps of setup at SS at 889 ps, +28.7 ps at
-800 ps, and +9.5 ps of hold at FF in both grades (+23.9 ps at SS, +15.8 ps at
-TT). In the shift mode setup is +452.6, +560.0 and +620.9 ps at SS, TT and FF,
-and hold is the same as in the functional mode. The hold repair on the routed
-database keeps 10 ps of hold at every corner on the flow's own extraction, and
-sign-off's extraction reads +9.5 ps at FF in both grades. Chip-level flat
-timing reads hold inside a block 4 to 6 ps worse than the block alone. The
-hold margin that chip-level flat timing can use is the block's 9.5 ps at FF,
-which covers that difference.
+The block's own functional margins are given under Speed grades and Hold
+and spares. In the shift mode setup is +422.9, +541.4 and +605.6 ps at SS,
+TT and FF, and hold is the same as in the functional mode. The hold repair
+on the routed database keeps 10 ps of hold at every corner on the flow's own
+extraction, to leave at least +8 ps at FF in sign-off's, which is the margin
+that chip-level flat timing can use.
 
 Each residual-file entry of each lane and each estimate-file entry has a clock
 gate of its own (144 in all), placed behind its unit's root gate and enabled
@@ -571,20 +541,18 @@ Test
 
 Nine scan chains are stitched in the layout: eight on ``clk`` (two of 1,284
 flip-flops and six of 1,283) and one of 77 on ``ring_clk``, 10,343 scan
-flip-flops in all. The shift simulation of the routed netlist through every
-chain passes (``make own-checks``). The chains are stitched at global
-placement, before the spares are placed, and hold the same flip-flops in the
-same order as release 1.3's: the chain report of this layout equals the one
-of release 1.3's layout as ``make release-1.3-lef`` builds it again (GDS
-SHA-256 6eb13a36…). The netlist around the chains holds new buffers and the
-spares, so test patterns are generated again for it. The 69 spare
-flip-flops are on no chain. The spares' inputs are tied and their outputs
-open, so their faults cannot be tested and a fault count should leave them
-out. ``scan_en`` is held low in functional mode, and each ``scan_out`` is
-then low. Each clock gate's test enable is ``scan_en``, the entry gates'
-included, so the shift opens every gate. The shift mode runs both clocks at
-10 ns in both grades. The two flip-flops of the port reset synchronizer have
-an asynchronous clear and are not on a chain.
+flip-flops in all, as the layout's chain report gives them. The shift
+simulation of the routed netlist through every chain is part of ``make
+own-checks``, and passes. The chains are stitched at global placement, before
+the spares are placed, and the netlist is new in release 2.0, so test
+patterns are generated for it. The 51 spare flip-flops are on no chain. The
+spares' inputs are tied and their outputs open, so their faults cannot be
+tested and a fault count should leave them out. ``scan_en`` is held low in
+functional mode, and each ``scan_out`` is then low. Each clock gate's test
+enable is ``scan_en``, the entry gates' included, so the shift opens every
+gate. The shift mode runs both clocks at 10 ns in both grades. The two
+flip-flops of the port reset synchronizer have an asynchronous clear and are
+not on a chain.
 
 Spare cells
 -----------
@@ -595,10 +563,10 @@ cells for such a change. A change that uses them keeps the base layers, that
 is the front-end layers and the place of every cell, and alters metal and
 vias only.
 
-The spares stand in 69 groups of 16 LVT cells, 1,104 cells in all. Each
-group holds the cells below, its own tie cells hold all of its inputs, and
-every output is open. The 69 groups have 2,484 input pins on 138 tie nets
-and 966 open outputs.
+The spares stand in 51 groups of 16 LVT cells, 816 cells in all. Each group
+holds the cells below, its own tie cells hold all of its inputs, and every
+output is open. The 51 groups have 1,836 input pins on 102 tie nets and 714
+open outputs.
 
 .. list-table::
    :header-rows: 1
@@ -656,23 +624,25 @@ an index where a group holds two cells of a kind (``spare_x3_y2_a_nand2_0``,
 every spare and tie net by query.
 
 The core is divided into 20 um tiles from its lower-left corner, and the last
-column and row take the remainder, which gives 7 by 6 tiles (``x0`` to
-``x6``, ``y0`` to ``y5``). A group is placed in each of the 41 tiles whose
-rows cover at least half of the tile, and another in each of the 28 tiles
-where global placement put at least 16 registers of the output unit, the
-results port, the sequencer, the stager, the priors port, the ring or the
-update unit, because control and result formatting are where late changes
-are likeliest. Each group stands in three abutted rows on the legal sites
-nearest the centre of its tile (the second group 6 um down and left of it),
-clear of taps and macros. The 13 groups within 25 um of the centre of the
-output unit's registers or of the results port's hold the 24 gates of a
-symmetric clip on four 12-bit estimate fields of the results port.
+column and row take the remainder, which gives 6 by 5 tiles (``x0`` to
+``x5``, ``y0`` to ``y4``), the last column 28.52 um wide and the last row
+28 um tall. Release 1.5's larger core had 7 by 6. A group is placed in each
+of the 30 tiles, since the rows of every tile cover at least half of it, and
+another in each of the 21 tiles where global placement put at least 16
+registers of the output unit, the results port, the sequencer, the stager,
+the priors port, the ring or the update unit, because control and result
+formatting are where late changes are likeliest. Each group stands in three
+abutted rows on the legal sites nearest the centre of its tile (the second
+group 6 um down and left of it), clear of taps and macros. The 10 groups
+within 25 um of the centre of the output unit's registers or of the results
+port's hold the 24 gates of a symmetric clip on four 12-bit estimate fields
+of the results port, so the spare stage added no group for that case.
 
 The combinational spares and the tie cells are ``dont_touch``, and every
 spare has the placement status FIRM (FIXED in the DEF). The spare flip-flops
 are not ``dont_touch``, because that would stop the clock tree builder. The
-spare check of ``make own-checks`` finds all 1,104 spares at the place and
-orientation that the spare stage gave them, and all 69 flip-flops present
+spare check of ``make own-checks`` holds every spare to the place and
+orientation that the spare stage gave it and counts the spare flip-flops
 after repair. A chip flow that reads the block's netlist must keep the spares
 as they are, although nothing reads their outputs.
 
@@ -711,37 +681,25 @@ generator and then one line for each spare:
        an access point
 
 The inventory is written after the router's pin access analysis of the routed
-database. On release 1.4's layout each of the 2,484 spare input pins has an
-access point (``make views`` on the layout of commit 3a3c87a); the output
-pins were on no net, so the analysis left them out. On release 1.5's layout
-the 18 spares that the clip uses have their outputs on nets, and all 18
-output pins and all 44 of their input pins have an access point, as do the
-2,440 input pins of the spares still tied (``flow/view_spares.tcl`` on the
-ECO's database).
+database. On release 2.0's layout each of the 1,836 spare input pins has an
+access point (``make views`` at commit 1e0c53a). The output pins are on no
+net, so the analysis leaves them out.
 
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 uses 18 spares in two groups next to the output unit, nine a
-field: ``spare_x6_y2_b`` for the I field (1.5 um from its registers and
-multiplexer) and ``spare_x6_y2_a`` for the Q field (4.6 um). In each group it
-uses the AND4, the NAND3, both NAND2, the NOR3, both inverters, the NOR2 and
-the OR4, and it no longer holds their ``dont_touch``. Every input of a used
-gate takes a signal, so the tie nets of the two groups only lost pins: each
-``_hi`` net now drives nothing, and each ``_lo`` net holds the AO21, AOI22,
-XOR2, BUFx2 and flip-flop inputs that are still tied. The two groups keep
-their AO21, AOI22, XOR2, BUFx2, SDFHx1 and tie cells, and the other 67 groups
-are whole, so 1,086 spares are left for a later change: 948 gates and
-flip-flops and the 138 tie cells. ``mud_spares.csv`` marks each used spare.
+Release 2.0 uses no spare. All 51 groups are whole, so 816 spares are left
+for a later change: 714 gates and flip-flops and the 102 tie cells.
+``mud_spares.csv`` marks every spare ``free``.
 
 In the netlist and in the chip's timing the spares are tied cells with open
 outputs. They load no functional net, no constraint names them, and they
-start and end no timing path. The clock pins of the 69 spare flip-flops are
+start and end no timing path. The clock pins of the 51 spare flip-flops are
 tied low and unclocked by design, so a chip-level check of unclocked
-registers lists these 69 ``CLK`` pins (``spare_*_flop/CLK``). Each spare flip-flop is ``SDFHx1``, the block's own scan
-flip-flop, so a change that uses one can also splice it into the nearest scan
-chain in metal. In the power reports of both whole runs the spares draw
-1.4 uW, their leakage.
+registers lists these 51 ``CLK`` pins (``spare_*_flop/CLK``). Each spare
+flip-flop is ``SDFHx1``, the block's own scan flip-flop, so a change that
+uses one can also splice it into the nearest scan chain in metal. In the
+power reports of both whole runs the spares draw 1.0 uW, their leakage.
 
 Limits of the views
 -------------------
