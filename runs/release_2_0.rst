@@ -169,6 +169,23 @@ in both grades: 1 ps above the aim of +8 ps, 0.5 ps below release 1.5's.
 The layout
 ----------
 
+Congestion was read on the global router's map of each trial: no overflow
+anywhere, and on the release's layout the tightest tile lies over the priors
+file next to its pin face, as the plan expected near the macros' pins:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M2              297716         48063           16.14%             0 /  0 /  0
+   M3              463255        102426           22.11%             0 /  0 /  0
+   M4              359506        122692           34.13%             0 /  0 /  0
+   M5              366483         41298           11.27%             0 /  0 /  0
+   M6              225245         56581           25.12%             0 /  0 /  0
+   M7              282226         32418           11.49%             0 /  0 /  0
+   Total          1994431        403478           20.23%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (69.5, 91.2) (71.8, 93.5) um: 95% of what detailed
+   routing can fill; 0.0% of the die is above 100%.
+
 ``make gds`` at commit 9666bbc ran from synthesis's netlist to the GDS in
 4 min 6 s and gave the same DEF as trial g (GDS sha256 5c9d2f5f…, DEF
 33a223d7…). Global route: no overflow,
