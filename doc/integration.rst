@@ -14,7 +14,8 @@ faster grade's constraints, and the slower grade reads the same layout with a
 longer clock. Figures of release 2.0 are those of the whole runs of both
 configurations (``--record``, commit 9666bbc) and of ``make own-checks`` at
 the same commit. Those of the views come from ``make views`` at commit
-1e0c53a, on the same layout, and from ``make view-slack`` on those views.
+1e0c53a, on the same layout, whose manifest was written again at commit
+9a40cc5 with a clean tree, and from ``make view-slack`` on those views.
 
 Speed grades
 ------------
