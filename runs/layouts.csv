@@ -29,3 +29,7 @@ release-1.5-clean,mud_clip,6db7ed1,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe857
 release-1.5-clean-1250,mud_clip_1250,6db7ed1,f65c344c3fc78e0962ee24a2894f6e2ca0611d06fe857298f775d420404acc09,SIGNOFF PASS
 release-2.0-record,mud,9666bbc,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054b2f52885cfaea0,SIGNOFF PASS
 release-2.0-record-1250,mud_1250,9666bbc,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054b2f52885cfaea0,SIGNOFF PASS
+release-2.0-release,mud,b2af92b,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054b2f52885cfaea0,SIGNOFF PASS
+release-2.0-release-1250,mud_1250,b2af92b,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054b2f52885cfaea0,SIGNOFF PASS
+release-2.0-clean,mud,b2af92b,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054b2f52885cfaea0,SIGNOFF PASS
+release-2.0-clean-1250,mud_1250,b2af92b,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054b2f52885cfaea0,SIGNOFF PASS

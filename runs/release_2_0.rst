@@ -209,6 +209,17 @@ frozen, antenna, rebuilt, levels, faults and record.
    figures: ... power_mw=106.06 period_ns=0.8 setup_slack_ns=0.023792 hold_slack_ns=0.008985 ...
    SIGNOFF PASS mud_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The same two configurations with ``--release`` at commit b2af92b, the
+release commit, whose layout is the same build (``-j 4`` each, 68 min beside
+a fresh-clone ``make signoff`` and DRC probes): SIGNOFF PASS, 29 checks passed
+each, record 21 of 21 figures equal to the recorded ones, nothing open.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mud: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks, ``make own-checks`` at commit 9666bbc (17 min 30 s): floorplan
 and scan targets met, with the spare check (51 groups, 816 cells at their
 places); all 320 pins as frozen; utilization 59.61% at the start and
@@ -219,6 +230,21 @@ four-state reset of the RTL and the layout netlist; reset paths; SLVT 1.2%
 800 ps (limit 15%). ``make check-drop`` on the two whole runs: VDD 0.794%
 and VSS 1.3876% at 889 ps (budget 1.6433% and 1.6863%), 0.883% and 1.542%
 at 800 ps (budget 1.8276% and 1.8731%): pass.
+
+Release
+-------
+
+``make signoff`` from a fresh clone of commit b2af92b in ``/work``, with an
+empty build folder and an empty HOME (``env -i PATH HOME FLOW_HOME
+PYTHON_EXE``), exited 0 in 88 min, beside the ``--release`` runs and seeded
+DRC runs. It synthesized and built the layout again byte for byte (GDS sha256
+5c9d2f5f…, DEF 33a223d7…), passed ``make own-checks`` (skew 65.2, 46.2 and
+35.6 ps; SLVT 1.2%; utilization 66.76%; idle 8.69% and 8.65%), signed off
+both configurations (SIGNOFF PASS, 29 checks each, record 21 of 21) and
+passed ``make check-drop`` (0.794% and 1.3876%; 0.883% and 1.542%). Every
+figure of both reports equals the whole runs' and the README's but the RTL
+simulation time (0.525 s against 0.574 s at 889 ps). The local tag
+``release-2.0`` stands on b2af92b.
 
 Against release 1.5
 -------------------

@@ -146,3 +146,5 @@ trial-2.0-g,2dfb9dd,global route,18.7,0,3.9,0,0,,,"f with M5 at 5.4 um, the rele
 release-2.0-layout,9666bbc,sign-off,23.8,0,9.0,0,0,7953.4,50032,"make gds in 4 min 6 s; mud and mud_1250 --record SIGNOFF PASS 28 checks each; 889 ps +112.8; power 95.45/106.06 mW; drop 0.79/1.39% and 0.88/1.54%; runs/release_2_0.rst"
 own-2.0,9666bbc,own checks,,,,,,,,"make own-checks in 17 min 30 s: all pass; skew 65.2/46.2/35.6 ps, SLVT 1.2%, utilization 66.76%, idle 8.69/8.65%"
 ci-2.0,1e0c53a,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 9 min 40 s, beside make views"
+release-2.0-release,b2af92b,sign-off,23.8,0,9.0,0,0,7953.4,50032,"mud and mud_1250 with --release (-j 4 each, beside a fresh-clone make signoff and DRC probes, 68 min): SIGNOFF PASS 29 checks each, record 21 of 21, nothing open"
+release-2.0-clean,b2af92b,sign-off,23.8,0,9.0,0,0,7953.4,50032,"fresh clone in /work, empty build folder and HOME, make signoff in 88 min (beside --release runs and DRC runs), exit 0: GDS 5c9d2f5f and DEF 33a223d7 byte for byte, own checks and check-drop pass, mud and mud_1250 SIGNOFF PASS 29 checks, record 21 of 21; every figure equals the README's but the RTL simulation time"
