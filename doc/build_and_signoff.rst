@@ -171,8 +171,62 @@ Release 1.5's whole runs of ``signoff/mud_clip.toml`` and
 applicable, for the same reasons, except ``frozen``, which held the ECO layout
 to release 1.4's and passed.
 
-DRC windows (as of releases 1.4 and 1.5)
-----------------------------------------
+DRC windows
+-----------
+
+Release 2.0's die of 137.16 um by 116.64 um has 168 windows (14 by 12), and a
+run draws 36 of them. The unseeded draw of the whole runs and 14 seeded draws
+(``--only drc --seed N``, picked from the windows that seeds 1 to 101 draw),
+run on the released layout, found no marker of the judged rules and together
+cover 149 of the 168 windows and 92.8% of the core (``make drc-windows``).
+The other 19 windows were drawn by none of the 101 seeds: the columns of the
+four Gram files with the die margin beside them (16), the matched-filter
+file (2) and window 7,0 at the south edge beside the ``clk`` pin. Three of
+them hold standard cells (30 logic cells, two clock buffers among them);
+``runs/release_2_0.rst`` lists each with its place.
+
+In the 36 windows of release 2.0's whole runs the deck found 27,354 markers
+in 14 rules that it does not judge. Against release 1.4's draw, the rules on
+the M5 and M6 straps, now at half the pitch, grew (``V5.M6.AUX.2`` 9,095,
+``M5.S.5`` 198), and three rules appear that release 1.4's draw did not
+show: ``M8.S.8`` (251), ``V1.S.4`` (3) and ``LIG.SDT.S.8`` (2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+   * - ``V5.M6.AUX.2``
+     - 9,095
+   * - ``V2.M3.AUX.2``
+     - 8,228
+   * - ``M1.S.2``
+     - 2,889
+   * - ``LIG.S.4-5``
+     - 2,772
+   * - ``V7.M8.AUX.2``
+     - 2,215
+   * - ``M4.S.5``
+     - 1,343
+   * - ``M8.S.8``
+     - 251
+   * - ``LIG.LISD.S.7``
+     - 224
+   * - ``M5.S.5``
+     - 198
+   * - ``V0.S.1``
+     - 114
+   * - ``M4.S.3``
+     - 15
+   * - ``M4.S.4``
+     - 5
+   * - ``V1.S.4``
+     - 3
+   * - ``LIG.SDT.S.8``
+     - 2
+
+Releases 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~
 
 The drc check judges only the rules that stock ASAP7 blocks do not break, and
 runs the flow's deck on 42 of the die's 208 windows of 10 um (a fifth), so the

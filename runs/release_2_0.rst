@@ -317,5 +317,73 @@ What failed or went unchecked
 * The spare stage's loop that adds groups for the sizing count reused the
   tile size's name and failed as soon as a group had to be added (first met
   at a density of 0.65); it was mended in commit b21fb66.
-* The sign-off DRC draws 36 of the die's windows in a run; the windows
-  drawn by seeded runs are listed below.
+* The sign-off DRC draws 36 of the die's 168 windows in a run. With 14
+  seeded draws it reached 149 windows (92.8% of the core); 19 windows, three
+  of them with standard cells, were drawn by none of 101 seeds and are not
+  checked (below).
+* Five mutants survive, as in release 1.4 (``doc/verification.rst``).
+* ``make view-slack`` reads functional setup at FF 1.18 ps below sign-off;
+  the cause was not traced on this layout (``doc/integration.rst``).
+
+DRC windows
+-----------
+
+The die of 137.16 um by 116.64 um is split into 14 by 12 windows of 9.80 um
+by 9.72 um, and a run of the drc check draws 36 of them. To reach the others,
+seeds 1 to 101 were started with ``--only drc --seed N`` and each stopped once
+it had written its window clips, which name the windows it draws (``--map`` of
+``scripts/drc_windows.py``). The 14 seeds that together add every window that
+any of them draws (27, 7, 33, 34, 2, 74, 1, 95, 47, 26, 56, 25, 36, 58) then
+ran in full, each with ``-j 3`` in its own ``build/signoff/drc20-seedN``, on
+release 2.0's layout rebuilt by ``make gds`` in a clean worktree of commit
+b2af92b (GDS sha256 5c9d2f5f…, DEF 33a223d7…, byte for byte as released),
+beside an unseeded ``--only drc`` run that draws the whole runs' 36 windows.
+Each of the 15 runs passed (``drc 3 of 3 items passed``, 654 to 781 s), with
+no marker of a judged rule and 25,745 to 27,926 stock markers (27,354 in the
+unseeded draw, as in the whole runs).
+
+``make drc-windows DRC_RUNS="build/signoff/drc20-whole/drc
+build/signoff/drc20-seed*/drc"`` (script of commit 9db9ad3):
+
+.. code-block:: text
+
+   build/signoff/drc20-seed95/drc                 36        2        92.8%
+   windows drawn 149 of 168
+
+Nineteen windows were drawn by none of the 101 seeds, though a uniform draw
+of 36 of 168 would miss a given window in 101 draws with a chance of about
+3e-11; the draw evidently leaves them out. They are not checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - windows (column,row)
+     - place (um)
+     - what lies there
+   * - 0,0 to 0,3 and 0,8 to 0,11
+     - x 0 to 9.80; y 0 to 38.88 and 77.76 to 116.64
+     - the die margin and the west Gram files (``u_sram_gram1`` and
+       ``u_sram_gram0``, x 4.32 to 12.68); in 0,3 four hold buffers and three
+       ``u_stager`` beat-data scan flops, in 0,8 one clock leaf buffer, nine
+       hold buffers and two beat-data scan flops
+   * - 13,0 to 13,3 and 13,8 to 13,11
+     - x 127.36 to 137.16; the same rows
+     - the die margin and the east Gram files (``u_sram_gram3`` and
+       ``u_sram_gram2``, x 124.48 to 132.84); taps and fill only
+   * - 2,5 and 2,6
+     - x 19.59 to 29.39, y 48.60 to 68.04
+     - the matched-filter file ``u_sram_mf`` (x 20.54 to 28.90); no
+       standard cell
+   * - 7,0
+     - x 68.58 to 78.38, y 0 to 9.72
+     - the south die margin and rows beside the ``clk`` pin (x 68.56): the
+       root buffer of the update stage's gated clock (``clkbuf_0__10795_``,
+       BUFx10), the BUFx8 that drives the free-running part of ``clk``
+       (``clock_free2390``), nine output BUFx2, taps and fill (1,780
+       instances)
+
+Cells were counted by their origin in ``build/flow/final.def``. The register
+files have no layout in the kit, so in the 16 macro windows the unchecked part is the die margin, the routing over
+the files and their pins. The three windows with standard cells (7,0; 0,3;
+0,8) are the real gap: 30 logic cells, among them two clock buffers near
+the ``clk`` pin.
