@@ -150,3 +150,4 @@ release-2.0-release,b2af92b,sign-off,23.8,0,9.0,0,0,7953.4,50032,"mud and mud_12
 release-2.0-clean,b2af92b,sign-off,23.8,0,9.0,0,0,7953.4,50032,"fresh clone in /work, empty build folder and HOME, make signoff in 88 min (beside --release runs and DRC runs), exit 0: GDS 5c9d2f5f and DEF 33a223d7 byte for byte, own checks and check-drop pass, mud and mud_1250 SIGNOFF PASS 29 checks, record 21 of 21; every figure equals the README's but the RTL simulation time"
 ci-2.0-head,9db9ad3,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 7 min 8 s, beside a make gds of release 2.0"
 drc-2.0-seeds,b2af92b,sign-off,,,,,0,,,"make gds in a clean worktree (GDS 5c9d2f5f and DEF 33a223d7 byte for byte), then --only drc unseeded and with seeds 27 7 33 34 2 74 1 95 47 26 56 25 36 58 (-j 3 each): all pass, no judged marker, 25,745 to 27,926 stock markers; make drc-windows: 149 of 168 windows, 92.8% of the core; 19 undrawn listed in runs/release_2_0.rst"
+ci-2.0-final,f6d6b18,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 6 min 22 s"
