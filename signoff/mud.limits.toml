@@ -77,7 +77,7 @@ load_ff = 10
 figure = "bench_cycles_per_subcarrier"
 max = 24
 
-# compact outline from release 2.0 on, about 1.2:1 at about 64% starting utilization
+# compact outline from release 2.0 on, about 1.2:1, with the core set from this goal
 # (releases up to 1.5: die 151.308 um x 129.6 um, 19,610 um2, at 52%)
 [[goal]]
 figure = "die_area_um2"
