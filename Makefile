@@ -106,9 +106,9 @@ ci-flow: $(FLOW)/spares.odb
 
 # the steps of continuous integration, in order
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-model ci-cases ci-function ci-grade sim-four-state synth equiv-synth ci-flow equiv-layout ci-checks ci-early
+CI_STEPS := ci-model ci-cases ci-function ci-grade sim-four-state ci-clock-edges synth equiv-synth ci-flow equiv-layout ci-checks ci-early
 
-.PHONY: ci-steps ci-model ci-cases ci-function ci-grade ci-checks ci-early sim-four-state
+.PHONY: ci-steps ci-model ci-cases ci-function ci-grade ci-checks ci-early sim-four-state ci-clock-edges
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -126,6 +126,10 @@ ci-function:
 
 sim-four-state:
 	$(MAKE) -f tools/sim.mk sim-four-state
+
+# edges at every clock gate and register-file clock pin, with the read root gate held open as the bad case
+ci-clock-edges:
+	$(MAKE) -f tools/sim.mk check-clock-edges check-clock-edges-case
 
 # the 1.25 GHz grade's design file and bench, at its own clock
 ci-grade:

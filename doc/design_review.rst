@@ -652,3 +652,81 @@ window at about six M4 tracks each, and the north, east and south windows fit.
 The power goals, the register files' share of them and the port budgets at
 800 ps recompute. The spare rule gives about 30 full tiles. The hold aim, the
 modes, scan, throughput and the locked bench and models are unchanged.
+
+Findings of the release 2.1 review
+----------------------------------
+
+The register-file clock gating of release 2.1 (design plan, Release 2.1:
+register-file clock gating) was reviewed by one reviewer who had no part in
+it. The reviewer read the requirements and the whole plan with the kit's
+register-file and clock-gate libraries, and worked the section's power
+estimate, gate timing, function and tests through in numbers. The plan
+carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R41
+     - medium
+     - The estimate took 66.0 mW of register-file power as its base, but
+       the Liberty gives at most 57.9 mW (42.4 mW on the 14 clock pins,
+       14.7 mW if every other input pin toggled on every cycle, 0.9 mW of
+       leakage), so about 20 mW came from a rule that the estimate did not
+       know and that might not fall with the enables. The results file's
+       read port was also put behind a gate, which would overstate the
+       saving by up to 2.5 mW at 889 ps.
+     - The plan states sign-off's split: the Liberty power on the
+       workload's activity plus the specification's fixed figures (22.5 mW
+       at 889 ps, 25.1 mW at 800 ps), which gating does not change. The
+       results file's read clock is the ungated ``clk`` itself, gated by
+       its own port gate. The register files' power is measured pin by
+       pin on release 2.0's layout before the change.
+     - ``make register-file-power`` on release 2.0's and release 2.1's
+       layouts (the table in the release record), and the power check on
+       the global-routed layout of release 2.1 against the goals.
+   * - R42
+     - medium
+     - A gate beside its macro drives the 25 fF pin after the point where
+       the tree balances, so every register-file pin lands one gate delay
+       late (about 90 ps at SS, 43 ps at FF), hold repair pads about 530
+       macro inputs, and skew is first read after detailed routing. The
+       four Gram read gates save nothing, since the Gram files are read on
+       every cycle at full load and the read root gate closes them at idle.
+     - The gates stand with the root gates, and the tree builds each gated
+       branch as it builds the root gates'. The Gram read ports keep their
+       clock, so ten ports are gated. Skew over every sink and the count of
+       hold buffers against release 2.0 are judged at global route.
+     - Skew and hold-buffer count in the global-route record of both
+       grades; ``make check-skew`` at sign-off.
+   * - R43
+     - low
+     - The edge check as planned sees only port gates against their
+       enables. A read root gate held open at idle gives no edge at any
+       register-file pin (``ren`` is low), a port gate's test enable tied
+       low shows no extra edge, and a macro's ``ren`` or ``wen`` tied high
+       behind its gate changes nothing, so none of these survivors has a
+       test.
+     - The check counts edges at every clock-gate output, the root gates
+       included, on the sustained workload and on an idle run with the
+       stall held while inputs arrive, and is seen failing with the read
+       root gate held open. Test-enable and macro-pin mutants are listed as
+       equivalent, with the reason.
+     - ``make check-clock-edges`` and its bad case in CI; the survivor list
+       in the verification notes.
+
+Several points were checked and held. A clock pin costs 3.03 mW at 889 ps
+and 3.36 mW at 800 ps. The schedule uses 184 of the 336 pin-cycles of the
+14 clock pins (23.2 mW), a saving of 19.2 and 21.3 mW, and full load comes
+to about 76.3 and 84.8 mW against goals of 81.0 and 90.0 mW. The new gates
+draw about 0.03 mW, and the standard-cell idle ratio does not change. An
+enable keeps about 580 ps at 800 ps after uncertainty, gate delay, gate setup
+and clock-to-output. The stall still reaches the read root gate in one
+cycle. Removing edges while the enable is low changes no result in reads,
+masked writes, reset and the first cycle after it, scan shift with
+``scan_en``, 4 lanes, and idle with the stall held.

@@ -6,6 +6,10 @@ register ring on its own clock ``ring_clk``, and scan ports. Every port is
 registered next to its pins. Arithmetic, schedule and flow control are
 specified in the design plan (*mud: design plan and specification*).
 
+Release 2.1 gates the register files' port clocks inside the block. Its
+function, ports, pin places and timing at the pins are exactly those of
+release 2.0, and every table below holds for both releases.
+
 Ports
 -----
 

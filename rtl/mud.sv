@@ -162,12 +162,46 @@ module mud #(
   logic [6:0]        gram_raddr;
   logic [3:0][63:0]  gram_rdata;
 
+  // register file port clock gates
+  // A port's clock pin sees an edge only in a cycle in which the port reads or writes. Each
+  // enable is the port's own, which stays on the macro pin too. The Gram read ports are read on
+  // every cycle of full load, so they keep the read root gate's clock.
+  logic [3:0] clk_gram_write;
+
+  mud_clock_gate u_port_gate_gram0_write (
+    .clk(clk),
+    .enable(gram_wen[0]),
+    .test_enable(scan_en),
+    .gated_clk(clk_gram_write[0])
+  );
+
+  mud_clock_gate u_port_gate_gram1_write (
+    .clk(clk),
+    .enable(gram_wen[1]),
+    .test_enable(scan_en),
+    .gated_clk(clk_gram_write[1])
+  );
+
+  mud_clock_gate u_port_gate_gram2_write (
+    .clk(clk),
+    .enable(gram_wen[2]),
+    .test_enable(scan_en),
+    .gated_clk(clk_gram_write[2])
+  );
+
+  mud_clock_gate u_port_gate_gram3_write (
+    .clk(clk),
+    .enable(gram_wen[3]),
+    .test_enable(scan_en),
+    .gated_clk(clk_gram_write[3])
+  );
+
   mud_sram_128x64 u_sram_gram0 (
     .rclk(clk_read),
     .ren(gram_ren[0]),
     .raddr(gram_raddr),
     .rdata(gram_rdata[0]),
-    .wclk(clk),
+    .wclk(clk_gram_write[0]),
     .wen(gram_wen[0]),
     .waddr(gram_waddr[0]),
     .wdata({16'h0000, gram_wdata[0]}),
@@ -179,7 +213,7 @@ module mud #(
     .ren(gram_ren[1]),
     .raddr(gram_raddr),
     .rdata(gram_rdata[1]),
-    .wclk(clk),
+    .wclk(clk_gram_write[1]),
     .wen(gram_wen[1]),
     .waddr(gram_waddr[1]),
     .wdata({16'h0000, gram_wdata[1]}),
@@ -191,7 +225,7 @@ module mud #(
     .ren(gram_ren[2]),
     .raddr(gram_raddr),
     .rdata(gram_rdata[2]),
-    .wclk(clk),
+    .wclk(clk_gram_write[2]),
     .wen(gram_wen[2]),
     .waddr(gram_waddr[2]),
     .wdata({16'h0000, gram_wdata[2]}),
@@ -203,7 +237,7 @@ module mud #(
     .ren(gram_ren[3]),
     .raddr(gram_raddr),
     .rdata(gram_rdata[3]),
-    .wclk(clk),
+    .wclk(clk_gram_write[3]),
     .wen(gram_wen[3]),
     .waddr(gram_waddr[3]),
     .wdata({16'h0000, gram_wdata[3]}),
@@ -213,13 +247,31 @@ module mud #(
   logic        mf_ren;
   logic [6:0]  mf_raddr;
   logic [63:0] mf_rdata;
+  logic        clk_mf_read;
+  logic        clk_mf_write;
+
+  // The matched-filter and priors reads are gated behind the read root gate, so the stall still
+  // closes them in one cycle.
+  mud_clock_gate u_port_gate_mf_read (
+    .clk(clk_read),
+    .enable(mf_ren),
+    .test_enable(scan_en),
+    .gated_clk(clk_mf_read)
+  );
+
+  mud_clock_gate u_port_gate_mf_write (
+    .clk(clk),
+    .enable(mf_wen),
+    .test_enable(scan_en),
+    .gated_clk(clk_mf_write)
+  );
 
   mud_sram_128x64 u_sram_mf (
-    .rclk(clk_read),
+    .rclk(clk_mf_read),
     .ren(mf_ren),
     .raddr(mf_raddr),
     .rdata(mf_rdata),
-    .wclk(clk),
+    .wclk(clk_mf_write),
     .wen(mf_wen),
     .waddr(mf_waddr),
     .wdata({15'h0000, mf_wdata}),
@@ -256,13 +308,29 @@ module mud #(
   logic        prior_ren;
   logic [5:0]  prior_raddr;
   logic [63:0] prior_rdata;
+  logic        clk_prior_read;
+  logic        clk_prior_write;
+
+  mud_clock_gate u_port_gate_prior_read (
+    .clk(clk_read),
+    .enable(prior_ren),
+    .test_enable(scan_en),
+    .gated_clk(clk_prior_read)
+  );
+
+  mud_clock_gate u_port_gate_prior_write (
+    .clk(clk),
+    .enable(prior_wen),
+    .test_enable(scan_en),
+    .gated_clk(clk_prior_write)
+  );
 
   mud_sram_64x64 u_sram_prior (
-    .rclk(clk_read),
+    .rclk(clk_prior_read),
     .ren(prior_ren),
     .raddr(prior_raddr),
     .rdata(prior_rdata),
-    .wclk(clk),
+    .wclk(clk_prior_write),
     .wen(prior_wen),
     .waddr(prior_waddr),
     .wdata(prior_wdata),
@@ -300,12 +368,31 @@ module mud #(
     .res_release(res_release)
   );
 
+  // The results file's write enable comes only with the output gate open, so its gate works
+  // from clk like the read's.
+  logic clk_res_read;
+  logic clk_res_write;
+
+  mud_clock_gate u_port_gate_res_read (
+    .clk(clk),
+    .enable(res_ren),
+    .test_enable(scan_en),
+    .gated_clk(clk_res_read)
+  );
+
+  mud_clock_gate u_port_gate_res_write (
+    .clk(clk),
+    .enable(res_wen),
+    .test_enable(scan_en),
+    .gated_clk(clk_res_write)
+  );
+
   mud_sram_64x64 u_sram_res (
-    .rclk(clk),
+    .rclk(clk_res_read),
     .ren(res_ren),
     .raddr(res_raddr),
     .rdata(res_rdata),
-    .wclk(clk_output),
+    .wclk(clk_res_write),
     .wen(res_wen),
     .waddr(res_waddr),
     .wdata(res_wdata),

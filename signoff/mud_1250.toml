@@ -71,8 +71,13 @@ reason = "each reset pin is sampled by a two-stage synchronizer for assertion an
 registers = ["u_sequencer.line_*", "u_stager.step_*", "u_stager.g_step*", "u_stager.mf_*", "u_stager.write_*", "u_update.prior_word*", "u_update.input_*", "u_output.take_*"]
 reason = "synthesis joins and renumbers bits of these delay lines and arrays, so they do not pair by name; the synthesized netlist is proved equal to the RTL by the equivalence checker (make equiv-synth) and the layout netlist to the synthesized one"
 
-# full-load power on the bench's workload, register files and standard cells together, at the
-# 1.125 GHz grade's 97.0 mW scaled with the clock to the same energy per subcarrier
+# full-load power on the bench's workload, register files and standard cells together; from
+# release 2.1 on, 15% under release 2.0's 106.06 mW with the register-file ports gated
 [[goal]]
 figure = "power_mw"
-max = 107.8
+max = 90.0
+
+# hold at FF aimed at +8 ps for what flat timing at the chip level takes
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
