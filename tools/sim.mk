@@ -121,3 +121,54 @@ reset-survivors: $(SIM_FILES)
 	done < $(SURVIVORS_CASE)/expected.txt; \
 	echo "$$rows runs, $$failed not as expected, $$(( $$(date +%s) - start )) s"; \
 	test $$rows -gt 0 && test $$failed -eq 0
+
+# clock edges at every gate output and register-file clock pin
+# The workload runs from reset until the stall is held, and the idle test holds the stall while
+# packets arrive and while nothing arrives. The monitor is bound into the design, so the bench
+# stays as it is.
+EDGES_DIR ?= $(SIM_DIR)/clock-edges
+EDGES_TIMEOUT_S ?= 300
+EDGES_MONITOR := tb/mud_clock_edges.sv
+EDGES_CASE := tests/cases/clock_edges_read_gate_open
+
+# $(1) is the run folder and $(2) the design and bench files. Both runs go ahead even when the
+# first fails, and a run that cannot finish leaves its status for the judge.
+define edges_runs
+for run in workload idle; do \
+    timeout $(EDGES_TIMEOUT_S) $(SIM_TOOL) sim --threads $(SIM_JOBS) --build-threads $(SIM_JOBS) --timescale 1ns/1ps \
+        --top $(SIM_TOP) $(2) $(EDGES_MONITOR) +test=$$run +period_ns=$(SIM_PERIOD_NS) < /dev/null > $(1)/$$run.log 2>&1; \
+    echo $$? > $(1)/$$run.status; \
+done; \
+python3 scripts/clock_edges.py --summary $(1)/summary.txt \
+    --run workload $(1)/workload.log $$(cat $(1)/workload.status) running,quiet \
+    --run idle $(1)/idle.log $$(cat $(1)/idle.status) traffic,quiet
+endef
+
+.PHONY: check-clock-edges check-clock-edges-case
+
+check-clock-edges: $(SIM_FILES) $(EDGES_MONITOR)
+	rm -rf $(EDGES_DIR)/design
+	mkdir -p $(EDGES_DIR)/design
+	@$(call edges_runs,$(EDGES_DIR)/design,$(SIM_FILES))
+
+# The case holds the read root gate open, which no port shows, so the check must fail on that gate.
+EDGES_CASE_DIR = $(EDGES_DIR)/case
+
+check-clock-edges-case: $(SIM_FILES) $(EDGES_MONITOR) $(EDGES_CASE)/mud.patch
+	rm -rf $(EDGES_CASE_DIR)
+	mkdir -p $(EDGES_CASE_DIR)/rtl
+	cp rtl/mud.sv $(EDGES_CASE_DIR)/rtl/mud.sv
+	patch -d $(EDGES_CASE_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $(EDGES_CASE)/mud.patch
+	@if { $(call edges_runs,$(EDGES_CASE_DIR),$(patsubst rtl/mud.sv,$(EDGES_CASE_DIR)/rtl/mud.sv,$(SIM_FILES))); } \
+	    > $(EDGES_CASE_DIR)/result.txt 2>&1; then \
+	    cat $(EDGES_CASE_DIR)/result.txt; echo "the clock-edge check passed the read root gate held open"; exit 1; \
+	fi; \
+	cat $(EDGES_CASE_DIR)/result.txt; \
+	if grep -Eq "^FAIL [a-z]+: (the simulation|the bench|no BENCH|cannot read|the edge counts|unparsed|bad arguments|[0-9]+ [a-z]+ rows)" \
+	    $(EDGES_CASE_DIR)/result.txt; then \
+	    echo "the clock-edge check could not judge the case"; exit 1; \
+	fi; \
+	grep -q "^FAIL workload: u_gate_read rose with its stall held" $(EDGES_CASE_DIR)/result.txt \
+	    && grep -q "^FAIL idle: u_gate_read rose with its stall held" $(EDGES_CASE_DIR)/result.txt \
+	    || { echo "the clock-edge check failed the case, but not on u_gate_read"; exit 1; }; \
+	echo "the clock-edge check fails on the read root gate held open, as it must"
