@@ -13,27 +13,31 @@ set_thread_count $flow_threads
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# root clock gates
+# root and port clock gates
 # They stand at the south end of the centre column, just above the clock pin, so that the
-# stall reaches them in one cycle and the gated trees start near the root.
+# stall reaches them in one cycle and every gated tree starts near the root. The register
+# file port gates stand above the root gates, so that the tree balances their pins with the
+# registers as it does the root gates' branches.
 set clock_pin [$block findBTerm clk]
 set pin_box [$clock_pin getBBox]
 set gate_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set gate_y [expr {[[$block getCoreArea] yMin] + round(1.0 * $dbu)}]
-set root_gates 0
-foreach inst [$block getInsts] {
-    if {[string match $root_clock_gates [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-        $inst setLocation [expr {$gate_x - [[$inst getMaster] getWidth] / 2}] $gate_y
-        $inst setPlacementStatus PLACED
-        set gate_y [expr {$gate_y + [[$inst getMaster] getHeight]}]
-        incr root_gates
+foreach pattern [list $root_clock_gates $port_clock_gates] {
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            $inst setLocation [expr {$gate_x - [[$inst getMaster] getWidth] / 2}] $gate_y
+            $inst setPlacementStatus PLACED
+            set gate_y [expr {$gate_y + [[$inst getMaster] getHeight]}]
+            incr gates
+        }
     }
+    if {$gates == 0} {
+        puts "Error: no clock gate matches $pattern"
+        exit 1
+    }
+    puts "clock gates $pattern $gates"
 }
-if {$root_gates == 0} {
-    puts "Error: no root clock gate matches $root_clock_gates"
-    exit 1
-}
-puts "root clock gates $root_gates"
 
 file mkdir $report_dir
 source [file join [file dirname [info script]] scan_chains.tcl]

@@ -67,6 +67,8 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # clock gates
 set root_clock_gates u_gate_*
+set port_clock_gates u_port_gate_*
+set read_root_gate u_gate_read*
 
 # placement
 # Release 2.0's smaller core is filled to about 67% of the core less the macros after routing; a
@@ -170,6 +172,11 @@ set clock_free_buffer BUFx8_ASAP7_75t_L
 # of its own, placed this far outside the macro's pin edge.
 set register_file_leaf_reach 20.0
 set register_file_buffer_offset 3.0
+# A port gate's branch is delayed by buffers beside the gate to the mean arrival of the registers
+# nearest its register file pin, to within this much at SS.
+set register_file_branch_registers 64
+set register_file_branch_tolerance 10
+set register_file_branch_buffer BUFx2_ASAP7_75t_L
 
 # timing repair
 set setup_margin 20

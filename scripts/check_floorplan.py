@@ -330,19 +330,23 @@ def main():
             fail("pin %s has no side in the plan" % name)
         elif side != wanted[0]:
             fail("pin %s on the %s edge, the plan's is %s" % (name, side, wanted[0]))
-    # root clock gates by the clock pin
+    # root and port clock gates by the clock pin
     clock = placed["pins"].get("clk")
-    gates = [name for name, component in placed["components"].items()
-             if re.match(settings["root_clock_gates"].replace("*", ".*"), name) and component["master"].startswith("ICG")]
-    if not gates:
-        fail("no root clock gate matches %s" % settings["root_clock_gates"])
-    for name in gates:
-        component = placed["components"][name]
-        if clock and clock["x"] is not None and component["x"] is not None:
-            distance = (abs(component["x"] - clock["x"]) + abs(component["y"] - clock["y"])) / dbu
-            if distance > ROOT_GATE_DISTANCE_UM:
-                fail("root clock gate %s stands %.1f um from the clock pin" % (name, distance))
-    note("root clock gates %d" % len(gates))
+    for kind, setting in (("root", "root_clock_gates"), ("port", "port_clock_gates")):
+        if setting not in settings:
+            fail("settings: no %s" % setting)
+            continue
+        gates = [name for name, component in placed["components"].items()
+                 if re.match(settings[setting].replace("*", ".*"), name) and component["master"].startswith("ICG")]
+        if not gates:
+            fail("no %s clock gate matches %s" % (kind, settings[setting]))
+        for name in gates:
+            component = placed["components"][name]
+            if clock and clock["x"] is not None and component["x"] is not None:
+                distance = (abs(component["x"] - clock["x"]) + abs(component["y"] - clock["y"])) / dbu
+                if distance > ROOT_GATE_DISTANCE_UM:
+                    fail("%s clock gate %s stands %.1f um from the clock pin" % (kind, name, distance))
+        note("%s clock gates %d" % (kind, len(gates)))
 
     if not SUPPLY_ONLY_LAYERS <= placed["special_layers"]:
         fail("the grid has no %s" % " ".join(sorted(SUPPLY_ONLY_LAYERS - placed["special_layers"])))

@@ -26,7 +26,7 @@ set unit_groups {
     2 {g_lane*4*.u_lane.* g_lane*5*.u_lane.*}
     3 {g_lane*6*.u_lane.* g_lane*7*.u_lane.*}
     4 {u_update.*}
-    5 {u_sequencer.* u_gate_*}
+    5 {u_sequencer.* u_gate_* u_port_gate_*}
     6 {u_stager.* u_prior_in.*}
     7 {u_output.* u_res_out.* u_ring.*}
 }

@@ -8,7 +8,12 @@ if {![dict exists $liberty_corners $corner]} {
 set tag [dict get $liberty_corners $corner]
 set lib_dir $platform/lib/NLDM
 
-read_db $flow_dir/final.odb
+# the routed layout with its extracted corner, or a globally routed one on the router's estimate
+set stage [expr {[info exists ::env(SKEW_STAGE)] ? $::env(SKEW_STAGE) : "final"}]
+if {[info exists ::env(SKEW_REPORT_DIR)]} {
+    set report_dir $::env(SKEW_REPORT_DIR)
+}
+read_db $flow_dir/$stage.odb
 
 # cells of the corner
 # The cells come first, so that times are in their picoseconds. The register files have one view.
@@ -27,7 +32,17 @@ if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6} {
 set_thread_count $flow_threads
 
 read_sdc $func_sdc
-read_spef $flow_dir/views/mud_$corner.spef
+if {$stage eq "global_route"} {
+    source $platform/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    set_thread_count $route_threads
+    global_route
+    set_thread_count $flow_threads
+    estimate_parasitics -global_routing
+} else {
+    read_spef $flow_dir/views/mud_$corner.spef
+}
 set_propagated_clock [all_clocks]
 
 # sinks of clk

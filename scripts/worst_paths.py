@@ -47,6 +47,7 @@ UNITS = (
     (r"^u_update\.", "update unit"),
     (r"^u_output\.", "output unit"),
     (r"^u_gate_\w+\.", "root clock gate"),
+    (r"^u_port_gate_\w+\.", "register file port clock gate"),
     (r"^u_sram_(\w+)\.", "register file {0}"),
     (r"^u_reset_\w+\.", "reset synchronizer"),
     (r"^clockgate\$_\d+$", "clock gate from synthesis"),

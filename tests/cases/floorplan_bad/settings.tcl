@@ -68,9 +68,12 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # clock gates
 set root_clock_gates u_gate_*
+set port_clock_gates u_port_gate_*
 
 # placement
-set placement_density 0.65
+# Release 2.0's smaller core is filled to about 67% of the core less the macros after routing; a
+# target density of 0.82 gave shorter wires and more setup slack at global route than 0.75.
+set placement_density 0.82
 set placement_threads 8
 set flow_threads 4
 
@@ -85,16 +88,21 @@ set report_dir $flow_dir/reports
 # M5 takes only widths of 0.024 um plus a multiple of 0.096 um.
 # Pitches are those of one rail; the other rail's strap lies half a pitch further. Offsets count
 # from the core's edge to the first strap's edge.
+# Release 2.0 halves the M5 and M6 pitches of release 1.5 (10.8 um) to hold the drop of each
+# rail at or below release 1.5's in the smaller core (the plan, Release 2.0: power grid). The M8
+# straps, which sign-off's feeding over the M9 pins leaves without current, narrow to 0.8 um to
+# stay centred between the denser M6 straps and clear of the M6 to M9 via stacks.
 set strap_width_m5 0.216
-set strap_pitch_m5 10.8
+set strap_pitch_m5 5.4
 set strap_offset_m5 2.7
 set strap_width_m6 0.576
-set strap_pitch_m6 10.8
+set strap_pitch_m6 5.4
 set strap_offset_m6 1.35
 set macro_strap_pitch 2.16
-set mesh_width 1.6
+set mesh_width_m8 0.8
 set mesh_pitch_m8 10.8
-set mesh_offset_m8 4.05
+set mesh_offset_m8 2.588
+set mesh_width_m9 1.6
 set mesh_pitch_m9 5.4
 set mesh_offset_m9 2.7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
