@@ -125,7 +125,31 @@ and not proved equivalent.
   no output. The RTL's assertion ``stall_copies``, which holds the five stall
   copies equal, fails on it at once in simulation (a copy of the RTL with the
   register held at 0 fails ``test=idle``), but the mutants check simulates a
-  netlist model of the RTL without its assertions.
+  netlist model of the RTL without its assertions. Since release 2.1 the
+  clock-edge check is its test: a copy of the RTL with the register held at 0
+  and the assertion taken out fails it, on ``u_gate_update`` in both runs.
+
+Release 2.1's port gates add mutants of the same kind, changes that only
+power or nothing at all can show. None of them was in the draws of the runs
+above, and they are listed here with their test or the reason why none can
+exist:
+
+* A port gate's enable stuck at 1 (the gate held open) changes power alone.
+  The clock-edge check is its test. Copies of the RTL with the enable of the
+  results read, Gram 0 write, matched-filter read and priors write gates tied
+  high, or with Gram 0's write clock taken straight from ``clk``, each failed
+  it, as did the lanes', update and output root gates held open (hand-made
+  copies of the RTL of commit d4adb3e, not stored).
+* A port gate's test enable stuck at 0 is equivalent. ``scan_en`` is low in
+  the functional mode, and in shift the register files are in no chain, so
+  an edge that the gate then withholds changes nothing that is observed.
+* A macro's ``ren`` or ``wen`` pin stuck at 1 behind its own gate is
+  equivalent in the functional mode. The pin sees a clock edge only in a
+  cycle in which the gate's enable, the same signal, is high, and the macro
+  acts only on such an edge.
+* The matched-filter read gate fed from ``clk`` instead of the read root
+  gate is equivalent. ``mf_ren`` is low in every cycle in which the read
+  stall is held, so the gate gives the same edges.
 
 ``make -f tools/sim.mk reset-survivors`` repeats the reasons of the three
 reset mutants. Each is a patch in ``tests/cases/reset_minimum/`` that takes
@@ -207,6 +231,9 @@ and reports how many passed and failed.
        (``signoff/mud_1250.toml``), whose bench runs at 800 ps
    * - ``sim-four-state``
      - every bench run again in the four-state simulator
+   * - ``ci-clock-edges``
+     - the clock-edge check on the RTL and on its bad case (Clock edges
+       below)
    * - ``synth``
      - synthesis of the full block
    * - ``equiv-synth``
@@ -227,6 +254,38 @@ and reports how many passed and failed.
        their bad cases
    * - ``ci-early``
      - the early sign-off on the globally placed design
+
+Clock edges (as of release 2.1)
+-------------------------------
+
+A clock gate that stays open changes power alone, so the bench cannot see it.
+``make ci-clock-edges`` runs the bench's ``test=workload`` (from reset until
+the stall is held) and ``test=idle`` (the stall held while Gram packets 10 to
+14 arrive with their priors held back and while priors packet 15 arrives
+alone, then long stretches with nothing arriving) in the four-state
+simulator, with the monitor ``tb/mud_clock_edges.sv`` bound into ``mud``. The
+monitor counts the rising edges at the output of every clock gate, the four
+root gates and the ten port gates, and at the 14 register-file clock pins, in
+three windows: running, stalled within 32 cycles of an input beat or an
+offered result, and stalled with nothing arriving. It judges them against
+the stall registers and the macros' ``ren`` and ``wen`` pins, never against a
+gate's own enable input, and fails on:
+
+* an edge at a root gate's output in a cycle whose stall copy or the
+  sequencer's own stall is held,
+* an edge at a port gate's output, or at its register-file pin, in a cycle
+  in which the port's enable at the macro is low, and an edge at a Gram,
+  matched-filter or priors read pin while the read stall is held,
+* any edge at a register-file clock pin while the stall is held and nothing
+  arrives,
+* a run that does not pass the bench, ends early, or leaves a count unread.
+
+The enables are read at the rising edge of ``clk``, before the registers
+that drive them change, which is the value that each gate's latch takes. The
+stored case ``tests/cases/clock_edges_read_gate_open/`` is a patch that ties
+the read root gate's enable high, and the check must fail on it at that
+gate in both runs. The table of edges on release 2.1's RTL is in the release
+record.
 
 The project's own checks
 ------------------------
