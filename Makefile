@@ -148,7 +148,8 @@ CI_NETLISTS = SCAN_NETLIST=$(FLOW)/global_place.v SCAN_REPORT=$(FLOW)/reports/sc
 ci-checks: $(FLOW)/spares.odb
 	$(MAKE) check-scan check-reset check-vt check-reset-paths $(CI_NETLISTS)
 	$(MAKE) check-scan-case check-reset-case check-vt-case check-reset-paths-case check-skew-case \
-	    check-utilization-case drc-windows-case check-lef-case check-manifest-case check-drop-case $(CI_NETLISTS)
+	    check-utilization-case drc-windows-case check-lef-case check-manifest-case check-drop-case \
+	    register-file-power-case $(CI_NETLISTS)
 
 ci-early: $(FLOW)/spares.odb
 	signoff run signoff/mud.toml --early $(FLOW)/spares.def --out $(SIGNOFF_OUT)/ci-early
@@ -262,6 +263,7 @@ include mk/layout_checks.mk mk/views.mk
 include mk/risks.mk
 include mk/power_trials.mk
 include mk/power_breakdown.mk
+include mk/register_file_power.mk
 
 # the whole sign-off of the routed block, with the project's own checks on the final layout
 FINAL_CHECKS = SCAN_NETLIST=$(FLOW)/final.v SCAN_REPORT=$(FLOW)/reports/scan_chains.txt \
