@@ -1144,3 +1144,176 @@ Spares
   count had reused the name of the tile size, and failed at once when a group
   had to be added; it was mended when a trial at density 0.65 first needed
   one.
+
+Release 2.1: register-file clock gating
+---------------------------------------
+
+Release 2.0 signs off at 95.45 mW at 889 ps and 106.06 mW at 800 ps, and the
+seven register files take 65.99 and 73.33 mW of it. Sign-off counts them as
+their Liberty power on the workload's activity plus the specification's fixed
+figures (3.5 mW for each 128x64 file and 2.5 mW for each 64x64 file at
+889 ps, 22.5 mW in all, and 25.1 mW at 800 ps), which do not change with
+activity. Measured pin by pin on release 2.0's layout (``make
+register-file-power``), the Liberty part at full load is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 889 ps (mW)
+     - 800 ps (mW)
+   * - 14 clock pins at two edges a cycle, 1.345 pJ an edge
+     - 42.362
+     - 47.068
+   * - ``ren`` and ``wen`` pins
+     - 0.077
+     - 0.085
+   * - leakage
+     - 0.902
+     - 0.902
+   * - ``rdata`` switching (sign-off only)
+     - 0.151
+     - 0.168
+   * - Liberty part as sign-off counts it
+     - 43.493
+     - 48.231
+   * - with the fixed figures
+     - 65.993
+     - 73.331
+
+The clock pins take 97% of it whether their ports are used or not. The
+address, data and mask pins carry 1.5 mW of Liberty energy at 889 ps, which
+neither the power report nor sign-off counts, since the timer prices only
+the scalar pins of these models. At idle with the stall held the six read
+clocks on the read root gate and the results file's write clock, which ran
+on the output unit's root gate, stop, and the other seven clock pins still
+take 22.08 mW at 889 ps.
+
+Release 2.1 gives each register-file port that is not used on every cycle a
+clock gate of its own, so that its clock pin sees an edge only in a cycle in
+which the port reads or writes. It is a main-line change of release 2.0 with
+a new layout in the same outline.
+
+Port gates
+  Ten ``mud_clock_gate`` cells stand in front of the register-file wrappers,
+  each with ``scan_en`` as its test enable:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - gate
+       - clock in
+       - enable
+       - enable comes from
+     * - ``u_port_gate_gram0_write`` to ``gram3_write``
+       - ``clk``
+       - ``gram_wen[g]``
+       - the stager's beat valid, discard and index registers through two
+         gates (Gram 0 and 1), its centre write register (Gram 2 and 3)
+     * - ``u_port_gate_mf_read``
+       - ``clk_read``
+       - ``mf_ren``
+       - two line registers of the sequencer through one gate
+     * - ``u_port_gate_mf_write``
+       - ``clk``
+       - ``mf_wen``
+       - a register of the stager
+     * - ``u_port_gate_prior_read``
+       - ``clk_read``
+       - ``prior_ren``
+       - a line register of the sequencer
+     * - ``u_port_gate_prior_write``
+       - ``clk``
+       - ``prior_wen``
+       - the priors port's beat valid and discard registers through one gate
+     * - ``u_port_gate_res_read``
+       - ``clk``
+       - ``res_ren``
+       - the results port's pointers and valids through a 5-bit compare
+     * - ``u_port_gate_res_write``
+       - ``clk``
+       - ``res_wen``
+       - a register of the output unit
+
+  Each enable is the port's own, and it stays on the macro pin as well. The
+  macro changes its array only on a write-clock edge with ``wen`` high and
+  its read data only on a read-clock edge with ``ren`` high, so an edge
+  removed while the enable is low changes no state and no output. Every
+  enable comes from registers through a few gates, so none needs to be
+  decoded a cycle ahead. The matched-filter and priors reads are gated
+  behind the read root gate, so that the stall still closes them in one
+  cycle through that gate alone. The writes and the results file's read are
+  gated from ``clk``; the results file's write enable comes only with the
+  output unit's gate open, so its write clock no longer needs that gate.
+  The Gram read ports are read on every cycle at full load and the read
+  root gate closes them at idle, so they keep ``clk_read``.
+
+Saving
+  At full load the schedule uses the ports as follows, in cycles of 24: each
+  Gram file is read in every cycle and written in 8, the matched-filter file
+  read in 16 and written in 8, the priors file read in 8 (one word a layer
+  pair) and written in 4, and the results file written in 8 and read in 4.
+  The 14 pins then see 176 of 336 pin-cycles, against 184 in the first
+  estimate, which had the priors file read in 16. At 3.026 mW a pin at
+  889 ps (3.362 mW at 800 ps) that is about 22.2 mW instead of 42.4 mW:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - duty
+       - saving at 889 ps (mW)
+     * - four Gram writes
+       - 8 of 24 each
+       - 8.07
+     * - matched-filter read, write
+       - 16, 8 of 24
+       - 1.01, 2.02
+     * - priors read, write
+       - 8, 4 of 24
+       - 2.02, 2.52
+     * - results write, read
+       - 8, 4 of 24
+       - 2.02, 2.52
+     * - all ten
+       -
+       - 20.2 (22.4 at 800 ps)
+
+  Full load then comes to about 75 mW at 889 ps and 84 mW at 800 ps. The
+  goals are at most 81.0 and 90.0 mW, 15% under release 2.0, which leaves
+  room for the error of the estimate and the new gates. With the stall held
+  and no input arriving, no register-file clock pin toggles. The idle ratio
+  stays a standard-cell figure as the specification defines it; the
+  register files' idle power is recorded beside it as an estimate.
+
+Gate placement and clock tree (R42)
+  The port gates stand above the root gates at the south end of the centre
+  column, placed by name in global placement, and the clock tree builds each
+  gated branch from there to its register-file pin. A gate beside its macro
+  would put its own delay, about 90 ps at SS, after the point where the tree
+  balances, and every register-file pin would land that much late. The
+  enables travel to the gates instead, a short part of the cycle. In the
+  tree the clock port drives the four root gates and two buffers beside
+  them, one for the eight port gates on ``clk`` and one for every other
+  sink, and the read root gate drives the two port gates behind it and one
+  buffer for the Gram read pins. With the eight port gates on the port's own
+  net the whole tree came out about 60 ps later. The builder gives a branch
+  with a single register-file pin no more buffers than its wire needs, so
+  each port gate's branch gets delay buffers beside the gate until its pin
+  lands within 10 ps of the mean arrival of the 64 registers nearest it,
+  which launch its inputs and take its outputs. Skew is measured as before
+  over every sink of the compute domain, the register-file pins included
+  (80 ps).
+
+Floorplan and checks
+  The outline, macro places, pin list and abstract, grid, placement density
+  and spare rule stay as in release 2.0, and the LEF must equal release
+  2.0's. The IR analysis counts the fixed register-file figures, so the drop
+  stays near release 2.0's, and the budget stays at release 1.5's figures on
+  each rail at each grade. The locked bench passes at 8 and 4 lanes. The
+  clock-edge check (*mud: verification*, Clock edges) counts the edges at
+  every clock gate and register-file pin on the workload and on an idle run,
+  and fails on an edge at a gate whose stall or enable is low (R43). The
+  change is judged at global route in both grades by the power check on the
+  global-routed layout, setup at SS, hold at FF, the skew over every sink
+  and the count of hold buffers against release 2.0.
