@@ -3,19 +3,18 @@ mud: integration notes
 
 These notes are for the team that places ``mud`` in the chip. The ports,
 packets and timing of each interface are specified in the interface document,
-and the floorplan and clocking in the plan. Release 2.0 has release 1.5's
-function, with the symmetric estimate clip now part of the RTL, in a smaller
-outline, a die of 137.16 um by 116.64 um (15,998.3 um2) against release 1.5's
-151.308 um by 129.6 um (19,609.5 um2). It is one layout, built by ``make gds``
-at commit 9666bbc, and signed off as two speed grades at SS (0.63 V, 100 C):
-1.125 GHz (889 ps) by ``signoff/mud.toml`` and 1.25 GHz (800 ps) by
-``signoff/mud_1250.toml``. Synthesis and the layout are built against the
-faster grade's constraints, and the slower grade reads the same layout with a
-longer clock. Figures of release 2.0 are those of the whole runs of both
-configurations (``--record``, commit 9666bbc) and of ``make own-checks`` at
-the same commit. Those of the views come from ``make views`` at commit
-1e0c53a, on the same layout, whose manifest was written again at commit
-9a40cc5 with a clean tree, and from ``make view-slack`` on those views.
+and the floorplan and clocking in the plan. Release 2.1 has release 2.0's
+function, pins and abstract in release 2.0's outline, a die of 137.16 um by
+116.64 um (15,998.3 um2), and gates the register files' port clocks, which
+takes full-load power from 95.45 to 75.16 mW at 889 ps. It is one layout,
+built by ``make gds`` at commit 3ea4a2a, and signed off as two speed grades
+at SS (0.63 V, 100 C): 1.125 GHz (889 ps) by ``signoff/mud.toml`` and
+1.25 GHz (800 ps) by ``signoff/mud_1250.toml``. Synthesis and the layout are
+built against the faster grade's constraints, and the slower grade reads the
+same layout with a longer clock. Figures of release 2.1 are those of the
+whole runs of both configurations (``--record``, commit 3ea4a2a) and of
+``make own-checks`` at the same commit. Those of the views come from ``make
+views`` and ``make view-slack`` on the same layout (Views).
 
 Speed grades
 ------------
@@ -60,8 +59,8 @@ full load and in the block's share of the static drop.
      - 3.5 and 2.5 mW
      - 3.9 and 2.8 mW
    * - full-load power goal
-     - at most 97.0 mW
-     - at most 107.8 mW
+     - at most 81.0 mW
+     - at most 90.0 mW
 
 The port budgets outside the block are the same absolute times in both
 grades (Gram input 400 ps, priors input 485 ps, results output 355 ps, ring
@@ -69,7 +68,7 @@ grades (Gram input 400 ps, priors input 485 ps, results output 355 ps, ring
 has the same time for its side of each port at 800 ps as at 889 ps, and the
 block keeps 89 ps less inside.
 
-Both whole runs judged the same GDS (SHA-256 5c9d2f5f…) and gave SIGNOFF
+Both whole runs judged the same GDS (SHA-256 a8145571…) and gave SIGNOFF
 PASS. Each passed 28 checks, goals included, and six checks do not apply to
 them (frozen, antenna, rebuilt, levels, faults and record). Their main
 figures, with the idle ratio of ``make own-checks`` at each grade's clock:
@@ -81,20 +80,106 @@ figures, with the idle ratio of ``make own-checks`` at each grade's clock:
      - 1.125 GHz grade
      - 1.25 GHz grade
    * - setup at SS, functional mode
-     - +112.8 ps
-     - +23.8 ps
+     - +115.3 ps
+     - +26.3 ps
    * - hold at FF
-     - +9.0 ps
-     - +9.0 ps
+     - +8.965 ps
+     - +8.965 ps
    * - full-load power at TT
-     - 95.45 mW
-     - 106.06 mW
+     - 75.16 mW
+     - 83.51 mW
    * - worst static drop
-     - 1.39% (9.7 mV, VSS)
-     - 1.54% (10.8 mV, VSS)
+     - 0.72% (5.0 mV, VSS)
+     - 0.80% (5.6 mV, VSS)
    * - idle against full-load standard-cell power
-     - 8.69%
-     - 8.65%
+     - 8.70%
+     - 8.67%
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 gates the register files' port clocks inside the block. Its pins,
+their places and layers, the abstract (the LEF equals release 2.0's), the
+outline, the register files' places, the supplies and the spare rule are
+release 2.0's, and so are the function, the ports' timing budgets and both
+grades. A chip that holds release 2.0 takes a new GDS, netlist, SPEF, timing
+models and power reports in the same place and with the same abstract.
+
+Ten port clock gates stand beside the root gates at the south end of the
+centre column, each enabled by its port's own ``ren`` or ``wen`` and held open
+by ``scan_en`` in shift. The register-file clock pins then see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register-file clock pin
+     - clocked by
+     - edges at full load
+   * - Gram 0 to 3, read
+     - read root gate (stall)
+     - every cycle
+   * - Gram 0 to 3, write
+     - own port gate from ``clk``
+     - 8 cycles of 24
+   * - matched filter, read / write
+     - own gate behind the read root gate / own gate from ``clk``
+     - 16 / 8 cycles of 24
+   * - priors, read / write
+     - own gate behind the read root gate / own gate from ``clk``
+     - 8 / 4 cycles of 24
+   * - results, read / write
+     - own gates from ``clk``
+     - 4 / 8 cycles of 24
+
+With the stall held and nothing arriving, no register-file clock pin toggles.
+Power at TT on the bench's workload, from the whole runs (full load) and the
+power check of ``make own-checks`` (idle, standard cells), both at commit
+3ea4a2a for release 2.1 and 9666bbc for release 2.0. The register files'
+figures are the Liberty power (``make register-file-power``) with the
+specification's fixed figures added, as sign-off counts them; at idle they
+are an estimate, which sign-off does not judge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - power (mW)
+     - 2.0, 889 ps
+     - 2.1, 889 ps
+     - 2.0, 800 ps
+     - 2.1, 800 ps
+   * - full load, sign-off
+     - 95.45
+     - 75.16
+     - 106.06
+     - 83.51
+   * - of which register files (Liberty + fixed)
+     - 43.49 + 22.5
+     - 23.31 + 22.5
+     - 48.23 + 25.1
+     - 25.81 + 25.1
+   * - of which standard cells
+     - 29.45
+     - 29.35
+     - 32.73
+     - 32.61
+   * - idle, standard cells
+     - 2.57
+     - 2.56
+     - 2.84
+     - 2.83
+   * - idle, register files (Liberty + fixed, estimate)
+     - 22.08 + 22.5
+     - 0.90 + 22.5
+     - 24.44 + 25.1
+     - 0.90 + 25.1
+
+The idle ratio of the standard cells is 8.70% at 889 ps and 8.67% at 800 ps
+(release 2.0: 8.69% and 8.65%). The clock tree balances the register-file
+pins with the registers beside them, so skew over all 10,282 sinks of
+``clk`` is 43.9, 32.3 and 31.3 ps at SS, TT and FF (release 2.0: 65.2, 46.2
+and 35.6 ps). Hold at FF is +8.965 ps in both grades (release 2.0:
++8.985 ps), over the aim of +8 ps. The drop falls with the power: 0.56% and
+0.72% on VDD and VSS at 889 ps, 0.62% and 0.80% at 800 ps.
 
 Release 2.0 against release 1.5
 -------------------------------
@@ -474,14 +559,14 @@ its drop rises in the same proportion. A chip that runs the block at
 7.9 mV on VSS) at the 800 ps current. Divided by the ratio of the two grades'
 currents, that gives the drop that the grid may have at the 889 ps current,
 and a grid that meets it serves both grades. The ratio is 1.111 in release
-2.0 (106.06 against 95.45 mW), as in release 1.5, which gives
+2.1 (83.51 against 75.16 mW), as in releases 1.5 and 2.0, which gives
 8.2 / 1.111 = 7.4 mV on VDD and 7.9 / 1.111 = 7.1 mV on VSS.
 
-The block draws 95.45 mW on the full-load window at 889 ps (136.4 mA at
-0.70 V) and 106.06 mW at 800 ps (151.5 mA), of which the register files take
-65.99 and 73.33 mW (their Liberty power and the grade's estimates) and the
-standard cells the rest. Over the die of 15,998.3 um2 that is 5.97 and
-6.63 W/mm2 on average. The
+The block draws 75.16 mW on the full-load window at 889 ps (107.4 mA at
+0.70 V) and 83.51 mW at 800 ps (119.3 mA), of which the register files take
+45.81 and 50.91 mW (their Liberty power and the grade's fixed figures) and
+the standard cells the rest. Over the die of 15,998.3 um2 that is 4.70 and
+5.22 W/mm2 on average (release 2.0: 5.97 and 6.63 W/mm2). The
 top's grid should land on every M9 strap of both rails, since the block's
 drop was found with all of them fed.
 
@@ -491,19 +576,21 @@ Clocks
 ``clk`` runs at 889 ps in the 1.125 GHz grade and at 800 ps in the 1.25 GHz
 grade. ``ring_clk`` runs at 10 ns in both, asynchronous to ``clk``. The tree
 is the same in both grades. In sign-off's measure it brings ``clk`` to the
-port registers 217 ps after the block's pin at SS, 160 ps at TT and 127 ps at
-FF on average, and every port register's clock lies within 24.3 ps of that
-mean at SS. Its skew within the compute domain is 45.1 ps, and its slew is at
-most 49.2 ps at TT. The project's own check (``make own-checks``), which also
-counts the register files' clock pins, reads a skew of 65.2, 46.2 and 35.6 ps
-at SS, TT and FF against the specification's 80 ps. The port budgets were
+port registers 221 ps after the block's pin at SS, 163 ps at TT and 130 ps at
+FF on average, and every port register's clock lies within 11.1 ps of that
+mean at SS. Its skew within the compute domain is 35.1 ps, and its slew is at
+most 24.3 ps at TT. The project's own check (``make own-checks``), which also
+counts the register files' clock pins, reads a skew of 43.9, 32.3 and 31.3 ps
+at SS, TT and FF against the specification's 80 ps. The register-file clock
+pins behind the ten port gates are balanced by delay buffers beside the
+gates against the registers nearest each pin. The port budgets were
 judged from the tree's mean arrival, and the models' arcs start at the
 block's ``clk`` pin, so they carry that insertion. The top's tree should
 deliver ``clk`` to the block's pin early enough for its own registers that
 face these ports.
 
 The block's own functional margins are given under Speed grades and Hold
-and spares. In the shift mode setup is +422.9, +541.4 and +605.6 ps at SS,
+and spares. In the shift mode setup is +451.0, +563.0 and +622.6 ps at SS,
 TT and FF, and hold is the same as in the functional mode. The hold repair
 on the routed database keeps 10 ps of hold at every corner on the flow's own
 extraction, to leave at least +8 ps at FF in sign-off's, which is the margin
@@ -512,11 +599,13 @@ that chip-level flat timing can use.
 Each residual-file entry of each lane and each estimate-file entry has a clock
 gate of its own (144 in all), placed behind its unit's root gate and enabled
 by the entry's write. These gates are leaves of the block's tree and need
-nothing from the top. The registered stall is held in five copies that load
-the same value: one for each of the four root clock gates (lanes, update
-unit, output unit, and the read clocks of the Gram, matched-filter and priors
-register files) and one for the sequencer's own enables. No register
-therefore drives the whole block in one cycle, at either grade.
+nothing from the top. The ten register-file port gates (Release 2.1 against
+release 2.0) stand with the root gates by the clock pin. The registered stall
+is held in five copies that load the same value: one for each of the four
+root clock gates (lanes, update unit, output unit, and the read clocks of the
+Gram, matched-filter and priors register files) and one for the sequencer's
+own enables. No register therefore drives the whole block in one cycle, at
+either grade.
 
 Resets and configuration
 ------------------------

@@ -1,0 +1,376 @@
+Release 2.1: register-file clock gating
+=======================================
+
+Release 2.1 is release 2.0's design with a clock gate in front of each
+register-file port that is not used on every cycle, in the same outline with
+the same pins and abstract. One layout, built by ``make gds`` at commit
+3ea4a2a, is signed off as both grades by ``signoff/mud.toml`` (889 ps) and
+``signoff/mud_1250.toml`` (800 ps). Full-load power falls from 95.45 to
+75.16 mW at 889 ps and from 106.06 to 83.51 mW at 800 ps (goals 81.0 and
+90.0 mW). The plan's section Release 2.1: register-file clock gating gives the
+design; this record gives the runs.
+
+Cause
+-----
+
+Sign-off counts the register files as their Liberty power on the workload's
+activity plus the specification's fixed figures. ``make register-file-power``
+on release 2.0's layout, rebuilt byte for byte from b2af92b in a worktree
+(GDS sha256 5c9d2f5f…), with the power check's activity and extraction and
+sign-off's power check of each grade run alone (``--only power``), gave at
+889 ps:
+
+.. code-block:: text
+
+   file   rclk from          rclk /cycle  rclk mW  wclk from            wclk /cycle  wclk mW  ren, wen mW  leakage mW  total mW
+   gram0  u_gate_read (clk)        2.000    3.026  clk                        2.000    3.026       0.0097       0.129     6.190
+   gram1  u_gate_read (clk)        2.000    3.026  clk                        2.000    3.026       0.0097       0.129     6.190
+   gram2  u_gate_read (clk)        2.000    3.026  clk                        2.000    3.026       0.0097       0.129     6.190
+   gram3  u_gate_read (clk)        2.000    3.026  clk                        2.000    3.026       0.0097       0.129     6.190
+   mf     u_gate_read (clk)        2.000    3.026  clk                        2.000    3.026       0.0176       0.129     6.198
+   prior  u_gate_read (clk)        2.000    3.026  clk                        2.000    3.026       0.0103       0.129     6.191
+   res    clk                      2.000    3.026  u_gate_output (clk)        2.000    3.026       0.0103       0.129     6.191
+   sum                                     21.181                                    21.181       0.0770       0.902    43.342
+
+   register files by report_power, full load               43.342
+   rdata switching that report_power leaves out             0.151
+   fixed figures of the limits (7 files)                   22.500
+   sum                                                     65.992
+   sign-off macro_power_mw                                 65.993
+   sign-off power_mw                                       95.446
+
+The 14 clock pins take 42.36 of the 43.34 mW, two edges a cycle at 1.345 pJ
+each, whether their ports are used or not; the read root gate opens on every
+cycle at full load and the write clocks run on ``clk``. At 800 ps the same
+pins take 47.07 mW of 48.06 mW, and the sum with the fixed 25.1 mW and
+0.168 mW of ``rdata`` switching is 73.331 mW against sign-off's 73.331 mW.
+At idle with the stall held the six read clocks behind the read root gate
+and the results file's write clock stop, and the other seven pins still take
+21.18 mW (22.08 mW with leakage) at 889 ps and 23.54 mW at 800 ps.
+
+Three things came out of the table that the plan had not said. The results
+file's write clock ran on the output unit's root gate, not on ``clk``, so
+seven pins, not eight, run at idle. The timer prices internal energy only on
+the scalar pins of these models (``rclk``, ``wclk``, ``ren``, ``wen``), so the
+1.50 mW of Liberty energy on the address, data and mask pins at full load
+(0.99 mW at idle, from ``wdata`` toggling with ``wen`` low) counts neither in
+the power check nor in sign-off. The power check also drops the activity of
+the register files' outputs, whose switching sign-off counts (0.151 mW).
+
+Fix
+---
+
+Ten ``mud_clock_gate`` cells (commit d4adb3e), each enabled by its port's
+``ren`` or ``wen`` with ``scan_en`` as test enable: the write ports of the
+four Gram files, both ports of the matched-filter and priors files (the reads
+behind the read root gate) and both ports of the results file, gated from
+``clk``. The Gram read ports keep ``clk_read``. The same table on release
+2.1's layout (build of commit 3ea4a2a, power check of ``make own-checks`` and
+the whole run of ``signoff/mud.toml``):
+
+.. code-block:: text
+
+   file   rclk from                        rclk /cycle  rclk mW  wclk from                      wclk /cycle  wclk mW  total mW
+   gram0  u_gate_read (clk)                      2.000    3.026  u_port_gate_gram0_write (clk)        0.664    1.004     4.169
+   gram1  u_gate_read (clk)                      2.000    3.026  u_port_gate_gram1_write (clk)        0.664    1.004     4.169
+   gram2  u_gate_read (clk)                      2.000    3.026  u_port_gate_gram2_write (clk)        0.665    1.005     4.170
+   gram3  u_gate_read (clk)                      2.000    3.026  u_port_gate_gram3_write (clk)        0.665    1.005     4.170
+   mf     u_port_gate_mf_read (u_gate_read)      1.333    2.017  u_port_gate_mf_write (clk)           0.667    1.009     3.172
+   prior  u_port_gate_prior_read (u_gate_read)   0.667    1.009  u_port_gate_prior_write (clk)        0.330    0.500     1.647
+   res    u_port_gate_res_read (clk)             0.333    0.504  u_port_gate_res_write (clk)          0.667    1.009     1.652
+   sum                                                   15.634                                               6.536    23.149
+
+   register files by report_power, full load               23.149
+   rdata switching that report_power leaves out             0.163
+   fixed figures of the limits (7 files)                   22.500
+   sum                                                     45.812
+   sign-off macro_power_mw                                 45.812
+   sign-off power_mw                                       75.161
+
+The measured duties are the schedule's: 176 of 336 pin-cycles, the priors
+file read in 8 cycles of 24 where the first estimate had 16. The clock pins
+fall from 42.36 to 22.17 mW at 889 ps. At idle no register-file clock pin
+toggles, and the register files draw their leakage alone, 0.90 mW (release
+2.0: 22.08 mW).
+
+Tests
+-----
+
+At commit d4adb3e, with the RTL and bench of the release:
+
+* ``signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants``
+  (``make ci-function``): 12 of 12 bench runs at 889 ps, 24 cycles a
+  subcarrier, lines and branches 100%, mutants 28 of 30 and control mutants
+  17 of 20, the same five survivors as release 2.0. No mutant of the draw
+  touched a port gate as a survivor: the draw's mutants at
+  ``u_port_gate_gram0_write``'s enable and ``u_port_gate_prior_write``'s
+  output were caught.
+* ``make ci-grade``: 12 of 12 at 800 ps. ``make sim-four-state``: 12 of 12.
+  ``make bench-lanes4``: 12 of 12 on the 4-lane block, 48 cycles a
+  subcarrier. ``make equiv-synth``: the synthesized netlist equals the RTL.
+* ``make ci-clock-edges`` (the check of R43): on the workload, 4,025 running
+  cycles, 72 stalled with traffic and 2,429 stalled and quiet; on the idle
+  test 2,188, 338 and 5,937. No fault. The root gates rise only while
+  running; each port gate and its pin rise only with the port's enable; no
+  register-file pin rises in a quiet cycle. Edges at the port gates on the
+  workload (running / stalled with traffic): Gram writes 1,266 to 1,267 /
+  13 to 14, matched-filter read 2,560 / 0 and write 1,271 / 9, priors read
+  1,280 / 0 and write 613 / 27, results read 640 / 0 and write 1,280 / 0.
+  The bad case, the read root gate's enable tied high, fails at
+  ``u_gate_read`` in both runs (2,501 and 6,275 cycles with the stall held).
+  At 3ea4a2a the monitor also judges each root gate against the sequencer's
+  own stall, and a copy of the RTL with ``stall_update`` held at 0 (the
+  power-only survivor of the mutants check) fails it.
+
+Attempts at global route
+------------------------
+
+Each attempt rebuilt the tree and the global routes from the same placed
+database and was judged by ``flow/judge_global_route.tcl`` under each grade's
+constraints, the skew read of ``scripts/skew_report.tcl`` on the global-routed
+database at SS, TT and FF over all 10,282 sinks of ``clk``, the power check
+on the global-routed layout at both clocks, and the count of hold buffers in
+its DEF. Release 2.0's global-route database (rebuilt from b2af92b) was read
+the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - tree
+     - setup SS 889 / 800 ps
+     - hold FF 889 / 800 ps
+     - skew SS / TT / FF
+     - hold buffers
+     - power 889 / 800 ps (estimate)
+   * - release 2.0
+     - register-file pins on register leaves
+     - +108.2 / +18.7
+     - +5.3 / +3.9
+     - 58.2 / – / 34.6
+     - 3,100
+     - 95.0 / 105.6
+   * - a
+     - port gates on the clock port's net; no delay buffers
+     - tree only
+     - tree only
+     - tree 108.7 ps; write and results read pins 90 to 150 ps early
+     - –
+     - –
+   * - b
+     - as a, with 41 delay buffers beside the port gates
+     - +105.8 / +18.4
+     - +4.4 / +6.6
+     - 40.7 / 33.7 / 30.9
+     - 4,290
+     - 74.8 / 83.1
+   * - c
+     - as b, with the matched-filter and priors read gates on the read
+       root gate's own net
+     - tree only
+     - tree only
+     - tree latency unchanged (194.6 to 303.0 ps)
+     - –
+     - –
+   * - d
+     - as c, with the eight port gates on ``clk`` behind a buffer of
+       their own; 23 delay buffers
+     - +106.9 / +19.2
+     - +6.1 / +5.9
+     - 33.4 / 29.5 / 29.2
+     - 3,954
+     - 74.7 / 83.0
+   * - e
+     - as d, with the Gram read branch delayed too
+     - tree only
+     - tree only
+     - one BUFx2 added 52.5 ps against a 24 ps shortfall
+     - –
+     - –
+
+The power estimate is the power check's standard cells and register files on
+the global-routed layout plus the fixed figures. Attempt a showed the
+builder's limit: a branch with a single register-file pin gets only the
+buffers that its wire needs, so the pin lands ahead of the registers beside
+it by the depth of their tree. Attempt b delayed each port gate's branch to
+the mean arrival of the 64 registers nearest its pin, but the whole tree came
+out about 55 ps later than release 2.0's, and hold repair padded 1,190 more
+endpoints. The clock path of one register showed the cause: the port's own
+net now drove 13 pins and 27 fF, and took 71 ps with a 170 ps slew, against
+28 ps and 66 ps with the root gates alone. Moving the two read gates (c)
+changed nothing there; a buffer for the eight port gates (d) brought the tree
+back to 182 to 253 ps and the skew to 33.4 ps at SS. Attempt e was dropped at
+the tree: the Gram read pins were within 24 ps of their registers, and the
+one buffer that the loop could add overshot by 28 ps. Attempt d was routed.
+
+Hold buffers are 854 more than release 2.0's at global route. They sit on
+scan links, where the residual files of the lanes (963 against 554) and the
+update unit's estimate file (447 against 386) take most; the tree's leaves
+group those flops differently, and their links cross leaves behind different
+entry gates. The hold repair on the routed database then added 2,448 (release
+2.0: 2,986), so the layout holds 6,402 hold buffers against 6,086.
+
+The layout
+----------
+
+``make gds`` at commit 3ea4a2a ran from synthesis's netlist to the GDS
+(synthesis: 40,031 cells, 10,345 flip-flops). Global route: no overflow,
+20.90% of the capacity (release 2.0: 20.23%), 328,764 um. Detailed route:
+0 violations after the ECO's rerouting. Antenna: none. The flow's own read
+after the hold repair: +19.1 ps setup at 800 ps, +9.8 ps hold. GDS sha256
+a8145571…, DEF f752b4ca….
+
+Sign-off
+--------
+
+``signoff run signoff/mud.toml --record`` and ``signoff run
+signoff/mud_1250.toml --record`` at commit 3ea4a2a (``-j 6`` each, side by
+side, 20 min 26 s and 20 min 17 s): SIGNOFF PASS, 28 checks passed each.
+
+.. code-block:: text
+
+   figures: ... synth_cells=40031 die_area_um2=15998 core_area_um2=13880 cell_area_um2=7940.2
+     wire_length_um=2.397e+05 power_mw=75.161 period_ns=0.889 setup_slack_ns=0.11532
+     hold_slack_ns=0.008965 ...
+   SIGNOFF PASS mud: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=83.513 period_ns=0.8 setup_slack_ns=0.026318 hold_slack_ns=0.008965 ...
+   SIGNOFF PASS mud_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Own checks, ``make own-checks`` at commit 3ea4a2a (11 min 8 s): floorplan and
+scan targets met, with the spare check (51 groups) and the root and port
+gates by the clock pin; all 320 pins as frozen; utilization 59.56% at the
+start and 66.65% routed with taps; skew 43.9, 32.3 and 31.3 ps at SS, TT and
+FF over all 10,282 sinks, the 14 register-file pins included (limit 80 ps);
+scan shift through 9 chains; four-state reset; reset paths; SLVT 1.7% (820
+cells); idle against full load 8.70% at 889 ps and 8.67% at 800 ps (limit
+15%). ``make check-drop`` on the two whole runs: VDD 0.561% and VSS 0.717% at
+889 ps (budget 1.6433% and 1.6863%), 0.623% and 0.796% at 800 ps (budget
+1.8276% and 1.8731%): pass.
+
+Worst paths
+-----------
+
+``python3 scripts/worst_paths.py`` on the two whole runs:
+
+.. code-block:: text
+
+   setup at SS, 889 ps
+     clk   +115.3  prior_tvalid (in)                     u_prior_in.held[4]$_SDFF_PP0_/D              priors port input
+     clk   +116.1  g_lane[2].u_lane.gram_q[5]$_DFFE_PP_  g_lane[2].u_lane.product_qi[24]$_DFFE_PP_/D  into stage 2 (product stage 1) from lane 2 Gram operand
+   setup at SS, 800 ps
+     clk   +26.3   prior_tvalid (in)                     u_prior_in.held[4]$_SDFF_PP0_/D              priors port input
+     clk   +27.1   g_lane[2].u_lane.gram_q[5]$_DFFE_PP_  g_lane[2].u_lane.product_qi[24]$_DFFE_PP_/D  into stage 2 (product stage 1) from lane 2 Gram operand
+   hold at FF, both grades
+     clk   +9.0    u_update.estimate_file[1][21]$_DFFE_PP_   u_update.estimate_file[0][21]$_DFFE_PP_/SI  scan link in update unit
+     clk   +9.1    u_update.estimate_file[11][17]$_DFFE_PP_  u_update.estimate_file[8][17]$_DFFE_PP_/SI  scan link in update unit
+
+The worst setup path of both grades is the priors port's input
+``prior_tvalid`` into the buffer count's ``held`` register, a port-referenced
+path of the interface; the worst register-to-register path is the lanes'
+Gram operand into the first product stage of the recurrence, 0.8 ps behind
+it. The worst hold path is a scan link between two entries of the update
+unit's estimate file.
+
+Against release 2.0
+-------------------
+
+Release 2.0's figures are those of its whole runs (``--record`` at commit
+9666bbc), ``make own-checks`` at the same commit, its record, and the reads
+of its rebuilt database above; release 2.1's those of this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - power at full load, 889 / 800 ps (goals 81.0 / 90.0 mW)
+     - 95.45 / 106.06 mW
+     - 75.16 / 83.51 mW (-21.3%)
+   * - register files at full load, Liberty + fixed, 889 / 800 ps
+     - 43.49 + 22.5 / 48.23 + 25.1 mW
+     - 23.31 + 22.5 / 25.81 + 25.1 mW
+   * - standard cells at full load, 889 / 800 ps
+     - 29.45 / 32.73 mW
+     - 29.35 / 32.61 mW
+   * - standard cells at idle, 889 / 800 ps (power check)
+     - 2.57 / 2.84 mW
+     - 2.56 / 2.83 mW
+   * - register files at idle, Liberty, 889 / 800 ps (estimate)
+     - 22.08 / 24.44 mW
+     - 0.90 / 0.90 mW
+   * - idle against full load, standard cells
+     - 8.69% / 8.65%
+     - 8.70% / 8.67%
+   * - setup SS / TT / FF, 889 ps
+     - +112.8 / +187.9 / +227.8 ps
+     - +115.3 / +190.1 / +229.8 ps
+   * - setup SS / TT / FF, 800 ps
+     - +23.8 / +98.9 / +138.8 ps
+     - +26.3 / +101.1 / +140.8 ps
+   * - hold SS / TT / FF (both grades)
+     - +22.1 / +15.2 / +8.985 ps
+     - +24.0 / +15.1 / +8.965 ps
+   * - skew SS / TT / FF (own check, every sink)
+     - 65.2 / 46.2 / 35.6 ps
+     - 43.9 / 32.3 / 31.3 ps
+   * - clock skew (sign-off)
+     - 45.1 ps
+     - 35.1 ps
+   * - drop VDD / VSS, 889 ps (budget 1.64 / 1.69%)
+     - 0.79% / 1.39%
+     - 0.56% / 0.72%
+   * - drop VDD / VSS, 800 ps (budget 1.83 / 1.87%)
+     - 0.88% / 1.54%
+     - 0.62% / 0.80%
+   * - cells (synthesized / placed)
+     - 40,138 / 50,032
+     - 40,031 / 50,025
+   * - clock gates (root, port, synthesis's)
+     - 4, 0, 284
+     - 4, 10, 284
+   * - clock-tree buffers (tree, root buffers, delay buffers)
+     - 1,068, 1, 0
+     - 821, 3, 23
+   * - hold buffers (global route / final)
+     - 3,100 / 6,086
+     - 3,954 / 6,402
+   * - wire length (sign-off)
+     - 234,741 um
+     - 239,697 um (+2.1%)
+   * - routed utilization
+     - 66.76%
+     - 66.65%
+   * - SLVT
+     - 1.2% (603 cells)
+     - 1.7% (820 cells)
+
+Synthesis gives 107 fewer cells than release 2.0 with ten more gates; the
+cause was not traced. The tree has 247 fewer buffers, all above the leaves
+(809 leaf buffers in both trees), and its latency at SS runs from 217 to
+261 ps over every sink; why the builder made the upper levels shallower was
+not traced either. The SLVT cells rose from 603 to 820 in the repairs.
+
+View-slack at FF
+----------------
+
+(filled below)
+
+What failed or went unchecked
+-----------------------------
+
+* Hold at FF is +8.965 ps, 0.965 ps over the goal of +8 ps and 0.02 ps under
+  release 2.0's. The layout holds 316 more hold buffers than release 2.0's,
+  on scan links (Attempts at global route).
+* The port-gate mutants (a gate held open, its test enable tied low, a
+  macro's enable tied high, the matched-filter read gate fed from ``clk``)
+  were made by hand on copies of the RTL and are not stored; sign-off's draws
+  of 30 and 20 mutants contained none of them as survivors.
+* The timer prices no energy on the register files' address, data and mask
+  pins (1.50 mW at 889 ps and 1.67 mW at 800 ps at full load, 0.99 and
+  1.11 mW at idle by the Liberty). Neither the power check nor sign-off
+  counts it; gating the clocks does not change it.
+* Attempt a was only built to the tree, and attempts c and e were dropped at
+  the tree. Only b and d were read at global route.
+* The register files keep typical-only timing views, so every path through
+  them is an estimate at SS and FF (sign-off's note).
