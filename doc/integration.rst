@@ -331,7 +331,7 @@ of them.
 Views
 -----
 
-``make views`` writes the hand-off set of release 2.0 from its database
+``make views`` writes the hand-off set of release 2.1 from its database
 (``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` in
 ``build/flow/``) to ``build/flow/views/``. The timing models are written one
 corner and one mode to a session (Timing models). The target builds no
@@ -403,7 +403,7 @@ own-checks`` runs it, in ``build/flow/power/`` (889 ps) and
 ``build/flow/power-1250/`` (800 ps) beside the views. They give the register
 files' power from their Liberty alone, so their totals are below sign-off's
 figures, which also count the grade's estimates for the register files. The
-power check of ``make own-checks`` on this layout (commit 9666bbc), with the
+power check of ``make own-checks`` on this layout (commit 3ea4a2a), with the
 same rules, gives:
 
 .. list-table::
@@ -413,17 +413,20 @@ same rules, gives:
      - standard cells, full load
      - standard cells, idle
      - register files, full load
+     - register files, idle
      - total, full load
    * - 889 ps
-     - 29.52 mW
+     - 29.42 mW
      - 2.56 mW
-     - 43.34 mW
-     - 72.86 mW
+     - 23.15 mW
+     - 0.90 mW
+     - 52.56 mW
    * - 800 ps
-     - 32.80 mW
-     - 2.84 mW
-     - 48.06 mW
-     - 80.86 mW
+     - 32.68 mW
+     - 2.83 mW
+     - 25.62 mW
+     - 0.90 mW
+     - 58.31 mW
 
 Timing models
 -------------
@@ -489,8 +492,8 @@ line.
 
 ``make view-slack`` times the routed block with these parasitics in the
 router's timer, one session for each mode, grade and corner, with the
-constraints as signed off. On release 2.0's views (``make views`` at commit
-1e0c53a) it reads, in ps:
+constraints as signed off. On release 2.1's views (``make views`` at commit
+fcd5e31) it reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -499,21 +502,25 @@ constraints as signed off. On release 2.0's views (``make views`` at commit
      - setup SS / TT / FF
      - hold SS / TT / FF
    * - ``func``, 889 ps
-     - +112.78 / +187.74 / +226.65
-     - +22.11 / +15.21 / +8.99
+     - +115.28 / +189.76 / +228.97
+     - +24.00 / +15.08 / +8.97
    * - ``func``, 800 ps
-     - +23.78 / +98.74 / +137.65
-     - +22.11 / +15.21 / +8.99
+     - +26.28 / +100.76 / +139.97
+     - +24.00 / +15.08 / +8.97
    * - ``shift``
-     - +422.91 / +541.34 / +605.53
-     - +22.11 / +15.21 / +8.99
+     - +450.99 / +563.01 / +622.55
+     - +24.00 / +15.08 / +8.97
 
-Against the whole runs on the same layout, setup reads 0.01 to 0.17 ps less
-at SS and TT and 1.18 ps less at FF in the functional mode, and 0.02 to
-0.03 ps less in the shift mode. Hold agrees within 0.05 ps. The worst setup
+Against the whole runs on the same layout, setup reads 0.04 ps less at SS,
+0.35 ps less at TT and 0.86 ps less at FF in the functional mode, and
+0.03 ps less in the shift mode. Hold agrees within 0.02 ps. The worst setup
 path at every corner runs from the port ``prior_tvalid`` into
-``u_prior_in.ready``, so its slack is port-referenced. The cause of the
-1.18 ps at FF was not traced on this layout.
+``u_prior_in.held[4]``, so its slack is port-referenced. At FF the router's
+session takes ``g_lane[2].u_lane.residual_file[2][13]`` as the reference of
+the port delays and sign-off takes ``g_lane[5].u_lane.product_qq[24]``,
+0.6 ps earlier, and the router's timer reads the data path 0.25 ps slower
+(run record "Release 2.1: register-file clock gating", Views and the gap at
+FF).
 
 Two differences between the router's timer and sign-off's were measured on
 releases 1.4 and 1.5, where setup read 0.4 to 1.3 ps less in the router and
@@ -635,7 +642,8 @@ flip-flops in all, as the layout's chain report gives them. The shift
 simulation of the routed netlist through every chain is part of ``make
 own-checks``, and passes. The chains are stitched at global placement, before
 the spares are placed, and the netlist is new in release 2.0, so test
-patterns are generated for it. The 51 spare flip-flops are on no chain. The
+patterns are generated for it (release 2.1's netlist is new again). The 50
+spare flip-flops are on no chain. The
 spares' inputs are tied and their outputs open, so their faults cannot be
 tested and a fault count should leave them out. ``scan_en`` is held low in
 functional mode, and each ``scan_out`` is then low. Each clock gate's test
@@ -653,10 +661,12 @@ cells for such a change. A change that uses them keeps the base layers, that
 is the front-end layers and the place of every cell, and alters metal and
 vias only.
 
-The spares stand in 51 groups of 16 LVT cells, 816 cells in all. Each group
-holds the cells below, its own tie cells hold all of its inputs, and every
-output is open. The 51 groups have 1,836 input pins on 102 tie nets and 714
-open outputs.
+The spares stand in 50 groups of 16 LVT cells, 800 cells in all (release
+2.0: 51 groups). The rule is release 2.0's, and its global placement gives 20
+tiles the second group where release 2.0's gave 21. Each group holds the
+cells below, its own tie cells hold all of its inputs, and every output is
+open. The 50 groups have 1,800 input pins on 100 tie nets and 700 open
+outputs.
 
 .. list-table::
    :header-rows: 1
@@ -771,22 +781,22 @@ generator and then one line for each spare:
        an access point
 
 The inventory is written after the router's pin access analysis of the routed
-database. On release 2.0's layout each of the 1,836 spare input pins has an
-access point (``make views`` at commit 1e0c53a). The output pins are on no
+database. On release 2.1's layout each of the 1,800 spare input pins has an
+access point (``make views`` at commit fcd5e31). The output pins are on no
 net, so the analysis leaves them out.
 
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 uses no spare. All 51 groups are whole, so 816 spares are left
-for a later change: 714 gates and flip-flops and the 102 tie cells.
+Release 2.1 uses no spare. All 50 groups are whole, so 800 spares are left
+for a later change: 700 gates and flip-flops and the 100 tie cells.
 ``mud_spares.csv`` marks every spare ``free``.
 
 In the netlist and in the chip's timing the spares are tied cells with open
 outputs. They load no functional net, no constraint names them, and they
-start and end no timing path. The clock pins of the 51 spare flip-flops are
+start and end no timing path. The clock pins of the 50 spare flip-flops are
 tied low and unclocked by design, so a chip-level check of unclocked
-registers lists these 51 ``CLK`` pins (``spare_*_flop/CLK``). Each spare
+registers lists these 50 ``CLK`` pins (``spare_*_flop/CLK``). Each spare
 flip-flop is ``SDFHx1``, the block's own scan flip-flop, so a change that
 uses one can also splice it into the nearest scan chain in metal. In the
 power reports of both whole runs the spares draw 1.0 uW, their leakage.

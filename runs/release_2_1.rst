@@ -237,7 +237,8 @@ side, 20 min 26 s and 20 min 17 s): SIGNOFF PASS, 28 checks passed each.
    SIGNOFF PASS mud_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Own checks, ``make own-checks`` at commit 3ea4a2a (11 min 8 s): floorplan and
-scan targets met, with the spare check (51 groups) and the root and port
+scan targets met, with the spare check (50 groups, 800 cells, by release
+2.0's rule, which gave 51) and the root and port
 gates by the clock pin; all 320 pins as frozen; utilization 59.56% at the
 start and 66.65% routed with taps; skew 43.9, 32.3 and 31.3 ps at SS, TT and
 FF over all 10,282 sinks, the 14 register-file pins included (limit 80 ps);
@@ -344,6 +345,9 @@ of its rebuilt database above; release 2.1's those of this record.
    * - SLVT
      - 1.2% (603 cells)
      - 1.7% (820 cells)
+   * - spare groups (cells)
+     - 51 (816)
+     - 50 (800)
 
 Synthesis gives 107 fewer cells than release 2.0 with ten more gates; the
 cause was not traced. The tree has 247 fewer buffers, all above the leaves
@@ -351,10 +355,59 @@ cause was not traced. The tree has 247 fewer buffers, all above the leaves
 261 ps over every sink; why the builder made the upper levels shallower was
 not traced either. The SLVT cells rose from 603 to 820 in the repairs.
 
-View-slack at FF
-----------------
+Views and the gap at FF
+-----------------------
 
-(filled below)
+``make views`` at commit fcd5e31 (clean tree) wrote the 27 files of the
+hand-off set from release 2.1's database in 12 min; ``make check-lef``
+passes, and the LEF is byte for byte the one that release 2.0's database
+gives (``view_layout.tcl`` run in the worktree of b2af92b). ``make
+view-slack`` on these views reads, in ps, with sign-off's whole runs beside
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF, views
+     - setup SS / TT / FF, sign-off
+     - hold SS / TT / FF, views
+   * - ``func``, 889 ps
+     - +115.28 / +189.76 / +228.97
+     - +115.32 / +190.11 / +229.83
+     - +24.00 / +15.08 / +8.97
+   * - ``func``, 800 ps
+     - +26.28 / +100.76 / +139.97
+     - +26.32 / +101.11 / +140.83
+     - +24.00 / +15.08 / +8.97
+   * - ``shift``
+     - +450.99 / +563.01 / +622.55
+     - +451.02 / +563.04 / +622.58
+     - +24.00 / +15.08 / +8.97
+
+Release 2.0's record left a gap of 1.18 ps at FF untraced. On release 2.1 it
+is 0.86 ps, and the worst path is the same in both timers, ``prior_tvalid``
+into ``u_prior_in.held[4]``. The path was reported in full in the router's
+FF session of ``flow/view_slack.tcl``, with the reference pin of the port
+delays printed, and set against sign-off's ``timing/func/FF/setup.rpt``:
+
+.. code-block:: text
+
+   reference pin of the port delays (at_mean_arrival clk at FF)
+     router:   g_lane[2].u_lane.residual_file[2][13]$_DFFE_PP_/CLK   142.56 ps
+     sign-off: g_lane[5].u_lane.product_qq[24]$_DFFE_PP_/CLK         142.0 ps (141.94 in the router)
+   prior_tvalid (in) to held[4]/D      router 600.76 ps   sign-off 600.5 ps
+   clock at held[4]/CLK                router 1012.81 ps  sign-off 1012.8 ps
+   slack                               router +228.97     sign-off +229.83
+
+Each session picks as reference the register nearest its own mean arrival,
+and the two timers' means differ by a fraction of a picosecond, so they pick
+different registers 0.6 ps apart at FF; the input delay moves with the
+reference. The rest, about 0.25 ps, lies in the data path, where the router's
+timer prices the inputs of a gate that switch together. The capture clock and
+the setup time agree. At SS the gap is 0.04 ps, and its reference pins were
+not compared. Both parts are of the kind that release 2.0's
+notes describe, and neither is a change in the layout.
 
 What failed or went unchecked
 -----------------------------

@@ -151,3 +151,13 @@ release-2.0-clean,b2af92b,sign-off,23.8,0,9.0,0,0,7953.4,50032,"fresh clone in /
 ci-2.0-head,9db9ad3,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 7 min 8 s, beside a make gds of release 2.0"
 drc-2.0-seeds,b2af92b,sign-off,,,,,0,,,"make gds in a clean worktree (GDS 5c9d2f5f and DEF 33a223d7 byte for byte), then --only drc unseeded and with seeds 27 7 33 34 2 74 1 95 47 26 56 25 36 58 (-j 3 each): all pass, no judged marker, 25,745 to 27,926 stock markers; make drc-windows: 149 of 168 windows, 92.8% of the core; 19 undrawn listed in runs/release_2_0.rst"
 ci-2.0-final,f6d6b18,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 11 passed, 0 failed in 6 min 22 s"
+rf-power-2.0,b2af92b,power,,,,,,,,"make register-file-power on release 2.0 rebuilt in a worktree: register files 43.342 + rdata 0.151 + fixed 22.5 = 65.992 mW against sign-off's macro_power_mw 65.993 at 889 ps; 48.063 + 0.168 + 25.1 = 73.331 against 73.331 at 800 ps; 14 clock pins 42.36 mW; runs/release_2_1.rst"
+synth-2.1,d4adb3e,synthesis,,,,,,,40031,"40,031 cells (release 2.0: 40,138), 10,345 flip-flops, 298 clock gates"
+trial-2.1-a,67f3d14,tree,,,,,,,,"working tree: port gates on the clock port's net, no delay buffers; tree skew 108.7 ps, port-gated pins 90 to 150 ps early; not judged"
+trial-2.1-b,67f3d14,global route,18.4,0,6.6,0,,,,"working tree: a with 41 delay buffers; 889 ps +105.8, hold 4.4; skew 40.7/33.7/30.9 ps; tree 55 ps later; hold buffers 4,290; power estimate 74.8/83.1 mW"
+trial-2.1-c,67f3d14,tree,,,,,,,,"working tree: b with the two read gates on the read root gate's net; tree latency unchanged; not routed"
+trial-2.1-d,d484c9e,global route,19.2,0,5.9,0,,,,"c with the eight port gates on clk behind a buffer; 23 delay buffers; 889 ps +106.9, hold 6.1; skew 33.4/29.5/29.2 ps; hold buffers 3,954; 20.90%, 328,764 um; power estimate 74.7/83.0 mW"
+trial-2.1-e,d484c9e,tree,,,,,,,,"working tree: d with the Gram read branch delayed; one BUFx2 added 52.5 ps against a 24 ps shortfall; dropped"
+release-2.1-layout,3ea4a2a,sign-off,26.3,0,8.965,0,0,7940.2,50025,"make gds; mud and mud_1250 --record SIGNOFF PASS 28 checks each (-j 6 side by side, 20 min); 889 ps +115.3; power 75.16/83.51 mW; drop 0.56/0.72% and 0.62/0.80%"
+own-2.1,3ea4a2a,own checks,,,,,,,,"make own-checks in 11 min 8 s: all pass; skew 43.9/32.3/31.3 ps, SLVT 1.7%, utilization 66.65%, idle 8.70/8.67%"
+rf-power-2.1,bc8eab1,power,,,,,,,,"make register-file-power on release 2.1: 23.149 + rdata 0.163 + fixed 22.5 = 45.812 mW against sign-off's 45.812 at 889 ps; 25.624 + 0.181 + 25.1 = 50.905 against 50.905 at 800 ps; idle 0.902 mW (leakage only)"
