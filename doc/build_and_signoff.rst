@@ -96,9 +96,9 @@ Each model is written in a session with only its corner loaded. The
 integration notes say which model serves which mode and grade and what the
 views leave out. ``make view-slack`` times the block with the hand-off
 parasitics, one corner a session in each mode. ``make check-lef`` compares
-the abstract with release 1.3's, which ``make release-1.3-lef`` builds from
-commit f99ed09 by that commit's own rules into ``build/release-1.3/``.
-Releases 1.4 and 1.5 kept that abstract.
+the abstract with the frozen pin list of release 2.0
+(``flow/pins_release_2_0.tcl``) and with the floorplan's die. Release 2.1's
+LEF is byte for byte release 2.0's.
 
 Other targets
 -------------
@@ -127,15 +127,21 @@ Other targets
      - a change of the flow judged at global route
    * - ``make drc-windows``
      - the windows that sign-off's DRC runs drew
+   * - ``make register-file-power``
+     - the register files' power pin by pin on the routed layout, with each
+       clock pin's source, against sign-off's ``macro_power_mw``
+   * - ``make ci-clock-edges``
+     - the edges at every clock gate and register-file clock pin on the
+       workload and idle runs, and the check's bad case
 
 What the verdict does not judge
 -------------------------------
 
 SIGNOFF PASS counts a check that had nothing to judge as not applicable, with
-the reason that the report gives. In release 2.0's whole runs of both
-configurations (``--record``, commit 9666bbc) these were as below, the same
-six checks for the same reasons as in release 1.4's whole runs (commit
-3a3c87a).
+the reason that the report gives. In release 2.1's whole runs of both
+configurations (``--record``, commit 3ea4a2a) these were as below, the same
+six checks for the same reasons as in the whole runs of releases 1.4
+(commit 3a3c87a) and 2.0 (commit 9666bbc).
 
 .. list-table::
    :header-rows: 1

@@ -79,10 +79,10 @@ Coverage and mutants
 --------------------
 
 The bars are 90% of lines and of branches, and sign-off's 85% of a draw of
-mutants and 70% of the control mutants. Release 1.5's whole runs
-(``--record`` at commit 42bfa3f) reached 100% of lines and of branches, 93.3%
+mutants and 70% of the control mutants. Release 2.1's whole runs
+(``--record`` at commit 3ea4a2a) reached 100% of lines and of branches, 93.3%
 of the draw (28 of 30) and 85% of the control mutants (17 of 20), with the
-same survivors as release 1.4.
+same survivors as releases 1.4 to 2.0.
 
 Surviving mutants
 -----------------
@@ -92,7 +92,7 @@ The mutants check left five survivors in release 1.4's whole runs (commit
 mutants, the same five in release 1.5's, and the same five again in release
 2.0's whole runs (commit 9666bbc, 28 of 30 and 17 of 20), where only the
 line of the ``res_commit`` mutant moved, by the clip's function above it in
-``rtl/mud_output.sv``. The first four survived every
+``rtl/mud_output.sv``, and in release 2.1's (commit 3ea4a2a). The first four survived every
 whole run since the sixth. Each changes the block only in a state that it
 never reaches, inside a reset shorter than the three edges that the interface
 requires, or in its power alone, so no port can show it. They are listed here
@@ -205,7 +205,8 @@ ci``. It last passed on release 1.3's RTL (commit 67eddf1), all 12 runs in 12
 seconds, with 48.000 cycles per subcarrier, and release 1.4's RTL is the same.
 Release 1.5's patched copy of the RTL and bench also passed all 12 runs with
 48 cycles per subcarrier (working tree before commit 1ed78fa, with the patch
-as committed there).
+as committed there), and release 2.1's RTL passed all 12 at commit d4adb3e,
+with 48 cycles per subcarrier.
 
 Continuous integration
 ----------------------

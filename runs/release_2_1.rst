@@ -236,6 +236,19 @@ side, 20 min 26 s and 20 min 17 s): SIGNOFF PASS, 28 checks passed each.
    figures: ... power_mw=83.513 period_ns=0.8 setup_slack_ns=0.026318 hold_slack_ns=0.008965 ...
    SIGNOFF PASS mud_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The same two configurations with ``--release`` at commit 772bee5, the
+release commit, whose flow and RTL are those of 3ea4a2a and whose layout is
+the same build (``-j 6`` each, side by side, beside seeded DRC runs, 25 min):
+SIGNOFF PASS, 29 checks passed each, record 21 of 21 figures equal to the
+recorded ones, goals 4 of 4, nothing open.
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mud: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks, ``make own-checks`` at commit 3ea4a2a (11 min 8 s): floorplan and
 scan targets met, with the spare check (50 groups, 800 cells, by release
 2.0's rule, which gave 51) and the root and port
@@ -247,6 +260,28 @@ cells); idle against full load 8.70% at 889 ps and 8.67% at 800 ps (limit
 15%). ``make check-drop`` on the two whole runs: VDD 0.561% and VSS 0.717% at
 889 ps (budget 1.6433% and 1.6863%), 0.623% and 0.796% at 800 ps (budget
 1.8276% and 1.8731%): pass.
+
+Enables at the gates
+--------------------
+
+The enables travel from their units to the gates at the south end of the
+centre column. A one-off read of the routed database in the router's timer,
+with the views' slow and fast parasitics and the 800 ps grade's constraints,
+gave the gating checks at each gate's ``ENA`` pin (setup at SS, hold at FF,
+in ps):
+
+.. code-block:: text
+
+   u_port_gate_gram0_write  +298.0 / +168.7    u_port_gate_mf_write     +379.2 / +150.7
+   u_port_gate_gram1_write  +298.0 / +168.8    u_port_gate_prior_read   +374.6 / +154.4
+   u_port_gate_gram2_write  +315.8 / +180.1    u_port_gate_prior_write  +367.6 / +150.2
+   u_port_gate_gram3_write  +315.9 / +180.1    u_port_gate_res_read     +140.6 / +187.8
+   u_port_gate_mf_read      +219.9 / +159.2    u_port_gate_res_write    +210.8 / +211.7
+   u_gate_lanes +338.9 / +179.8, u_gate_output +345.6 / +175.9, u_gate_read +332.1 / +182.5,
+   u_gate_update +351.1 / +172.3
+
+The results read's enable, a 5-bit pointer compare from the east side, has
+the least, 140.6 ps at 800 ps. No enable needs to be decoded a cycle ahead.
 
 Worst paths
 -----------

@@ -161,3 +161,7 @@ trial-2.1-e,d484c9e,tree,,,,,,,,"working tree: d with the Gram read branch delay
 release-2.1-layout,3ea4a2a,sign-off,26.3,0,8.965,0,0,7940.2,50025,"make gds; mud and mud_1250 --record SIGNOFF PASS 28 checks each (-j 6 side by side, 20 min); 889 ps +115.3; power 75.16/83.51 mW; drop 0.56/0.72% and 0.62/0.80%"
 own-2.1,3ea4a2a,own checks,,,,,,,,"make own-checks in 11 min 8 s: all pass; skew 43.9/32.3/31.3 ps, SLVT 1.7%, utilization 66.65%, idle 8.70/8.67%"
 rf-power-2.1,bc8eab1,power,,,,,,,,"make register-file-power on release 2.1: 23.149 + rdata 0.163 + fixed 22.5 = 45.812 mW against sign-off's 45.812 at 889 ps; 25.624 + 0.181 + 25.1 = 50.905 against 50.905 at 800 ps; idle 0.902 mW (leakage only)"
+views-2.1,fcd5e31,views,,,,,,,,"make views from release 2.1's database in 12 min (27 files, clean tree); check-lef passes and the LEF equals release 2.0's byte for byte; make view-slack: func FF setup 0.86 ps below sign-off, traced to the port delays' reference register (0.6 ps) and the data path (0.25 ps)"
+ci-2.1,772bee5,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 8 min 15 s (with ci-clock-edges and register-file-power-case), beside seeded DRC runs"
+release-2.1-release,772bee5,sign-off,26.3,0,8.965,0,0,7940.2,50025,"mud and mud_1250 with --release on the layout of 3ea4a2a (flow unchanged since), -j 6 each side by side beside DRC runs, 25 min: SIGNOFF PASS 29 checks each, record 21 of 21, goals 4 of 4, nothing open"
+drc-2.1-seeds,3ea4a2a,sign-off,,,,,0,,,"--only drc with seeds 27 7 33 34 2 74 1 95 47 26 56 25 36 58 (-j 3 each, 670 to 895 s): all pass, no judged marker, 26,113 to 27,859 stock markers (27,381 in the whole runs' draw); with the whole run 147 of 168 windows; runs/release_2_1.rst"
