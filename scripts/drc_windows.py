@@ -10,7 +10,6 @@ import argparse
 import glob
 import math
 import os
-import statistics
 import sys
 
 import klayout.db as db
@@ -23,6 +22,12 @@ def grid_of(die):
     return math.ceil(die.width() / WINDOW_UM - 1e-9), math.ceil(die.height() / WINDOW_UM - 1e-9)
 
 
+# A layer's shapes stand inside the drawn window and its halo, so each layer's box votes, by its
+# area, for every window that holds it with this margin. Over a register file the lower layers
+# keep to the rows beside it, where their boxes are small and can lie in the next window.
+VOTE_MARGIN_UM = 3.0
+
+
 def window_of(path, columns, rows):
     layout = db.Layout()
     layout.read(path)
@@ -32,19 +37,29 @@ def window_of(path, columns, rows):
         columns, rows = grid_of(die)
     width = die.width() / columns
     height = die.height() / rows
-    centres = []
+    boxes = []
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
         if box.width() < 2 * width and box.height() < 2 * height:
-            centres.append(box.center())
-    if len(centres) < 3:
+            boxes.append(box)
+    if len(boxes) < 3:
         raise ValueError("%s: too few layers confined to one window" % path)
-    x = statistics.median(point.x for point in centres)
-    y = statistics.median(point.y for point in centres)
-    column, row = int(x // width), int(y // height)
+    votes = {}
+    for box in boxes:
+        for column in range(max(0, int((box.left - VOTE_MARGIN_UM) // width)),
+                            min(columns, int((box.right + VOTE_MARGIN_UM) // width) + 1)):
+            for row in range(max(0, int((box.bottom - VOTE_MARGIN_UM) // height)),
+                             min(rows, int((box.top + VOTE_MARGIN_UM) // height) + 1)):
+                window = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+                if box.inside(window.enlarged(VOTE_MARGIN_UM, VOTE_MARGIN_UM)):
+                    votes[(column, row)] = votes.get((column, row), 0.0) + box.area()
+    ranked = sorted(votes.items(), key=lambda item: -item[1])
+    if not ranked or (len(ranked) > 1 and ranked[0][1] == ranked[1][1]):
+        raise ValueError("%s: no single window holds most of its layers" % path)
+    column, row = ranked[0][0]
     box = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
     return (column, row), box, die
 
