@@ -35,3 +35,7 @@ release-2.0-clean,mud,b2af92b,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054
 release-2.0-clean-1250,mud_1250,b2af92b,5c9d2f5f8b129299d53ebe1592993fd561b500900f7548c054b2f52885cfaea0,SIGNOFF PASS
 release-2.1-record,mud,3ea4a2a,a81455717f00dc829fb401b1b1d762cd07aaa0dae79062991fd71bd8eb622f66,SIGNOFF PASS
 release-2.1-record-1250,mud_1250,3ea4a2a,a81455717f00dc829fb401b1b1d762cd07aaa0dae79062991fd71bd8eb622f66,SIGNOFF PASS
+release-2.1-release,mud,772bee5,a81455717f00dc829fb401b1b1d762cd07aaa0dae79062991fd71bd8eb622f66,SIGNOFF PASS
+release-2.1-release-1250,mud_1250,772bee5,a81455717f00dc829fb401b1b1d762cd07aaa0dae79062991fd71bd8eb622f66,SIGNOFF PASS
+release-2.1-clean,mud,772bee5,a81455717f00dc829fb401b1b1d762cd07aaa0dae79062991fd71bd8eb622f66,SIGNOFF PASS
+release-2.1-clean-1250,mud_1250,772bee5,a81455717f00dc829fb401b1b1d762cd07aaa0dae79062991fd71bd8eb622f66,SIGNOFF PASS

@@ -203,15 +203,32 @@ back to 182 to 253 ps and the skew to 33.4 ps at SS. Attempt e was dropped at
 the tree: the Gram read pins were within 24 ps of their registers, and the
 one buffer that the loop could add overshot by 28 ps. Attempt d was routed.
 
-Hold buffers are 854 more than release 2.0's at global route. They sit on
-scan links, where the residual files of the lanes (963 against 554) and the
-update unit's estimate file (447 against 386) take most; the tree's leaves
-group those flops differently, and their links cross leaves behind different
-entry gates. The hold repair on the routed database then added 2,448 (release
+Hold buffers are 854 more than release 2.0's at global route. Counted by
+the pin that each chain of them drives, most of the difference is on scan
+links into the lanes' residual files (963 against 554) and the update unit's
+estimate file (447 against 386), flops behind the synthesized entry gates;
+why the new tree gives these links less hold was not traced. The hold repair on the routed database then added 2,448 (release
 2.0: 2,986), so the layout holds 6,402 hold buffers against 6,086.
 
 The layout
 ----------
+
+Congestion was read on the global router's map of attempt d, the layout
+that was routed: no overflow, and the tightest tile lies over the priors
+file by its pin face, as in release 2.0:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M2              297800         50432           16.93%             0 /  0 /  0
+   M3              463255        104614           22.58%             0 /  0 /  0
+   M4              359506        124035           34.50%             0 /  0 /  0
+   M5              366483         43106           11.76%             0 /  0 /  0
+   M6              225245         58904           26.15%             0 /  0 /  0
+   M7              282226         35698           12.65%             0 /  0 /  0
+   Total          1994515        416789           20.90%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (65.0, 91.2) (67.3, 93.5) um: 94% of what detailed
+   routing can fill; 0.0% of the die is above 100%.
 
 ``make gds`` at commit 3ea4a2a ran from synthesis's netlist to the GDS
 (synthesis: 40,031 cells, 10,345 flip-flops). Global route: no overflow,
@@ -248,6 +265,17 @@ recorded ones, goals 4 of 4, nothing open.
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS mud: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mud_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` from a fresh clone of commit 772bee5 in ``/work``, with an
+empty build folder and an empty HOME (``env -i PATH HOME FLOW_HOME
+PYTHON_EXE``), exited 0 in 35 min 36 s, beside seeded DRC runs. It
+synthesized and built the layout again byte for byte (GDS sha256 a8145571…,
+DEF f752b4ca…), passed ``make own-checks`` (skew 43.9, 32.3 and 31.3 ps;
+SLVT 1.7%; idle 8.70% and 8.67%), signed off both configurations (SIGNOFF
+PASS, 29 checks each, record 21 of 21) and passed ``make check-drop``. Every
+figure of both reports equals the whole runs' but the RTL simulation time
+(0.497 s against 0.432 s at 889 ps). The local tag ``release-2.1`` stands on
+772bee5.
 
 Own checks, ``make own-checks`` at commit 3ea4a2a (11 min 8 s): floorplan and
 scan targets met, with the spare check (50 groups, 800 cells, by release
@@ -460,5 +488,89 @@ What failed or went unchecked
   counts it; gating the clocks does not change it.
 * Attempt a was only built to the tree, and attempts c and e were dropped at
   the tree. Only b and d were read at global route.
+* Ten DRC windows, two of them with 41 standard cells, were drawn by none
+  of 101 seeds and are not checked by sign-off's deck (DRC windows). The
+  window count had placed clips over the register files one window off;
+  release 2.0's record is wrong there.
+* The results file's write clock ran on the output unit's root gate in
+  release 2.0, where the plan had it on ``clk``; the plan's idle figure of
+  about 24 mW was therefore 22.08 mW.
 * The register files keep typical-only timing views, so every path through
   them is an estimate at SS and FF (sign-off's note).
+
+DRC windows
+-----------
+
+The die is split into 14 by 12 windows of 9.80 um by 9.72 um, and a run of
+the drc check draws 36 of them. The whole runs' draw and the 14 seeds that
+covered release 2.0 (27, 7, 33, 34, 2, 74, 1, 95, 47, 26, 56, 25, 36, 58) were
+run in full first (``--only drc --seed N -j 3``, each in its own
+``build/signoff/drc21-seedN``). The draw depends on the layout, and these
+reached 147 windows by the count of commit 6deedd8, where release 2.0 had
+149. Seeds 3 to 101 were then each started and stopped once they had written
+their window clips, and the count found two clips in one window for seeds 22,
+30, 35, 38 and 40. The clips of windows over the register files hold lower
+layers only in the rows beside the file, and the count had placed each clip at
+the median of its layers' centres, which there falls in the next window. It
+now places a clip in the window that holds most of its layers' area with a
+3 um margin (commit cb35aa2), which puts every clip of the 101 seeds in a
+window of its own. Read that way, the clips of the whole runs and seeds 1 to
+101 reach 158 windows, and seeds 101, 31, 41, 22, 30, 35, 40, 55 and 70 add
+windows to the first 14; these nine were run in full as well.
+
+Every one of the 24 runs passed (``drc 3 of 3 items passed``, 664 to 894 s),
+with no marker of a judged rule and 25,597 to 28,351 stock markers (27,381 in
+the whole runs' draw).
+
+``make drc-windows DRC_RUNS="build/signoff/mud/drc
+build/signoff/drc21-seed*/drc"`` (script of commit cb35aa2):
+
+.. code-block:: text
+
+   build/signoff/drc21-seed70/drc                 36        1        96.5%
+   build/signoff/drc21-seed74/drc                 36        0        96.5%
+   build/signoff/drc21-seed95/drc                 36        0        96.5%
+   windows drawn 158 of 168
+
+Ten windows were drawn by none of the 101 seeds, and are not checked. Cells
+were counted by their origin in ``build/flow/final.def``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - windows (column,row)
+     - place (um)
+     - what lies there
+   * - 0,0 and 0,9
+     - x 0 to 9.80; y 0 to 9.72 and 87.48 to 97.20
+     - the die margin and the west Gram files (``u_sram_gram1``,
+       ``u_sram_gram0``); no standard cell
+   * - 13,0, 13,2, 13,3, 13,8, 13,9, 13,10
+     - x 127.36 to 137.16; y 0 to 9.72, 19.44 to 38.88, 77.76 to 106.92
+     - the die margin and the east Gram files (``u_sram_gram3``,
+       ``u_sram_gram2``); taps and fill only
+   * - 1,11
+     - x 9.80 to 19.59, y 106.92 to 116.64
+     - the north edge beside ``u_sram_gram0``: 16 TIELO and 2 TIEHI of its
+       unused inputs, the clock leaf buffers ``clkbuf_leaf_0__10803_``
+       (BUFx16f, Gram 0's write branch) and ``clkbuf_leaf_1_clock_read2439``
+       (BUFx8, Gram read), one hold buffer; 21 cells
+   * - 12,11
+     - x 117.57 to 127.36, the same rows
+     - the north edge beside ``u_sram_gram2``: 16 TIELO and 2 TIEHI, the
+       clock leaf buffer ``clkbuf_leaf_3_clock_read2439`` (BUFx8), one hold
+       buffer; 20 cells
+
+The register files have no layout in the kit, so in the eight macro windows
+the unchecked part is the die margin and the routing over the files. The two
+north-edge windows are the real gap: 41 cells, three of them clock leaf
+buffers. The router's own check (``drt::check_drc`` in the hold repair stage)
+found no violation over the whole layout, which is not sign-off's deck. The
+port and root gates by the clock pin lie in window 7,0 and its neighbours,
+which the draws reach.
+
+The count of commit cb35aa2 also reads release 2.0's 15 draws, kept in the
+worktree of b2af92b, at 150 windows, not 149: windows 0,11, 2,6 and 13,11
+over the files were drawn, and windows 1,11 and 12,11 (21 and 19 cells) were
+not, so release 2.0's list of undrawn windows in its record is wrong in those
+five places.
