@@ -387,3 +387,10 @@ files have no layout in the kit, so in the 16 macro windows the unchecked part i
 the files and their pins. The three windows with standard cells (7,0; 0,3;
 0,8) are the real gap: 30 logic cells, among them two clock buffers near
 the ``clk`` pin.
+
+The count above placed each clip at the median of its layers' centres, which
+puts clips over the register files one window off. Read again with the count
+of commit cb35aa2, these 15 draws reach 150 windows: 0,11, 2,6 and 13,11 were
+drawn, and 1,11 and 12,11 (21 and 19 cells at the north edge beside the
+north Gram files) were not (run record "Release 2.1: register-file clock
+gating", DRC windows).

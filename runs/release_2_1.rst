@@ -48,6 +48,9 @@ At idle with the stall held the six read clocks behind the read root gate
 and the results file's write clock stop, and the other seven pins still take
 21.18 mW (22.08 mW with leakage) at 889 ps and 23.54 mW at 800 ps.
 
+The generated tables of both releases at both grades, full load and idle,
+with every pin group's activity, are in ``runs/register_file_power.rst``.
+
 Three things came out of the table that the plan had not said. The results
 file's write clock ran on the output unit's root gate, not on ``clk``, so
 seven pins, not eight, run at idle. The timer prices internal energy only on
