@@ -167,3 +167,4 @@ release-2.1-release,772bee5,sign-off,26.3,0,8.965,0,0,7940.2,50025,"mud and mud_
 drc-2.1-seeds,3ea4a2a,sign-off,,,,,0,,,"--only drc with seeds 27 7 33 34 2 74 1 95 47 26 56 25 36 58 101 31 41 22 30 35 40 55 70 (-j 3 each, 664 to 894 s): all pass, no judged marker, 25,597 to 28,351 stock markers (27,381 in the whole runs' draw); seeds 3 to 101 mapped by their clips; make drc-windows (script of cb35aa2): 158 of 168 windows, 96.5% of the core; 10 undrawn listed in runs/release_2_1.rst"
 release-2.1-clean,772bee5,sign-off,26.3,0,8.965,0,0,7940.2,50025,"fresh clone in /work, empty build folder and HOME, make signoff in 35 min 36 s (beside seeded DRC runs), exit 0: GDS a8145571 and DEF f752b4ca byte for byte, own checks pass (skew 43.9/32.3/31.3 ps), both grades SIGNOFF PASS 29 checks with record 21 of 21, drop within budget; every sign-off figure equal to the whole runs' but the RTL simulation time"
 ci-2.1-head,2d0b214,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 6 min 56 s"
+ci-2.1-final,390797e,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 6 min 49 s"
