@@ -301,9 +301,10 @@ Ready
 
 Throughput and order
   With packets available and ``res_tready`` high, one result leaves every 24
-  cycles on average. Results leave in the order of their Gram packets. The
-  latency from the last beat of a pair to its first result beat is not
-  specified, but is below 400 cycles when the block is idle before.
+  cycles on average (48 with four lanes). Results leave in the order of their
+  Gram packets. The latency from the last beat of a pair to its first result
+  beat is not specified, but is below 400 cycles (800 with four lanes) when
+  the block is idle before.
 
 Register ring
 -------------
@@ -331,7 +332,9 @@ that edge, also when a shift happens at the same edge.
 The ring register also resets to 0x401000. A configuration change reaches the
 compute domain within eight ring clock cycles, and is applied at the next
 point at which no subcarrier is in flight. Subcarriers that start after that
-point use it. Each subcarrier sees one configuration.
+point use it. A pair whose last beat is taken eight ring clock cycles or more
+after the update edge therefore uses that change or a later one. Each
+subcarrier sees one configuration.
 
 Reset timing
 ------------

@@ -198,7 +198,8 @@ Four lanes (as of release 1.5)
 ``make bench-lanes4`` runs every bench run on the block with ``LANES`` at 4,
 which the configuration in ``tb/mud_tb_lanes4.sv`` sets for this target alone.
 The runs get ``+lanes=4``, which doubles the bench's bounds that follow from
-the schedule (throughput, latency from idle, the backpressure stretches).
+the schedule (throughput, latency from idle, the backpressure stretches),
+as the interface gives them for four lanes (Interface, Throughput and order).
 Every stored case must match bit for bit and the workload must print ``FIGURE
 cycles_per_subcarrier 48``, or the target fails. It is not part of ``make
 ci``. It last passed on release 1.3's RTL (commit 67eddf1), all 12 runs in 12
