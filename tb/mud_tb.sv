@@ -430,6 +430,10 @@ module mud_tb;
   real later_before_ns = 1.0e9;
   real later_deadline_ns = 1.0e9;
 
+  // While either_mode is set, a result may follow the expected set or the alternate one.
+  bit either_mode = 1'b0;
+  int either_alternates = 0;
+
   // results port state
   int res_beat = 0;
   bit res_presented = 1'b0;
@@ -667,6 +671,17 @@ module mud_tb;
     int found;
     index = result_next;
     check_estimate_range(index);
+    if (either_mode) begin
+      if (result_matches(expected[index]))
+        return;
+      if (result_matches(alternate[index])) begin
+        either_alternates++;
+        return;
+      end
+      report_mismatch(index, expected[index], "the applied configuration");
+      report_mismatch(index, alternate[index], "the pending configuration");
+      return;
+    end
     if (!switch_mode) begin
       if (!result_matches(expected[index]))
         report_mismatch(index, expected[index], "the stored case");
@@ -988,6 +1003,20 @@ module mud_tb;
     end
   endtask
 
+  // rising ring_clk edges since the start of the run, and the time from the last rising clk edge
+  // to the last rising ring_clk edge
+  int ring_edge_count = 0;
+  real clk_rise_ns = 0.0;
+  real ring_phase_ns = 0.0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  always @(posedge ring_clk) begin
+    ring_edge_count++;
+    ring_phase_ns = $realtime - clk_rise_ns;
+  end
+
   task automatic ring_cycles(input int count);
     repeat (count) @(negedge ring_clk);
   endtask
@@ -1056,7 +1085,7 @@ module mud_tb;
 
   // With res_tready low long enough, 16 result entries and 16 buffers of each stream hold packets.
   // A packet whose first beat took the last free buffer counts as held whether or not it is complete,
-  // because the interface lets ready fall as soon as every buffer is being written or waiting.
+  // and since ready stays high until the rest of that packet is taken, it must also be whole.
   task automatic check_full(input string where);
     int gram_held;
     int prior_held;
@@ -1070,6 +1099,9 @@ module mud_tb;
     if (prior_held + (prior_packet_beat != 0) != BUFFERS + RESULT_ENTRIES)
       fail($sformatf("%s: %0d priors packets and %0d beats held, expected %0d buffers in use",
                      where, prior_held, prior_packet_beat, BUFFERS + RESULT_ENTRIES));
+    if (gram_packet_beat != 0 || prior_packet_beat != 0 || gram_discarding || prior_discarding)
+      fail($sformatf("%s: a packet stopped partway with every buffer held: Gram beat %0d, priors beat %0d",
+                     where, gram_packet_beat, prior_packet_beat));
     $display("%s: %0d Gram packets and %0d beats, %0d priors packets and %0d beats held",
              where, gram_held, gram_packet_beat, prior_held, prior_packet_beat);
     if (cycle - gram_last_take < 200 || cycle - prior_last_take < 200)
@@ -1455,11 +1487,130 @@ module mud_tb;
     finish_case(300);
   endtask
 
+  // one shift of ring_sdi at the next rising ring_clk edge and an update at the edge after it,
+  // started after a falling edge
+  task automatic ring_shift_update(input logic sdi);
+    if (ring_sdo !== ring_register[0])
+      fail($sformatf("ring_sdo is %b before a shift, expected bit 0 of %06h", ring_sdo, ring_register));
+    ring_sdi = sdi;
+    ring_shift = 1'b1;
+    @(negedge ring_clk);
+    ring_register = {sdi, ring_register[23:1]};
+    ring_shift = 1'b0;
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    ring_update_ns = $realtime;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+  endtask
+
+  function automatic logic [23:0] shifted_word(input logic [23:0] word, input logic sdi);
+    return {sdi, word[23:1]};
+  endfunction
+
+  task automatic wait_ring_edge(input int edge_count);
+    while (ring_edge_count < edge_count)
+      @(negedge ring_clk);
+  endtask
+
+  // The ring comes back to the applied word W while another word O waits, across the end of a
+  // drain. Each step runs one pair from an idle block under W. The ring is updated to O ten edges
+  // after a reference edge, once the pair is taken, so O waits for the pair to drain, and one shift
+  // and an update later it offers W again. The reference edge is one of every third ring_clk edge
+  // that follows a rising clk edge by less than 0.4 of its period, so that every step meets the
+  // clk grid alike, and each step releases its pair one clk cycle later than the step before: the
+  // second update moves in steps of one cycle across the point at which the block falls idle. A
+  // result may follow W or O. Every pair is released nine ring edges after the update that last
+  // offered W, and the pair after the sweep must follow W. W and O are one shift apart: O is W
+  // shifted once with ring_sdi at o_sdi, and W is O shifted once with the opposite bit.
+  // The sweep is placed from the result time of a first pair without a change. In a probe of
+  // release 2.1's RTL the block fell idle 10 cycles after the result with eight lanes and 19 with
+  // four, and an offer reached the compute domain 12, 22 or 32 ns after its update edge, by the
+  // phase of that edge, so the sweep spans 36 cycles centred 23 ns after the second update.
+  localparam int RETURN_STEPS = 36;
+  localparam int RETURN_FIRST_UPDATE = 10;
+  localparam real RETURN_IDLE_NS = 23.0;
+
+  task automatic wait_reference_edge();
+    do @(negedge ring_clk); while (ring_edge_count % 3 != 0 || ring_phase_ns >= 0.4 * period_ps / 1000.0);
+  endtask
+
+  task automatic config_return(input case_t item, input int first, input logic [23:0] word, input logic o_sdi,
+                               input string where);
+    logic [23:0] other;
+    int reference;
+    int second_update;
+    int shift_cycles;
+    int gram_start;
+    int prior_start;
+    int index;
+    real release_ns;
+    real base_ns;
+    real period;
+    real centre_ns;
+    other = shifted_word(word, o_sdi);
+    if (shifted_word(other, !o_sdi) != word || ring_register != word)
+      abort($sformatf("%s: the ring holds %06h, and %06h and %06h are not one shift apart", where, ring_register,
+                      word, other));
+    for (int i = 0; i < RETURN_STEPS + 2; i++) begin
+      logic [271:0] unit_result;
+      index = item.result_base + first + i;
+      unit_result = expected[index];
+      expected[index] = result_under(unit_result, item.gram_base + GRAM_BEATS * (first + i), word);
+      alternate[index] = result_under(unit_result, item.gram_base + GRAM_BEATS * (first + i), other);
+    end
+    period = period_ps / 1000.0;
+
+    // a first pair without a change gives the result time from its release
+    wait_reference_edge();
+    @(negedge clk);
+    release_ns = $realtime;
+    release_packets(item, first + 1, first + 1);
+    wait_results(item.result_base + first + 1, 3000 * step_turns);
+    base_ns = result_first_ns[results_done - 1] - release_ns;
+    centre_ns = RETURN_IDLE_NS - (10 + 9 * (step_turns - 1)) * period;
+    second_update = $rtoi((base_ns - centre_ns + (RETURN_STEPS / 2) * period) / (2.0 * RING_HALF_NS)) + 1;
+    shift_cycles = $rtoi((second_update * 2.0 * RING_HALF_NS + centre_ns - base_ns) / period) - RETURN_STEPS / 2;
+    if (shift_cycles < 0)
+      shift_cycles = 0;
+    $display("%s: result %.1f ns after the release, second update at reference edge %0d, pairs released %0d to %0d cycles after it",
+             where, base_ns, second_update, shift_cycles, shift_cycles + RETURN_STEPS - 1);
+    cycles(20);
+
+    either_mode = 1'b1;
+    either_alternates = 0;
+    for (int step = 0; step < RETURN_STEPS; step++) begin
+      wait_reference_edge();
+      reference = ring_edge_count;
+      gram_start = gram_packets;
+      prior_start = prior_packets;
+      cycles(shift_cycles + step);
+      release_packets(item, first + step + 2, first + step + 2);
+      wait_ring_edge(reference + RETURN_FIRST_UPDATE - 2);
+      if (gram_packets != gram_start + 1 || prior_packets != prior_start + 1)
+        abort($sformatf("bench stimulus: %s: step %0d's pair was not taken before the update to %06h", where, step, other));
+      ring_shift_update(o_sdi);
+      wait_ring_edge(reference + second_update - 2);
+      ring_shift_update(!o_sdi);
+      wait_results(item.result_base + first + step + 2, 3000 * step_turns);
+      wait_ring_edge(reference + second_update + 9);
+    end
+    either_mode = 1'b0;
+
+    // with no change for nine ring edges, the last pair follows W
+    release_packets(item, first + RETURN_STEPS + 2, first + RETURN_STEPS + 2);
+    wait_results(item.result_base + first + RETURN_STEPS + 2, 3000 * step_turns);
+    $display("%s: %0d steps, %0d results under %06h and %0d under %06h", where, RETURN_STEPS,
+             RETURN_STEPS - either_alternates, word, either_alternates, other);
+    cycles(20);
+  endtask
+
   task automatic run_config();
     case_t old_case;
     case_t new_case;
     case_t mix_case;
     case_t low_case;
+    case_t return_case;
     logic [23:0] low_word;
     old_case = load_case("config_a", EXPECTED_SET, 0);
     new_case = load_case("config_b", ALTERNATE_SET, old_case.result_base);
@@ -1520,6 +1671,24 @@ module mud_tb;
       if (variance_kinds[kind] == 0)
         fail($sformatf("variance_mix: no %s layer was checked", kind_name(kind)));
     variance_watch = 1'b0;
+
+    // The ring comes back to the applied word across the end of a drain, first with 0xaaaaaa
+    // applied and 0x555555 waiting, then the other way round. The unit-gain case gives the results
+    // under both words.
+    set_gaps(0, 0, 1, 0);
+    for (int direction = 0; direction < 2; direction++) begin
+      logic [23:0] word;
+      word = direction == 0 ? 24'haaaaaa : 24'h555555;
+      return_case = load_case("config_default", EXPECTED_SET, 0);
+      if (return_case.config_word[23:16] != 8'h40 || return_case.result_count < RETURN_STEPS + 2)
+        abort($sformatf("case config_default holds %06h and %0d results, unit gain and %0d results expected",
+                        return_case.config_word, return_case.result_count, RETURN_STEPS + 2));
+      configure(word);
+      start_streams(return_case, 0, 0);
+      result_end = return_case.result_base + RETURN_STEPS + 2;
+      config_return(return_case, 0, word, direction == 0 ? 1'b0 : 1'b1, $sformatf("return to %06h", word));
+      finish_case(300);
+    end
   endtask
 
   // Both resets, mid-traffic. The compute domain comes out first and waits for the ring, whose
@@ -1739,6 +1908,71 @@ module mud_tb;
     finish_case(300);
   endtask
 
+  // A batch of 16 whole packets on one stream and none on the other, from an idle block. No
+  // subcarrier starts without its partner, so every packet taken keeps its buffer: ready must stay
+  // high until the last beat of the sixteenth packet is taken, and then stay low while a
+  // seventeenth packet is offered. The partners then free the buffers, and the seventeenth packet
+  // and its partner follow. paired is the number of packets already taken on both streams.
+  task automatic stream_batch(input case_t item, input bit gram_batch, input int paired, input string where);
+    int waited;
+    int taken;
+    int beat;
+    int limit;
+    bit wrong;
+    logic ready;
+    logic other_ready;
+    if (gram_batch)
+      release_packets(item, paired + BUFFERS, paired);
+    else
+      release_packets(item, paired, paired + BUFFERS);
+    limit = BUFFERS * (gram_batch ? GRAM_BEATS : PRIOR_BEATS) + 200;
+    waited = 0;
+    wrong = 1'b0;
+    do begin
+      @(negedge clk);
+      waited++;
+      taken = gram_batch ? gram_packets : prior_packets;
+      beat = gram_batch ? gram_packet_beat : prior_packet_beat;
+      ready = gram_batch ? gram_tready : prior_tready;
+      other_ready = gram_batch ? prior_tready : gram_tready;
+      if (!wrong && ready !== (taken < paired + BUFFERS)) begin
+        fail($sformatf("%s: ready is %b with %0d of the %0d packets and %0d beats of the next taken, expected %b",
+                       where, ready, taken - paired, BUFFERS, beat, taken < paired + BUFFERS));
+        wrong = 1'b1;
+      end
+      if (!wrong && other_ready !== 1'b1) begin
+        fail($sformatf("%s: the other stream's ready is %b with all its buffers free", where, other_ready));
+        wrong = 1'b1;
+      end
+    end while (taken < paired + BUFFERS && waited < limit);
+    if (taken < paired + BUFFERS) begin
+      abort($sformatf("%s: %0d of the %0d packets and %0d beats of the next taken in %0d cycles", where,
+                      taken - paired, BUFFERS, beat, limit));
+      return;
+    end
+
+    if (gram_batch)
+      release_packets(item, paired + BUFFERS + 1, paired);
+    else
+      release_packets(item, paired, paired + BUFFERS + 1);
+    repeat (300) begin
+      @(negedge clk);
+      taken = gram_batch ? gram_packets : prior_packets;
+      beat = gram_batch ? gram_packet_beat : prior_packet_beat;
+      ready = gram_batch ? gram_tready : prior_tready;
+      if (ready !== 1'b0 || taken != paired + BUFFERS || beat != 0) begin
+        fail($sformatf("%s: with all %0d buffers held, ready is %b and %0d packets and %0d beats are taken",
+                       where, BUFFERS, ready, taken - paired, beat));
+        break;
+      end
+    end
+    $display("%s: %0d packets taken whole in %0d cycles, the next one held for 300 cycles", where, BUFFERS, waited);
+    release_packets(item, paired + BUFFERS + 1, paired + BUFFERS + 1);
+    wait_results(item.result_base + paired + BUFFERS + 1, 3000 * step_turns);
+    cycles(20);
+    check_idle(100, where);
+  endtask
+
   task automatic run_idle();
     case_t item;
     int count;
@@ -1776,6 +2010,16 @@ module mud_tb;
     release_packets(item, count, count);
     wait_results(item.result_base + count, 10000);
     finish_case(300);
+
+    // a batch of 16 whole Gram packets before their priors, then of 16 priors packets before their
+    // Gram packets, each stream offering a beat in every cycle
+    if (item.result_count < count + 2 * (BUFFERS + 1))
+      abort($sformatf("idle needs a case of at least %0d subcarriers", count + 2 * (BUFFERS + 1)));
+    set_gaps(0, 0, 1, 0);
+    result_end = item.result_base + count + 2 * (BUFFERS + 1);
+    stream_batch(item, 1'b1, count, "Gram batch");
+    stream_batch(item, 1'b0, count + BUFFERS + 1, "priors batch");
+    finish_case(300);
   endtask
 
   // test selection
@@ -1803,6 +2047,8 @@ module mud_tb;
     if (lanes != 8 && lanes != 4)
       abort($sformatf("the block has 8 or 4 lanes, not %0d", lanes));
     step_turns = 8 / lanes;
+    if (test_name == "config")
+      watchdog_cycles = 150000;
     start_up();
     case (test_name)
       "workload": run_workload();
