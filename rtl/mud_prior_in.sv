@@ -89,22 +89,30 @@ module mud_prior_in (
   end
 
   // buffer occupancy and ready
-  // A buffer is held from the first beat of its packet until its release, so ready
-  // falls while the sixteenth buffer is being written and the packet waits for a release.
+  // A buffer is held from the first beat of its packet until its release. Ready is low only while
+  // all 16 buffers are held and the next beat would open a packet, so the rest of a packet that
+  // holds its buffer is always taken. A beat taken with its last flag leaves the next one opening
+  // a packet, after a whole, short or discarded packet alike, and one taken without it does not.
   logic [4:0] held;
   logic       next_index_zero;
   logic       next_discarding;
+  logic       opens_packet;
   logic       allocate;
   logic [4:0] held_stay;
   logic [4:0] held_grow;
   logic [4:0] held_next;
+  logic       full_stay;
+  logic       full_grow;
 
   assign next_index_zero = beat_valid ? (discarding ? first_beat : packet_end) : first_beat;
   assign next_discarding = beat_valid ? (discarding ? !beat_last : final_beat && !beat_last) : discarding;
-  assign allocate = take && next_index_zero && !next_discarding;
+  assign opens_packet = next_index_zero && !next_discarding;
+  assign allocate = take && opens_packet;
   assign held_stay = held - {4'd0, prior_release};
   assign held_grow = held_stay + 5'd1;
   assign held_next = allocate ? held_grow : held_stay;
+  assign full_stay = held_stay == 5'd16;
+  assign full_grow = held_grow == 5'd16;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,7 +120,7 @@ module mud_prior_in (
       ready <= 1'b1;
     end else begin
       held <= held_next;
-      ready <= allocate ? held_grow != 5'd16 : held_stay != 5'd16;
+      ready <= take ? !((opens_packet ? full_grow : full_stay) && prior_tlast) : !(full_stay && opens_packet);
     end
   end
 
@@ -142,6 +150,8 @@ module mud_prior_in (
     if (rst_n) begin
       assert (!(prior_release && held == 5'd0))
         else $error("priors buffer released while none is held");
+      assert (!(allocate && held_stay == 5'd16))
+        else $error("priors packet opened while all 16 buffers are held");
     end
   end
 

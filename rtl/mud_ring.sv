@@ -129,10 +129,14 @@ module mud_ring (
   assign cfg_gain = applied[23:16];
 
   // handshake checks
+  // The sequencer decides an apply from the pending flag of the cycle before, and a sample in that
+  // cycle can clear the flag at the same edge, when the ring has come back to the applied value.
+  // Such an apply copies the applied value onto itself, so no apply may change the applied value
+  // without a pending change.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(cfg_apply && !cfg_pending))
-        else $error("configuration applied while nothing is pending");
+      assert (!(cfg_apply && !cfg_pending && (!applied_valid || staged != applied)))
+        else $error("configuration changed by an apply while nothing is pending");
     end
   end
 
