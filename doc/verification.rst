@@ -27,10 +27,11 @@ stream protocol. A run is chosen by its plusarg (``test=NAME``).
    * - ``test=gaps`` (seeds 1 and 2)
      - random valid and ready gaps
    * - ``test=backpressure``
-     - long stretches of ``res_tready`` low, full buffers, and a burst that
-       ends with ``res_tready`` low
+     - long stretches of ``res_tready`` low, full buffers with every packet
+       whole, and a burst that ends with ``res_tready`` low
    * - ``test=framing``
-     - early, missing and late TLAST, a dropped priors packet, tag mismatch
+     - early, missing and late TLAST, a dropped priors packet, tag mismatch,
+       the case again with no gaps, then 16 whole packets on each stream
    * - ``test=limits``
      - the estimate clip's cases, every format at its limits, non-positive
        diagonals, exact rounding ties, two configurations, then result
@@ -51,9 +52,12 @@ stream protocol. A run is chosen by its plusarg (``test=NAME``).
        taken at the fifth edge, and the ring reset followed by a shift at the
        fourth edge, the defaults and then a new word reaching the results
    * - ``test=config``
-     - a configuration change through the ring in mid-traffic
+     - a configuration change through the ring in mid-traffic, then the ring
+       coming back to the applied word while another waits, swept across the
+       end of a drain
    * - ``test=idle``
-     - a long idle with the pipeline stalled, then a restart
+     - a long idle with the pipeline stalled, then a restart, then 16 whole
+       packets on one stream before their partners, on each stream
 
 Every run checks that the stream handshake outputs fall within 1 ps of
 ``rst_n`` and are first taken at the fifth edge after it rises.
@@ -74,6 +78,34 @@ result may read 0x800 (-2048). ``test=limits`` starts with the cases
 on I and Q of even and odd layers, at unit gain and under a gain that
 saturates the output scaling. The first result of ``estimate_clip`` has -2047
 in every field and is held at the port for 300 cycles with ``res_tready`` low.
+
+Since release 2.2 the bench checks the ready rule with batches and the ring's
+return to the applied word:
+
+* ``test=idle`` ends with a batch of 16 Gram packets sent back to back with
+  no priors, then 16 priors packets with no Gram packets. Ready must stay high
+  until the last beat of the sixteenth packet is taken and then stay low for
+  300 cycles while a seventeenth packet is offered, while the other stream's
+  ready stays high; the partners then free the buffers and every result is
+  checked.
+* ``test=framing`` runs its case a second time with no gaps, so that a beat
+  follows each run of discarded beats at once, and then the same two batches
+  on the workload case: the discarded beats must have left every buffer
+  free.
+* ``test=backpressure``'s full buffers must hold whole packets only, since
+  ready stays high until the packet that took the last buffer is complete.
+* ``test=config`` ends with two sweeps of 36 steps. With 0xaaaaaa applied, each
+  step runs one pair, updates the ring to 0x555555 once the pair is taken,
+  and one shift with ``ring_sdi`` high and an update later offers 0xaaaaaa
+  again; each step releases its pair one ``clk`` cycle later against the
+  ring's edges, so the second update moves in steps of one cycle across the
+  end of the drain. The second sweep runs with 0x555555 applied and 0xaaaaaa
+  pending. The steps start at ``ring_clk`` edges that follow a ``clk`` edge
+  by under 0.4 of a period, and the sweep is placed from the result time of
+  a first pair, so that it spans the end of the drain at either lane count
+  and period. A result may follow either word (the unit-gain case
+  ``config_default`` gives both), and the pair after each sweep must follow
+  the applied word. The RTL's assertion in the ring judges every apply.
 
 Coverage and mutants
 --------------------
@@ -98,9 +130,10 @@ never reaches, inside a reset shorter than the three edges that the interface
 requires, or in its power alone, so no port can show it. They are listed here
 and not proved equivalent.
 
-* ``held_grow[2]`` stuck at 0 in the stager's ``held_grow != 16``, which
-  then also takes 20 for 16. A buffer is allocated only while ready is high,
-  which is while fewer than 16 are held, so ``held_grow`` never exceeds 16.
+* ``held_grow[2]`` stuck at 0 in the stager's test of ``held_grow`` against
+  16, which then also takes 20 for 16. That test counts only when a taken
+  beat opens a packet, which ready allows only while fewer than 16 buffers
+  are held, so ``held_grow`` never exceeds 16 there.
 * The lost reset of lane 0's ``copy_valid``. At the first reset edge it can
   take a valid from before the reset and keep it for one cycle. The product
   stage's valid is held low at the second reset edge, so that valid goes no
@@ -206,8 +239,9 @@ ci``. It last passed on release 1.3's RTL (commit 67eddf1), all 12 runs in 12
 seconds, with 48.000 cycles per subcarrier, and release 1.4's RTL is the same.
 Release 1.5's patched copy of the RTL and bench also passed all 12 runs with
 48 cycles per subcarrier (working tree before commit 1ed78fa, with the patch
-as committed there), and release 2.1's RTL passed all 12 at commit d4adb3e,
-with 48 cycles per subcarrier.
+as committed there), release 2.1's RTL passed all 12 at commit d4adb3e,
+with 48 cycles per subcarrier, and release 2.2's RTL passed all 12 at commit
+4796acb, with 48 cycles per subcarrier.
 
 Continuous integration
 ----------------------

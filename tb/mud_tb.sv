@@ -1278,6 +1278,7 @@ module mud_tb;
 
   task automatic run_framing();
     case_t item;
+    case_t batch;
     int paired;
     item = load_case(case_override == "" ? "framing" : case_override, EXPECTED_SET, 0);
     configure(item.config_word);
@@ -1292,6 +1293,26 @@ module mud_tb;
       fail($sformatf("the streams hold %0d Gram and %0d priors packets, but the case has %0d results",
                      gram_packets, prior_packets, item.result_count));
     finish_case(10);
+
+    // The case again with no gaps, so that a beat follows each run of discarded beats at once, then
+    // a batch of 16 packets on each stream: the discarded beats must have left every buffer free.
+    if (gram_packets != prior_packets)
+      abort($sformatf("bench stimulus: the framing case leaves %0d Gram and %0d priors packets", gram_packets,
+                      prior_packets));
+    set_gaps(0, 0, 1, 0);
+    set_ready(READY_HIGH, 100, 1);
+    start_whole_case(item);
+    wait_results(item.result_base + item.result_count, 30000);
+    finish_case(400);
+    if (gram_packets != prior_packets)
+      abort($sformatf("bench stimulus: the framing case leaves %0d Gram and %0d priors packets", gram_packets,
+                      prior_packets));
+    batch = load_case("workload", EXPECTED_SET, 0);
+    start_streams(batch, 0, 0);
+    result_end = batch.result_base + 2 * (BUFFERS + 1);
+    stream_batch(batch, 1'b1, 0, "Gram batch after discards");
+    stream_batch(batch, 1'b0, BUFFERS + 1, "priors batch after discards");
+    finish_case(300);
   endtask
 
   // Estimates that reach -2048 before the clip, on I and Q of even and odd layers, at unit gain
@@ -1912,15 +1933,18 @@ module mud_tb;
   // subcarrier starts without its partner, so every packet taken keeps its buffer: ready must stay
   // high until the last beat of the sixteenth packet is taken, and then stay low while a
   // seventeenth packet is offered. The partners then free the buffers, and the seventeenth packet
-  // and its partner follow. paired is the number of packets already taken on both streams.
+  // and its partner follow. paired is the number of the case's packets already taken on both
+  // streams.
   task automatic stream_batch(input case_t item, input bit gram_batch, input int paired, input string where);
     int waited;
     int taken;
     int beat;
     int limit;
+    int offset;
     bit wrong;
     logic ready;
     logic other_ready;
+    offset = (gram_batch ? gram_packets : prior_packets) - paired;
     if (gram_batch)
       release_packets(item, paired + BUFFERS, paired);
     else
@@ -1931,7 +1955,7 @@ module mud_tb;
     do begin
       @(negedge clk);
       waited++;
-      taken = gram_batch ? gram_packets : prior_packets;
+      taken = (gram_batch ? gram_packets : prior_packets) - offset;
       beat = gram_batch ? gram_packet_beat : prior_packet_beat;
       ready = gram_batch ? gram_tready : prior_tready;
       other_ready = gram_batch ? prior_tready : gram_tready;
@@ -1957,7 +1981,7 @@ module mud_tb;
       release_packets(item, paired, paired + BUFFERS + 1);
     repeat (300) begin
       @(negedge clk);
-      taken = gram_batch ? gram_packets : prior_packets;
+      taken = (gram_batch ? gram_packets : prior_packets) - offset;
       beat = gram_batch ? gram_packet_beat : prior_packet_beat;
       ready = gram_batch ? gram_tready : prior_tready;
       if (ready !== 1'b0 || taken != paired + BUFFERS || beat != 0) begin
