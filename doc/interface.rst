@@ -294,10 +294,14 @@ Pairing
 Ready
   A buffer is held from the first beat of its packet until the subcarrier
   that reads it finishes. ``gram_tready`` is low while the compute domain is
-  in reset, and while all 16 Gram buffers are held, so the sixteenth packet
-  can stop partway until a buffer is freed. The same holds for
-  ``prior_tready`` and the 16 priors buffers. Discarded beats take no buffer
-  and are taken while ready is high. ``res_tvalid`` is low in reset.
+  in reset, and while all 16 Gram buffers are held and no packet is in
+  progress; it is high at every other time. A packet is in progress from its
+  first beat until a beat with ``gram_tlast`` high is taken, discarded beats
+  included, so the rest of a packet that holds its buffer is always taken,
+  and a source may send 16 whole packets on one stream before their
+  partners. The same holds for ``prior_tready``, ``prior_tlast`` and the
+  16 priors buffers. Discarded beats take no buffer and are taken while ready
+  is high. ``res_tvalid`` is low in reset.
 
 Throughput and order
   With packets available and ``res_tready`` high, one result leaves every 24
