@@ -97,8 +97,8 @@ integration notes say which model serves which mode and grade and what the
 views leave out. ``make view-slack`` times the block with the hand-off
 parasitics, one corner a session in each mode. ``make check-lef`` compares
 the abstract with the frozen pin list of release 2.0
-(``flow/pins_release_2_0.tcl``) and with the floorplan's die. Release 2.1's
-LEF is byte for byte release 2.0's.
+(``flow/pins_release_2_0.tcl``) and with the floorplan's die. The LEFs of
+releases 2.1 and 2.2 are byte for byte release 2.0's.
 
 Other targets
 -------------
@@ -138,10 +138,10 @@ What the verdict does not judge
 -------------------------------
 
 SIGNOFF PASS counts a check that had nothing to judge as not applicable, with
-the reason that the report gives. In release 2.1's whole runs of both
-configurations (``--record``, commit 3ea4a2a) these were as below, the same
+the reason that the report gives. In release 2.2's whole runs of both
+configurations (``--record``, commit f435953) these were as below, the same
 six checks for the same reasons as in the whole runs of releases 1.4
-(commit 3a3c87a) and 2.0 (commit 9666bbc).
+(commit 3a3c87a), 2.0 (commit 9666bbc) and 2.1 (commit 3ea4a2a).
 
 .. list-table::
    :header-rows: 1

@@ -3,18 +3,22 @@ mud: integration notes
 
 These notes are for the team that places ``mud`` in the chip. The ports,
 packets and timing of each interface are specified in the interface document,
-and the floorplan and clocking in the plan. Release 2.1 has release 2.0's
-function, pins and abstract in release 2.0's outline, a die of 137.16 um by
-116.64 um (15,998.3 um2), and gates the register files' port clocks, which
-takes full-load power from 95.45 to 75.16 mW at 889 ps. It is one layout,
-built by ``make gds`` at commit 3ea4a2a, and signed off as two speed grades
+and the floorplan and clocking in the plan. Release 2.2 has release 2.1's
+pins and abstract in release 2.0's outline, a die of 137.16 um by 116.64 um
+(15,998.3 um2), gates the register files' port clocks as release 2.1 does,
+and mends two faults of release 2.1's RTL: the stream ports now take 16
+whole packets on one stream before their partners, and the ring's apply
+check no longer fails on a legal ring sequence (Release 2.2 against release
+2.1). It is one layout, built by ``make gds`` at commit 4796acb, and signed
+off as two speed grades
 at SS (0.63 V, 100 C): 1.125 GHz (889 ps) by ``signoff/mud.toml`` and
 1.25 GHz (800 ps) by ``signoff/mud_1250.toml``. Synthesis and the layout are
 built against the faster grade's constraints, and the slower grade reads the
-same layout with a longer clock. Figures of release 2.1 are those of the
-whole runs of both configurations (``--record``, commit 3ea4a2a) and of
-``make own-checks`` at the same commit. Those of the views come from ``make
-views`` and ``make view-slack`` on the same layout (Views).
+same layout with a longer clock. Figures of release 2.2 are those of the
+whole runs of both configurations (``--record``, commit f435953, on that
+layout) and of ``make own-checks`` in ``make signoff`` at commit 4796acb.
+Those of the views come from ``make views`` and ``make view-slack`` on the
+same layout (Views).
 
 Speed grades
 ------------
@@ -68,7 +72,7 @@ grades (Gram input 400 ps, priors input 485 ps, results output 355 ps, ring
 has the same time for its side of each port at 800 ps as at 889 ps, and the
 block keeps 89 ps less inside.
 
-Both whole runs judged the same GDS (SHA-256 a8145571…) and gave SIGNOFF
+Both whole runs judged the same GDS (SHA-256 8121e0b1…) and gave SIGNOFF
 PASS. Each passed 28 checks, goals included, and six checks do not apply to
 them (frozen, antenna, rebuilt, levels, faults and record). Their main
 figures, with the idle ratio of ``make own-checks`` at each grade's clock:
@@ -80,20 +84,86 @@ figures, with the idle ratio of ``make own-checks`` at each grade's clock:
      - 1.125 GHz grade
      - 1.25 GHz grade
    * - setup at SS, functional mode
-     - +115.3 ps
-     - +26.3 ps
+     - +124.2 ps
+     - +35.2 ps
    * - hold at FF
-     - +8.965 ps
-     - +8.965 ps
+     - +9.34 ps
+     - +9.34 ps
    * - full-load power at TT
-     - 75.16 mW
-     - 83.51 mW
+     - 75.24 mW
+     - 83.60 mW
    * - worst static drop
-     - 0.72% (5.0 mV, VSS)
-     - 0.80% (5.6 mV, VSS)
+     - 0.71% (4.96 mV, VSS)
+     - 0.79% (5.51 mV, VSS)
+   * - idle against full-load standard-cell power
+     - 7.72%
+     - 7.68%
+
+Release 2.2 against release 2.1
+-------------------------------
+
+Release 2.2 changes the RTL of the two stream ports and an assertion of the
+ring, and is laid out again by the same flow. Its pins, their places and
+layers, the abstract (the LEF equals release 2.1's, and so release 2.0's),
+the outline, the register files' places, the supplies, the clock gating, the
+ports' timing budgets and both grades are release 2.1's. A chip that holds
+release 2.1 takes a new GDS, netlist, SPEF, timing models and power reports
+in the same place and with the same abstract, and a new set of test
+patterns, since the netlist is new.
+
+At the ports one thing changes. ``gram_tready`` is now low only in compute
+reset and while all 16 Gram buffers are held and no packet is in progress,
+and the same holds for ``prior_tready`` (*mud: interface*, Ready). Release
+2.1 dropped ready right after the first beat of a sixteenth packet, so a
+source that sent 16 whole packets on one stream before their partners hung
+the block. With the same buffers held, ready is high wherever release
+2.1's rule made it high, and also while the packet that took the last buffer
+is in progress, so a source that worked with release 2.1 works with release
+2.2, and one that fills a batch of buffers on one stream before the other no
+longer stops. The function, the results and their order are
+release 2.1's. The ring's assertion changes no logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1, 889 ps
+     - 2.2, 889 ps
+     - 2.1, 800 ps
+     - 2.2, 800 ps
+   * - full-load power (mW)
+     - 75.16
+     - 75.24
+     - 83.51
+     - 83.60
+   * - setup at SS (ps)
+     - +115.3
+     - +124.2
+     - +26.3
+     - +35.2
+   * - hold at FF (ps)
+     - +8.965
+     - +9.34
+     - +8.965
+     - +9.34
+   * - drop VDD / VSS
+     - 0.56% / 0.72%
+     - 0.52% / 0.71%
+     - 0.62% / 0.80%
+     - 0.57% / 0.79%
+   * - skew over every compute sink, SS / TT / FF (ps)
+     - 43.9 / 32.3 / 31.3
+     - 33.6 / 26.5 / 25.7
+     - the same
+     - the same
    * - idle against full-load standard-cell power
      - 8.70%
+     - 7.72%
      - 8.67%
+     - 7.68%
+
+The layout has 5,903 hold buffers, 499 fewer than release 2.1, 51 spare
+groups (816 cells) where release 2.1 had 50, and 49,697 placed cells.
 
 Release 2.1 against release 2.0
 -------------------------------
@@ -331,7 +401,7 @@ of them.
 Views
 -----
 
-``make views`` writes the hand-off set of release 2.1 from its database
+``make views`` writes the hand-off set of release 2.2 from its database
 (``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` in
 ``build/flow/``) to ``build/flow/views/``. The timing models are written one
 corner and one mode to a session (Timing models). The target builds no
@@ -403,8 +473,8 @@ own-checks`` runs it, in ``build/flow/power/`` (889 ps) and
 ``build/flow/power-1250/`` (800 ps) beside the views. They give the register
 files' power from their Liberty alone, so their totals are below sign-off's
 figures, which also count the grade's estimates for the register files. The
-power check of ``make own-checks`` on this layout (commit 3ea4a2a), with the
-same rules, gives:
+power check of ``make own-checks`` on this layout (``make signoff`` at commit
+4796acb), with the same rules, gives:
 
 .. list-table::
    :header-rows: 1
@@ -416,17 +486,17 @@ same rules, gives:
      - register files, idle
      - total, full load
    * - 889 ps
-     - 29.42 mW
-     - 2.56 mW
-     - 23.15 mW
+     - 29.54 mW
+     - 2.28 mW
+     - 23.11 mW
      - 0.90 mW
-     - 52.56 mW
+     - 52.65 mW
    * - 800 ps
-     - 32.68 mW
-     - 2.83 mW
-     - 25.62 mW
+     - 32.82 mW
+     - 2.52 mW
+     - 25.58 mW
      - 0.90 mW
-     - 58.31 mW
+     - 58.40 mW
 
 Timing models
 -------------
@@ -484,16 +554,16 @@ files are the same, since the platform has one set of rules, and both grades
 read them. The router's own extractor is not used. On release 1.0's DEF, with
 the same rules and via resistance, it read 11.4% more capacitance than
 OpenROAD's, mostly to ground and most on short nets. At the slow corner, with
-coupling counted at both of its nets, the views' file holds 52,922 nets and
-36.13 pF (20.40 pF to ground and 15.72 pF coupling), against 36.13 pF in
+coupling counted at both of its nets, the views' file holds 52,605 nets and
+37.01 pF (20.87 pF to ground and 16.14 pF coupling), against 37.01 pF in
 sign-off's extraction of the whole run of ``signoff/mud.toml``. The views'
 slow file equals the slow file of each grade's whole run but for its date
 line.
 
 ``make view-slack`` times the routed block with these parasitics in the
 router's timer, one session for each mode, grade and corner, with the
-constraints as signed off. On release 2.1's views (``make views`` at commit
-fcd5e31) it reads, in ps:
+constraints as signed off. On release 2.2's views (``make views`` at commit
+f435953) it reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -502,24 +572,25 @@ fcd5e31) it reads, in ps:
      - setup SS / TT / FF
      - hold SS / TT / FF
    * - ``func``, 889 ps
-     - +115.28 / +189.76 / +228.97
-     - +24.00 / +15.08 / +8.97
+     - +123.51 / +199.06 / +235.01
+     - +26.87 / +15.70 / +9.35
    * - ``func``, 800 ps
-     - +26.28 / +100.76 / +139.97
-     - +24.00 / +15.08 / +8.97
+     - +34.51 / +110.06 / +146.01
+     - +26.87 / +15.70 / +9.35
    * - ``shift``
-     - +450.99 / +563.01 / +622.55
-     - +24.00 / +15.08 / +8.97
+     - +427.97 / +544.75 / +608.02
+     - +26.87 / +15.70 / +9.35
 
-Against the whole runs on the same layout, setup reads 0.04 ps less at SS,
-0.35 ps less at TT and 0.86 ps less at FF in the functional mode, and
-0.03 ps less in the shift mode. Hold agrees within 0.02 ps. The worst setup
-path at every corner runs from the port ``prior_tvalid`` into
-``u_prior_in.held[4]``, so its slack is port-referenced. At FF the router's
-session takes ``g_lane[2].u_lane.residual_file[2][13]`` as the reference of
-the port delays and sign-off takes ``g_lane[5].u_lane.product_qq[24]``,
-0.6 ps earlier, and the router's timer reads the data path 0.25 ps slower
-(run record "Release 2.1: register-file clock gating", Views and the gap at
+Against the whole runs on the same layout, setup reads 0.71 ps less at SS,
+0.42 ps more at TT and 0.32 ps less at FF in the functional mode, and 0.03
+to 0.04 ps less in the shift mode. Hold agrees within 0.01 ps. In both
+timers the worst setup path at SS runs from ``u_update.input_recip[11]`` to
+``u_update.scale_high_q[21]``, between registers, and at TT and FF from the
+port ``prior_tvalid`` into ``u_prior_in.held[4]``, so its slack there is
+port-referenced. The gaps were not traced for release 2.2; on release 2.1's
+layout a gap of 0.86 ps at FF came 0.6 ps from the reference register of the
+port delays and 0.25 ps from a slower data path in the router's timer (run
+record "Release 2.1: register-file clock gating", Views and the gap at
 FF).
 
 Two differences between the router's timer and sign-off's were measured on
@@ -556,9 +627,8 @@ pins, from their Liberty power and the grade's estimate for each register
 file, so the figures rest on estimates for the register files. The block's
 budget on each rail is release 1.5's drop, and the chip's grid has the rest
 (table under Supplies). In both grades the worst drop on VDD is in the
-results register file (``u_sram_res``, at 112.468, 58.224 um), and on VSS at
-the clock leaf buffer ``clkbuf_leaf_4_clock_free2391`` (118.26, 66.96 um),
-just east of that register file.
+Gram register file ``u_sram_gram0`` (at 8.5, 95.664 um), and on VSS at the
+input buffer ``input2196`` (4.563, 76.68 um) by the west edge.
 
 The chip's grid carries more current to the block in the faster grade, and
 its drop rises in the same proportion. A chip that runs the block at
@@ -566,14 +636,14 @@ its drop rises in the same proportion. A chip that runs the block at
 7.9 mV on VSS) at the 800 ps current. Divided by the ratio of the two grades'
 currents, that gives the drop that the grid may have at the 889 ps current,
 and a grid that meets it serves both grades. The ratio is 1.111 in release
-2.1 (83.51 against 75.16 mW), as in releases 1.5 and 2.0, which gives
+2.2 (83.60 against 75.24 mW), as in releases 1.5 to 2.1, which gives
 8.2 / 1.111 = 7.4 mV on VDD and 7.9 / 1.111 = 7.1 mV on VSS.
 
-The block draws 75.16 mW on the full-load window at 889 ps (107.4 mA at
-0.70 V) and 83.51 mW at 800 ps (119.3 mA), of which the register files take
-45.81 and 50.91 mW (their Liberty power and the grade's fixed figures) and
+The block draws 75.24 mW on the full-load window at 889 ps (107.5 mA at
+0.70 V) and 83.60 mW at 800 ps (119.4 mA), of which the register files take
+45.77 and 50.86 mW (their Liberty power and the grade's fixed figures) and
 the standard cells the rest. Over the die of 15,998.3 um2 that is 4.70 and
-5.22 W/mm2 on average (release 2.0: 5.97 and 6.63 W/mm2). The
+5.23 W/mm2 on average (release 2.0: 5.97 and 6.63 W/mm2). The
 top's grid should land on every M9 strap of both rails, since the block's
 drop was found with all of them fed.
 
@@ -583,11 +653,11 @@ Clocks
 ``clk`` runs at 889 ps in the 1.125 GHz grade and at 800 ps in the 1.25 GHz
 grade. ``ring_clk`` runs at 10 ns in both, asynchronous to ``clk``. The tree
 is the same in both grades. In sign-off's measure it brings ``clk`` to the
-port registers 221 ps after the block's pin at SS, 163 ps at TT and 130 ps at
-FF on average, and every port register's clock lies within 11.1 ps of that
-mean at SS. Its skew within the compute domain is 35.1 ps, and its slew is at
+port registers 215 ps after the block's pin at SS, 159 ps at TT and 127 ps at
+FF on average, and every port register's clock lies within 10.6 ps of that
+mean at SS. Its skew within the compute domain is 28.6 ps, and its slew is at
 most 24.3 ps at TT. The project's own check (``make own-checks``), which also
-counts the register files' clock pins, reads a skew of 43.9, 32.3 and 31.3 ps
+counts the register files' clock pins, reads a skew of 33.6, 26.5 and 25.7 ps
 at SS, TT and FF against the specification's 80 ps. The register-file clock
 pins behind the ten port gates are balanced by delay buffers beside the
 gates against the registers nearest each pin. The port budgets were
@@ -597,8 +667,9 @@ deliver ``clk`` to the block's pin early enough for its own registers that
 face these ports.
 
 The block's own functional margins are given under Speed grades and Hold
-and spares. In the shift mode setup is +451.0, +563.0 and +622.6 ps at SS,
-TT and FF, and hold is the same as in the functional mode. The hold repair
+and spares. In the shift mode setup is +428.0, +544.8 and +608.1 ps at SS,
+TT and FF in sign-off's whole runs, and hold is the same as in the
+functional mode. The hold repair
 on the routed database keeps 10 ps of hold at every corner on the flow's own
 extraction, to leave at least +8 ps at FF in sign-off's, which is the margin
 that chip-level flat timing can use.
@@ -642,8 +713,8 @@ flip-flops in all, as the layout's chain report gives them. The shift
 simulation of the routed netlist through every chain is part of ``make
 own-checks``, and passes. The chains are stitched at global placement, before
 the spares are placed, and the netlist is new in release 2.0, so test
-patterns are generated for it (release 2.1's netlist is new again). The 50
-spare flip-flops are on no chain. The
+patterns are generated for it (the netlists of releases 2.1 and 2.2 are new
+again). The 51 spare flip-flops are on no chain. The
 spares' inputs are tied and their outputs open, so their faults cannot be
 tested and a fault count should leave them out. ``scan_en`` is held low in
 functional mode, and each ``scan_out`` is then low. Each clock gate's test
@@ -661,12 +732,12 @@ cells for such a change. A change that uses them keeps the base layers, that
 is the front-end layers and the place of every cell, and alters metal and
 vias only.
 
-The spares stand in 50 groups of 16 LVT cells, 800 cells in all (release
-2.0: 51 groups). The rule is release 2.0's, and its global placement gives 20
-tiles the second group where release 2.0's gave 21. Each group holds the
-cells below, its own tie cells hold all of its inputs, and every output is
-open. The 50 groups have 1,800 input pins on 100 tie nets and 700 open
-outputs.
+The spares stand in 51 groups of 16 LVT cells, 816 cells in all (release
+2.0 also had 51 groups and release 2.1 had 50). The rule is release 2.0's,
+and its global placement gives 21 tiles the second group, as release 2.0's
+did, where release 2.1's gave 20. Each group holds the cells below, its own
+tie cells hold all of its inputs, and every output is open. The 51 groups
+have 1,836 input pins on 102 tie nets and 714 open outputs.
 
 .. list-table::
    :header-rows: 1
@@ -781,25 +852,26 @@ generator and then one line for each spare:
        an access point
 
 The inventory is written after the router's pin access analysis of the routed
-database. On release 2.1's layout each of the 1,800 spare input pins has an
-access point (``make views`` at commit fcd5e31). The output pins are on no
+database. On release 2.2's layout each of the 1,836 spare input pins has an
+access point (``make views`` at commit f435953). The output pins are on no
 net, so the analysis leaves them out.
 
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 uses no spare. All 50 groups are whole, so 800 spares are left
-for a later change: 700 gates and flip-flops and the 100 tie cells.
+Release 2.2 uses no spare. All 51 groups are whole, so 816 spares are left
+for a later change: 714 gates and flip-flops and the 102 tie cells.
 ``mud_spares.csv`` marks every spare ``free``.
 
 In the netlist and in the chip's timing the spares are tied cells with open
 outputs. They load no functional net, no constraint names them, and they
-start and end no timing path. The clock pins of the 50 spare flip-flops are
+start and end no timing path. The clock pins of the 51 spare flip-flops are
 tied low and unclocked by design, so a chip-level check of unclocked
-registers lists these 50 ``CLK`` pins (``spare_*_flop/CLK``). Each spare
+registers lists these 51 ``CLK`` pins (``spare_*_flop/CLK``). Each spare
 flip-flop is ``SDFHx1``, the block's own scan flip-flop, so a change that
 uses one can also splice it into the nearest scan chain in metal. In the
-power reports of both whole runs the spares draw 1.0 uW, their leakage.
+power reports of release 2.1's whole runs the 50 spares drew 1.0 uW, their
+leakage; release 2.2's were not read for the spares.
 
 Limits of the views
 -------------------

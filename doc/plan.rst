@@ -1317,3 +1317,52 @@ Floorplan and checks
   change is judged at global route in both grades by the power check on the
   global-routed layout, setup at SS, hold at FF, the skew over every sink
   and the count of hold buffers against release 2.0.
+
+
+Release 2.2: ready with every buffer held, and the ring's apply check
+--------------------------------------------------------------------
+
+Release 2.1 has two faults in its RTL.
+
+Ready with every buffer held
+  The stager and the priors port count the buffer of a packet in progress
+  as held from its first beat, and set ready from the count alone, so ready
+  falls right after the first beat of a sixteenth packet. The rest of that
+  packet can then only be taken once a buffer is freed, and no buffer is
+  freed without a start, which needs the partner packet. A source that sends
+  16 whole packets on one stream before their partners, which the 16-deep
+  buffers and the independent streams allow, hangs the block. In release 2.2
+  ready is low only while all 16 buffers are held and the next beat would
+  open a packet (*mud: interface*, Ready). The beat after a take opens a
+  packet exactly when the taken beat had its last flag, after a whole, short
+  or discarded packet alike, so the ready register takes the last flag of
+  the beat taken in the same cycle and otherwise the framing state of the
+  port register. The buffer count, the write addresses and the commits are
+  unchanged, and no packet can open with 16 buffers held, which each port
+  asserts.
+
+The ring's apply check
+  The sequencer registers an apply from the pending flag of the cycle
+  before. When the ring comes back to the applied value while another value
+  is pending, a sample in that cycle clears the flag at the same edge, and
+  the apply that follows copies the applied value onto itself. Every result
+  is right, but the RTL's assertion that no apply comes without a pending
+  change fails on this legal input. Release 2.2 keeps the apply and requires
+  instead that no apply changes the applied value, or makes it valid,
+  without a pending change.
+
+Layout
+  Both are RTL changes. The flow of release 2.1 builds a new layout from the
+  changed netlist in the same outline, with the same pins, grid, spare rule
+  and clock tree, and the LEF must equal release 2.1's. Both grades are
+  signed off again, with the goals of release 2.1 (full-load power at most
+  81.0 and 90.0 mW, hold at FF at least +8 ps) and the drop budget of release
+  1.5.
+
+Tests
+  The bench takes the two faults into runs that fail on release 2.1's RTL at
+  8 and 4 lanes: batches of 16 packets on one stream before their partners,
+  on each stream, after an idle and after the framing case, and the ring
+  coming back to the applied value while another waits, swept in steps of
+  one ``clk`` cycle across the end of a drain, each way (*mud:
+  verification*, Testbench).

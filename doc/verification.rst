@@ -111,10 +111,14 @@ Coverage and mutants
 --------------------
 
 The bars are 90% of lines and of branches, and sign-off's 85% of a draw of
-mutants and 70% of the control mutants. Release 2.1's whole runs
-(``--record`` at commit 3ea4a2a) reached 100% of lines and of branches, 93.3%
-of the draw (28 of 30) and 85% of the control mutants (17 of 20), with the
-same survivors as releases 1.4 to 2.0.
+mutants and 70% of the control mutants. Release 2.2's whole runs
+(``--record`` at commit f435953) reached 100% of lines and of branches, 96.7%
+of the draw (29 of 30) and 90% of the control mutants (18 of 20) in both
+grades. The draw follows the RTL, so it differs from release 2.1's: three of
+its survivors are among the five below, and the ``held_grow`` and
+``beat_valid`` mutants were not drawn. Release 2.1's whole runs (``--record``
+at commit 3ea4a2a) had reached 93.3% of the draw (28 of 30) and 85% of the
+control mutants (17 of 20).
 
 Surviving mutants
 -----------------
@@ -125,7 +129,15 @@ mutants, the same five in release 1.5's, and the same five again in release
 2.0's whole runs (commit 9666bbc, 28 of 30 and 17 of 20), where only the
 line of the ``res_commit`` mutant moved, by the clip's function above it in
 ``rtl/mud_output.sv``, and in release 2.1's (commit 3ea4a2a). The first four survived every
-whole run since the sixth. Each changes the block only in a state that it
+whole run from the sixth to release 2.1's. Release 2.2's draw holds three of
+them: the lost resets of lane 0's ``copy_valid`` and of the output unit's
+``res_commit``, and ``stall_update`` stuck at 0.
+A fourth survivor of the first whole run at 800 ps on release 2.2's layout,
+``'!beat_last'`` stuck at 1 in the stager's ``next_discarding``, got a test:
+it leaves the next packet without a buffer in the count when that packet's
+first beat follows a run of discarded beats at once, and ``test=framing``,
+which runs its case again with no gaps and then batches of 16 packets, now
+fails on it at both periods. Each changes the block only in a state that it
 never reaches, inside a reset shorter than the three edges that the interface
 requires, or in its power alone, so no port can show it. They are listed here
 and not proved equivalent.

@@ -168,3 +168,9 @@ drc-2.1-seeds,3ea4a2a,sign-off,,,,,0,,,"--only drc with seeds 27 7 33 34 2 74 1 
 release-2.1-clean,772bee5,sign-off,26.3,0,8.965,0,0,7940.2,50025,"fresh clone in /work, empty build folder and HOME, make signoff in 35 min 36 s (beside seeded DRC runs), exit 0: GDS a8145571 and DEF f752b4ca byte for byte, own checks pass (skew 43.9/32.3/31.3 ps), both grades SIGNOFF PASS 29 checks with record 21 of 21, drop within budget; every sign-off figure equal to the whole runs' but the RTL simulation time"
 ci-2.1-head,2d0b214,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 6 min 56 s"
 ci-2.1-final,390797e,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 6 min 49 s"
+bench-2.2-faults,bff78c8,simulation,,,,,,,,"bench of bff78c8 on release 2.1's RTL (15883f7): test=idle fails at the Gram batch (15 of 16 packets and one beat) at 8 and 4 lanes, a copy with the priors batch alone fails on the priors port at 8 and 4 lanes; test=config fails on the ring's assertion in Verilator at 889 ps, at 4 lanes at 889 ps, and in a probe copy at 800 ps; test=backpressure fails on a packet stopped partway; the other runs pass"
+bench-2.2-mend,4796acb,simulation,,,,,,,,"all 12 runs pass in Verilator at 889 ps, four-state at 889 and 800 ps, make bench-lanes4 (48 cycles per subcarrier); Gram batch 257 cycles, priors batch 65; each return sweep 36 results under the applied word; make ci-clock-edges passes"
+release-2.2-layout,4796acb,layout,28.6,0,10.0,0,0,7930.9,49697,"make gds from synthesis in 2 min 6 s: 40,143 synthesized cells, 51 spare groups (816 cells), 5,903 hold buffers (2,018 after routing); router's summary at 800 ps; router's DRC check clean"
+signoff-2.2-first,4796acb,sign-off,35.2,0,9.34,0,0,7930.9,49697,"make signoff in 24 min 45 s, exit 0: own checks pass (skew 33.6/26.5/25.7 ps, SLVT 1.7%, utilization 66.57%, idle 7.72/7.68%), both grades SIGNOFF PASS 29 checks; at 800 ps control mutant 95 ('!beat_last' stuck at 1 in the stager's next_discarding) survived, given a test in 2a1889e"
+release-2.2-record,f435953,sign-off,35.2,0,9.34,0,0,7930.9,49697,"mud and mud_1250 --record on the layout of 4796acb, one after the other: SIGNOFF PASS 28 checks each; 889 ps +124.2/+198.6/+235.3; 800 ps +35.2/+109.6/+146.3; power 75.24/83.60 mW; drop 0.52/0.71% and 0.57/0.79%; mutants 29/30 and 18/20 in both, survivors 29 105 111"
+views-2.2,f435953,views,,,,,,,,"make views from release 2.2's database in 9 min (27 files; working tree of f435953 with documents changed); LEF equals release 2.1's byte for byte; 1,836 of 1,836 spare input pins reached; make view-slack: func 889 ps +123.51/+199.06/+235.01, 800 ps +34.51/+110.06/+146.01, shift +427.97/+544.75/+608.02, hold +26.87/+15.70/+9.35"
