@@ -182,19 +182,17 @@ DRC windows
 
 The die of 137.16 um by 116.64 um has 168 windows (14 by 12), and a run
 draws 36 of them; which ones depends on the seed and on the layout. On release
-2.1's layout the unseeded draw of the whole runs and 23 seeded draws
-(``--only drc --seed N``, picked from the windows that seeds 1 to 101 draw)
-found no marker of the judged rules and together cover 158 of the 168 windows
-and 96.5% of the core (``make drc-windows``). The other ten windows were drawn
-by none of the 101 seeds: eight over the Gram files and the die margin beside
-them, with no logic cell, and the two windows beside the north-west and
-north-east Gram files at the north edge (1,11 and 12,11), which hold 41
-standard cells: 36 tie cells of the Gram files' unused inputs, three clock
-leaf buffers and two hold buffers. ``runs/release_2_1.rst`` lists
-each with its place. The window count places each clip in the window that
-holds most of its layers' area (commit cb35aa2); the count that release 2.0's
-record used had put clips over the register files one window off, and read
-the same way release 2.0's draws cover 150 windows, not 149.
+2.2's layout the unseeded draw of the whole runs and 24 seeded draws
+(``--only drc --seed N``, picked from the windows that seeds 1 to 200 draw)
+found no marker of the judged rules and together cover 164 of the 168 windows
+and 98.6% of the core (``make drc-windows``). The other four windows were
+drawn by none of the 200 seeds; they lie over the Gram files and the die
+margin beside them (0,0 and 0,9 on the west edge, 13,2 and 13,9 on the east
+edge) and hold no standard cell. ``runs/release_2_2.rst`` lists the runs and
+the windows. The window count places each clip in the window that holds most
+of its layers' area (commit cb35aa2). On release 2.1's layout 23 seeds of 1
+to 101 and the whole runs' draw covered 158 windows, 96.5% of the core, and
+two north-edge windows with 41 cells were drawn by none.
 
 In the 36 windows of release 2.0's whole runs the deck found 27,354 markers
 in 14 rules that it does not judge. Against release 1.4's draw, the rules on

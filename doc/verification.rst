@@ -234,8 +234,14 @@ reset of one edge, and the ``beat_valid`` mutant flags the first result after
 a reset of one or two edges with a Gram framing error and a non-positive
 diagonal. The target fails when a patch no longer applies or an outcome
 differs, as on ``tests/cases/reset_minimum/bad/``. It is not part of ``make
-ci``, and it last passed at commit 1e88b4e, all 12 runs in 5 seconds. The
-``held_grow`` mutant changes no reset and has no run there.
+ci``. It passed at commit 1e88b4e, all 12 runs in 5 seconds, and on release
+2.1's RTL and bench (commit 772bee5, 12 runs in 4 s). On release 2.2's RTL and
+bench (commit ee8cf15) it fails on one row, a listed miss: the
+``res_commit`` copy passes with a reset of one edge, with seeds 1 to 5 alike,
+because the first reset of ``test=reset_minimum`` no longer lands on the last
+write of a result entry. The row stays as it is, and the reason of that
+mutant above rests on the reasoning alone until the stimulus reaches such a
+write. The ``held_grow`` mutant changes no reset and has no run there.
 
 Four lanes (as of release 1.5)
 ------------------------------

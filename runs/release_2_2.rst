@@ -221,6 +221,42 @@ Against release 2.1 (figures of release 2.1's record runs at 3ea4a2a):
      - the same
      - the same
 
+DRC windows
+-----------
+
+The die is split into 14 by 12 windows of 9.80 um by 9.72 um, and a run of
+the drc check draws 36 of them; the draw depends on the layout. Seeds 1 to
+200 were each started and stopped once they had written their window clips
+(``--only drc --seed N -j 1``), and ``scripts/drc_windows.py --map`` placed
+every clip. Together with the whole runs' draw they reach 164 windows. The
+whole runs' draw and 24 seeds that reach all 164 (27, 3, 15, 22, 25, 26, 30,
+32, 34, 36, 40, 44, 55, 56, 58, 61, 70, 94, 96, 124, 134, 138, 147 and 184)
+were then run in full (``--only drc --seed N -j 3``, each in its own
+``build/signoff/drc22-seedN``, four or five side by side, 487 to 629 s each).
+Every one passed (``drc 3 of 3 items passed``), with no marker of a judged
+rule and 25,977 to 28,417 stock markers (27,722 in the whole runs' draw).
+
+``make drc-windows`` over the 25 runs:
+
+.. code-block:: text
+
+   build/signoff/drc22-seed138/drc                36        1        97.5%
+   build/signoff/drc22-seed147/drc                36        2        98.3%
+   build/signoff/drc22-seed184/drc                36        1        98.6%
+   windows drawn 164 of 168
+
+The four windows that none of the 200 seeds drew lie over the Gram files and
+the die margin beside them and hold no standard cell, by the cells' origins
+in ``build/flow/final.def``: 0,0 and 0,9 on the west edge (``u_sram_gram1``
+and ``u_sram_gram0``) and 13,2 and 13,9 on the east edge (``u_sram_gram3``
+and ``u_sram_gram2``). The three north-edge windows with cells are drawn:
+1,11 (22 cells: 18 tie cells of Gram 0's unused inputs, the clock leaf
+buffers ``clkbuf_leaf_0__10803_`` and ``clkbuf_leaf_1_clock_read2451``, two
+hold buffers) by seed 184, and 8,11 (seven cells, five of them the
+sequencer's ``next_gram`` registers) and 12,11 (20 cells with the clock leaf
+buffer ``clkbuf_leaf_3_clock_read2451``) by seed 147. Seeds 102 to 200 were
+mapped for release 2.2 only; release 2.1's draws were read up to seed 101.
+
 Not run for release 2.2: the register-file power tables (``make
 register-file-power``), the power trials of release 1.1, and the reset
 survivors' target (``make -f tools/sim.mk reset-survivors``).

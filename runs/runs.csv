@@ -174,3 +174,4 @@ release-2.2-layout,4796acb,layout,28.6,0,10.0,0,0,7930.9,49697,"make gds from sy
 signoff-2.2-first,4796acb,sign-off,35.2,0,9.34,0,0,7930.9,49697,"make signoff in 24 min 45 s, exit 0: own checks pass (skew 33.6/26.5/25.7 ps, SLVT 1.7%, utilization 66.57%, idle 7.72/7.68%), both grades SIGNOFF PASS 29 checks; at 800 ps control mutant 95 ('!beat_last' stuck at 1 in the stager's next_discarding) survived, given a test in 2a1889e"
 release-2.2-record,f435953,sign-off,35.2,0,9.34,0,0,7930.9,49697,"mud and mud_1250 --record on the layout of 4796acb, one after the other: SIGNOFF PASS 28 checks each; 889 ps +124.2/+198.6/+235.3; 800 ps +35.2/+109.6/+146.3; power 75.24/83.60 mW; drop 0.52/0.71% and 0.57/0.79%; mutants 29/30 and 18/20 in both, survivors 29 105 111"
 views-2.2,f435953,views,,,,,,,,"make views from release 2.2's database in 9 min (27 files; working tree of f435953 with documents changed); LEF equals release 2.1's byte for byte; 1,836 of 1,836 spare input pins reached; make view-slack: func 889 ps +123.51/+199.06/+235.01, 800 ps +34.51/+110.06/+146.01, shift +427.97/+544.75/+608.02, hold +26.87/+15.70/+9.35"
+drc-2.2-seeds,ee8cf15,sign-off,,,,,0,,,"--only drc with seeds 27 3 15 22 25 26 30 32 34 36 40 44 55 56 58 61 70 94 96 124 134 138 147 184 (-j 3 each, 487 to 629 s): all pass, no judged marker, 25,977 to 28,417 stock markers (27,722 in the whole runs' draw); seeds 1 to 200 mapped by their clips; make drc-windows: 164 of 168 windows, 98.6% of the core; the 4 undrawn windows lie over the Gram files with no standard cell"
