@@ -257,6 +257,56 @@ sequencer's ``next_gram`` registers) and 12,11 (20 cells with the clock leaf
 buffer ``clkbuf_leaf_3_clock_read2451``) by seed 147. Seeds 102 to 200 were
 mapped for release 2.2 only; release 2.1's draws were read up to seed 101.
 
+Release runs
+------------
+
+``signoff run signoff/mud.toml --release -j 7`` and ``signoff run
+signoff/mud_1250.toml --release -j 7`` at commit 93e0c87, side by side on the
+layout of 4796acb, about 18 min: SIGNOFF PASS with 29 checks each, record 21
+of 21, goals 4 of 4, nothing open, the same three surviving mutants. The
+report of ``signoff/mud.toml`` (times left out):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS mud: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run of ``signoff/mud_1250.toml`` ended ``SIGNOFF PASS mud_1250: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``.
+
 Not run for release 2.2: the register-file power tables (``make
 register-file-power``), the power trials of release 1.1, and the reset
 survivors' target (``make -f tools/sim.mk reset-survivors``).

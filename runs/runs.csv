@@ -175,3 +175,4 @@ signoff-2.2-first,4796acb,sign-off,35.2,0,9.34,0,0,7930.9,49697,"make signoff in
 release-2.2-record,f435953,sign-off,35.2,0,9.34,0,0,7930.9,49697,"mud and mud_1250 --record on the layout of 4796acb, one after the other: SIGNOFF PASS 28 checks each; 889 ps +124.2/+198.6/+235.3; 800 ps +35.2/+109.6/+146.3; power 75.24/83.60 mW; drop 0.52/0.71% and 0.57/0.79%; mutants 29/30 and 18/20 in both, survivors 29 105 111"
 views-2.2,f435953,views,,,,,,,,"make views from release 2.2's database in 9 min (27 files; working tree of f435953 with documents changed); LEF equals release 2.1's byte for byte; 1,836 of 1,836 spare input pins reached; make view-slack: func 889 ps +123.51/+199.06/+235.01, 800 ps +34.51/+110.06/+146.01, shift +427.97/+544.75/+608.02, hold +26.87/+15.70/+9.35"
 drc-2.2-seeds,ee8cf15,sign-off,,,,,0,,,"--only drc with seeds 27 3 15 22 25 26 30 32 34 36 40 44 55 56 58 61 70 94 96 124 134 138 147 184 (-j 3 each, 487 to 629 s): all pass, no judged marker, 25,977 to 28,417 stock markers (27,722 in the whole runs' draw); seeds 1 to 200 mapped by their clips; make drc-windows: 164 of 168 windows, 98.6% of the core; the 4 undrawn windows lie over the Gram files with no standard cell"
+release-2.2-release,93e0c87,sign-off,35.2,0,9.34,0,0,7930.9,49697,"mud and mud_1250 with --release on the layout of 4796acb (flow and RTL unchanged since), -j 7 each side by side, about 18 min: SIGNOFF PASS 29 checks each, record 21 of 21, goals 4 of 4, nothing open; survivors 29 105 111"
