@@ -43,3 +43,5 @@ release-2.2-record,mud,f435953,8121e0b198ad5dd6d5d9ae83ea1052c9ad8a352d534d030ad
 release-2.2-record-1250,mud_1250,f435953,8121e0b198ad5dd6d5d9ae83ea1052c9ad8a352d534d030ad62751396aaa1020,SIGNOFF PASS
 release-2.2-release,mud,93e0c87,8121e0b198ad5dd6d5d9ae83ea1052c9ad8a352d534d030ad62751396aaa1020,SIGNOFF PASS
 release-2.2-release-1250,mud_1250,93e0c87,8121e0b198ad5dd6d5d9ae83ea1052c9ad8a352d534d030ad62751396aaa1020,SIGNOFF PASS
+release-2.2-clean,mud,93e0c87,8121e0b198ad5dd6d5d9ae83ea1052c9ad8a352d534d030ad62751396aaa1020,SIGNOFF PASS
+release-2.2-clean-1250,mud_1250,93e0c87,8121e0b198ad5dd6d5d9ae83ea1052c9ad8a352d534d030ad62751396aaa1020,SIGNOFF PASS

@@ -307,6 +307,19 @@ report of ``signoff/mud.toml`` (times left out):
 The run of ``signoff/mud_1250.toml`` ended ``SIGNOFF PASS mud_1250: 29 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults``.
 
+Rebuild and CI
+--------------
+
+A fresh clone of 93e0c87 in ``/work``, with an empty build folder and an
+empty HOME, ran ``make signoff`` to exit 0 in 28 min 37 s, beside the CI run
+below. It rebuilt the GDS (8121e0b1…) and the DEF (2967272d…) byte for byte;
+the own checks passed with the same skew and idle figures, both grades gave
+SIGNOFF PASS with 29 checks and record 21 of 21, every sign-off figure equal
+to the whole runs', and the drop stayed within the budget.
+
+``.ci/run`` on a fresh clone of 9ccc29b with an empty HOME: 12 steps passed,
+none failed, in 5 min 17 s.
+
 Not run for release 2.2: the register-file power tables (``make
 register-file-power``), the power trials of release 1.1, and the reset
 survivors' target (``make -f tools/sim.mk reset-survivors``).

@@ -176,3 +176,5 @@ release-2.2-record,f435953,sign-off,35.2,0,9.34,0,0,7930.9,49697,"mud and mud_12
 views-2.2,f435953,views,,,,,,,,"make views from release 2.2's database in 9 min (27 files; working tree of f435953 with documents changed); LEF equals release 2.1's byte for byte; 1,836 of 1,836 spare input pins reached; make view-slack: func 889 ps +123.51/+199.06/+235.01, 800 ps +34.51/+110.06/+146.01, shift +427.97/+544.75/+608.02, hold +26.87/+15.70/+9.35"
 drc-2.2-seeds,ee8cf15,sign-off,,,,,0,,,"--only drc with seeds 27 3 15 22 25 26 30 32 34 36 40 44 55 56 58 61 70 94 96 124 134 138 147 184 (-j 3 each, 487 to 629 s): all pass, no judged marker, 25,977 to 28,417 stock markers (27,722 in the whole runs' draw); seeds 1 to 200 mapped by their clips; make drc-windows: 164 of 168 windows, 98.6% of the core; the 4 undrawn windows lie over the Gram files with no standard cell"
 release-2.2-release,93e0c87,sign-off,35.2,0,9.34,0,0,7930.9,49697,"mud and mud_1250 with --release on the layout of 4796acb (flow and RTL unchanged since), -j 7 each side by side, about 18 min: SIGNOFF PASS 29 checks each, record 21 of 21, goals 4 of 4, nothing open; survivors 29 105 111"
+ci-2.2,9ccc29b,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 5 min 17 s (beside the fresh-clone make signoff below)"
+release-2.2-clean,93e0c87,sign-off,35.2,0,9.34,0,0,7930.9,49697,"fresh clone in /work, empty build folder and HOME, make signoff in 28 min 37 s (beside CI), exit 0: GDS 8121e0b1 and DEF 2967272d byte for byte, own checks pass (skew 33.6/26.5/25.7 ps, idle 7.72/7.68%), both grades SIGNOFF PASS 29 checks with record 21 of 21, drop within budget; every sign-off figure equal to the whole runs'"
