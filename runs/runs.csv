@@ -178,3 +178,4 @@ drc-2.2-seeds,ee8cf15,sign-off,,,,,0,,,"--only drc with seeds 27 3 15 22 25 26 3
 release-2.2-release,93e0c87,sign-off,35.2,0,9.34,0,0,7930.9,49697,"mud and mud_1250 with --release on the layout of 4796acb (flow and RTL unchanged since), -j 7 each side by side, about 18 min: SIGNOFF PASS 29 checks each, record 21 of 21, goals 4 of 4, nothing open; survivors 29 105 111"
 ci-2.2,9ccc29b,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 5 min 17 s (beside the fresh-clone make signoff below)"
 release-2.2-clean,93e0c87,sign-off,35.2,0,9.34,0,0,7930.9,49697,"fresh clone in /work, empty build folder and HOME, make signoff in 28 min 37 s (beside CI), exit 0: GDS 8121e0b1 and DEF 2967272d byte for byte, own checks pass (skew 33.6/26.5/25.7 ps, idle 7.72/7.68%), both grades SIGNOFF PASS 29 checks with record 21 of 21, drop within budget; every sign-off figure equal to the whole runs'"
+ci-2.2-final,ad3acb9,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 5 min 40 s"
