@@ -320,6 +320,17 @@ to the whole runs', and the drop stayed within the budget.
 ``.ci/run`` on a fresh clone of 9ccc29b with an empty HOME: 12 steps passed,
 none failed, in 5 min 17 s.
 
+A CI run on a clean checkout of 3135181 stopped after 104 s when the disk of
+the machine it ran on was full ("No space left on device" in synthesis, and
+the simulator's precompiled headers could not be written); 4 steps passed and
+8 failed. On a newly provisioned machine with 119 GB free, ``.ci/run`` on a
+fresh clone of 3135181 with an empty HOME passed 12 steps, none failed, in
+5 min 37 s; its build folder took 575 MB. ``make signoff`` at 3135181 on that
+machine, in an empty build folder, exited 0 in 27 min 4 s: GDS 8121e0b1… and
+DEF 2967272d… byte for byte, both grades SIGNOFF PASS with 29 checks, every
+sign-off figure equal to the runs above, skew 33.6/26.5/25.7 ps, idle
+7.72%; the build folder took 4.1 GB.
+
 Not run for release 2.2: the register-file power tables (``make
 register-file-power``), the power trials of release 1.1, and the reset
 survivors' target (``make -f tools/sim.mk reset-survivors``).

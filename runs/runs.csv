@@ -179,3 +179,6 @@ release-2.2-release,93e0c87,sign-off,35.2,0,9.34,0,0,7930.9,49697,"mud and mud_1
 ci-2.2,9ccc29b,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 5 min 17 s (beside the fresh-clone make signoff below)"
 release-2.2-clean,93e0c87,sign-off,35.2,0,9.34,0,0,7930.9,49697,"fresh clone in /work, empty build folder and HOME, make signoff in 28 min 37 s (beside CI), exit 0: GDS 8121e0b1 and DEF 2967272d byte for byte, own checks pass (skew 33.6/26.5/25.7 ps, idle 7.72/7.68%), both grades SIGNOFF PASS 29 checks with record 21 of 21, drop within budget; every sign-off figure equal to the whole runs'"
 ci-2.2-final,ad3acb9,CI,,,,,,,,"fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 5 min 40 s"
+ci-2.2-disk,3135181,CI,,,,,,,,"clean checkout on a machine whose disk was full: stopped after 104 s, 4 passed and 8 failed on No space left on device; no fault of the tree"
+ci-2.2-rerun,3135181,CI,,,,,,,,"new machine, fresh clone, empty HOME, .ci/run: 12 passed, 0 failed in 5 min 37 s; build folder 575 MB"
+release-2.2-newhost,3135181,sign-off,35.2,0,9.34,0,0,7930.9,49697,"new machine, empty build folder, make signoff in 27 min 4 s, exit 0: GDS 8121e0b1 and DEF 2967272d byte for byte, both grades SIGNOFF PASS 29 checks, every sign-off figure equal to release-2.2-release; skew 33.6/26.5/25.7 ps, idle 7.72%; build folder 4.1 GB"
